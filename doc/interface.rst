@@ -1,0 +1,396 @@
+Interface of the c2d registration engine
+========================================
+
+The engine takes a stream of depth pixels and a stream of color pixels and
+returns, for every depth pixel, the color seen where that pixel lands in the
+color image. This note gives everything that can be seen at the ports and in
+the registers, with the arithmetic bit for bit, so that the engine can be
+verified from it. The reference model in ``model/`` follows it exactly.
+
+Notation: ``>>`` is an arithmetic shift right (rounding toward minus
+infinity), ``sat(x, w)`` limits a signed value to ``w`` bits
+(``-2**(w-1)`` to ``2**(w-1)-1``), ``usat(x, w)`` limits it to ``0`` to
+``2**w-1``, and ``QI.F`` is a fixed-point number with ``F`` fraction bits.
+
+Clocks and resets
+-----------------
+
+=========== ========== ============================================================
+Port        Direction  Description
+=========== ========== ============================================================
+clk         in         Core clock, 75 MHz. Every stream port is sampled on its rising edge.
+rst_n       in         Core reset, active low, asynchronous assertion. Synchronized inside.
+hclk        in         Fabric clock, 50 MHz, asynchronous to ``clk``. AHB-Lite port.
+hresetn     in         Fabric reset, active low, deasserted in step with ``hclk`` (AHB-Lite).
+scan_en     in         Scan shift enable. Held low in functional operation.
+test_mode   in         Test mode. Held low in functional operation.
+scan_in     in [7:0]   Scan chain inputs.
+scan_out    out [7:0]  Scan chain outputs. Low until the chains are stitched.
+=========== ========== ============================================================
+
+Streams
+-------
+
+Every stream uses valid and ready. A beat is transferred on a rising edge of
+``clk`` where both are high. A source must hold a beat and its valid until it
+is taken.
+
+================= ========== ============================================================
+Port              Direction  Description
+================= ========== ============================================================
+depth_in_valid    in         Depth beat valid.
+depth_in_ready    out        Depth beat accepted. Registered.
+depth_in_data     in [15:0]  Depth in millimeters. 0 means no measurement.
+depth_in_sof      in         First pixel of a depth frame.
+color_in_valid    in         Color beat valid.
+color_in_ready    out        High whenever the engine is out of reset and initialized.
+color_in_data     in [31:0]  Two pixels: Y0 [7:0], Cb [15:8], Y1 [23:16], Cr [31:24].
+color_in_sof      in         First beat of a color frame.
+out_valid         out        Output beat valid. Registered.
+out_ready         in         Output beat accepted.
+out_data          out [41:0] Depth [41:26], Y [25:18], Cb [17:10], Cr [9:2], occluded [1], no_color [0].
+out_sof           out        Output of the first pixel of a depth frame.
+================= ========== ============================================================
+
+Both images are 640 x 480 pixels in raster order. A depth beat is one pixel.
+A color beat is one word of two pixels, so a color row is 320 beats. Pixel
+``2w`` of a row takes Y0 of word ``w``, pixel ``2w+1`` takes Y1, and the
+chroma pair (Cb, Cr) of word ``w`` is sited at pixel ``2w``.
+
+Depth stream
+~~~~~~~~~~~~
+
+The beat with ``depth_in_sof`` set is pixel (0, 0) of a frame. The following
+beats are counted as column ``i`` (0 to 639) and row ``j``, with ``j`` growing
+by one after every 640 beats. A start of frame may arrive at any beat and
+restarts the count. Beats that arrive after a reset and before the first start
+of frame are accepted and dropped, and give no output.
+
+Every other accepted beat gives exactly one output beat, in the same order.
+The output of a frame's first pixel has ``out_sof`` set. The depth field of the
+output is the input depth, unchanged.
+
+``depth_in_ready`` is low while the engine is in reset or initializing, while
+a configuration load waits for the pipeline to empty, and while the pixel at
+the issue point waits for a color row or for room at the output. The port is
+registered, so one more beat can be taken on the cycle a stall starts. That
+beat is held and is not lost.
+
+Color stream
+~~~~~~~~~~~~
+
+The color stream is never back-pressured once ``color_in_ready`` has risen
+after a reset. The beat with ``color_in_sof`` set is word 0 of row 0 of a new
+frame. If it arrives while a row is partly written, that row is closed as it
+stands and its unwritten words are undefined. Beats that arrive after a reset
+and before the first start of frame are accepted and dropped.
+
+The engine keeps the last 12 color rows. Rows are numbered by one count that
+runs on across frames. Writing the first word of a row evicts the row 12
+before it. A row is resident from the cycle after its last word is written
+until the first word of the row that evicts it.
+
+Frame pairing
+~~~~~~~~~~~~~
+
+At a depth start of frame the depth frame is paired with a color frame. If a
+color frame has started since the last reset and fewer than ``PAIR_ROWS``
+complete color rows have been written since its start, the depth frame is
+paired with it. Otherwise it is paired with the next color frame to start.
+Color row ``y`` of a depth frame is the ``y``-th row of its paired color
+frame, counted on the common row count, so a color frame shorter than 480
+rows lends the following frame's rows to its depth frame.
+
+Output stream
+~~~~~~~~~~~~~
+
+``out_valid`` and ``out_data`` come from a register. The output queue holds
+eight pixels and is popped on every edge where ``out_valid`` and ``out_ready``
+are high. A full queue stalls the depth input, never the pixels already past
+the issue point.
+
+Pixel arithmetic
+----------------
+
+The configuration registers below hold the calibration in the units used
+here. The color focal lengths are folded into the ray and the baseline, so
+that ``X / Z`` and ``Y / Z`` come out in color pixels.
+
+Ray
+~~~
+
+The ray of pixel (0, 0) is ``RAY0``. Along a row the ray grows by ``DCOL``,
+and the first pixel of row ``j + 1`` takes the first ray of row ``j`` plus
+``DROW``. Each of the three components (x, y, z) is a signed 32-bit Q11.20
+number, and every addition saturates to 32 bits.
+
+::
+
+    ray(0, 0)     = RAY0
+    ray(i + 1, j) = sat(ray(i, j) + DCOL, 32)
+    ray(0, j + 1) = sat(ray(0, j) + DROW, 32)
+
+Projection
+~~~~~~~~~~
+
+For depth ``d`` (unsigned 16 bits) and ray component ``r``, with the baseline
+component ``b`` (signed 32-bit Q19.12), the projected coordinate is a signed
+41-bit Q28.12 number, computed exactly:
+
+::
+
+    X = d * (rx >> 8) + bx
+    Y = d * (ry >> 8) + by
+    Z = d * (rz >> 8) + bz
+
+The pixel is valid when ``d != 0`` and ``Z >= 4096`` (1 mm).
+
+Reciprocal
+~~~~~~~~~~
+
+``n`` is the position of the leading one of ``Z`` (12 to 39). The mantissa
+``m`` holds ``Z`` normalized to 16 bits, the seed ``y0`` is read from a
+64-entry table, and one Newton step refines it:
+
+::
+
+    m  = Z >> (n - 15)            if n >= 15
+         Z << (15 - n)            otherwise        # 32768 <= m < 65536
+    y0 = SEED[(m >> 9) & 63]
+    e  = (m * y0) >> 15
+    y1 = (y0 * (131072 - e)) >> 16                 # unsigned 17 bits
+
+    SEED[k] = ((2**24 // (129 + 2 * k)) + 1) >> 1  # k = 0 .. 63
+
+``y1 / 2**16`` approximates ``2**15 / m``, so ``1 / Z`` in mm is close to
+``y1 * 2**(-4 - n)``.
+
+Perspective division
+~~~~~~~~~~~~~~~~~~~~
+
+::
+
+    s  = n - 11
+    Xs = sat(X >> s, 24)
+    Ys = sat(Y >> s, 24)
+    du = sat((Xs * y1) >> 19, 20)                  # Q11.8 color pixels
+    dv = sat((Ys * y1) >> 19, 20)
+
+Lens distortion
+~~~~~~~~~~~~~~~
+
+The radius is taken about the color principal point in units of 1024
+pixels. ``RADIAL_TERMS`` (``T``, 1 to 3) coefficients ``K1`` to ``KT``
+(signed 18-bit Q1.16) are summed by Horner's rule:
+
+::
+
+    r2    = usat((du * du + dv * dv) >> 20, 19)    # Q3.16
+    p     = KT
+    for k = T-1 down to 1:
+        p = sat(((p * r2) >> 16) + Kk, 22)         # Q5.16
+    scale = usat(65536 + ((p * r2) >> 16), 20)     # Q4.16
+    ud    = sat((du * scale) >> 16, 20)
+    vd    = sat((dv * scale) >> 16, 20)
+    u     = ud + CENTER_X                          # Q12.8, signed 21 bits
+    v     = vd + CENTER_Y
+
+Coordinates and lookup
+~~~~~~~~~~~~~~~~~~~~~~
+
+The color coordinate keeps four fraction bits:
+
+::
+
+    xi = u >> 8,  fx = (u >> 4) & 15
+    yi = v >> 8,  fy = (v >> 4) & 15
+
+The pixel is inside when ``0 <= xi <= 638`` and ``0 <= yi <= 478``, so that
+its 2 x 2 neighborhood lies in the image. It then needs color rows ``yi`` and
+``yi + 1`` of the paired frame.
+
+Bilinear filter
+~~~~~~~~~~~~~~~
+
+For each of the two rows, with ``w = xi >> 1``, ``o = xi & 1``, word ``A`` =
+word ``w`` of the row and word ``B`` = word ``w + 1``, or word ``w`` again
+when ``w = 319``:
+
+::
+
+    L0, L1 = (A.Y0, A.Y1)  if o == 0
+             (A.Y1, B.Y0)  if o == 1
+    fc     = ((o << 4) | fx) >> 1
+    h_Y    = L0 * (16 - fx) + L1 * fx
+    h_Cb   = A.Cb * (16 - fc) + B.Cb * fc
+    h_Cr   = A.Cr * (16 - fc) + B.Cr * fc
+
+With ``h0`` from row ``yi`` and ``h1`` from row ``yi + 1``, each output
+component is
+
+::
+
+    c = (h0 * (16 - fy) + h1 * fy + 128) >> 8
+
+Occlusion
+~~~~~~~~~
+
+The disparity is taken from the reciprocal by the programmed shift:
+
+::
+
+    t    = n + 4 - DISP_SHIFT
+    disp = 255                    if t < 8
+           min(255, y1 >> t)      otherwise
+
+The engine keeps, for the current depth row, the largest disparity written so
+far in each color column. Every pixel that is valid and inside, with the
+configuration valid and enabled, is checked against column ``xi``: it is
+occluded when the stored value is greater than ``disp + MARGIN``, and the
+column then keeps the larger of the two. The store starts at zero for every
+depth row, so only earlier pixels of the same depth row can occlude a pixel.
+Two pixels on one column follow each other in raster order, including back
+to back.
+
+Output fields
+~~~~~~~~~~~~~
+
+=================================================== ======== ======== =========== ========================
+Case                                                no_color occluded Y, Cb, Cr   occlusion store
+=================================================== ======== ======== =========== ========================
+configuration invalid or ``ENABLE`` clear           1        0        0           untouched
+``d == 0`` or ``Z < 4096``                          1        0        0           untouched
+not inside the image                                1        0        0           untouched
+inside, a needed row evicted                        1        computed 0           updated
+inside, both rows resident                          0        computed filtered    updated
+=================================================== ======== ======== =========== ========================
+
+A pixel whose rows have not arrived waits at the issue point and stalls the
+depth input. The engine decides residency when the pixel is issued, and
+counts a row as evicted when the first word of its replacement could be
+written before the row is read, that is within the three cycles that follow
+the issue. A row that is more than three words away from eviction when the
+depth beat is accepted, and still resident when the output appears, always
+gives a color.
+
+Registers
+---------
+
+The register file is a 32-bit AHB-Lite slave on ``hclk`` with 12 address bits.
+Only word transfers (``ahb_hsize`` = 2) at word-aligned addresses are taken.
+Reads return the whole word. Addresses not listed read as zero and ignore
+writes. ``ahb_hprot`` and ``ahb_hburst`` are ignored.
+
+========== ============ ====== ============ ==============================================
+Address    Name         Access Reset        Description
+========== ============ ====== ============ ==============================================
+0x000      ID           RO     0xC2D0010T   Identification. T is ``RADIAL_TERMS``.
+0x004      CTRL         RW     0            Bit 0 ``ENABLE``. Part of the configuration.
+0x008      COMMIT       W      0            Writing 1 to bit 0 requests a commit. Reads 0.
+0x00C      STATUS       RO     0            Bit 0 commit pending, bit 1 configuration valid.
+0x010      RAY0_X       RW     0            Signed Q11.20.
+0x014      RAY0_Y       RW     0            Signed Q11.20.
+0x018      RAY0_Z       RW     0            Signed Q11.20.
+0x01C      DCOL_X       RW     0            Signed Q11.20.
+0x020      DCOL_Y       RW     0            Signed Q11.20.
+0x024      DCOL_Z       RW     0            Signed Q11.20.
+0x028      DROW_X       RW     0            Signed Q11.20.
+0x02C      DROW_Y       RW     0            Signed Q11.20.
+0x030      DROW_Z       RW     0            Signed Q11.20.
+0x034      BASE_X       RW     0            Signed Q19.12, pixel millimeters.
+0x038      BASE_Y       RW     0            Signed Q19.12, pixel millimeters.
+0x03C      BASE_Z       RW     0            Signed Q19.12, millimeters.
+0x040      CENTER_X     RW     0            Bits [19:0], unsigned Q12.8 pixels.
+0x044      CENTER_Y     RW     0            Bits [19:0], unsigned Q12.8 pixels.
+0x048      K1           RW     0            Bits [17:0], signed Q1.16. Reads sign-extended.
+0x04C      K2           RW     0            Bits [17:0], signed Q1.16. Reads sign-extended.
+0x050      K3           RW     0            Bits [17:0], signed Q1.16. Reads sign-extended.
+0x054      OCCLUSION    RW     0            ``DISP_SHIFT`` bits [4:0], ``MARGIN`` bits [15:8].
+0x058      PAIRING      RW     0            ``PAIR_ROWS`` bits [8:0].
+========== ============ ====== ============ ==============================================
+
+Unused bits read as zero. Coefficients above ``RADIAL_TERMS`` are stored and
+read back but not used.
+
+AHB-Lite responses
+~~~~~~~~~~~~~~~~~~
+
+An OKAY transfer takes no wait state. An ERROR response takes two cycles, with
+``ahb_hreadyout`` low in the first and high in the second, and ``ahb_hresp``
+high in both. The register file gives ERROR, and changes nothing, for
+
+- a transfer of any size other than a word, or at an address that is not a
+  multiple of four,
+- a write to CTRL, COMMIT or a configuration register (0x010 to 0x058) while a
+  commit is pending.
+
+IDLE and BUSY transfers get OKAY and have no effect.
+
+Commit
+~~~~~~
+
+The registers at 0x004 and 0x010 to 0x058 form the configuration. Software
+writes them and then writes 1 to COMMIT. The commit stays pending until the
+core has loaded the set, which it does only at a depth start of frame:
+
+1. The start-of-frame beat is taken and held before the ray generator, and
+   ``depth_in_ready`` stays low while the pixels of the previous frame leave
+   the pipeline. Pixels already accepted are computed with the old set.
+2. The core loads the whole set at once, marks it valid, and lets the
+   start-of-frame pixel in. Every pixel of the new frame uses the new set.
+3. The commit stops being pending a few ``hclk`` cycles after the load.
+
+A commit written while the depth stream is between frames, at least 10 core
+cycles and 4 fabric cycles before the start-of-frame beat, is loaded at that
+frame. One written later is loaded at that frame or at the next. The loaded
+set can be read back from the registers, which cannot change while the
+commit is pending.
+
+Resets
+------
+
+==================== ===================================================================
+Event                Effect
+==================== ===================================================================
+``rst_n`` alone      The pipeline, the output queue, the row cache and the frame pairing
+                     are cleared. The configuration is marked invalid, so every pixel
+                     gives no_color until the next commit. Both streams stay not ready
+                     until the occlusion store is cleared, 1,024 cycles after reset.
+                     The register file keeps its values, and STATUS shows the set
+                     invalid. A pending commit is loaded at the next depth start of
+                     frame as usual.
+``hresetn`` alone    The registers return to their reset values and a pending commit is
+                     cancelled. The core keeps running on its loaded set, unless the
+                     reset falls inside a load, which leaves the set invalid.
+                     The first transfer after ``hresetn`` rises is taken normally.
+both                 As for each alone.
+==================== ===================================================================
+
+No port accepts a transfer while the logic behind it is in reset: the
+stream ready signals are low during a core reset and the AHB port is held in
+reset with ``hresetn``, as AHB-Lite defines it.
+
+Requests that meet
+------------------
+
+=============================================== =====================================================
+Case                                            Outcome
+=============================================== =====================================================
+A color write and a lookup on one row slot      The lookup counts the row as evicted if the write
+                                                can reach the slot before the read (see above).
+Two pixels on one occlusion column              Handled in raster order, back to back included.
+A register write against a pending commit       ERROR response, no change.
+A COMMIT write while a commit is pending        ERROR response.
+A transfer in the cycle ``hresetn`` rises       Taken normally.
+A stream beat during or right after core reset  Not accepted until ``*_ready`` rises.
+A depth start of frame while a commit is        The frame waits for the load; the previous
+pending and the previous frame is in flight     frame drains with the old set.
+=============================================== =====================================================
+
+Throughput and latency
+----------------------
+
+With the needed color rows resident and ``out_ready`` high, the engine takes
+one depth pixel per cycle, which covers 640 x 480 at 90 frames a second with
+blanking. The output of a pixel that met no stall appears on the port at most
+28 cycles after the edge on which it was accepted (26 with two radial terms).
