@@ -82,7 +82,8 @@ Color stream
 The color stream is never back-pressured once ``color_in_ready`` has risen
 after a reset. The beat with ``color_in_sof`` set is word 0 of row 0 of a new
 frame. If it arrives while a row is partly written, that row is closed as it
-stands and its unwritten words are undefined. Beats that arrive after a reset
+stands. It then counts as a complete row, for residency and for frame
+pairing, and the colors read from its unwritten words are undefined. Beats that arrive after a reset
 and before the first start of frame are accepted and dropped.
 
 The engine keeps the last 12 color rows. Rows are numbered by one count that
@@ -93,7 +94,10 @@ until the first word of the row that evicts it.
 Frame pairing
 ~~~~~~~~~~~~~
 
-At a depth start of frame the depth frame is paired with a color frame. If a
+When the start-of-frame pixel of a depth frame reaches the issue point, at
+least 18 cycles after it was accepted and later if the pipeline stalls, the
+depth frame is paired with a color frame, using the ``PAIR_ROWS`` of the
+configuration that the pixel carries. If a
 color frame has started since the last reset and fewer than ``PAIR_ROWS``
 complete color rows have been written since its start, the depth frame is
 paired with it. Otherwise it is paired with the next color frame to start.
@@ -192,8 +196,12 @@ pixels. ``RADIAL_TERMS`` (``T``, 1 to 3) coefficients ``K1`` to ``KT``
     scale = usat(65536 + ((p * r2) >> 16), 20)     # Q4.16
     ud    = sat((du * scale) >> 16, 20)
     vd    = sat((dv * scale) >> 16, 20)
-    u     = ud + CENTER_X                          # Q12.8, signed 21 bits
+    u     = ud + CENTER_X                          # Q13.8, signed 22 bits
     v     = vd + CENTER_Y
+
+A pixel for which any ``sat`` or ``usat`` from ``Xs`` onward changes its
+argument is taken as outside the image, so that a clipped coordinate never
+lands inside it. The ray additions are not counted here.
 
 Coordinates and lookup
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -206,7 +214,7 @@ The color coordinate keeps four fraction bits:
     yi = v >> 8,  fy = (v >> 4) & 15
 
 The pixel is inside when ``0 <= xi <= 638`` and ``0 <= yi <= 478``, so that
-its 2 x 2 neighborhood lies in the image. It then needs color rows ``yi`` and
+its 2 x 2 neighborhood lies in the image, and no value was clipped on the way. It then needs color rows ``yi`` and
 ``yi + 1`` of the paired frame.
 
 Bilinear filter
@@ -250,7 +258,9 @@ occluded when the stored value is greater than ``disp + MARGIN``, and the
 column then keeps the larger of the two. The store starts at zero for every
 depth row, so only earlier pixels of the same depth row can occlude a pixel.
 Two pixels on one column follow each other in raster order, including back
-to back.
+to back. The store is cleared while the previous row is processed, so after
+a start of frame that cuts a depth row short, the occluded flags of the next
+row are undefined.
 
 Output fields
 ~~~~~~~~~~~~~
@@ -269,9 +279,10 @@ A pixel whose rows have not arrived waits at the issue point and stalls the
 depth input. The engine decides residency when the pixel is issued, and
 counts a row as evicted when the first word of its replacement could be
 written before the row is read, that is within the three cycles that follow
-the issue. A row that is more than three words away from eviction when the
-depth beat is accepted, and still resident when the output appears, always
-gives a color.
+the issue. Since eviction only comes nearer with time, a pixel whose two rows
+are both resident, and more than three words away from eviction, when its
+output appears always has a color. A pixel with a row already evicted when
+its depth beat is accepted never has one.
 
 Registers
 ---------
@@ -338,7 +349,8 @@ core has loaded the set, which it does only at a depth start of frame:
    the pipeline. Pixels already accepted are computed with the old set.
 2. The core loads the whole set at once, marks it valid, and lets the
    start-of-frame pixel in. Every pixel of the new frame uses the new set.
-3. The commit stops being pending a few ``hclk`` cycles after the load.
+3. The commit stops being pending within 10 core cycles and 10 fabric cycles
+   after the load.
 
 A commit written while the depth stream is between frames, at least 10 core
 cycles and 4 fabric cycles before the start-of-frame beat, is loaded at that

@@ -1,0 +1,164 @@
+Design review
+=============
+
+Before any design work the plan was reviewed against the requirements alone.
+The review worked concrete cases through the plan step by step (ordinary
+traffic, limits, errors and mode changes, and the area, pin, timing, clock
+and power budgets) and kept only faults it could show with a failing case.
+The plan was fixed for each of them, and no requirement was eased. Rows R1
+to R10 are that review. Rows S1 to S3 come from a second review of the same
+kind, made of the flow control and the reset rules once the unit boundaries
+were fixed.
+
+The last column names the testbench run, or the layout run, that covers the
+row. ``doc/spec.rst`` carries every fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 42 8 30 15
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A pixel passes the residency check and is then held before or in the
+       SRAM read by a stall further down (output back-pressure, or a later
+       pixel waiting for its row). The color stream is never held back, so
+       the row's replacement overwrites the slot, the read is repeated and
+       returns a row 12 rows away with no_color clear.
+     - high
+     - The pipeline is split at the issue point and nothing from the issue
+       to the output queue ever stalls. A pixel issues only with a queue
+       entry reserved for it, and the issue counts a row as evicted if its
+       slot can be written within the issue-to-read distance.
+     - ``backpressure`` (``out_ready`` low for several hundred cycles while
+       color crosses a row boundary), ``lead_limit`` (color leading by
+       exactly 12 rows)
+   * - R2
+     - Frames paired by a count per stream. A core reset between the color
+       and the depth start of frame pairs depth frame m with color frame
+       m+1 for good. Without a reset, a color frame starting while depth is
+       on its last six rows flags every remaining pixel no_color although
+       its rows are resident, 3,840 pixels a frame.
+     - high
+     - One absolute color row count across frames. A depth frame pairs at
+       its start of frame with the color frame that started fewer than
+       ``PAIR_ROWS`` rows earlier, or else with the next one. Beats before
+       the first start of frame after a reset are dropped.
+     - ``frames`` (frame boundary with short color blanking),
+       ``core_reset`` (reset between the two starts of frame)
+   * - R3
+     - The macros at the row ends sat flush with the core edge, but every
+       face of the 512x32 macro carries met3 or met4 pins, which could then
+       not be reached. The channel arithmetic was wrong as well, giving
+       about 95 um where flush ends give 162.5 um.
+     - high
+     - Five equal channels of about 96.5 um per row, the end ones included,
+       an edge channel on the port-0 face, and the same clearance around
+       the occlusion macros.
+     - floorplan check in CI (keep-outs and edge clearances), global route
+       with no overflow at the macro faces
+   * - R4
+     - A core reset alone clears the shadow set while no commit is pending,
+       so every later frame runs on reset values and nothing is flagged.
+     - medium
+     - The set is marked invalid at a core reset, and every pixel carries
+       no_color while it is invalid. STATUS shows it. The automatic reload
+       first chosen here was dropped (S3).
+     - ``core_reset`` (reset alone in mid-traffic, outputs checked against
+       the programmed set after a new commit)
+   * - R5
+     - A synchronizer on the fabric reset keeps the register file in reset
+       one ``hclk`` edge after ``hresetn`` rises while ``ahb_hreadyout`` is
+       high, so the first transfer completes OKAY and is lost.
+     - medium
+     - ``hresetn`` is used directly, deasserted in step with ``hclk`` as
+       AHB-Lite defines it.
+     - ``ahb`` and ``fabric_reset`` (write and read-back in the first cycle
+       after ``hresetn`` rises)
+   * - R6
+     - The shadow set loads when the start-of-frame beat is accepted, while
+       up to 22 pixels of the old frame are still inside, so the end of a
+       frame mixes two configurations.
+     - medium
+     - With a commit pending, the start-of-frame beat waits at the entry
+       until the pipeline is empty. The single shadow set is then loaded
+       and confirmed.
+     - ``commit`` (commits in mid-stream with frames back to back, each
+       frame checked against one set)
+   * - R7
+     - ``depth_in_ready`` is registered, so on the cycle a stall rises it is
+       still high and one beat is accepted with no register to take it. A
+       row loses a pixel.
+     - medium
+     - A one-entry skid buffer in front of the ray generator, bypassed when
+       empty.
+     - ``random`` (random valid gaps and stalls, pixel count and order
+       checked)
+   * - R8
+     - The clear of the idle occlusion table gets 639 free port-0 cycles
+       between back-to-back rows, one short of 640 columns, so a stale
+       disparity can flag a false occlusion.
+     - medium
+     - The last pixel of a row writes nothing back and the clear starts on
+       that cycle, counted from the occlusion stage's own row.
+     - ``occlusion`` (back-to-back rows with a near object in the last
+       column)
+   * - R9
+     - The address ``slot x 160 + word / 2`` overflows nine bits for slots
+       3 to 5 (slot 4, word 300 gives 790, read as 278). At x = 638.5 the
+       chroma needs word 320, which is the next slot's first word or an
+       unwritten address.
+     - medium
+     - Address ``(slot mod 3) x 160 + word / 2``. At the last word of a row
+       the chroma is repeated and that bank's read is skipped.
+     - ``edges`` (every slot, and the right image edge)
+   * - R10
+     - The register file estimate assumed about 1,500 ``hclk`` flops and a
+       capture copy plus a shadow copy on ``clk``, more than its cell
+       budget, where the register map needs about 700 bits.
+     - low
+     - About 800 ``hclk`` flops, one shadow copy, seven ``clk`` chains and
+       one ``hclk`` chain of about 800 flops each.
+     - cell and flop count per unit in the first synthesis record in
+       ``runs/``
+   * - S1
+     - With ``out_ready`` registered, the queue pops one cycle after the
+       sink's handshake. A head that the sink has taken is shown again and
+       taken twice, and when ``out_ready`` falls the late pop drops a pixel
+       that was never taken.
+     - high
+     - The queue is popped with ``out_ready`` itself. Only the free-entry
+       count that feeds the issue is registered.
+     - ``backpressure``, ``random`` (``out_ready`` toggling, every pixel
+       seen exactly once and in order)
+   * - S2
+     - A configuration load stalled the common advance of the pipeline,
+       which it then waited to see empty. The pipeline never drained and
+       the load never happened.
+     - high
+     - A pending load blocks only the entry into the ray generator. The
+       later stages keep advancing and drain.
+     - ``commit`` (commit with the pipeline full and ``out_ready`` low for
+       a while)
+   * - S3
+     - The automatic reload after a core reset kept a commit pending, so
+       software writes got ERROR, and it could load a set that software had
+       only half written.
+     - medium
+     - No automatic reload. The set stays invalid, STATUS shows it, and
+       only a software commit loads it.
+     - ``core_reset`` (STATUS after the reset, then a commit),
+       ``fabric_reset``
+
+The review also recomputed figures and found them sound: the ray and
+projection algebra with the focal lengths folded in, the bilinear neighbours
+for interior even and odd x, the latency of 24, 26 and 28 cycles for one,
+two and three radial terms (no margin at three), the half-cycle SRAM read
+paths with about 5 ns to spare at the slow corner (on the typical-only SRAM
+model, so an estimate), the core of about 6.9 mm2 at 45%, a clock insertion
+of about 3 ns over the longest 3.6 mm run, a static drop under 10 mV with
+met5 supply pins, and a 1.6 um met4 strap between reserved tracks 3.68 um
+apart.

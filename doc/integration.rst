@@ -1,0 +1,170 @@
+Integration notes
+=================
+
+The c2d block is a flat sky130hd hard macro, about 3.2 x 2.1 mm, that
+registers the color stream of the camera onto the depth stream. It sits
+between the depth engine and the DMA writer, takes the ISP scaler's color
+output, and is programmed over AHB-Lite. These notes say what the chip must
+provide and what it gets. Ports, registers and behaviour are specified in
+``doc/interface.rst``, and the design in ``doc/spec.rst``.
+
+Sizes and timing figures here are plan estimates until the routed block has
+been signed off. The records in ``runs/`` hold the measured values.
+
+Clocks and resets
+-----------------
+
+=========== ====================================================================
+Pin         What the chip provides
+=========== ====================================================================
+``clk``     75 MHz core clock. In scan shift, 25 MHz from the tester.
+``hclk``    50 MHz fabric clock, asynchronous to ``clk``. 25 MHz in scan shift.
+``rst_n``   Core reset, active low. It may be asserted and released at any
+            time, because it is synchronized inside.
+``hresetn`` Fabric reset, active low. It must be released in step with
+            ``hclk``, as AHB-Lite requires, because the block uses it
+            directly and takes a transfer in the first cycle after it.
+=========== ====================================================================
+
+The block's core clock tree is built to at most 3.5 ns of insertion delay
+and 0.6 ns of skew at the slow corner. The chip balances the depth engine,
+the ISP scaler and the DMA writer against the measured insertion, so that
+their flops see the same clock edge as the block's port registers.
+
+After ``rst_n`` the block clears its occlusion tables for 1,024 cycles
+before either stream's ready rises. A core reset alone leaves the
+configuration invalid (STATUS bit 1 low), and every pixel then comes out
+with no_color until software commits a set again. A fabric reset alone
+returns the registers to their reset values and leaves the core running on
+its loaded set.
+
+Port timing
+-----------
+
+Every port is timed against the mean arrival of its clock at the block's
+registers. The external delays below are the specification's, the same in
+both directions, with a minimum of zero for hold. The time left inside is the
+period less the external delay and the setup uncertainty. The constraints
+assume each input is driven by a ``sky130_fd_sc_hd__buf_4`` and each output
+loaded with 15 fF.
+
+============= ===================== ====== ============== ===============
+Interface     Ports                 Clock  External delay Left inside
+============= ===================== ====== ============== ===============
+depth in      ``depth_in_*``        clk    5.3 ns         7.6 ns
+color in      ``color_in_*``        clk    6.7 ns         6.2 ns
+output        ``out_*``             clk    6.0 ns         6.9 ns
+AHB-Lite      ``ahb_*``             hclk   10.0 ns        9.4 ns
+============= ===================== ====== ============== ===============
+
+``depth_in_ready``, ``color_in_ready``, ``out_valid``, ``out_data`` and
+``out_sof`` come straight from registers. ``out_ready`` drives the output
+queue's pop, so the DMA writer sees no combinational path back to it.
+
+Pins:
+
+========= ===========================================================
+Edge      Pins
+========= ===========================================================
+west      ``depth_in_*`` and ``color_in_*``, at mid-height
+east      ``out_*``, at mid-height
+north     ``ahb_*``, ``hclk`` and ``hresetn``, near the middle
+south     ``clk`` in the middle, ``rst_n``, ``scan_en``, ``test_mode``,
+          ``scan_in[7:0]`` and ``scan_out[7:0]``
+========= ===========================================================
+
+Programming
+-----------
+
+The configuration is written over AHB-Lite and takes effect at a depth start
+of frame. Only word transfers at word addresses are taken. Others get a
+two-cycle ERROR response.
+
+1. Read STATUS. While bit 0 (commit pending) is set, wait, because writes to
+   the configuration are refused with ERROR until the pending commit has
+   been loaded.
+2. Write CTRL and the configuration registers from 0x010 to 0x058.
+3. Write 1 to COMMIT.
+4. Poll STATUS until bit 0 is clear. Bit 1 (configuration valid) must then
+   be set. The set is loaded at the next depth start of frame, so the poll
+   lasts until the depth engine starts a frame.
+
+The loaded set can be read back from the registers. After a core reset
+alone, the registers still hold the last values, and writing 1 to COMMIT is
+enough to load them again. After a fabric reset every register must be
+written again.
+
+ID (0x000) reads ``0xC2D0010T``, where ``T`` is the block's
+``RADIAL_TERMS``. The lens coefficients above ``T`` are stored but unused.
+
+What the block expects of its neighbours
+----------------------------------------
+
+* The depth engine must tolerate ``depth_in_ready`` low for long stretches:
+  while a color row has not arrived, while the DMA writer holds
+  ``out_ready`` low, while a commit drains the pipeline at a start of frame,
+  and for 1,024 cycles after a core reset. It marks pixel (0, 0) of each
+  frame with ``depth_in_sof``.
+* The ISP scaler must keep up without back-pressure. Once
+  ``color_in_ready`` has risen it stays high until the next core reset, and
+  the block takes a beat on every cycle that ``color_in_valid`` is high.
+* Color must lead depth by enough rows to cover the lens and parallax
+  envelope, but the block keeps only the last 12 rows. Pixels whose rows are
+  late stall the depth input, and pixels whose rows have been evicted come
+  out with no_color. ``PAIR_ROWS`` sets how far a color frame may have run
+  ahead and still pair with the depth frame that starts next.
+* The DMA writer may drive ``out_ready`` in any pattern. One depth pixel per
+  cycle is sustained while ``out_ready`` stays high.
+* The AHB-Lite master sees no wait state on an OKAY transfer.
+  ``ahb_hprot`` and ``ahb_hburst`` are ignored.
+* In functional operation ``scan_en`` and ``test_mode`` are held low.
+
+Test
+----
+
+The block has full scan with eight chains: ``scan_in[0]`` to ``scan_in[6]``
+on ``clk`` and ``scan_in[7]`` on ``hclk``, about 800 flops each, each ending
+on the ``scan_out`` bit of the same index. ``scan_en`` shifts the chains and
+opens every clock gate. ``test_mode`` gives the tester direct control of the
+core reset through ``rst_n``. During shift and capture, ``test_mode`` is high
+and both ``rst_n`` and ``hresetn`` are held high. Shift runs at 25 MHz on
+both clocks. Capture runs at the functional periods. The SRAM macros are not
+scanned.
+
+Physical view
+-------------
+
+* The abstract obstructs met1 to met4 over the block, except the reserved
+  met4 tracks. Over the standard-cell area every fourth met4 track, 3.68 um
+  apart, is left empty for chip nets that cross the block. Only the tracks
+  in the five macro channels of each row run the full height, about 26 per
+  channel, since the macros block the rest.
+* The supply pins are the block's met5 straps. met5 over the block carries
+  nothing else, so the chip must not route signals there. The chip grid
+  connects to these straps.
+* The block's static drop is held to 2% (36 mV) per rail, measured from its
+  met5 pins, with 5 mW per 512x32 macro and 2 mW per 1024x8 macro. The
+  chip's own drop to those pins adds to it and must be budgeted at the chip
+  level.
+* The SRAM macros have a typical Liberty view only, so the block's timing
+  through them is an estimate, derated by 10%.
+
+Hand-off views
+--------------
+
+The Makefile builds every view below from a clean checkout. None is
+committed.
+
+================== =================================================================
+View               Content
+================== =================================================================
+GDS                routed block with the SRAM macros merged
+LEF                abstract with the reserved met4 tracks open and met5 supply pins
+Liberty            block timing at the slow and fast corners
+netlist            final routed netlist with the scan chains stitched
+SPEF               parasitics at the slow and fast corners
+SDC                one per mode: ``func``, ``shift`` and ``capture``
+rule record        one page with the manufacturability rules as measured on the
+                   routed block: routing layers, clock trunk layers, pin-access
+                   padding and the reserved met4 tracks
+================== =================================================================

@@ -1,0 +1,452 @@
+Color-to-depth registration engine
+==================================
+
+The c2d engine sits between the depth engine and the DMA writer of a
+robotics RGB-D camera. For every depth pixel it works out where that pixel
+lands in the color image and returns the color seen there, filtered from the
+four nearest color pixels. It is one flat sky130hd block at level ``c2d``,
+clocked at 75 MHz, with about 38,000 standard cells and ten SRAM macros.
+What is seen at the ports and in the registers, with the arithmetic bit for
+bit, is specified in ``doc/interface.rst``. This note is the plan behind it:
+the pipeline, the memories, the clocks, test, power and the floorplan.
+
+Like the back mapping of *VLSI Design and Implementation for Barrel
+Distortion Correction* (section 2.1.2), we walk the output raster and compute
+for each pixel the coordinate it reads from the source image. Unlike a lens
+corrector, our source coordinate comes from a 3D point, so the chain is ray,
+projection, reciprocal, perspective and lens distortion before the lookup.
+
+The number of radial lens terms is the parameter ``RADIAL_TERMS`` (1 to 3,
+planned 2). It changes the area and the latency, never the throughput.
+
+All cell, flop, area and timing figures below are estimates from the plan.
+They will be replaced by the first synthesis and the first placed layout,
+and the records in ``runs/`` carry the measured values.
+
+Units
+-----
+
+================ =================== ==================================================
+Unit             Module              Job
+================ =================== ==================================================
+ray generator    ``c2d_raygen``      skid buffer, pixel and row counters, the ray of
+                                     the pixel entering the pipeline
+projection       ``c2d_project``     X, Y, Z from depth, ray and baseline, then the
+                                     perspective products du and dv, and the disparity
+reciprocal       ``c2d_recip``       leading-one normalization, seed table, one Newton
+                                     step (instanced inside ``c2d_project``)
+distortion       ``c2d_distort``     radial polynomial by Horner's rule, scale,
+                                     principal point
+row cache        ``c2d_row_cache``   color write side, frame pairing, residency,
+                                     issue, the eight cache macros
+bilinear         ``c2d_bilinear``    sample select, horizontal then vertical filter
+occlusion        ``c2d_occlusion``   per-column disparity store in two macros
+output           ``c2d_out``         eight-entry output queue with a registered head
+register file    ``c2d_regs``        AHB-Lite slave on ``hclk``, commit request
+commit crossing  ``c2d_cfg_sync``    commit handshake, load sequence, shadow set
+================ =================== ==================================================
+
+The SRAMs, the clock gate cell and the synchronizers sit behind wrappers of
+their own: ``c2d_sram_512x32``, ``c2d_sram_1024x8``, ``c2d_clock_gate``
+(``sky130_fd_sc_hd__sdlclkp``), ``c2d_sync`` (two flops) and
+``c2d_reset_sync``.
+
+The ray generator keeps the ray of the current pixel and adds a per-pixel
+increment along a row, or a per-row increment to the ray of the row's first
+pixel at a row start. This is the incremental scheme that *Design and
+Implementation of a Low-Complexity Real-Time Barrel Distortion Corrector for
+Wide-Angle Cameras* (section III.1) uses for its radius term in raster order.
+The pixel coordinates therefore never pass through a multiplier.
+The depth intrinsics and the rotation are folded into the start ray and the
+two increments, and the color focal lengths into the ray and the baseline, so
+that X/Z and Y/Z come out in color pixels.
+
+Pipeline
+--------
+
+One depth pixel enters per cycle. A stage is one register bank, and stage
+``cK`` is loaded at edge ``E(K-1)`` after the accept edge ``E0``. Every
+multiplier is split by hand across its unit's stages. Synthesis may not
+retime them, and every stage must close 13.333 ns at the slow corner with the
+setup uncertainty, 5% OCV and scan flops, which leaves about 9 ns of logic.
+
+=============================== =========================== ============================
+Unit                            Stages with two terms       Cycles
+=============================== =========================== ============================
+ray generator                   c1                          1
+projection X, Y, Z              c2, c3                      2
+reciprocal n, m, y0, e, y1      c4 to c8                    5
+perspective du, dv              c9, c10                     2
+distortion                      c11 to c18                  4 + 2 x ``RADIAL_TERMS``
+lookup L1, split and bounds     c19                         1
+lookup L2, residency and issue  c20                         1
+SRAM read                       c21 (macro), c22 (data)     2
+select and bilinear             c23 to c25                  3
+output queue head               c26                         1
+=============================== =========================== ============================
+
+The distortion unit spends two stages on r2, two on each of the
+``RADIAL_TERMS`` products with r2 (the Horner steps and the scale), and two
+on the scaled coordinates and the principal point.
+The total is 22 + 2 x ``RADIAL_TERMS`` cycles:
+
+============== =========== ============ ================ ========================
+RADIAL_TERMS   Distortion  Issue (L2)   Queue head       Accept to output
+============== =========== ============ ================ ========================
+1              c11 to c16  c18          c24              24 cycles
+2              c11 to c18  c20          c26              26 cycles
+3              c11 to c20  c22          c28              28 cycles
+============== =========== ============ ================ ========================
+
+The output handshake of a pixel that met no stall happens at edge ``E26``
+with two terms. The specification's bound is 28, so three terms leave no
+margin and no stage can be added anywhere without taking one out elsewhere.
+
+With its rows resident and ``out_ready`` high, the engine takes one depth
+pixel per cycle. A 640 x 480 frame at 90 frames a second needs 27.6 million
+pixels a second, 37% of the cycles at 75 MHz, so blanking and short stalls
+are absorbed. The sustained workload run must show at least 0.95 pixels per
+cycle over 64 rows with color leading by the full envelope. A cycle is lost
+only while the pipeline waits for a color row, for room at the output or for
+a commit to drain.
+
+Flow control
+------------
+
+The pipeline is split at the issue point, stage L2, where the pixel's
+residency is decided and its SRAM read addresses are driven.
+
+* From c1 to L2 every register advances together on one advance signal.
+  Bubbles advance too. The advance is low only when L2 holds a pixel that
+  cannot issue, either because one of its color rows has not arrived yet or
+  because the output queue has no room reserved for it.
+* From L2 to the output queue nothing ever stalls. The SRAM read, the
+  occlusion loop and the bilinear filter run on a fixed schedule, so a
+  residency decision taken at the issue still holds when the read happens.
+* A pixel is issued only when the queue can take it together with every
+  pixel already in flight. Six pixels can be in flight from L2 to the queue,
+  and the queue holds eight, which leaves two for the room signal being
+  registered.
+* The queue is popped by ``out_ready`` itself on every edge with
+  ``out_valid`` high. Only the free-entry count that feeds the issue is
+  registered. When the queue is empty a pixel goes straight into the head
+  register, so the latency above holds.
+* ``depth_in_ready`` is registered, so one more beat can arrive on the cycle
+  the advance falls. A one-entry skid buffer in front of c1 takes it, and is
+  bypassed when empty.
+* Entry into c1 is blocked during reset and the occlusion table clear, and
+  during a configuration load. A pending load holds only the start-of-frame
+  beat at the entry. The stages behind it keep advancing and drain.
+
+No input port reaches an output port or the stall logic combinationally.
+``out_ready`` drives only the queue's pop, and the issue sees the registered
+free-entry count. Every stage register bank of eight or more flops is
+clocked through ``c2d_clock_gate``, enabled by its own load condition.
+
+Special inputs (depth 0, Z below 1 mm, a coordinate outside the
+image, an invalid or disabled configuration) and the saturation of every
+intermediate value are given in ``doc/interface.rst``. The reference model
+in ``model/`` follows them.
+
+Memories
+--------
+
+Color row cache
+~~~~~~~~~~~~~~~
+
+The cache holds the last 12 color rows of 320 words each. We split it into
+four banks by row parity and word parity, so that the four words that a
+lookup needs always sit in four different banks. Each bank is two
+``sky130_sram_2kbyte_1rw1r_32x512_8`` macros and holds six row slots of 160
+words. Port 0 of every macro writes the color stream, port 1 reads.
+
+Color rows carry one absolute count ``R`` that runs on across frames, and
+word ``w`` is the beat's position in its row. The mapping is:
+
+================ ======================================================
+Item             Rule
+================ ======================================================
+bank             row parity ``R mod 2``, word parity ``w mod 2``
+slot             ``(R mod 12) >> 1``, 0 to 5
+macro            0 for slots 0 to 2, 1 for slots 3 to 5
+address          ``(slot mod 3) x 160 + (w >> 1)``, at most 479
+================ ======================================================
+
+A lookup at ``(xi, yi)`` reads words ``w = xi >> 1`` and ``w + 1`` from the
+rows of ``yi`` and ``yi + 1``, one macro per bank, 128 bits in all. At
+``w = 319`` there is no next word, so that bank skips its read and the
+filter repeats the chroma of word ``w``.
+
+The write side takes one word per beat and is never back-pressured once
+``color_in_ready`` has risen. The residency rule follows from the slots:
+
+* Writing the first word of row ``R`` evicts row ``R - 12`` from the same
+  slot.
+* A row is resident from the cycle after its last word is written until the
+  first word of its replacement.
+* A pixel whose row has not arrived waits at L2 and stalls the pipeline
+  ahead of it.
+* L2 treats a row as evicted when its replacement's first word could be
+  written before the read, within the three cycles after the issue. The
+  pixel then gets no_color.
+
+A depth frame is paired at its start of frame with the color frame that
+started fewer than ``PAIR_ROWS`` complete rows earlier, or else with the next
+color frame. The pixel at ``yi`` then needs two absolute rows, counted from
+the first row of its paired frame. Beats of either stream before its first
+start of frame after a reset are accepted and dropped.
+
+Occlusion store
+~~~~~~~~~~~~~~~
+
+The store keeps the largest disparity claimed so far in each color column
+for the current depth row. It uses two ``sky130_sram_1kbyte_1rw1r_8x1024_8``
+macros, one per depth-row parity.
+
+* The active table is read on port 1 and written back on port 0 one cycle
+  later with the larger of the stored and the new disparity.
+* A pixel in the same column as the pixel just ahead of it takes the
+  written-back value by forwarding, because the read and the write-back of
+  that column fall in the same cycle.
+* The other table is cleared on port 0, one word per cycle, counted from the
+  occlusion stage's own row. The last pixel of a row writes nothing back,
+  since no later pixel of that row reads the table, and the clear starts on
+  that cycle. Back-to-back rows then leave exactly 640 clear cycles.
+* After a core reset both tables are cleared over 1,024 cycles before either
+  stream's ready rises.
+
+Configuration and reset
+-----------------------
+
+The register file holds 20 configuration words (about 500 bits) and the ID,
+COMMIT and STATUS registers, on ``hclk``. The core runs on one shadow copy of
+the configuration in ``c2d_cfg_sync``, loaded only between frames.
+
+* Software writes the configuration and then writes 1 to COMMIT. The commit
+  request is a level that crosses to ``clk`` through ``c2d_sync``, and the
+  acknowledge and the set's valid bit come back the same way. While a commit
+  is pending, writes to CTRL, COMMIT and the configuration words get an
+  ERROR response and change nothing, so the held values are stable whenever
+  the core samples them.
+* With a commit pending, the next depth start-of-frame beat is held at the
+  entry of c1. The pixels already inside drain with the old set. When the
+  pipeline is empty the core loads the whole shadow set at once, waits one
+  synchronizer delay (three cycles), and acknowledges only if the request is
+  still high. A request that fell in that window came from a fabric reset,
+  and the set is left invalid.
+* While the set is invalid or ``ENABLE`` is clear, every pixel passes with
+  no_color set.
+
+A reset of one domain alone does the following:
+
+=========== ==================================================================
+Reset       Effect
+=========== ==================================================================
+``rst_n``   The pipeline, the queue, the row cache, the frame pairing and the
+            shadow set are cleared and the set is marked invalid. Both stream
+            ready signals stay low until the occlusion tables are clear.
+            Nothing is reloaded automatically. STATUS shows the set invalid
+            and only a software commit loads it again.
+``hresetn`` The registers return to their reset values and a pending commit is
+            cancelled. The core keeps its loaded set, unless the reset fell
+            inside a load, which leaves the set invalid.
+=========== ==================================================================
+
+``rst_n`` is asserted asynchronously and released through
+``c2d_reset_sync``. ``hresetn`` is used directly, as AHB-Lite defines it,
+deasserted in step with ``hclk``, so the first transfer after it is taken by
+logic that is already out of reset. A synchronizer there would drop that
+transfer.
+
+Clocks
+------
+
+=========== ========== ========== ========== =================================
+Clock       func       capture    shift      Loads
+=========== ========== ========== ========== =================================
+``clk``     13.333 ns  13.333 ns  40 ns      about 5,400 flops, the clock
+                                             gates, 20 SRAM clock pins
+``hclk``    20 ns      20 ns      40 ns      register file, about 800 flops
+=========== ========== ========== ========== =================================
+
+The two clocks are asynchronous. Setup is checked at ss, 1.60 V, 100 C with
+5% OCV and an uncertainty of 0.4 ns on ``clk`` and 0.6 ns on ``hclk``. Hold
+is checked at ss and ff with 50 ps.
+
+The crossings are few and named:
+
+=========================== ============== ==============================================
+Signal                      Direction      Crossing
+=========================== ============== ==============================================
+commit request              hclk to clk    ``c2d_sync``, two flops
+commit acknowledge          clk to hclk    ``c2d_sync``
+configuration valid         clk to hclk    ``c2d_sync``, read as STATUS bit 1
+held configuration          hclk to clk    sampled by the load without a synchronizer
+=========================== ============== ==============================================
+
+The held configuration needs a timing exception: a maximum delay of one
+``clk`` period with clock latency ignored, and no hold check. The values
+cannot change while the request is high, and the load comes at least two
+``clk`` edges after the synchronized request rose, so one period bounds the
+settling time with margin.
+
+Core clock tree targets, at the slow corner:
+
+* insertion delay at most 3.5 ns and skew at most 0.6 ns, so that the
+  camera-pipeline neighbours on the stream ports can be balanced to it
+* the SRAM clock pins balanced against the flops
+* the trunk, from the root to the last buffer level before the leaves, on
+  met3 and met4 only
+
+``clk`` enters on the south edge through the middle channel and the trunk
+runs east and west along the centre band, with branches down the macro
+channels to the SRAM clock pins. The longest run is about 3.6 mm, which the
+plan puts at about 3 ns of insertion, close to the limit. ``hclk`` is local
+to the register file under the AHB pins and has no insertion target.
+
+Test
+----
+
+The block has full scan. Every flop is a scan flop and every clock gate
+takes ``scan_en`` on its test enable, so gated banks shift.
+
+* Seven chains on ``clk`` and one on ``hclk``, about 800 flops each, so no
+  chain mixes clocks. They are stitched by location after the first global
+  placement.
+* ``test_mode`` bypasses the core reset synchronizer, so the tester drives
+  the core reset from ``rst_n``. ``hresetn`` needs no bypass.
+* Shift runs at 25 MHz on both clocks. Capture uses the functional periods.
+* The RTL carries ``scan_en``, ``test_mode``, ``scan_in[7:0]`` and
+  ``scan_out[7:0]``, with ``scan_out`` tied low until the flow stitches the
+  chains.
+
+A scan shift simulation through every chain runs as one of the project's own
+checks. The macros are not scanned.
+
+Power
+-----
+
+The grid uses met1 rails, met4 straps over the standard cells and met5
+straps over the whole core, macros included. The met5 straps reach the
+SRAMs' met4 supply rings, and the block's supply pins are met5 straps. met5
+carries nothing else.
+
+Over the standard-cell area every fourth met4 track (3.68 um apart) is left
+empty for chip nets that cross the block. The met4 straps are 1.6 um wide on
+a pitch that is a multiple of 3.68 um, so they always fall between two
+reserved tracks and never cover one.
+
+The static drop must stay within 2% (36 mV) on each rail, with 5 mW per
+512x32 macro and 2 mW per 1024x8 macro (44 mW for the ten). The plan
+estimates under 10 mV with the met5 pins. The logic's share comes from the
+activity of the sustained workload run.
+
+Size and floorplan
+------------------
+
+The cell budget at ``RADIAL_TERMS`` = 2, to be replaced by the first
+synthesis:
+
+================================= ============
+Unit                              Cells
+================================= ============
+register file, crossing, shadows  3,700
+ray generator                     1,500
+projection and perspective        9,000
+reciprocal                        4,300
+distortion                        11,500
+row cache control                 2,000
+bilinear                          3,000
+occlusion                         800
+delay registers and output queue  2,200
+total                             38,000
+================================= ============
+
+Each radial term adds about 3,000 cells to the distortion unit, so one term
+gives about 35,000 and three about 41,000.
+
+Utilization is taken as the flow defines it: all instance area, macros
+included, over the core area. The outline is derived from that:
+
+* macros: 8 x 683.1 x 416.54 um plus 2 x 455.3 x 446.46 um, 2.683 mm2
+* cells: about 38,000 at about 11 um2, 0.42 mm2
+* core at 45%: 3.10 / 0.45 = 6.90 mm2, and at 3:2 that is about
+  3,216 x 2,144 um
+
+Three radial terms would raise the starting utilization at this outline to
+about 45.5%, and one term would lower it to about 44.5%.
+
+Counting cells alone over the area outside the macros would give 3.6 mm2,
+about 2,320 x 1,550 um, in which the macros cannot be placed at all. Only
+three cache macros fit across that width, so the eight need three rows, and
+the two occlusion macros fit no remaining slot with their channels.
+
+The floorplan follows the data from west to east:
+
+* A north row of four cache macros holds the even-row banks, mirrored so
+  that port 1 faces south. A south row of four holds the odd-row banks with
+  port 1 facing north. Port 0 faces the core edge, where the write bus runs,
+  and two read address bits sit on that face too. From west to east each
+  row holds the word-parity 0 bank (macro 0, then macro 1) and then the
+  word-parity 1 bank.
+* Every face of these macros carries pins, so no macro sits flush with the
+  core edge. Four macros take 2,732.4 um of the 3,216 um width, which leaves
+  five equal channels of about 96.5 um, the two at the ends included.
+* A channel of the same width runs between each row and the core edge for
+  the write bus. The centre band between the rows is then
+  2,144 - 2 x (96.5 + 416.54), about 1,118 um tall. The die adds 5 um
+  around the core.
+* The band holds the logic in data-flow order: input, ray generator,
+  projection, reciprocal and distortion in the west half, the row cache
+  control and the bilinear unit at the centre where the read buses
+  converge, and the occlusion macros, the occlusion unit and the output in
+  the east.
+* The two occlusion macros stand side by side at the east end of the band,
+  centred in its height, with port 1 facing north. Their faces carry pins on
+  all sides too, so they keep a 96.5 um channel between them and to the east
+  core edge, and about 336 um above and below. Together they take about
+  1,200 um of the band's length.
+* Cells with six or more pins get one site of placement padding on each side
+  for pin access.
+
+Pins:
+
+========= ================================================== =========================
+Edge      Pins                                               Position
+========= ================================================== =========================
+west      ``depth_in_*``, ``color_in_*``                     mid-height, in the band
+east      ``out_*``                                          mid-height, in the band
+north     ``ahb_*``, ``hclk``, ``hresetn``                   over the middle channel,
+                                                             register file below
+south     ``clk``                                            middle channel
+south     ``rst_n``, ``scan_en``, ``test_mode``,             beside ``clk``
+          ``scan_in``, ``scan_out``
+========= ================================================== =========================
+
+Known risks
+-----------
+
+* The macros take most of the outline. The 128-bit read bus from the four
+  banks must converge on the bilinear unit at the centre of the band, and
+  the channels it crosses lose a quarter of their met4 tracks to the
+  reserved ones. Macro met4 pins that fall on or next to a reserved track
+  are the first place to look for access faults.
+* The occlusion read, compare and write-back is a fixed one-cycle loop with
+  same-column forwarding. It cannot be pipelined further without changing
+  the forwarding.
+* The 28-cycle bound leaves no margin at three radial terms, so no
+  multiplier can spread into an extra stage to meet timing.
+* The clock trunk detours around the macros on met3 and met4 only. Holding
+  3.5 ns of insertion with the plan's estimate of about 3 ns is the main
+  clock risk.
+* The SRAM read data arrives after the falling edge and is captured half a
+  cycle later. The plan gives about 5 ns to spare at the slow corner, but the
+  kit has a typical Liberty view only, so every SRAM timing figure is an
+  estimate and carries the 10% derate.
+* About 95 pins on the north edge need roughly 90 um at one pin per two
+  met2 tracks, nearly the whole middle channel. Spread any wider, their nets
+  share the north edge channel with the write bus.
+* The occlusion macros sit at mid-height of the east end, between the
+  output queue and the ``out_*`` pins. The output nets either pass through
+  the 96.5 um channel east of them or go round them, so the output budget
+  of 6.9 ns inside the block must be checked on the first placement.

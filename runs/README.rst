@@ -1,0 +1,53 @@
+Run records
+===========
+
+We keep one table of every run that reached a stage worth comparing, and a
+short record of each run that decided something, failed runs included.
+Logs, databases and reports stay in ``build/`` and are never committed, so
+the record carries the lines that matter.
+
+The table
+---------
+
+``runs/table.csv`` has one row per run, appended in order:
+
+=============== ==============================================================
+Column          Content
+=============== ==============================================================
+run             name of the run, also the name of its record if it has one
+commit          short hash of the checkout that was run
+radial_terms    ``RADIAL_TERMS`` of the build
+stage           last stage reached: synth, floorplan, place, cts, route,
+                signoff
+wns_ns          worst setup slack over all modes and corners
+tns_ns          total negative setup slack
+hold_ns         worst hold slack
+overflow        global route overflow, in tracks
+drc             detailed route DRC count
+area_um2        standard-cell area, macros excluded
+=============== ==============================================================
+
+A figure that the run did not reach is left empty, never zero. Figures that
+rest on the typical-only SRAM view are marked as estimates in the record.
+
+``runs/signoff.csv`` is separate. It is written by the sign-off command with
+``--record`` after a change that moves the main figures, and then committed.
+CI cannot write it.
+
+Records
+-------
+
+A run that decided something gets ``runs/NAME.rst``, where ``NAME`` is its
+name in the table. The record is short:
+
+* what was run, on which commit, and with which settings changed
+* the failing paths or the sign-off report's lines, quoted
+* the diagnosis and the fix that followed
+* a before-and-after table of the figures that moved
+* what failed or was left unchecked
+
+The first synthesis record also gives the cell and flop count per unit,
+against the budget in ``doc/spec.rst``.
+
+The layout picture that the README shows is ``runs/layout.png``, taken from
+the latest routed run.
