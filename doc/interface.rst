@@ -99,7 +99,8 @@ least 18 cycles after it was accepted and later if the pipeline stalls, the
 depth frame is paired with a color frame, using the ``PAIR_ROWS`` of the
 configuration that the pixel carries. If a
 color frame has started since the last reset and fewer than ``PAIR_ROWS``
-complete color rows have been written since its start, the depth frame is
+complete color rows (rows whose last word was accepted two edges earlier or
+more, or that a later row has closed) have been written since its start, the depth frame is
 paired with it. Otherwise it is paired with the next color frame to start.
 Color row ``y`` of a depth frame is the ``y``-th row of its paired color
 frame, counted on the common row count, so a color frame shorter than 480
@@ -258,9 +259,9 @@ occluded when the stored value is greater than ``disp + MARGIN``, and the
 column then keeps the larger of the two. The store starts at zero for every
 depth row, so only earlier pixels of the same depth row can occlude a pixel.
 Two pixels on one column follow each other in raster order, including back
-to back. The store is cleared while the previous row is processed, so after
-a start of frame that cuts a depth row short, the occluded flags of the next
-row are undefined.
+to back. The store of a row is cleared while the previous row is processed.
+After a start of frame that cuts a depth row short, the first pixel of the new
+frame that uses the store waits for that clear, up to 640 cycles.
 
 Output fields
 ~~~~~~~~~~~~~
@@ -276,13 +277,14 @@ inside, both rows resident                          0        computed filtered  
 =================================================== ======== ======== =========== ========================
 
 A pixel whose rows have not arrived waits at the issue point and stalls the
-depth input. The engine decides residency when the pixel is issued, and
-counts a row as evicted when the first word of its replacement could be
-written before the row is read, that is within the three cycles that follow
-the issue. Since eviction only comes nearer with time, a pixel whose two rows
-are both resident, and more than three words away from eviction, when its
-output appears always has a color. A pixel with a row already evicted when
-its depth beat is accepted never has one.
+depth input. The engine decides residency on the edge at which the pixel
+leaves the issue point. Its upper row counts as evicted if the first word of
+the row that replaces it was accepted on an earlier edge, and its lower row
+counts as arrived if its last word was accepted two edges earlier or more, or
+a later row has started. Since eviction only comes nearer with time, a pixel
+whose two rows are both resident, and more than three words away from
+eviction, when its output appears always has a color. A pixel with a row
+already evicted when its depth beat is accepted never has one.
 
 Registers
 ---------

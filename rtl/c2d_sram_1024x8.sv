@@ -1,0 +1,39 @@
+// Wrapper for one 1024x8 kit SRAM, port 0 writing and port 1 reading.
+module c2d_sram_1024x8 (
+    input  logic        clk,
+    input  logic        write_enable,
+    input  logic [9:0]  write_address,
+    input  logic [7:0]  write_data,
+    input  logic        read_enable,
+    input  logic [9:0]  read_address,
+    output logic [7:0]  read_data
+);
+
+  // MACRO
+  // Read data is valid only in the cycle after the read, between the falling
+  // edge and the next rising edge.
+  sky130_sram_1kbyte_1rw1r_8x1024_8 #(
+      .VERBOSE(0)
+  ) u_macro (
+      .clk0  (clk),
+      .csb0  (~write_enable),
+      .web0  (1'b0),
+      .wmask0(1'b1),
+      .addr0 (write_address),
+      .din0  (write_data),
+      .dout0 (),
+      .clk1  (clk),
+      .csb1  (~read_enable),
+      .addr1 (read_address),
+      .dout1 (read_data)
+  );
+
+  // CHECKS
+  // One address read and written in the same cycle gives undefined read data.
+  property no_read_during_write;
+    @(posedge clk) !(write_enable && read_enable && write_address == read_address);
+  endproperty
+  assert property (no_read_during_write)
+    else $error("c2d_sram_1024x8: read and write of address %0d in one cycle", read_address);
+
+endmodule
