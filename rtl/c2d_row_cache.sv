@@ -233,7 +233,7 @@ module c2d_row_cache (
   logic [2:0][8:0] even_address;
   logic [2:0][8:0] odd_address;
   logic [3:0]      row12;
-  logic [2:0]      row_mod3_sum;
+  logic [3:0]      row_mod3_sum;  // reaches 10
   logic [1:0]      row_quarter_mod3;
 
   assign l1_word   = l1_column[9:1];
@@ -246,7 +246,7 @@ module c2d_row_cache (
   end
 
   // row mod 12 from (row / 4) mod 3, using 4 = 1 modulo 3
-  assign row_mod3_sum     = {1'b0, l1_row[3:2]} + {1'b0, l1_row[5:4]} + {1'b0, l1_row[7:6]} + {2'b0, l1_row[8]};
+  assign row_mod3_sum     = {2'b0, l1_row[3:2]} + {2'b0, l1_row[5:4]} + {2'b0, l1_row[7:6]} + {3'b0, l1_row[8]};
   assign row_quarter_mod3 = 2'(row_mod3_sum % 3);
   assign row12            = {row_quarter_mod3, l1_row[1:0]};
 
