@@ -1,0 +1,1649 @@
+`timescale 1ns/1ps
+
+module c2d_tb;
+
+  // SIZES
+  localparam int ROW_PIXELS = 640;
+  localparam int ROW_WORDS = 320;
+  localparam int CACHE_ROWS = 12;
+  localparam int SPARE_WORDS = 3;
+  localparam int CASES = 4;
+  localparam int MAX_PIXELS = 64 * ROW_PIXELS;
+  localparam int MAX_COLOR_ROWS = 480;
+  localparam int MAX_COLOR_WORDS = MAX_COLOR_ROWS * ROW_WORDS;
+  localparam int MAX_REGS = 64;
+  localparam int ROW_TABLE = 4096;
+  localparam int FRAME_TABLE = 64;
+  localparam int GATE_LEAD = SPARE_WORDS + 1;
+  localparam int INIT_LIMIT = 1024 + 64;
+  localparam int PAIR_SETTLE = 128;
+
+  // CASES
+  localparam int WORKLOAD = 0;
+  localparam int EDGES = 1;
+  localparam int SECOND = 2;
+  localparam int OCCLUSION = 3;
+
+  // REGISTERS
+  localparam logic [11:0] ADDR_ID = 12'h000;
+  localparam logic [11:0] ADDR_CTRL = 12'h004;
+  localparam logic [11:0] ADDR_COMMIT = 12'h008;
+  localparam logic [11:0] ADDR_STATUS = 12'h00C;
+  localparam logic [11:0] ADDR_RAY0_X = 12'h010;
+  localparam logic [11:0] ADDR_CENTER_X = 12'h040;
+  localparam logic [11:0] ADDR_CENTER_Y = 12'h044;
+  localparam logic [11:0] ADDR_K1 = 12'h048;
+  localparam logic [11:0] ADDR_K3 = 12'h050;
+  localparam logic [11:0] ADDR_OCCLUSION = 12'h054;
+  localparam logic [11:0] ADDR_PAIRING = 12'h058;
+
+  localparam logic [1:0] IDLE = 2'b00;
+  localparam logic [1:0] BUSY = 2'b01;
+  localparam logic [1:0] NONSEQ = 2'b10;
+  localparam logic [2:0] WORD = 3'd2;
+
+  // CLOCKS AND RESETS
+  real clk_period = 13.333;
+  real hclk_period = 20.0;
+  logic clk = 1'b0;
+  logic hclk = 1'b0;
+  logic rst_n;
+  logic hresetn;
+
+  // Both resets fall from unknown at time zero, so that asynchronous resets
+  // act before the first clock edge in a four-state simulator.
+  initial begin
+    rst_n = 1'b0;
+    hresetn = 1'b0;
+  end
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", clk_period))
+      clk_period = 13.333;
+    forever begin
+      #(clk_period / 2.0);
+      clk = ~clk;
+    end
+  end
+
+  // The fabric clock starts out of phase, since the two clocks are asynchronous.
+  initial begin
+    #3.7;
+    forever begin
+      #(hclk_period / 2.0);
+      hclk = ~hclk;
+    end
+  end
+
+  // DEVICE UNDER TEST
+  logic        scan_en = 1'b0;
+  logic        test_mode = 1'b0;
+  logic [7:0]  scan_in = 8'd0;
+  logic [7:0]  scan_out;
+  logic        depth_in_valid = 1'b0;
+  logic        depth_in_ready;
+  logic [15:0] depth_in_data = 16'd0;
+  logic        depth_in_sof = 1'b0;
+  logic        color_in_valid = 1'b0;
+  logic        color_in_ready;
+  logic [31:0] color_in_data = 32'd0;
+  logic        color_in_sof = 1'b0;
+  logic        out_valid;
+  logic        out_ready = 1'b0;
+  logic [41:0] out_data;
+  logic        out_sof;
+  logic        ahb_hsel = 1'b0;
+  logic [11:0] ahb_haddr = 12'd0;
+  logic [1:0]  ahb_htrans = IDLE;
+  logic        ahb_hwrite = 1'b0;
+  logic [2:0]  ahb_hsize = WORD;
+  logic [2:0]  ahb_hburst = 3'd0;
+  logic [3:0]  ahb_hprot = 4'b0011;
+  logic [31:0] ahb_hwdata = 32'd0;
+  logic        ahb_hready;
+  logic        ahb_hreadyout;
+  logic        ahb_hresp;
+  logic [31:0] ahb_hrdata;
+  logic        other_slave_wait = 1'b0;  // another slave stretching its data phase
+
+  assign ahb_hready = ahb_hreadyout & ~other_slave_wait;
+
+  c2d dut (
+      .clk           (clk),
+      .rst_n         (rst_n),
+      .hclk          (hclk),
+      .hresetn       (hresetn),
+      .scan_en       (scan_en),
+      .test_mode     (test_mode),
+      .scan_in       (scan_in),
+      .scan_out      (scan_out),
+      .depth_in_valid(depth_in_valid),
+      .depth_in_ready(depth_in_ready),
+      .depth_in_data (depth_in_data),
+      .depth_in_sof  (depth_in_sof),
+      .color_in_valid(color_in_valid),
+      .color_in_ready(color_in_ready),
+      .color_in_data (color_in_data),
+      .color_in_sof  (color_in_sof),
+      .out_valid     (out_valid),
+      .out_ready     (out_ready),
+      .out_data      (out_data),
+      .out_sof       (out_sof),
+      .ahb_hsel      (ahb_hsel),
+      .ahb_haddr     (ahb_haddr),
+      .ahb_htrans    (ahb_htrans),
+      .ahb_hwrite    (ahb_hwrite),
+      .ahb_hsize     (ahb_hsize),
+      .ahb_hburst    (ahb_hburst),
+      .ahb_hprot     (ahb_hprot),
+      .ahb_hwdata    (ahb_hwdata),
+      .ahb_hready    (ahb_hready),
+      .ahb_hreadyout (ahb_hreadyout),
+      .ahb_hresp     (ahb_hresp),
+      .ahb_hrdata    (ahb_hrdata)
+  );
+
+  // RANDOM STREAMS
+  // One xorshift state per stimulus stream, so that a run repeats exactly in
+  // every simulator and one stream's draws do not move another's.
+  localparam int DEPTH_STREAM = 0;
+  localparam int COLOR_STREAM = 1;
+  localparam int OUTPUT_STREAM = 2;
+  localparam int RUN_STREAM = 3;
+
+  int unsigned random_state[4] = '{32'h1, 32'h2, 32'h3, 32'h4};
+
+  function automatic int unsigned draw(int stream);
+    int unsigned x;
+    x = random_state[stream];
+    x ^= x << 13;
+    x ^= x >> 17;
+    x ^= x << 5;
+    random_state[stream] = x;
+    return x;
+  endfunction
+
+  function automatic bit chance(int stream, int permille);
+    return (draw(stream) % 1000) < permille;
+  endfunction
+
+  // ERRORS
+  int cycle = 0;
+  int errors = 0;
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= 20)
+      $display("ERROR at %0.3f ns, cycle %0d: %s", $realtime, cycle, message);
+    if (errors == 20)
+      $display("later errors are counted and not printed");
+  endfunction
+
+  function automatic void abandon(string message);
+    fail(message);
+    $display("BENCH FAIL %0d errors", errors);
+    $finish;
+  endfunction
+
+  // TEST CASES
+  string case_dir = "tests/cases";
+  string case_names[CASES] = '{"workload", "edges", "second", "occlusion"};
+
+  logic [15:0] depth_mem[CASES * MAX_PIXELS];
+  logic [31:0] color_mem[CASES * MAX_COLOR_WORDS];
+  logic [63:0] expect_mem[CASES * MAX_PIXELS];
+  logic [63:0] regs_mem[CASES * MAX_REGS];
+  int case_depth_rows[CASES];
+  int case_color_rows[CASES];
+  int case_pair_rows[CASES];
+  int terms = 0;             // RADIAL_TERMS of the loaded cases
+
+  function automatic logic [63:0] expected(int c, int pixel);
+    return expect_mem[c * MAX_PIXELS + pixel];
+  endfunction
+
+  // header keys of info.txt
+  task automatic read_info(int c, string path);
+    int file;
+    int value;
+    int case_terms;
+    string line;
+    string key;
+    case_depth_rows[c] = -1;
+    case_color_rows[c] = -1;
+    case_terms = -1;
+    file = $fopen(path, "r");
+    if (file == 0)
+      abandon($sformatf("cannot open %s", path));
+    while (!$feof(file)) begin
+      line = "";
+      void'($fgets(line, file));
+      if (line.len() < 2 || line.substr(0, 1) == "//")
+        continue;
+      if ($sscanf(line, "%s %d", key, value) != 2)
+        continue;
+      if (key == "depth_rows")
+        case_depth_rows[c] = value;
+      else if (key == "color_rows")
+        case_color_rows[c] = value;
+      else if (key == "radial_terms")
+        case_terms = value;
+    end
+    $fclose(file);
+    if (case_terms < 1 || case_terms > 3 || (terms != 0 && case_terms != terms))
+      abandon($sformatf("%s: radial term count %0d unusable", path, case_terms));
+    terms = case_terms;
+    if (case_depth_rows[c] < 1 || case_depth_rows[c] > MAX_PIXELS / ROW_PIXELS)
+      abandon($sformatf("%s: depth row count %0d unusable", path, case_depth_rows[c]));
+    if (case_color_rows[c] < 2 || case_color_rows[c] > MAX_COLOR_ROWS)
+      abandon($sformatf("%s: color row count %0d unusable", path, case_color_rows[c]));
+  endtask
+
+  task automatic load_case(int c);
+    string path;
+    int count;
+    path = {case_dir, "/", case_names[c]};
+    for (int i = 0; i < MAX_PIXELS; i++)
+      expect_mem[c * MAX_PIXELS + i] = '1;
+    for (int i = 0; i < MAX_REGS; i++)
+      regs_mem[c * MAX_REGS + i] = '1;
+    read_info(c, {path, "/info.txt"});
+    $readmemh({path, "/depth.hex"}, depth_mem, c * MAX_PIXELS);
+    $readmemh({path, "/color.hex"}, color_mem, c * MAX_COLOR_WORDS);
+    $readmemh({path, "/expect.hex"}, expect_mem, c * MAX_PIXELS);
+    $readmemh({path, "/regs.hex"}, regs_mem, c * MAX_REGS);
+
+    // Expect words use bits 51:0 only, so a set top bit marks an unread entry.
+    count = 0;
+    while (count < MAX_PIXELS && expected(c, count) [63:52] == 12'd0)
+      count++;
+    if (count != case_depth_rows[c] * ROW_PIXELS)
+      abandon($sformatf("%s: expect.hex holds %0d pixels, info.txt gives %0d rows", path, count,
+                        case_depth_rows[c]));
+    for (int i = 0; i < count; i++)
+      if (expected(c, i) [41:26] !== depth_mem[c * MAX_PIXELS + i])
+        abandon($sformatf("%s: pixel %0d depth differs between depth.hex and expect.hex", path, i));
+
+    case_pair_rows[c] = -1;
+    for (int i = 0; i < MAX_REGS; i++) begin
+      if (regs_mem[c * MAX_REGS + i] [63:32] == 32'hFFFF_FFFF)
+        break;
+      if (regs_mem[c * MAX_REGS + i] [43:32] == ADDR_PAIRING)
+        case_pair_rows[c] = int'(regs_mem[c * MAX_REGS + i] [8:0]);
+    end
+    if (case_pair_rows[c] < 0)
+      abandon($sformatf("%s: regs.hex sets no PAIRING", path));
+    if (rows_needed(c, count) > case_color_rows[c])
+      abandon($sformatf("%s: pixels need %0d color rows, color.hex has %0d", path,
+                        rows_needed(c, count), case_color_rows[c]));
+    $display("case %s: %0d depth rows, %0d color rows, PAIR_ROWS %0d", case_names[c],
+             case_depth_rows[c], case_color_rows[c], case_pair_rows[c]);
+  endtask
+
+  // color rows needed by the first pixels
+  function automatic int rows_needed(int c, int pixels);
+    int rows;
+    logic [63:0] e;
+    rows = 2;
+    for (int i = 0; i < pixels; i++) begin
+      e = expected(c, i);
+      if (e[51] && int'(e[50:42]) + 2 > rows)
+        rows = int'(e[50:42]) + 2;
+    end
+    return rows;
+  endfunction
+
+  // MONITOR STATE
+  bit in_reset = 1'b1;
+  int reset_edges = 0;
+  bit started = 1'b0;       // power-on reset done, so every reset is asynchronous
+  bit initialized = 1'b0;
+  int release_cycle = 0;
+  int init_cycle = 0;
+
+  int color_accepts = 0;    // every color beat taken, dropped ones included
+  int color_first_accept = -1;
+  bit color_live = 1'b0;    // a color start of frame since the last core reset
+  int color_next_row = 0;   // absolute row that the next first word opens
+  int color_word = 0;       // words written into the open row
+  int epoch_first_row = 0;
+  int color_frames = 0;
+  int color_frame_row[FRAME_TABLE];
+  int color_frame_case[FRAME_TABLE];
+  int color_frame_rows[FRAME_TABLE];
+  int color_frame_cycle[FRAME_TABLE];
+  int row_last_cycle[ROW_TABLE];
+  int need_last[ROW_TABLE];  // sequence number of the last pixel that needs the row
+
+  int depth_accepts = 0;
+  int depth_first_accept = -1;
+  int depth_dropped = 0;
+  bit depth_live = 1'b0;
+  int depth_frames = 0;
+  int depth_pixel = 0;
+  int depth_frame_case[FRAME_TABLE];
+  bit depth_frame_valid[FRAME_TABLE];
+  int depth_frame_pair[FRAME_TABLE];
+  int depth_frame_first[FRAME_TABLE];
+  int depth_frame_last[FRAME_TABLE];
+  bit pair_recheck = 1'b0;
+  int pair_recheck_frame = 0;
+  int pair_recheck_cycle = 0;
+  int stall_edges = 0;
+
+  // the stream drivers set these before each start of frame
+  int color_plan_case = 0;
+  int color_plan_rows = 0;
+  int depth_plan_case = 0;
+  bit depth_plan_valid = 1'b0;
+
+  typedef struct {
+    int          frame;
+    int          pixel;
+    int          accept_cycle;
+    bit          evicted;
+    logic [15:0] depth;
+  } pixel_t;
+
+  pixel_t pending[$];
+  int accepted = 0;         // pixels that owe an output
+  int taken = 0;
+
+  bit head_seen = 1'b0;
+  int appear_cycle = 0;
+  int appear_next_row = 0;
+  int appear_word = 0;
+  bit hold_valid = 1'b0;
+  logic [41:0] hold_data = '0;
+  logic hold_sof = 1'b0;
+  int last_ready_low = 0;
+  int last_out_ready_low = 0;
+  int latency_max = 0;
+  int latency_count = 0;
+
+  int count_invalid = 0;
+  int count_outside = 0;
+  int count_colored = 0;
+  int count_evicted = 0;
+  int count_band_colored = 0;
+  int count_band_blank = 0;
+
+  int watchdog_cycles = 100000;
+
+  // STIMULUS CONTROL
+  bit abort_streams = 1'b0;
+  bit color_busy = 1'b0;
+  bit depth_busy = 1'b0;
+  bit color_waiting = 1'b0;
+  bit gate_taken = 1'b1;    // the color gate counts taken outputs, else accepted pixels
+  int gate_offset = 0;
+  int gate_jitter = 0;
+  int gate_free_rows = 0;
+  int gate_passed_row = -1;
+  int out_mode = 0;         // 0 ready, 1 random, 2 held low
+  int out_permille = 1000;
+
+  // PAIRING
+  function automatic int pair_now(int pair_rows);
+    int complete;
+    if (color_live) begin
+      complete = color_next_row - color_frame_row[color_frames - 1] - (color_word != 0 ? 1 : 0);
+      if (complete < pair_rows)
+        return color_frames - 1;
+    end
+    return color_frames;
+  endfunction
+
+  // words left before eviction
+  function automatic int words_to_eviction(int row, int next_row, int word);
+    if (next_row > row + CACHE_ROWS)
+      return -1;
+    return (row + CACHE_ROWS - next_row) * ROW_WORDS + (word != 0 ? ROW_WORDS - word : 0);
+  endfunction
+
+  // MONITOR
+  // Everything is sampled on the rising edge, where the driven inputs have been
+  // stable for half a cycle. Color beats are handled ahead of depth beats and
+  // outputs of the same edge.
+  always @(posedge clk) begin
+    cycle++;
+    if (!rst_n) begin
+      watch_reset();
+    end else begin
+      if (in_reset) begin
+        in_reset = 1'b0;
+        release_cycle = cycle;
+      end
+      watch_ready();
+      watch_color();
+      watch_depth();
+      watch_output();
+    end
+    if (cycle > watchdog_cycles) begin
+      $display("watchdog: accepted %0d, taken %0d, color row %0d word %0d, waiting %0b, ready %b",
+               accepted, taken, color_next_row, color_word, color_waiting, depth_in_ready);
+      abandon($sformatf("watchdog expired after %0d cycles", watchdog_cycles));
+    end
+  end
+
+  function automatic void watch_reset();
+    reset_edges++;
+    if (!in_reset) begin
+      in_reset = 1'b1;
+      reset_edges = 1;
+      pending.delete();
+      taken = accepted;
+      head_seen = 1'b0;
+      hold_valid = 1'b0;
+      color_live = 1'b0;
+      color_word = 0;
+      epoch_first_row = color_next_row;
+      depth_live = 1'b0;
+      pair_recheck = 1'b0;
+      initialized = 1'b0;
+      color_first_accept = -1;
+      depth_first_accept = -1;
+      for (int r = 0; r < ROW_TABLE; r++)
+        need_last[r] = -1;
+    end
+    if (started || reset_edges > 2) begin
+      if (depth_in_ready !== 1'b0 || color_in_ready !== 1'b0)
+        fail("a stream port is ready during core reset");
+      if (out_valid !== 1'b0)
+        fail("out_valid is high during core reset");
+    end
+  endfunction
+
+  function automatic void watch_ready();
+    if (!initialized) begin
+      if (color_in_ready === 1'b1) begin
+        initialized = 1'b1;
+        init_cycle = cycle;
+        if (cycle - release_cycle > INIT_LIMIT)
+          fail($sformatf("streams ready %0d cycles after core reset", cycle - release_cycle));
+      end else begin
+        if (depth_in_ready !== 1'b0)
+          fail("depth_in_ready is high before color_in_ready after reset");
+        if (out_valid !== 1'b0)
+          fail("out_valid is high before initialization");
+      end
+    end else if (color_in_ready !== 1'b1) begin
+      fail("color_in_ready fell after initialization");
+    end
+    if (depth_in_ready !== 1'b1) begin
+      last_ready_low = cycle;
+      if (initialized && depth_in_valid)
+        stall_edges++;
+    end
+    if (!out_ready)
+      last_out_ready_low = cycle;
+  endfunction
+
+  function automatic void watch_color();
+    if (!(color_in_valid && color_in_ready === 1'b1))
+      return;
+    color_accepts++;
+    if (color_first_accept < 0)
+      color_first_accept = cycle;
+    if (color_in_sof) begin
+      if (color_frames == FRAME_TABLE)
+        abandon("color frame table full");
+      color_word = 0;
+      color_frame_row[color_frames] = color_next_row;
+      color_frame_case[color_frames] = color_plan_case;
+      color_frame_rows[color_frames] = color_plan_rows;
+      color_frame_cycle[color_frames] = cycle;
+      color_frames++;
+      color_live = 1'b1;
+    end
+    if (!color_live)
+      return;
+    if (color_word == 0) begin
+      if (color_next_row == ROW_TABLE)
+        abandon("color row table full");
+      row_last_cycle[color_next_row] = -1;
+      color_next_row++;
+    end
+    color_word++;
+    if (color_word == ROW_WORDS) begin
+      row_last_cycle[color_next_row - 1] = cycle;
+      color_word = 0;
+    end
+  endfunction
+
+  function automatic void watch_depth();
+    pixel_t p;
+    logic [63:0] e;
+    int f;
+    int row;
+
+    // The engine may decide the pairing anywhere between the accept and the
+    // issue of the first pixel, after a configuration load perhaps, so the
+    // stimulus must not change the answer in that window.
+    if (pair_recheck && cycle == pair_recheck_cycle + PAIR_SETTLE) begin
+      f = pair_recheck_frame;
+      if (pair_now(case_pair_rows[depth_frame_case[f]]) != depth_frame_pair[f])
+        fail($sformatf("stimulus: pairing of depth frame %0d changed while it started", f));
+      pair_recheck = 1'b0;
+    end
+
+    if (!(depth_in_valid && depth_in_ready === 1'b1))
+      return;
+    depth_accepts++;
+    if (depth_first_accept < 0)
+      depth_first_accept = cycle;
+    if (depth_in_sof) begin
+      if (depth_frames == FRAME_TABLE)
+        abandon("depth frame table full");
+      f = depth_frames;
+      depth_frames++;
+      depth_frame_case[f] = depth_plan_case;
+      depth_frame_valid[f] = depth_plan_valid;
+      depth_frame_pair[f] = pair_now(case_pair_rows[depth_plan_case]);
+      depth_frame_first[f] = cycle;
+      depth_live = 1'b1;
+      depth_pixel = 0;
+      pair_recheck = depth_plan_valid;
+      pair_recheck_frame = f;
+      pair_recheck_cycle = cycle;
+    end
+    if (!depth_live) begin
+      depth_dropped++;
+      return;
+    end
+    f = depth_frames - 1;
+    if (depth_pixel >= case_depth_rows[depth_frame_case[f]] * ROW_PIXELS)
+      abandon("stimulus: depth frame longer than its case");
+    p.frame = f;
+    p.pixel = depth_pixel;
+    p.accept_cycle = cycle;
+    p.depth = depth_in_data;
+    p.evicted = 1'b0;
+    e = expected(depth_frame_case[f], depth_pixel);
+    if (depth_frame_valid[f] && e[51] && depth_frame_pair[f] < color_frames) begin
+      row = color_frame_row[depth_frame_pair[f]] + int'(e[50:42]);
+      p.evicted = color_next_row > row + CACHE_ROWS;
+    end
+    pending.push_back(p);
+    accepted++;
+    depth_pixel++;
+    depth_frame_last[f] = cycle;
+  endfunction
+
+  function automatic void watch_output();
+    if (hold_valid) begin
+      if (out_valid !== 1'b1)
+        fail("out_valid fell before the beat was taken");
+      else if (out_data !== hold_data || out_sof !== hold_sof)
+        fail("out_data changed while out_ready was low");
+    end
+    hold_valid = 1'b0;
+    if (out_valid !== 1'b1)
+      return;
+    if (!head_seen) begin
+      head_seen = 1'b1;
+      appear_cycle = cycle;
+      appear_next_row = color_next_row;
+      appear_word = color_word;
+    end
+    if (out_ready) begin
+      check_output();
+      head_seen = 1'b0;
+    end else begin
+      hold_valid = 1'b1;
+      hold_data = out_data;
+      hold_sof = out_sof;
+    end
+  endfunction
+
+  // SCOREBOARD
+  function automatic string fields(logic [41:0] word);
+    return $sformatf("%011h (depth %0d Y %0d Cb %0d Cr %0d occluded %b no_color %b)", word,
+                     word[41:26], word[25:18], word[17:10], word[9:2], word[1], word[0]);
+  endfunction
+
+  function automatic string where(pixel_t p);
+    return $sformatf("frame %0d (%s) pixel %0d (row %0d, column %0d), accepted at cycle %0d",
+                     p.frame, case_names[depth_frame_case[p.frame]], p.pixel, p.pixel / ROW_PIXELS,
+                     p.pixel % ROW_PIXELS, p.accept_cycle);
+  endfunction
+
+  function automatic void compare(pixel_t p, logic [41:0] want, string rule);
+    if (out_data !== want)
+      fail($sformatf("%s: %s, expected %s, got %s", rule, where(p), fields(want), fields(out_data)));
+  endfunction
+
+  function automatic void check_output();
+    pixel_t p;
+    logic [63:0] e;
+    logic [41:0] exact;
+    logic [41:0] blank;
+    int c;
+    int pair;
+    int row;
+    int spare;
+    int latency;
+
+    if (pending.size() == 0) begin
+      fail($sformatf("output %s with no pixel outstanding", fields(out_data)));
+      return;
+    end
+    p = pending.pop_front();
+    taken++;
+    c = depth_frame_case[p.frame];
+    e = expected(c, p.pixel);
+    exact = e[41:0];
+    blank = {e[41:26], 24'd0, e[1], 1'b1};
+
+    if (out_sof !== (p.pixel == 0))
+      fail($sformatf("out_sof is %b for %s", out_sof, where(p)));
+
+    if (p.accept_cycle > last_ready_low && p.accept_cycle > last_out_ready_low + 64) begin
+      latency = cycle - p.accept_cycle;
+      latency_count++;
+      if (latency > latency_max)
+        latency_max = latency;
+    end
+
+    if (!depth_frame_valid[p.frame]) begin
+      count_invalid++;
+      compare(p, {p.depth, 24'd0, 2'b01}, "configuration invalid");
+      return;
+    end
+    if (!e[51]) begin
+      count_outside++;
+      compare(p, exact, "no color row needed");
+      return;
+    end
+
+    pair = depth_frame_pair[p.frame];
+    if (pair >= color_frames) begin
+      fail($sformatf("output before its color frame started: %s, got %s", where(p), fields(out_data)));
+      return;
+    end
+    row = color_frame_row[pair] + int'(e[50:42]);
+    if (color_frame_case[pair] != c || int'(e[50:42]) + 1 >= color_frame_rows[pair])
+      abandon($sformatf("stimulus: %s pairs with color frame %0d of another case or length", where(p), pair));
+
+    if (p.evicted) begin
+      count_evicted++;
+      compare(p, blank, "row evicted before the accept");
+      return;
+    end
+    if (row + 1 >= color_next_row || row_last_cycle[row + 1] < 0 || row_last_cycle[row + 1] >= appear_cycle - 1) begin
+      fail($sformatf("output before color rows %0d and %0d were written: %s, got %s", row, row + 1,
+                     where(p), fields(out_data)));
+      return;
+    end
+
+    // Residency is decided at the issue, somewhere before the output appears,
+    // so a row with more than three words to spare when it appears was
+    // resident with that margin at the issue too.
+    spare = words_to_eviction(row, appear_next_row, appear_word);
+    if (spare > SPARE_WORDS) begin
+      count_colored++;
+      compare(p, exact, "rows resident");
+    end else if (out_data === exact) begin
+      count_band_colored++;
+    end else if (out_data === blank) begin
+      count_band_blank++;
+    end else begin
+      fail($sformatf("row at the eviction edge (%0d words spare): %s, expected %s or %s, got %s", spare,
+                     where(p), fields(exact), fields(blank), fields(out_data)));
+    end
+  endfunction
+
+  // COLOR GATE
+  // Row r can be written once the pixel that last needs row r - 12 has been
+  // counted, shifted by the run's offset.
+  function automatic bit gate_open(int row, int offset);
+    int evicted_row;
+    int count;
+    evicted_row = row - CACHE_ROWS;
+    if (evicted_row < epoch_first_row || need_last[evicted_row] < 0)
+      return 1'b1;
+    count = gate_taken ? taken : accepted;
+    return count > need_last[evicted_row] + offset;
+  endfunction
+
+  function automatic void set_need(int c, int base, int pixels, int start, int rows);
+    logic [63:0] e;
+    int y;
+    for (int r = 0; r < rows; r++)
+      need_last[start + r] = -1;
+    if (base < 0)
+      return;
+    for (int i = 0; i < pixels; i++) begin
+      e = expected(c, i);
+      y = int'(e[50:42]);
+      if (e[51] && y + 1 < rows) begin
+        need_last[start + y] = base + i;
+        need_last[start + y + 1] = base + i;
+      end
+    end
+  endfunction
+
+  // STREAM DRIVERS
+  // Every driver changes its inputs on the falling edge of clk.
+  task automatic put_color(logic [31:0] data, bit sof);
+    int previous;
+    previous = color_accepts;
+    color_in_valid = 1'b1;
+    color_in_data = data;
+    color_in_sof = sof;
+    do
+      @(negedge clk);
+    while (color_accepts == previous && !abort_streams);
+  endtask
+
+  task automatic put_depth(logic [15:0] data, bit sof);
+    int previous;
+    previous = depth_accepts;
+    depth_in_valid = 1'b1;
+    depth_in_data = data;
+    depth_in_sof = sof;
+    do
+      @(negedge clk);
+    while (depth_accepts == previous && !abort_streams);
+  endtask
+
+  // Row r is held back by the gate from GATE_LEAD words before its start, so
+  // that the color stream parks with more than three words to spare.
+  task automatic pass_gate(int row);
+    int offset;
+    if (row <= gate_passed_row)
+      return;
+    if (gate_free_rows > 0) begin
+      gate_free_rows--;
+      gate_passed_row = row;
+      return;
+    end
+    offset = gate_offset + (gate_jitter > 0 ? int'(draw(COLOR_STREAM) % gate_jitter) : 0);
+    if (!gate_open(row, offset)) begin
+      color_in_valid = 1'b0;
+      color_waiting = 1'b1;
+      while (!gate_open(row, offset) && !abort_streams)
+        @(negedge clk);
+      color_waiting = 1'b0;
+    end
+    gate_passed_row = row;
+  endtask
+
+  // depth_base is the sequence number of the paired depth frame's first pixel.
+  // It is negative for a color frame that no depth frame uses.
+  task automatic send_color_frame(int c, int rows, int depth_base, int depth_pixels, int row_gap,
+                                  int permille);
+    int start;
+    color_busy = 1'b1;
+    @(negedge clk);
+    start = color_next_row;
+    set_need(c, depth_base, depth_pixels, start, rows);
+    color_plan_case = c;
+    color_plan_rows = rows;
+    for (int y = 0; y < rows && !abort_streams; y++) begin
+      for (int w = 0; w < ROW_WORDS && !abort_streams; w++) begin
+        if (w == 0)
+          pass_gate(start + y);
+        if (w == ROW_WORDS - GATE_LEAD)
+          pass_gate(start + y + 1);
+        while (permille < 1000 && !chance(COLOR_STREAM, permille) && !abort_streams) begin
+          color_in_valid = 1'b0;
+          @(negedge clk);
+        end
+        put_color(color_mem[c * MAX_COLOR_WORDS + y * ROW_WORDS + w], y == 0 && w == 0);
+      end
+      if (row_gap > 0) begin
+        color_in_valid = 1'b0;
+        repeat (row_gap) @(negedge clk);
+      end
+    end
+    color_in_valid = 1'b0;
+    color_in_sof = 1'b0;
+    color_busy = 1'b0;
+  endtask
+
+  // beats without a start of frame
+  task automatic send_color_junk(int beats);
+    color_busy = 1'b1;
+    for (int i = 0; i < beats && !abort_streams; i++)
+      put_color(draw(COLOR_STREAM), 1'b0);
+    color_in_valid = 1'b0;
+    color_busy = 1'b0;
+  endtask
+
+  task automatic send_depth_frame(int c, int pixels, bit valid, int permille);
+    depth_busy = 1'b1;
+    depth_plan_case = c;
+    depth_plan_valid = valid;
+    for (int i = 0; i < pixels && !abort_streams; i++) begin
+      while (permille < 1000 && !chance(DEPTH_STREAM, permille) && !abort_streams) begin
+        depth_in_valid = 1'b0;
+        @(negedge clk);
+      end
+      put_depth(depth_mem[c * MAX_PIXELS + i], i == 0);
+    end
+    depth_in_valid = 1'b0;
+    depth_in_sof = 1'b0;
+    depth_busy = 1'b0;
+  endtask
+
+  task automatic send_depth_junk(int beats);
+    depth_busy = 1'b1;
+    for (int i = 0; i < beats && !abort_streams; i++)
+      put_depth(16'(draw(DEPTH_STREAM)), 1'b0);
+    depth_in_valid = 1'b0;
+    depth_busy = 1'b0;
+  endtask
+
+  always @(negedge clk) begin
+    case (out_mode)
+      0: out_ready = 1'b1;
+      1: out_ready = chance(OUTPUT_STREAM, out_permille);
+      default: out_ready = 1'b0;
+    endcase
+  end
+
+  // AHB MASTER
+  // Transfers are single and driven on the falling edge of hclk.
+  task automatic ahb_access(bit write, logic [11:0] addr, logic [31:0] data, logic [2:0] size,
+                            logic [1:0] trans, output logic [31:0] rdata, output bit error);
+    @(negedge hclk);
+    ahb_hsel = 1'b1;
+    ahb_haddr = addr;
+    ahb_htrans = trans;
+    ahb_hwrite = write;
+    ahb_hsize = size;
+    @(posedge hclk);
+    while (ahb_hready !== 1'b1)
+      @(posedge hclk);
+    @(negedge hclk);
+    ahb_hsel = 1'b0;
+    ahb_htrans = IDLE;
+    ahb_hwrite = 1'b0;
+    ahb_hwdata = write ? data : 32'd0;
+    @(posedge hclk);
+    ahb_response(rdata, error);
+  endtask
+
+  // An OKAY response has no wait state. ERROR takes two cycles with
+  // hreadyout low then high and hresp high in both.
+  task automatic ahb_response(output logic [31:0] rdata, output bit error);
+    rdata = ahb_hrdata;
+    error = 1'b0;
+    if (ahb_hreadyout === 1'b1) begin
+      if (ahb_hresp !== 1'b0)
+        fail("AHB: hresp high without the first ERROR cycle");
+    end else begin
+      error = 1'b1;
+      if (ahb_hresp !== 1'b1)
+        fail("AHB: wait state on an OKAY transfer");
+      @(posedge hclk);
+      if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b1)
+        fail("AHB: second ERROR cycle missing");
+    end
+  endtask
+
+  task automatic write_ok(logic [11:0] addr, logic [31:0] data);
+    logic [31:0] rdata;
+    bit error;
+    ahb_access(1'b1, addr, data, WORD, NONSEQ, rdata, error);
+    if (error)
+      fail($sformatf("AHB: write of %08h to %03h got ERROR", data, addr));
+  endtask
+
+  task automatic write_error(logic [11:0] addr, logic [31:0] data, logic [2:0] size);
+    logic [31:0] rdata;
+    bit error;
+    ahb_access(1'b1, addr, data, size, NONSEQ, rdata, error);
+    if (!error)
+      fail($sformatf("AHB: write of %08h to %03h, size %0d, got OKAY instead of ERROR", data, addr,
+                     size));
+  endtask
+
+  task automatic read_word(logic [11:0] addr, output logic [31:0] value);
+    bit error;
+    ahb_access(1'b0, addr, 32'd0, WORD, NONSEQ, value, error);
+    if (error)
+      fail($sformatf("AHB: read of %03h got ERROR", addr));
+  endtask
+
+  task automatic read_expect(logic [11:0] addr, logic [31:0] want);
+    logic [31:0] value;
+    read_word(addr, value);
+    if (value !== want)
+      fail($sformatf("AHB: %03h reads %08h, expected %08h", addr, value, want));
+  endtask
+
+  // read-back of a written value
+  function automatic logic [31:0] reg_view(logic [11:0] addr, logic [31:0] data);
+    if (addr == ADDR_CTRL)
+      return data & 32'h1;
+    if (addr >= ADDR_RAY0_X && addr < ADDR_CENTER_X)
+      return data;
+    if (addr == ADDR_CENTER_X || addr == ADDR_CENTER_Y)
+      return data & 32'hF_FFFF;
+    if (addr >= ADDR_K1 && addr <= ADDR_K3)
+      return {{14{data[17]}}, data[17:0]};
+    if (addr == ADDR_OCCLUSION)
+      return data & 32'hFF1F;
+    if (addr == ADDR_PAIRING)
+      return data & 32'h1FF;
+    return 32'd0;
+  endfunction
+
+  function automatic logic [31:0] id_value();
+    return {28'hC2D0010, 4'(terms)};
+  endfunction
+
+  function automatic bit is_config(logic [11:0] addr);
+    return addr == ADDR_CTRL || (addr >= ADDR_RAY0_X && addr <= ADDR_PAIRING);
+  endfunction
+
+  task automatic program_case(int c);
+    logic [63:0] entry;
+    for (int i = 0; i < MAX_REGS; i++) begin
+      entry = regs_mem[c * MAX_REGS + i];
+      if (entry[63:32] == 32'hFFFF_FFFF)
+        break;
+      if (entry[43:32] != ADDR_COMMIT)
+        write_ok(entry[43:32], entry[31:0]);
+    end
+  endtask
+
+  task automatic check_case_registers(int c);
+    logic [63:0] entry;
+    for (int i = 0; i < MAX_REGS; i++) begin
+      entry = regs_mem[c * MAX_REGS + i];
+      if (entry[63:32] == 32'hFFFF_FFFF)
+        break;
+      if (is_config(entry[43:32]))
+        read_expect(entry[43:32], reg_view(entry[43:32], entry[31:0]));
+    end
+  endtask
+
+  task automatic check_reset_values();
+    read_expect(ADDR_ID, id_value());
+    read_expect(ADDR_COMMIT, 32'd0);
+    for (logic [11:0] a = ADDR_CTRL; a <= ADDR_PAIRING; a += 12'd4)
+      if (is_config(a))
+        read_expect(a, 32'd0);
+  endtask
+
+  task automatic commit();
+    write_ok(ADDR_COMMIT, 32'd1);
+  endtask
+
+  task automatic wait_status(logic [31:0] want, int limit);
+    logic [31:0] value;
+    for (int i = 0; i < limit; i++) begin
+      read_word(ADDR_STATUS, value);
+      if (value === want)
+        return;
+    end
+    fail($sformatf("STATUS reads %08h, expected %08h", value, want));
+  endtask
+
+  // RUN HELPERS
+  task automatic start_up();
+    repeat (6) @(negedge clk);
+    @(posedge hclk);
+    #1;
+    hresetn = 1'b1;
+    @(negedge clk);
+    rst_n = 1'b1;
+    started = 1'b1;
+    wait_initialized();
+  endtask
+
+  task automatic wait_initialized();
+    int limit;
+    limit = cycle + INIT_LIMIT + 16;
+    while (!initialized && cycle < limit)
+      @(negedge clk);
+    if (!initialized)
+      abandon("streams never became ready after core reset");
+  endtask
+
+  // core reset between clock edges
+  task automatic core_reset(int hold);
+    abort_streams = 1'b1;
+    @(negedge clk);
+    wait (!color_busy && !depth_busy);
+    abort_streams = 1'b0;
+    color_in_valid = 1'b0;
+    depth_in_valid = 1'b0;
+    #(clk_period * (0.1 + 0.3 * real'(draw(RUN_STREAM) % 3)));
+    rst_n = 1'b0;
+    repeat (hold) @(negedge clk);
+    rst_n = 1'b1;
+  endtask
+
+  // The depth start of frame follows once the color frame holds the rows of
+  // the first depth row, or as many as the pairing window allows.
+  task automatic wait_color_lead(int c);
+    int rows;
+    int limit;
+    rows = rows_needed(c, ROW_PIXELS);
+    if (rows > case_pair_rows[c] - 4)
+      rows = case_pair_rows[c] - 4;
+    @(negedge clk);
+    limit = cycle + 40000;
+    while (color_busy && !color_waiting && (color_frames == 0 || color_next_row - color_frame_row[color_frames - 1] < rows) &&
+           cycle < limit)
+      @(negedge clk);
+    if (cycle >= limit)
+      abandon("color stream never reached its lead");
+  endtask
+
+  task automatic wait_depth_frames(int count);
+    int limit;
+    limit = cycle + 40000;
+    while (depth_frames < count && cycle < limit)
+      @(negedge clk);
+    if (depth_frames < count)
+      abandon($sformatf("depth frame %0d never started", count - 1));
+  endtask
+
+  task automatic wait_outputs(int count, int limit);
+    int end_cycle;
+    end_cycle = cycle + limit;
+    while (taken < count && cycle < end_cycle)
+      @(negedge clk);
+    if (taken < count)
+      fail($sformatf("%0d of %0d outputs after %0d cycles", taken, count, limit));
+  endtask
+
+  task automatic wait_quiet();
+    repeat (200) @(negedge clk);
+    if (pending.size() != 0)
+      fail($sformatf("%0d accepted pixels never came out", pending.size()));
+  endtask
+
+  function automatic void require(bit condition, string what);
+    if (!condition)
+      fail($sformatf("run did not reach its case: %s", what));
+  endfunction
+
+  // RUNS
+  task automatic run_workload();
+    int pixels;
+    int rows;
+    int span;
+    int f;
+    watchdog_cycles = 80000;
+    load_case(WORKLOAD);
+    start_up();
+    program_case(WORKLOAD);
+    commit();
+    pixels = case_depth_rows[WORKLOAD] * ROW_PIXELS;
+    rows = rows_needed(WORKLOAD, pixels);
+    fork
+      send_color_frame(WORKLOAD, rows, 0, pixels, 0, 1000);
+    join_none
+    wait_color_lead(WORKLOAD);
+    f = depth_frames;
+    send_depth_frame(WORKLOAD, pixels, 1'b1, 1000);
+    wait_outputs(pixels, 2000);
+    wait_quiet();
+    wait_status(32'h2, 4);
+    span = depth_frame_last[f] - depth_frame_first[f] + 1;
+    $display("FIGURE throughput_permille %0d", 1000 * pixels / span);
+    $display("FIGURE latency_cycles %0d", latency_max);
+    require(latency_count > 0, "pixels without a stall");
+    if (latency_max - 1 > 24 + 2 * terms)
+      fail($sformatf("latency %0d cycles from accept to taken, limit %0d to the output register",
+                     latency_max, 24 + 2 * terms));
+  endtask
+
+  task automatic run_backpressure();
+    int pixels;
+    int rows;
+    int limit;
+    load_case(WORKLOAD);
+    start_up();
+    program_case(WORKLOAD);
+    commit();
+    pixels = 16 * ROW_PIXELS;
+    rows = rows_needed(WORKLOAD, pixels);
+    gate_taken = 1'b0;
+    fork
+      send_color_frame(WORKLOAD, rows, 0, pixels, 0, 1000);
+      begin
+        wait_color_lead(WORKLOAD);
+        send_depth_frame(WORKLOAD, pixels, 1'b1, 1000);
+      end
+    join_none
+
+    // output held over two color rows
+    limit = cycle + 30000;
+    while (!(accepted >= 6000 && color_waiting) && cycle < limit)
+      @(negedge clk);
+    require(color_waiting, "color held at the row limit");
+    gate_free_rows = 2;
+    out_mode = 2;
+    repeat (700) @(negedge clk);
+    out_mode = 1;
+    out_permille = 500;
+    wait_outputs(pixels, 60000);
+    wait_quiet();
+    require(count_band_colored + count_band_blank > 0, "pixels whose rows were evicted in flight");
+  endtask
+
+  task automatic run_lead_limit();
+    int pixels;
+    int rows;
+    load_case(WORKLOAD);
+    start_up();
+    program_case(WORKLOAD);
+    commit();
+    pixels = 16 * ROW_PIXELS;
+    rows = rows_needed(WORKLOAD, pixels);
+    gate_taken = 1'b0;
+    gate_offset = -48;
+    gate_jitter = 64;
+    fork
+      send_color_frame(WORKLOAD, rows, 0, pixels, 0, 1000);
+    join_none
+    wait_color_lead(WORKLOAD);
+    send_depth_frame(WORKLOAD, pixels, 1'b1, 1000);
+    wait_outputs(pixels, 4000);
+    wait_quiet();
+    require(count_evicted > 0, "pixels accepted after their row was evicted");
+    require(count_band_colored + count_band_blank > 0, "pixels at the eviction edge");
+  endtask
+
+  task automatic run_frames();
+    int pixels;
+    int rows;
+    int base;
+    int limit;
+    int start;
+    load_case(WORKLOAD);
+    start_up();
+    program_case(WORKLOAD);
+    commit();
+    pixels = 12 * ROW_PIXELS;
+    rows = rows_needed(WORKLOAD, pixels);
+
+    // two short frames back to back
+    fork
+      begin
+        send_color_frame(WORKLOAD, rows, 0, pixels, 0, 1000);
+        repeat (8) @(negedge clk);
+        send_color_frame(WORKLOAD, rows, pixels, pixels, 0, 1000);
+      end
+      begin
+        wait_color_lead(WORKLOAD);
+        send_depth_frame(WORKLOAD, pixels, 1'b1, 1000);
+        send_depth_frame(WORKLOAD, pixels, 1'b1, 1000);
+      end
+    join
+    wait_outputs(2 * pixels, 4000);
+    wait_quiet();
+    require(depth_frame_pair[1] == 1, "second depth frame paired with the second color frame");
+    require(color_frame_cycle[1] < depth_frame_last[0] - 4 * ROW_PIXELS,
+            "color frame starting while the depth frame has rows to go");
+
+    // core reset between the two starts of frame
+    fork
+      send_color_frame(WORKLOAD, rows, -1, 0, 0, 1000);
+    join_none
+    start = color_next_row;
+    limit = cycle + 4000;
+    while (color_next_row < start + 3 && cycle < limit)
+      @(negedge clk);
+    core_reset(10);
+    fork
+      send_color_junk(1200);
+    join_none
+    wait_initialized();
+    wait_status(32'h0, 8);
+    commit();
+    wait (!color_busy);
+    @(negedge clk);
+    send_depth_junk(5);
+    base = accepted;
+    fork
+      send_depth_frame(WORKLOAD, pixels, 1'b1, 1000);
+      begin
+        repeat (300) @(negedge clk);
+        send_color_frame(WORKLOAD, rows, base, pixels, 0, 1000);
+      end
+    join
+    wait_outputs(base + pixels, 4000);
+    wait_quiet();
+    wait_status(32'h2, 4);
+    require(depth_dropped == 5, "depth beats before the first start of frame dropped");
+    require(depth_frame_pair[2] == 3, "depth frame after the reset paired with the next color frame");
+  endtask
+
+  task automatic run_core_reset();
+    int pixels;
+    int rows;
+    int base;
+    int limit;
+    load_case(WORKLOAD);
+    start_up();
+    program_case(WORKLOAD);
+    commit();
+    pixels = 8 * ROW_PIXELS;
+    rows = rows_needed(WORKLOAD, pixels);
+
+    // frame A, cut by a core reset
+    fork
+      send_color_frame(WORKLOAD, rows, 0, pixels, 0, 1000);
+      begin
+        wait_color_lead(WORKLOAD);
+        send_depth_frame(WORKLOAD, pixels, 1'b1, 1000);
+      end
+    join_none
+    limit = cycle + 20000;
+    while (accepted < 2500 && cycle < limit)
+      @(negedge clk);
+
+    // frame B waiting through the reset
+    core_reset(16);
+    fork
+      send_depth_frame(WORKLOAD, 4 * ROW_PIXELS, 1'b0, 1000);
+      send_color_junk(400);
+    join_none
+    base = accepted;
+    wait_initialized();
+    @(negedge clk);
+    if (color_first_accept != init_cycle)
+      fail($sformatf("first color beat taken at cycle %0d, stream ready at %0d", color_first_accept,
+                     init_cycle));
+    $display("ready %0d cycles after core reset, first depth beat %0d cycles later",
+             init_cycle - release_cycle, depth_first_accept - init_cycle);
+    wait_outputs(base + 4 * ROW_PIXELS, 6000);
+    wait_quiet();
+    wait_status(32'h0, 8);
+    check_case_registers(WORKLOAD);
+
+    // frame C after a new commit
+    commit();
+    read_expect(ADDR_STATUS, 32'h1);
+    base = accepted;
+    fork
+      send_depth_frame(WORKLOAD, pixels, 1'b1, 1000);
+      begin
+        repeat (100) @(negedge clk);
+        send_color_frame(WORKLOAD, rows, base, pixels, 0, 1000);
+      end
+    join_none
+    limit = cycle + 20000;
+    while (accepted < base + 1500 && cycle < limit)
+      @(negedge clk);
+    wait_status(32'h2, 8);
+
+    // color frame D waiting through a second reset
+    core_reset(8);
+    base = accepted;
+    fork
+      send_color_frame(WORKLOAD, rows, base, 4 * ROW_PIXELS, 0, 1000);
+    join_none
+    commit();
+    wait_initialized();
+    repeat (40) @(negedge clk);
+    if (color_first_accept != init_cycle)
+      fail($sformatf("color start of frame taken at cycle %0d, stream ready at %0d", color_first_accept,
+                     init_cycle));
+    send_depth_frame(WORKLOAD, 4 * ROW_PIXELS, 1'b1, 1000);
+    wait_outputs(base + 4 * ROW_PIXELS, 4000);
+    wait_quiet();
+    wait_status(32'h2, 8);
+  endtask
+
+  task automatic run_fabric_reset();
+    int pixels;
+    int rows;
+    int limit;
+    logic [31:0] value;
+    bit error;
+    load_case(WORKLOAD);
+    load_case(SECOND);
+    start_up();
+    program_case(WORKLOAD);
+    commit();
+    pixels = 16 * ROW_PIXELS;
+    rows = rows_needed(WORKLOAD, pixels);
+    fork
+      begin
+        send_color_frame(WORKLOAD, rows, 0, pixels, 0, 1000);
+        send_color_frame(WORKLOAD, rows_needed(WORKLOAD, 8 * ROW_PIXELS), pixels, 8 * ROW_PIXELS, 0, 1000);
+      end
+      begin
+        wait_color_lead(WORKLOAD);
+        send_depth_frame(WORKLOAD, pixels, 1'b1, 1000);
+        send_depth_frame(WORKLOAD, 8 * ROW_PIXELS, 1'b1, 1000);
+      end
+    join_none
+
+    // second set pending at the fabric reset
+    wait_depth_frames(1);
+    wait_status(32'h2, 20);
+    limit = cycle + 20000;
+    while (accepted < 2000 && cycle < limit)
+      @(negedge clk);
+    program_case(SECOND);
+    commit();
+    read_expect(ADDR_STATUS, 32'h3);
+    @(negedge hclk);
+    hresetn = 1'b0;
+    repeat (4) @(posedge hclk);
+
+    // write and read-back right after hresetn
+    #1;
+    hresetn = 1'b1;
+    ahb_hsel = 1'b1;
+    ahb_haddr = ADDR_CENTER_X;
+    ahb_htrans = NONSEQ;
+    ahb_hwrite = 1'b1;
+    ahb_hsize = WORD;
+    @(posedge hclk);
+    #1;
+    ahb_hwdata = 32'h000A_BCDE;
+    ahb_hwrite = 1'b0;
+    @(posedge hclk);
+    if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)
+      fail("AHB: first write after hresetn not completed with OKAY");
+    #1;
+    ahb_hsel = 1'b0;
+    ahb_htrans = IDLE;
+    ahb_hwdata = 32'd0;
+    @(posedge hclk);
+    ahb_response(value, error);
+    if (error || value !== 32'h000A_BCDE)
+      fail($sformatf("AHB: read-back after hresetn gave %08h, error %b", value, error));
+
+    // reset values, commit cancelled
+    read_expect(ADDR_ID, id_value());
+    read_expect(ADDR_CTRL, 32'd0);
+    read_expect(ADDR_RAY0_X, 32'd0);
+    read_expect(ADDR_K1, 32'd0);
+    read_expect(ADDR_PAIRING, 32'd0);
+    write_ok(ADDR_CENTER_X, 32'd0);
+    check_reset_values();
+    read_expect(ADDR_STATUS, 32'h2);
+
+    wait_outputs(pixels + 8 * ROW_PIXELS, 40000);
+    wait_quiet();
+
+    // new commit after the reset
+    program_case(WORKLOAD);
+    commit();
+    read_expect(ADDR_STATUS, 32'h3);
+    check_case_registers(WORKLOAD);
+  endtask
+
+  task automatic run_commit();
+    int pixels_a;
+    int pixels_b;
+    int limit;
+    load_case(WORKLOAD);
+    load_case(SECOND);
+    start_up();
+    program_case(WORKLOAD);
+    commit();
+    pixels_a = 16 * ROW_PIXELS;
+    pixels_b = case_depth_rows[SECOND] * ROW_PIXELS;
+    fork
+      begin
+        send_color_frame(WORKLOAD, rows_needed(WORKLOAD, pixels_a), 0, pixels_a, 0, 1000);
+        repeat (8) @(negedge clk);
+        send_color_frame(SECOND, rows_needed(SECOND, pixels_b), pixels_a, pixels_b, 0, 1000);
+      end
+      begin
+        wait_color_lead(WORKLOAD);
+        send_depth_frame(WORKLOAD, pixels_a, 1'b1, 1000);
+        send_depth_frame(SECOND, pixels_b, 1'b1, 1000);
+      end
+    join_none
+
+    // second set committed during frame A
+    wait_depth_frames(1);
+    wait_status(32'h2, 20);
+    limit = cycle + 20000;
+    while (accepted < 3000 && cycle < limit)
+      @(negedge clk);
+    program_case(SECOND);
+    commit();
+    write_error(ADDR_RAY0_X, 32'h1234_5678, WORD);
+    write_error(ADDR_PAIRING, 32'h0000_0001, WORD);
+    write_error(ADDR_CTRL, 32'd0, WORD);
+    write_error(ADDR_COMMIT, 32'd1, WORD);
+    write_ok(12'h100, 32'hFFFF_FFFF);
+    read_expect(12'h100, 32'd0);
+    read_expect(ADDR_STATUS, 32'h3);
+    check_case_registers(SECOND);
+    if (depth_frames > 1)
+      fail("frame B started before the commit was pending");
+
+    // load at frame B
+    wait_depth_frames(2);
+    wait_status(32'h2, 20);
+    check_case_registers(SECOND);
+    wait_outputs(pixels_a + pixels_b, 40000);
+    wait_quiet();
+  endtask
+
+  task automatic run_random();
+    int pixels;
+    load_case(SECOND);
+    start_up();
+    program_case(SECOND);
+    commit();
+    pixels = case_depth_rows[SECOND] * ROW_PIXELS;
+    out_mode = 1;
+    out_permille = 600;
+    repeat (16) @(negedge clk);
+    fork
+      send_color_frame(SECOND, rows_needed(SECOND, pixels), 0, pixels, 0, 300);
+      send_depth_frame(SECOND, pixels, 1'b1, 700);
+    join
+    wait_outputs(pixels, 4000);
+    wait_quiet();
+    require(stall_edges > 100, "depth stalls while valid");
+    $display("depth stalled on %0d edges", stall_edges);
+  endtask
+
+  task automatic run_case(int c);
+    int pixels;
+    load_case(c);
+    watchdog_cycles = 40000 + 2 * ROW_PIXELS * case_depth_rows[c] + ROW_WORDS * case_color_rows[c];
+    start_up();
+    program_case(c);
+    commit();
+    pixels = case_depth_rows[c] * ROW_PIXELS;
+    fork
+      send_color_frame(c, rows_needed(c, pixels), 0, pixels, 0, 1000);
+    join_none
+    wait_color_lead(c);
+    send_depth_frame(c, pixels, 1'b1, 1000);
+    wait_outputs(pixels, 4000);
+    wait_quiet();
+    wait_status(32'h2, 4);
+  endtask
+
+  task automatic run_ahb();
+    logic [31:0] value;
+    bit error;
+    int pixels;
+    load_case(WORKLOAD);
+    start_up();
+
+    // reset values and read-back masks
+    check_reset_values();
+    read_expect(ADDR_STATUS, 32'h0);
+    for (logic [11:0] a = ADDR_CTRL; a <= ADDR_PAIRING; a += 12'd4) begin
+      if (!is_config(a))
+        continue;
+      write_ok(a, 32'hFFFF_FFFF);
+      read_expect(a, reg_view(a, 32'hFFFF_FFFF));
+      write_ok(a, 32'h0002_0000);
+      read_expect(a, reg_view(a, 32'h0002_0000));
+      write_ok(a, 32'd0);
+    end
+
+    // read-only and unmapped addresses
+    write_ok(ADDR_ID, 32'd0);
+    read_expect(ADDR_ID, id_value());
+    write_ok(ADDR_STATUS, 32'hFFFF_FFFF);
+    read_expect(ADDR_STATUS, 32'h0);
+    write_ok(12'h05C, 32'hFFFF_FFFF);
+    read_expect(12'h05C, 32'd0);
+    write_ok(12'hFFC, 32'hFFFF_FFFF);
+    read_expect(12'hFFC, 32'd0);
+
+    // sizes other than a word and unaligned addresses
+    write_error(ADDR_CTRL, 32'h1, 3'd0);
+    write_error(ADDR_CTRL, 32'h1, 3'd1);
+    write_error(ADDR_CTRL, 32'h1, 3'd3);
+    write_error(ADDR_RAY0_X + 12'd1, 32'h1, WORD);
+    write_error(ADDR_RAY0_X + 12'd2, 32'h1, WORD);
+    write_error(ADDR_COMMIT + 12'd3, 32'h1, WORD);
+    ahb_access(1'b0, ADDR_ID, 32'd0, 3'd0, NONSEQ, value, error);
+    if (!error)
+      fail("AHB: byte read got OKAY");
+    ahb_access(1'b0, ADDR_ID + 12'd2, 32'd0, WORD, NONSEQ, value, error);
+    if (!error)
+      fail("AHB: unaligned read got OKAY");
+    read_expect(ADDR_CTRL, 32'd0);
+    read_expect(ADDR_RAY0_X, 32'd0);
+    read_expect(ADDR_STATUS, 32'h0);
+
+    // IDLE, BUSY, other slaves
+    ahb_access(1'b1, ADDR_CTRL, 32'h1, WORD, IDLE, value, error);
+    if (error)
+      fail("AHB: IDLE transfer got ERROR");
+    ahb_access(1'b1, ADDR_CTRL, 32'h1, WORD, BUSY, value, error);
+    if (error)
+      fail("AHB: BUSY transfer got ERROR");
+    read_expect(ADDR_CTRL, 32'd0);
+    @(negedge hclk);
+    ahb_hsel = 1'b0;
+    ahb_haddr = ADDR_CTRL;
+    ahb_htrans = NONSEQ;
+    ahb_hwrite = 1'b1;
+    @(negedge hclk);
+    ahb_hwdata = 32'h1;
+    ahb_htrans = IDLE;
+    ahb_hwrite = 1'b0;
+    @(negedge hclk);
+    ahb_hwdata = 32'd0;
+    read_expect(ADDR_CTRL, 32'd0);
+    @(negedge hclk);
+    ahb_hsel = 1'b1;
+    ahb_haddr = ADDR_CTRL;
+    ahb_htrans = NONSEQ;
+    ahb_hwrite = 1'b1;
+    other_slave_wait = 1'b1;
+    @(negedge hclk);
+    other_slave_wait = 1'b0;
+    @(negedge hclk);
+    ahb_hsel = 1'b0;
+    ahb_htrans = IDLE;
+    ahb_hwrite = 1'b0;
+    ahb_hwdata = 32'h1;
+    @(posedge hclk);
+    ahb_response(value, error);
+    if (error)
+      fail("AHB: write after a stretched data phase got ERROR");
+    read_expect(ADDR_CTRL, 32'h1);
+    write_ok(ADDR_CTRL, 32'd0);
+
+    // back-to-back write and read
+    @(negedge hclk);
+    ahb_hsel = 1'b1;
+    ahb_haddr = ADDR_OCCLUSION;
+    ahb_htrans = NONSEQ;
+    ahb_hwrite = 1'b1;
+    @(negedge hclk);
+    ahb_hwdata = 32'h0000_1234;
+    ahb_hwrite = 1'b0;
+    @(posedge hclk);
+    if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)
+      fail("AHB: pipelined write not OKAY");
+    @(negedge hclk);
+    ahb_hsel = 1'b0;
+    ahb_htrans = IDLE;
+    @(posedge hclk);
+    ahb_response(value, error);
+    if (error || value !== 32'h0000_1214)
+      fail($sformatf("AHB: pipelined read gave %08h, error %b", value, error));
+    write_ok(ADDR_OCCLUSION, 32'd0);
+
+    // writes while a commit is pending
+    program_case(WORKLOAD);
+    commit();
+    read_expect(ADDR_STATUS, 32'h1);
+    write_error(ADDR_CTRL, 32'h0, WORD);
+    write_error(ADDR_COMMIT, 32'h1, WORD);
+    write_error(ADDR_RAY0_X, 32'h0, WORD);
+    write_error(ADDR_PAIRING, 32'h0, WORD);
+    write_error(ADDR_K1, 32'h0, 3'd1);
+    write_ok(12'h05C, 32'h1);
+    write_ok(ADDR_ID, 32'h1);
+    read_expect(ADDR_COMMIT, 32'd0);
+    read_expect(ADDR_STATUS, 32'h1);
+    check_case_registers(WORKLOAD);
+
+    // short frame to load the set
+    pixels = 2 * ROW_PIXELS;
+    fork
+      send_color_frame(WORKLOAD, rows_needed(WORKLOAD, pixels), 0, pixels, 0, 1000);
+    join_none
+    wait_color_lead(WORKLOAD);
+    send_depth_frame(WORKLOAD, pixels, 1'b1, 1000);
+    wait_status(32'h2, 20);
+    wait_outputs(pixels, 4000);
+    wait_quiet();
+    check_case_registers(WORKLOAD);
+  endtask
+
+  // MAIN
+  initial begin
+    string test;
+    int seed;
+    for (int r = 0; r < ROW_TABLE; r++) begin
+      need_last[r] = -1;
+      row_last_cycle[r] = -1;
+    end
+    if (!$value$plusargs("test=%s", test))
+      test = "workload";
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    for (int s = 0; s < 4; s++)
+      random_state[s] = 32'h9E37_79B9 * (seed + 1) + 32'h7F4A_7C15 * (s + 1);
+    for (int s = 0; s < 4; s++)
+      void'(draw(s));
+    void'($value$plusargs("cases=%s", case_dir));
+    $display("run %s, seed %0d, clk period %0.3f ns", test, seed, clk_period);
+
+    case (test)
+      "workload": run_workload();
+      "backpressure": run_backpressure();
+      "lead_limit": run_lead_limit();
+      "frames": run_frames();
+      "core_reset": run_core_reset();
+      "fabric_reset": run_fabric_reset();
+      "commit": run_commit();
+      "random": run_random();
+      "occlusion": run_case(OCCLUSION);
+      "edges": run_case(EDGES);
+      "ahb": run_ahb();
+      default: abandon($sformatf("unknown test %s", test));
+    endcase
+
+    $display("outputs %0d: %0d colored, %0d at the eviction edge (%0d colored), %0d evicted, %0d outside, %0d unconfigured",
+             taken, count_colored, count_band_colored + count_band_blank, count_band_colored,
+             count_evicted, count_outside, count_invalid);
+    $display("FIGURE cycles %0d", cycle);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %0d errors", errors);
+    $finish;
+  end
+
+endmodule
