@@ -1,6 +1,6 @@
 // Radial lens distortion of the color coordinate and principal point offset.
 module c2d_distort #(
-    parameter int RADIAL_TERMS = 2
+    parameter int RADIAL_TERMS = 3
 ) (
     input  logic               clk,
     input  logic               core_rst_n,

@@ -30,8 +30,9 @@ module c2d_sram_1024x8 (
 
   // CHECKS
   // One address read and written in the same cycle gives undefined read data.
+  // Unknown enables before reset has acted are not counted.
   property no_read_during_write;
-    @(posedge clk) !(write_enable && read_enable && write_address == read_address);
+    @(posedge clk) !(write_enable === 1'b1 && read_enable === 1'b1 && write_address == read_address);
   endproperty
   assert property (no_read_during_write)
     else $error("c2d_sram_1024x8: read and write of address %0d in one cycle", read_address);

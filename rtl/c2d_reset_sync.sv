@@ -1,0 +1,26 @@
+// Reset synchronizer with asynchronous assertion and synchronous release.
+module c2d_reset_sync (
+    input  logic clk,
+    input  logic rst_n,
+    input  logic test_mode,
+    output logic rst_n_out
+);
+
+  logic meta;
+  logic held;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      meta <= 1'b0;
+      held <= 1'b0;
+    end else begin
+      meta <= 1'b1;
+      held <= meta;
+    end
+  end
+
+  // TEST BYPASS
+  // Scan needs the reset under direct control of the pin.
+  assign rst_n_out = test_mode ? rst_n : held;
+
+endmodule

@@ -1,0 +1,18 @@
+// Behavioural model of the kit's scan-enabled clock gate for simulation.
+module sky130_fd_sc_hd__sdlclkp_1 (
+    input  CLK,
+    input  GATE,
+    input  SCE,
+    output GCLK
+);
+
+  reg enable_latched;
+
+  always_latch begin
+    if (!CLK)
+      enable_latched = GATE | SCE;
+  end
+
+  assign GCLK = CLK & enable_latched;
+
+endmodule
