@@ -407,4 +407,4 @@ Throughput and latency
 With the needed color rows resident and ``out_ready`` high, the engine takes
 one depth pixel per cycle, which covers 640 x 480 at 90 frames a second with
 blanking. The output of a pixel that met no stall appears on the port at most
-28 cycles after the edge on which it was accepted (26 with two radial terms).
+28 cycles after the edge on which it was accepted (``22 + 2 * RADIAL_TERMS``).

@@ -16,8 +16,10 @@ for each pixel the coordinate it reads from the source image. Unlike a lens
 corrector, our source coordinate comes from a 3D point, so the chain is ray,
 projection, reciprocal, perspective and lens distortion before the lookup.
 
-The number of radial lens terms is the parameter ``RADIAL_TERMS`` (1 to 3,
-planned 2). It changes the area and the latency, never the throughput.
+The number of radial lens terms is the parameter ``RADIAL_TERMS`` (1 to 3).
+It changes the area and the latency, never the throughput. It was planned
+at 2 and is set to 3, the value that comes nearest the planned cell count
+(see ``runs/synth-first.rst``).
 
 All cell, flop, area and timing figures below are estimates from the plan.
 They will be replaced by the first synthesis and the first placed layout,
@@ -98,9 +100,9 @@ RADIAL_TERMS   Distortion  Issue (L2)   Queue head       Accept to output
 3              c11 to c20  c22          c28              28 cycles
 ============== =========== ============ ================ ========================
 
-The output handshake of a pixel that met no stall happens at edge ``E26``
-with two terms. The specification's bound is 28, so three terms leave no
-margin and no stage can be added anywhere without taking one out elsewhere.
+The output handshake of a pixel that met no stall happens at edge ``E28``
+with the three terms we build. The specification's bound is 28, so no stage
+can be added anywhere without taking one out elsewhere.
 
 With its rows resident and ``out_ready`` high, the engine takes one depth
 pixel per cycle. A 640 x 480 frame at 90 frames a second needs 27.6 million
