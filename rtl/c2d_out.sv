@@ -98,11 +98,17 @@ module c2d_out (
   assign head_next = from_store ? entry[read_pointer] : {in_sof, in_data};
   assign head_load = from_store || in_to_head;
 
+  // out_sof is a control output, so it is reset with out_valid and never
+  // unknown; the data bits need no reset.
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       out_valid <= 1'b0;
+      out_sof   <= 1'b0;
     end else begin
       out_valid <= head_load || !head_free;
+      if (head_load) begin
+        out_sof <= head_next[42];
+      end
     end
   end
 
@@ -114,7 +120,7 @@ module c2d_out (
   );
 
   always_ff @(posedge head_clk) begin
-    {out_sof, out_data} <= head_next;
+    out_data <= head_next[41:0];
   end
 
   // CHECKS
