@@ -1,0 +1,151 @@
+#!/usr/bin/env python3
+"""Write a copy of a netlist, layout or harness with one fault in it."""
+
+import argparse
+import re
+import sys
+
+import layout as lay
+
+
+def cut_chain(text):
+    """Leave the scan input of one flop in the middle of the netlist open."""
+    matches = list(re.finditer(r"\.SCD\(([^()]*)\)", text))
+    if not matches:
+        raise lay.LayoutError("the netlist has no scan inputs")
+    match = matches[len(matches) // 2]
+    print(f"spoil: open scan input at character {match.start()}, was {match.group(1)}")
+    return text[:match.start()] + ".SCD()" + text[match.end():]
+
+
+def force_unknown(text):
+    """Make the harness see out_sof unknown for one cycle after the traffic starts."""
+    fault = ("  initial begin\n    #20_000;\n    force out_sof = 1'bx;\n"
+             "    #13.333;\n    release out_sof;\n  end\n\nendmodule")
+    print("spoil: out_sof forced unknown at 20 us")
+    return text[:text.rindex("endmodule")] + fault + text[text.rindex("endmodule") + len("endmodule"):]
+
+
+def rewrite_section(text, section, extra_statements, edit=None):
+    match = re.search(rf"^{section} (\d+) ;\n(.*?)^END {section}", text, re.S | re.M)
+    body = match.group(2)
+    if edit:
+        body = edit(body)
+    count = int(match.group(1)) + len(extra_statements)
+    body += "".join(statement + "\n" for statement in extra_statements)
+    return text[:match.start()] + f"{section} {count} ;\n" + body + text[match.end() - len(f"END {section}"):]
+
+
+def delay_leaf(text):
+    """Put four delay cells in front of the clock pin of one scan flop."""
+    flop = re.search(r"^\s*- (\S+) (sky130_fd_sc_hd__sdfxtp_\d) \+ PLACED \( (-?\d+) (-?\d+) \) (\w+) ;",
+                     text, re.M)
+    name, _, x, y, orient = flop.groups()
+    net = re.search(rf"^\s*- (\S+)((?:(?!;).)*?)\( {re.escape(name)} CLK \)", text, re.M | re.S)
+    components = [f"- spoil_delay_{k} sky130_fd_sc_hd__dlygate4sd3_1 + PLACED ( {x} {y} ) {orient} ;"
+                  for k in range(4)]
+    nets = [f"- spoil_delay_net_{k} ( spoil_delay_{k} X ) ( spoil_delay_{k + 1} A ) ;" for k in range(3)]
+    nets.append(f"- spoil_delay_net_3 ( spoil_delay_3 X ) ( {name} CLK ) ;")
+
+    def move_leaf(body):
+        return body.replace(f"( {name} CLK )", "( spoil_delay_0 A )", 1)
+
+    print(f"spoil: four delay cells before {name}/CLK on net {net.group(1)}")
+    text = rewrite_section(text, "COMPONENTS", components)
+    return rewrite_section(text, "NETS", nets, move_leaf)
+
+
+def crowd_padding(text, masters):
+    """Move one cell with six or more signal pins against its left neighbour."""
+    placed = re.compile(r"^\s*- (\S+) (\S+) \+ PLACED \( (-?\d+) (-?\d+) \) (\w+) ;", re.M)
+    rows = {}
+    for match in placed.finditer(text):
+        rows.setdefault(match.group(4), []).append(match)
+    for cells in rows.values():
+        cells.sort(key=lambda m: int(m.group(3)))
+        for left, cell in zip(cells, cells[1:]):
+            if masters.get(cell.group(2), {}).get("signal_pins", 0) < 6 or cell.group(2) not in masters:
+                continue
+            if re.search(r"__(fill|decap)_", left.group(2)):
+                continue
+            width = round(masters[left.group(2)]["size"][0] * 1000)
+            x = int(left.group(3)) + width
+            print(f"spoil: {cell.group(1)} moved from x {cell.group(3)} to {x}, against {left.group(1)}")
+            moved = cell.group(0).replace(f"( {cell.group(3)} {cell.group(4)} )", f"( {x} {cell.group(4)} )")
+            return text[:cell.start()] + moved + text[cell.end():]
+    raise lay.LayoutError("no cell with six or more signal pins has a left neighbour")
+
+
+def wire_on_track(text, settings, tech):
+    """Route one signal net across the first reserved met4 track inside the core."""
+    layout = lay.read_def(settings["DEF"], tech, with_nets=False)
+    core = lay.core_box(layout, tech)
+    start, count, step = layout["tracks"][("met4", "X")]
+    scale = round(1 / layout["scale"])
+    x = next(start + k * step for k in range(0, count, 4) if start + k * step > core[0] + 10)
+    y = core[1] + 20
+    segment = f" + ROUTED met4 ( {round(x * scale)} {round(y * scale)} ) ( * {round((y + 30) * scale)} )"
+    match = re.search(r"^(\s*- (?!clk\b)\S+ [^;]*?\+ USE SIGNAL)\s*;", text, re.M)
+    print(f"spoil: net {match.group(1).split()[1]} gets a met4 wire at x {x:.3f} um")
+    return text[:match.start()] + match.group(1) + segment + " ;" + text[match.end():]
+
+
+def trunk_on_met2(text, trunk_nets):
+    """Route every trunk net on met4, and the first one on met2 for 20 um."""
+    def add(body):
+        for index, name in enumerate(trunk_nets):
+            layer = "met2" if index == 0 else "met4"
+            pattern = re.compile(rf"^(\s*- {re.escape(name)} (?:(?!;).)*?)\s*;", re.M | re.S)
+            body = pattern.sub(lambda m: m.group(1) + f" + ROUTED {layer} ( 10000 10000 ) ( * 30000 ) ;",
+                               body, count=1)
+        return body
+    print(f"spoil: {trunk_nets[0]} routed on met2, {len(trunk_nets) - 1} other trunk nets on met4")
+    return rewrite_section(text, "NETS", [], add)
+
+
+def shrink_core(text):
+    """Drop the top tenth of the rows, so that the core shrinks."""
+    rows = re.findall(r"^ROW \S+ \S+ -?\d+ (-?\d+) .*\n", text, re.M)
+    heights = sorted({int(y) for y in rows})
+    limit = heights[len(heights) * 9 // 10]
+    kept = re.sub(r"^ROW \S+ \S+ -?\d+ (-?\d+) .*\n",
+                  lambda m: m.group(0) if int(m.group(1)) < limit else "", text, flags=re.M)
+    print(f"spoil: rows from y {limit} up removed")
+    return kept
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("fault", choices=["chain", "unknown", "leaf", "core", "padding", "track", "trunk"])
+    parser.add_argument("source")
+    parser.add_argument("copy")
+    parser.add_argument("--settings")
+    arguments = parser.parse_args()
+
+    text = open(arguments.source).read()
+    if arguments.fault == "chain":
+        text = cut_chain(text)
+    elif arguments.fault == "unknown":
+        text = force_unknown(text)
+    elif arguments.fault == "leaf":
+        text = delay_leaf(text)
+    elif arguments.fault == "core":
+        text = shrink_core(text)
+    else:
+        settings = lay.read_settings(arguments.settings)
+        settings["DEF"] = arguments.source
+        tech, masters = lay.read_lef(lay.lef_paths(settings))
+        if arguments.fault == "padding":
+            text = crowd_padding(text, masters)
+        elif arguments.fault == "track":
+            text = wire_on_track(text, settings, tech)
+        else:
+            import trunk_layers
+            found, _ = trunk_layers.clock_nets(lay.read_def(arguments.source, tech), "clk")
+            text = trunk_on_met2(text, sorted(name for name, kind in found.items() if kind == "trunk"))
+    open(arguments.copy, "w").write(text)
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
