@@ -1,0 +1,70 @@
+# VERSIONS
+SYNTH_VERSION := $(shell gatesyn --version 2>/dev/null)
+EQUIV_VERSION := $(shell eqcheck --version 2>/dev/null)
+
+# LAYOUT
+# The flow passes this as OPENROAD_EXE. It reads and writes its own
+# databases, so layouts go to other tools as DEF.
+LAYOUT_EXE := $(shell command -v laypnr)
+
+# LINT
+# Kit cells are read as trusted models and are not judged. The SRAMs are
+# given by their ports alone, cut from the simulation models into build/.
+LINT_STUBS := $(SRAM_MACROS:%=$(BUILD)/lint/%.v)
+
+define lint_rtl
+mkdir -p $(BUILD)/lint
+for macro in $(SRAM_MACROS); do \
+    { sed -n '/^module/,/^);/p' tb/models/$$macro.v; echo endmodule; } > $(BUILD)/lint/$$macro.v; \
+done
+gatesyn lint --top $(TOP) --rules chip --portable --threads $(THREADS) --empty-blackboxes \
+    --ours tb/cells/sky130_fd_sc_hd__sdlclkp_1.v $(foreach stub,$(LINT_STUBS),--ours $(stub)) $(RTL)
+endef
+
+# SYNTHESIS
+# The netlist goes on to the flow, the stages to the equivalence check.
+define synthesize
+rm -rf $(SYNTH_DIR)/stages
+mkdir -p $(SYNTH_DIR)
+printf '%s\n' $(RTL) > $(SYNTH_DIR)/sources.txt
+gatesyn --run-record $(SYNTH_DIR)/run.json tools/synth.tcl \
+    $(SYNTH_DIR) $(SYNTH_DIR)/sources.txt $(FLOW_SDC) "$(SRAM_LIBS)" \
+    > $(SYNTH_DIR)/synth.log 2>&1 || { tail -40 $(SYNTH_DIR)/synth.log; exit 1; }
+grep -E 'FLOW-04[0-2]' $(SYNTH_DIR)/synth.log || true
+cat $(SYNTH_DIR)/units.txt
+endef
+
+# EQUIVALENCE
+# $(1) is the netlist and $(2) the job folder. The scan outputs come off both
+# sides, since the RTL ties them low and the flow stitches them; scan_en is
+# held low, so the scan multiplexers pass functional data. The checker runs
+# in the folder's real path, with its inputs one level below.
+define equivalence
+rm -rf $(2)
+mkdir -p $(2)/in
+gatesyn ref --top $(TOP) $(foreach lib,$(CELL_LIB) $(SRAM_LIBS),--lib $(lib)) \
+    --remove-port scan_out -o $(2)/in/ref.v --findings $(2)/in/ref.findings $(RTL) \
+    > $(2)/ref.log 2>&1 || { tail -20 $(2)/ref.log; exit 1; }
+python3 tools/equivalence_job.py --folder $(2) --netlist $(1) --top $(TOP) \
+    $(foreach lib,$(CELL_LIB) $(SRAM_LIBS),--lib $(lib)) \
+    --clock clk --clock hclk --hold scan_en=0 --remove scan_out \
+    --stages $(SYNTH_DIR)/stages --threads $(THREADS)
+cd $$(realpath $(2)) && { eqcheck --config job.yaml > run.log 2>&1 && status=0 || status=$$?; }; \
+    grep -h 'Verdict' run.log || tail -20 run.log; exit $$status
+endef
+
+# INSTALLED TOOLS
+# Synthesis, layout, equivalence, simulation and sign-off come with the
+# machine, not from a package registry.
+REQUIRED_TOOLS := gatesyn laypnr eqcheck poppy signoff openroad verilator python3 make
+
+.PHONY: tools-check
+tools-check:
+	@missing=0; \
+	for tool in $(REQUIRED_TOOLS); do \
+	    command -v $$tool > /dev/null || { echo "tools: $$tool is not installed" >&2; missing=1; }; \
+	done; \
+	for folder in $(PDK_ROOT)/sky130A $(FLOW_HOME)/platforms/sky130hd /opt/signoff; do \
+	    test -d $$folder || { echo "tools: $$folder is missing" >&2; missing=1; }; \
+	done; \
+	exit $$missing
