@@ -41,7 +41,7 @@ module c2d_out (
   end
 
   // STORAGE
-  logic [STORE_DEPTH-1:0][42:0] entry;
+  logic [7:0][42:0]             entry;  // entry 7 is never written and reads zero
   logic [2:0]                   write_pointer;
   logic [2:0]                   read_pointer;
   logic [2:0]                   stored;
@@ -89,6 +89,8 @@ module c2d_out (
 
     assign entry[k] = value;
   end
+
+  assign entry[7] = '0;
 
   // HEAD REGISTER
   logic [42:0] head_next;

@@ -12,9 +12,7 @@ module c2d_sram_1024x8 (
   // MACRO
   // Read data is valid only in the cycle after the read, between the falling
   // edge and the next rising edge.
-  sky130_sram_1kbyte_1rw1r_8x1024_8 #(
-      .VERBOSE(0)
-  ) u_macro (
+  sky130_sram_1kbyte_1rw1r_8x1024_8 u_macro (
       .clk0  (clk),
       .csb0  (~write_enable),
       .web0  (1'b0),

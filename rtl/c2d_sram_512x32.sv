@@ -12,9 +12,7 @@ module c2d_sram_512x32 (
   // MACRO
   // Read data is valid only in the cycle after the read, between the falling
   // edge and the next rising edge.
-  sky130_sram_2kbyte_1rw1r_32x512_8 #(
-      .VERBOSE(0)
-  ) u_macro (
+  sky130_sram_2kbyte_1rw1r_32x512_8 u_macro (
       .clk0  (clk),
       .csb0  (~write_enable),
       .web0  (1'b0),
