@@ -1,0 +1,551 @@
+#!/usr/bin/env python3
+
+import argparse
+import re
+import sys
+from collections import defaultdict
+
+CACHE = "sky130_sram_2kbyte_1rw1r_32x512_8"
+OCCLUSION = "sky130_sram_1kbyte_1rw1r_8x1024_8"
+SIGNAL_LAYERS = ["met1", "met2", "met3", "met4"]
+BUFFER = re.compile(r"__(buf|clkbuf|dlygate|dlymetal)")
+INVERTER = re.compile(r"__(inv|clkinv)")
+FIRST_STAGE = re.compile(r"_sync\.meta\b")
+
+failures = []
+notes = []
+
+
+def check(condition, message):
+    if not condition:
+        failures.append(message)
+    return condition
+
+
+# LEF
+def read_lef(paths):
+    masters = {}
+    tech = {"layers": [], "site": None}
+    for path in paths:
+        text = open(path).read()
+        for layer, body in re.findall(r"^\s*LAYER (\S+)\s*\n(.*?)^\s*END \1", text, re.S | re.M):
+            if re.search(r"TYPE ROUTING", body):
+                width = re.search(r"^\s*WIDTH ([\d.]+)", body, re.M)
+                spacing = (re.search(r"^\s*SPACING ([\d.]+)", body, re.M)
+                           or re.search(r"PARALLELRUNLENGTH.*?WIDTH 0 ([\d.]+)", body, re.S))
+                tech["layers"].append((layer, float(width.group(1)), float(spacing.group(1))))
+        site = re.search(r"^SITE unithd\s*\n.*?SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", text, re.S | re.M)
+        if site:
+            tech["site"] = float(site.group(1))
+            tech["row_height"] = float(site.group(2))
+        for name, body in re.findall(r"^MACRO (\S+)\s*\n(.*?)^END\s+\1", text, re.S | re.M):
+            size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", body)
+            pins = {}
+            for pin, pin_body in re.findall(r"^\s*PIN (\S+)\s*\n(.*?)^\s*END \1", body, re.S | re.M):
+                use = re.search(r"USE (\w+)", pin_body)
+                rect = re.search(r"RECT\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)", pin_body)
+                pins[pin] = {
+                    "use": use.group(1) if use else "SIGNAL",
+                    "rect": tuple(float(v) for v in rect.groups()) if rect else None,
+                }
+            masters[name] = {
+                "size": (float(size.group(1)), float(size.group(2))),
+                "block": "CLASS BLOCK" in body,
+                "pins": pins,
+            }
+    return tech, masters
+
+
+# DEF
+def statements(text, section):
+    match = re.search(rf"^{section} \d+ ;\s*\n(.*?)^END {section}", text, re.S | re.M)
+    if not match:
+        return []
+    return [s.strip() for s in match.group(1).split(";") if s.strip().startswith("-")]
+
+
+def read_def(path):
+    text = open(path).read()
+    layout = {}
+    layout["units"] = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    scale = 1.0 / layout["units"]
+    die = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
+    layout["die"] = tuple(int(v) * scale for v in die.groups())
+
+    rows = []
+    for x, y, orient, count, step in re.findall(
+            r"^ROW \S+ \S+ (-?\d+) (-?\d+) (\w+) DO (\d+) BY 1 STEP (\d+)", text, re.M):
+        rows.append((int(x) * scale, int(y) * scale, (int(x) + int(count) * int(step)) * scale))
+    layout["rows"] = rows
+
+    tracks = {}
+    for axis, start, count, step, layer in re.findall(
+            r"^TRACKS ([XY]) (-?\d+) DO (\d+) STEP (\d+) LAYER (\S+) ;", text, re.M):
+        tracks[(layer, axis)] = (int(start) * scale, int(count), int(step) * scale)
+    layout["tracks"] = tracks
+
+    components = {}
+    for statement in statements(text, "COMPONENTS"):
+        fields = statement.split()
+        name, master = fields[1].replace("\\", ""), fields[2]
+        place = re.search(r"\+ (PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\w+)", statement)
+        components[name] = {
+            "master": master,
+            "status": place.group(1) if place else "UNPLACED",
+            "x": int(place.group(2)) * scale if place else None,
+            "y": int(place.group(3)) * scale if place else None,
+            "orient": place.group(4) if place else None,
+        }
+    layout["components"] = components
+
+    pins = {}
+    for statement in statements(text, "PINS"):
+        name = statement.split()[1].replace("\\", "")
+        net = re.search(r"\+ NET (\S+)", statement).group(1).replace("\\", "")
+        use = re.search(r"\+ USE (\w+)", statement)
+        shapes = []
+        for layer, x1, y1, x2, y2 in re.findall(
+                r"LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", statement):
+            shapes.append((layer, int(x1) * scale, int(y1) * scale, int(x2) * scale, int(y2) * scale))
+        place = re.search(r"\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \)", statement)
+        pins[name] = {
+            "net": net,
+            "use": use.group(1) if use else "SIGNAL",
+            "layers": {shape[0] for shape in shapes},
+            "x": int(place.group(2)) * scale if place else None,
+            "y": int(place.group(3)) * scale if place else None,
+            "placed": bool(place),
+        }
+    layout["pins"] = pins
+
+    nets = {}
+    routed_layers = defaultdict(set)
+    for statement in statements(text, "NETS"):
+        name = statement.split()[1].replace("\\", "")
+        nets[name] = [(inst.replace("\\", ""), pin)
+                      for inst, pin in re.findall(r"\( (\S+) (\S+) \)", statement.split("+")[0])]
+        for layer in re.findall(r"(?:ROUTED|NEW) (\S+)", statement):
+            routed_layers[layer].add(name)
+    layout["nets"] = nets
+    layout["routed_layers"] = routed_layers
+
+    special = []
+    for statement in statements(text, "SPECIALNETS"):
+        name = statement.split()[1]
+        for layer, width, x1, y1, x2, y2 in re.findall(
+                r"(?:ROUTED|NEW) (\S+) (\d+) (?:\+ SHAPE \w+ )?\( (-?\d+) (-?\d+) \) \( (\S+) (\S+) \)",
+                statement):
+            x2 = x1 if x2 == "*" else x2
+            y2 = y1 if y2 == "*" else y2
+            half = int(width) / 2
+            xs = sorted((int(x1), int(x2)))
+            ys = sorted((int(y1), int(y2)))
+            if xs[0] == xs[1]:
+                box = (xs[0] - half, ys[0], xs[1] + half, ys[1])
+            else:
+                box = (xs[0], ys[0] - half, xs[1], ys[1] + half)
+            special.append((name, layer, tuple(v * scale for v in box)))
+    layout["special"] = special
+
+    blockages = []
+    for statement in statements(text, "BLOCKAGES"):
+        layer = re.search(r"LAYER (\S+)", statement)
+        for x1, y1, x2, y2 in re.findall(r"RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", statement):
+            blockages.append((layer.group(1) if layer else None,
+                              tuple(int(v) * scale for v in (x1, y1, x2, y2))))
+    layout["blockages"] = blockages
+    return layout
+
+
+def component_box(component, masters):
+    width, height = masters[component["master"]]["size"]
+    if component["orient"] in ("E", "W", "FE", "FW"):
+        width, height = height, width
+    return (component["x"], component["y"], component["x"] + width, component["y"] + height)
+
+
+def pin_face(master, pin, orient):
+    """Face of a macro (north, south, east, west) that a pin lies on, once placed."""
+    width, height = master["size"]
+    x1, y1, x2, y2 = master["pins"][pin]["rect"]
+    if orient in ("FS", "S"):
+        y1, y2 = height - y2, height - y1
+    if orient in ("FN", "S"):
+        x1, x2 = width - x2, width - x1
+    distances = {"south": y1, "north": height - y2, "west": x1, "east": width - x2}
+    return min(distances, key=distances.get)
+
+
+def read_settings(path):
+    settings = {}
+    for line in open(path):
+        name, _, value = line.partition(":")
+        settings[name.strip()] = value.strip()
+    return settings
+
+
+def netlist_area(path, masters):
+    area = 0.0
+    for master in re.findall(r"^\s*(sky130_\w+)\s", open(path).read(), re.M):
+        width, height = masters[master]["size"]
+        area += width * height
+    return area
+
+
+# CHECKS
+def check_settings(settings):
+    check(settings.get("CORE_UTILIZATION") == "45",
+          f"CORE_UTILIZATION is {settings.get('CORE_UTILIZATION')}, not 45")
+    ratio = float(settings.get("CORE_ASPECT_RATIO", "0"))
+    check(abs(ratio - 2 / 3) < 0.005, f"CORE_ASPECT_RATIO is {ratio}, not 2/3")
+    check(settings.get("MIN_ROUTING_LAYER") == "met1",
+          f"MIN_ROUTING_LAYER is {settings.get('MIN_ROUTING_LAYER')}, not met1")
+    check(settings.get("MAX_ROUTING_LAYER") == "met4",
+          f"MAX_ROUTING_LAYER is {settings.get('MAX_ROUTING_LAYER')}, not met4")
+    for name in ("MIN_CLK_ROUTING_LAYER", "IO_PLACER_H", "IO_PLACER_V"):
+        check(settings.get(name) in SIGNAL_LAYERS, f"{name} is {settings.get(name)}, not met1 to met4")
+
+
+def check_outline(layout, masters, settings, row_height):
+    rows = layout["rows"]
+    core = (min(r[0] for r in rows), min(r[1] for r in rows),
+            max(r[2] for r in rows), max(r[1] for r in rows) + row_height)
+    width, height = core[2] - core[0], core[3] - core[1]
+    check(abs(height / width - 2 / 3) < 0.01,
+          f"core is {width:.1f} x {height:.1f} um, not 3 wide by 2 tall")
+    area = netlist_area(settings["SYNTH_NETLIST_FILES"], masters)
+    utilization = 100 * area / (width * height)
+    check(44 <= utilization <= 46,
+          f"utilization at floorplan is {utilization:.2f}%, not 45% +-1")
+    notes.append(f"core {width:.1f} x {height:.1f} um, floorplan utilization {utilization:.2f}%")
+    placed = sum(masters[c["master"]]["size"][0] * masters[c["master"]]["size"][1]
+                 for c in layout["components"].values())
+    notes.append(f"placed utilization {100 * placed / (width * height):.2f}% (taps, scan, repair)")
+    return core
+
+
+def check_macros(layout, masters, core, halo):
+    macros = {name: c for name, c in layout["components"].items() if masters[c["master"]]["block"]}
+    cache = {n: c for n, c in macros.items() if c["master"] == CACHE}
+    occlusion = {n: c for n, c in macros.items() if c["master"] == OCCLUSION}
+    if not (check(len(cache) == 8, f"{len(cache)} cache macros, not 8")
+            and check(len(occlusion) == 2, f"{len(occlusion)} occlusion macros, not 2")):
+        return {}
+    boxes = {n: component_box(c, masters) for n, c in macros.items()}
+    for name, c in macros.items():
+        check(c["status"] in ("FIXED", "FIRM"), f"macro {name} is {c['status']}, not fixed")
+    middle = (core[1] + core[3]) / 2
+
+    # ROWS AND CHANNELS
+    north = sorted((n for n in cache if boxes[n][1] > middle), key=lambda n: boxes[n][0])
+    south = sorted((n for n in cache if boxes[n][1] < middle), key=lambda n: boxes[n][0])
+    check(len(north) == 4 and len(south) == 4,
+          f"cache rows hold {len(north)} north and {len(south)} south, not 4 and 4")
+    cache_width = masters[CACHE]["size"][0]
+    channel = (core[2] - core[0] - 4 * cache_width) / 5
+    notes.append(f"cache channel {channel:.1f} um")
+    check(channel >= 60, f"cache channels of {channel:.1f} um are under 60 um")
+    for row_name, row in (("north", north), ("south", south)):
+        edges = [core[0]] + [v for n in row for v in (boxes[n][0], boxes[n][2])] + [core[2]]
+        gaps = [edges[i + 1] - edges[i] for i in range(0, len(edges), 2)]
+        for index, gap in enumerate(gaps):
+            check(abs(gap - channel) < 1.0,
+                  f"{row_name} row channel {index} is {gap:.2f} um, not {channel:.2f}")
+        for n in row:
+            top = boxes[n][3]
+            offset = (top - 0.8) / 6.9
+            check(abs(offset - round(offset)) * 6.9 < 0.05,
+                  f"macro {n} top edge {top:.3f} is off the 6.9 um grid plus 0.8")
+
+    # EDGE CLEARANCES
+    for n in south:
+        gap = boxes[n][1] - core[1]
+        check(abs(gap - channel) <= 6.9, f"south macro {n} stands {gap:.1f} um from the core edge")
+    for n in north:
+        gap = core[3] - boxes[n][3]
+        check(abs(gap - channel) <= 6.9, f"north macro {n} stands {gap:.1f} um from the core edge")
+    east = sorted(occlusion, key=lambda n: boxes[n][0])
+    check(abs(core[2] - boxes[east[1]][2] - channel) < 1.0,
+          f"occlusion macro {east[1]} stands {core[2] - boxes[east[1]][2]:.1f} um from the east edge")
+    check(abs(boxes[east[1]][0] - boxes[east[0]][2] - channel) < 1.0,
+          "occlusion macros are not one channel apart")
+
+    # KEEP-OUTS
+    names = sorted(macros)
+    for i, a in enumerate(names):
+        box = boxes[a]
+        check(core[0] <= box[0] and box[2] <= core[2] and core[1] <= box[1] and box[3] <= core[3],
+              f"macro {a} leaves the core")
+        for b in names[i + 1:]:
+            other = boxes[b]
+            dx = max(other[0] - box[2], box[0] - other[2])
+            dy = max(other[1] - box[3], box[1] - other[3])
+            check(max(dx, dy) >= channel - 1.0,
+                  f"macros {a} and {b} are {max(dx, dy):.1f} um apart, under one channel")
+    for name, c in layout["components"].items():
+        if masters[c["master"]]["block"] or c["x"] is None:
+            continue
+        x, y = c["x"], c["y"]
+        for macro, box in boxes.items():
+            if box[0] - halo < x < box[2] + halo and box[1] - halo < y < box[3] + halo:
+                failures.append(f"cell {name} stands in the halo of {macro}")
+                break
+
+    # ORIENTATION
+    for n in north + south:
+        face = pin_face(masters[CACHE], "dout1[0]", macros[n]["orient"])
+        toward = "south" if n in north else "north"
+        check(face == toward, f"macro {n} ({macros[n]['orient']}) has port 1 facing {face}, not {toward}")
+    return boxes
+
+
+def check_pins(layout, core):
+    die = layout["die"]
+    middle_x, middle_y = (die[0] + die[2]) / 2, (die[1] + die[3]) / 2
+    height, width = die[3] - die[1], die[2] - die[0]
+    sides = [
+        (re.compile(r"(depth|color)_in_"), "west"),
+        (re.compile(r"out_"), "east"),
+        (re.compile(r"ahb_|hclk$|hresetn$"), "north"),
+        (re.compile(r"clk$|rst_n$|scan_|test_mode$"), "south"),
+    ]
+    for name, pin in layout["pins"].items():
+        if pin["use"] in ("POWER", "GROUND"):
+            check(pin["layers"] == {"met5"}, f"supply pin {name} is on {sorted(pin['layers'])}, not met5")
+            continue
+        check(pin["placed"], f"pin {name} is not placed")
+        check(pin["layers"] <= set(SIGNAL_LAYERS), f"pin {name} is on {sorted(pin['layers'])}")
+        if not pin["placed"]:
+            continue
+        distances = {"west": pin["x"] - die[0], "east": die[2] - pin["x"],
+                     "south": pin["y"] - die[1], "north": die[3] - pin["y"]}
+        side = min(distances, key=distances.get)
+        wanted = next((s for pattern, s in sides if pattern.match(name)), None)
+        if not check(wanted is not None, f"pin {name} belongs to no side"):
+            continue
+        check(side == wanted, f"pin {name} is on the {side} edge, not the {wanted}")
+        if wanted in ("west", "east"):
+            check(abs(pin["y"] - middle_y) < 0.15 * height, f"pin {name} is not at mid-height")
+        if wanted == "north":
+            check(abs(pin["x"] - middle_x) < 0.15 * width, f"pin {name} is not over the middle")
+    return middle_x
+
+
+def check_clock_pin(layout, boxes, masters):
+    south = sorted((b for n, b in boxes.items()
+                    if layout["components"][n]["master"] == CACHE and b[1] < layout["die"][3] / 2),
+                   key=lambda b: b[0])
+    clock = layout["pins"].get("clk")
+    if check(clock is not None and len(south) == 4, "no clk pin or no south row"):
+        check(south[1][2] < clock["x"] < south[2][0], "clk pin is not in the middle channel of the south row")
+
+
+def check_layers(layout):
+    for layer, nets in layout["routed_layers"].items():
+        check(layer in SIGNAL_LAYERS, f"{len(nets)} signal nets are routed on {layer}")
+    for name, layer, box in layout["special"]:
+        if layer == "met5":
+            check(name in ("VDD", "VSS"), f"special net {name} is on met5")
+
+
+def check_reserved_tracks(layout, tech, boxes, core, halo):
+    met4 = next(layer for layer in tech["layers"] if layer[0] == "met4")
+    half, spacing = met4[1] / 2, met4[2]
+    start, count, step = layout["tracks"][("met4", "X")]
+    straps = [box for name, layer, box in layout["special"] if layer == "met4"]
+    blocks = [box for layer, box in layout["blockages"] if layer == "met4"]
+    checked = 0
+    for index in range(0, count, 4):
+        x = start + index * step
+        if x - half < core[0] or x + half > core[2]:
+            continue
+        checked += 1
+        for box in straps:
+            if box[0] < x + half + spacing and box[2] > x - half - spacing:
+                failures.append(f"met4 strap at x {box[0]:.2f} to {box[2]:.2f} crowds the reserved track at {x:.2f}")
+                break
+        needed = [(core[1], core[3])]
+        for box in boxes.values():
+            if box[0] - halo < x + half and box[2] + halo > x - half:
+                cut = []
+                for low, high in needed:
+                    if box[1] - halo > low:
+                        cut.append((low, min(high, box[1] - halo)))
+                    if box[3] + halo < high:
+                        cut.append((max(low, box[3] + halo), high))
+                needed = cut
+        covered = sorted((b[1], b[3]) for b in blocks if b[0] <= x - half + 0.001 and b[2] >= x + half - 0.001)
+        for low, high in needed:
+            reach = low
+            for bottom, top in covered:
+                if bottom <= reach + 0.001:
+                    reach = max(reach, top)
+            if reach < high - 0.001:
+                failures.append(f"reserved met4 track at x {x:.2f} is open to signals from y {reach:.2f}")
+                break
+    check(checked > 0, "no reserved met4 track was found over the core")
+    notes.append(f"{checked} reserved met4 tracks checked")
+
+
+def check_padding(layout, masters, site):
+    padded = {name for name, m in masters.items()
+              if not m["block"] and sum(p["use"] not in ("POWER", "GROUND") for p in m["pins"].values()) >= 6}
+    rows = defaultdict(list)
+    for name, c in layout["components"].items():
+        master = masters[c["master"]]
+        if master["block"] or c["x"] is None or re.search(r"__(fill|decap)", c["master"]):
+            continue
+        rows[round(c["y"], 3)].append((c["x"], c["x"] + master["size"][0], name, c["master"]))
+    count = 0
+    for cells in rows.values():
+        cells.sort()
+        for i, (left, right, name, master) in enumerate(cells):
+            if master not in padded:
+                continue
+            count += 1
+            if i > 0 and left - cells[i - 1][1] < site - 0.001:
+                failures.append(f"cell {name} ({master}) has no free site on its left")
+            if i + 1 < len(cells) and cells[i + 1][0] - right < site - 0.001:
+                failures.append(f"cell {name} ({master}) has no free site on its right")
+    notes.append(f"{count} cells with six or more signal pins checked for padding")
+
+
+def check_chains(layout):
+    components = layout["components"]
+    loads = defaultdict(list)
+    driver = {}
+    for net, terminals in layout["nets"].items():
+        for inst, pin in terminals:
+            if inst == "PIN":
+                continue
+            if pin in ("Q", "Q_N", "X", "Y", "GCLK", "LO", "HI"):
+                driver[net] = (inst, pin)
+            else:
+                loads[net].append((inst, pin))
+    net_of = {}
+    for net, terminals in layout["nets"].items():
+        for inst, pin in terminals:
+            net_of[(inst, pin)] = net
+    port_nets = {name: pin["net"] for name, pin in layout["pins"].items()}
+
+    flops = {n for n, c in components.items() if re.search(r"__s?e?df", c["master"])}
+    plain = [n for n in flops if not re.search(r"__(sdf|sedf)", components[n]["master"])]
+    check(not plain, f"{len(plain)} flops are not scan flops, such as {plain[:3]}")
+
+    def clock_of(net):
+        for _ in range(100):
+            for port, port_net in port_nets.items():
+                if port_net == net and port in ("clk", "hclk"):
+                    return port
+            if net not in driver:
+                return None
+            inst, _ = driver[net]
+            net = net_of.get((inst, "CLK")) or net_of.get((inst, "A"))
+            if net is None:
+                return None
+        return None
+
+    def successors(net):
+        found, queue, seen = [], [net], set()
+        while queue:
+            current = queue.pop()
+            if current in seen:
+                continue
+            seen.add(current)
+            for port, port_net in port_nets.items():
+                if port_net == current and port.startswith("scan_out"):
+                    found.append(("PORT", port))
+            for inst, pin in loads[current]:
+                master = components[inst]["master"]
+                if pin == "SCD":
+                    found.append((inst, pin))
+                elif pin == "A" and (BUFFER.search(master) or INVERTER.search(master)):
+                    output = net_of.get((inst, "X")) or net_of.get((inst, "Y"))
+                    if output:
+                        queue.append(output)
+        return found
+
+    def first_stage(inst):
+        if not FIRST_STAGE.search(inst):
+            return False
+        q = net_of.get((inst, "Q"))
+        return any(pin == "D" and other != inst for other, pin in loads.get(q, []))
+
+    chained = set()
+    lengths = {}
+    for chain in range(8):
+        port = f"scan_in[{chain}]"
+        if not check(port in port_nets, f"no port {port}"):
+            continue
+        net, members, clocks = port_nets[port], [], set()
+        while True:
+            following = successors(net)
+            if not check(len(following) == 1,
+                         f"chain {chain} branches or breaks after {len(members)} flops ({following[:3]})"):
+                break
+            inst, pin = following[0]
+            if inst == "PORT":
+                check(pin == f"scan_out[{chain}]", f"chain {chain} ends on {pin}")
+                break
+            check(inst not in chained, f"flop {inst} is in two chains")
+            chained.add(inst)
+            members.append(inst)
+            clocks.add(clock_of(net_of.get((inst, "CLK")) or net_of.get((inst, "CLK_N"))))
+            net = net_of.get((inst, "Q"))
+            if not check(net is not None, f"flop {inst} in chain {chain} drives nothing"):
+                break
+        lengths[chain] = len(members)
+        check(len(clocks) == 1 and None not in clocks, f"chain {chain} runs on clocks {sorted(map(str, clocks))}")
+        if members:
+            check(not first_stage(members[-1]),
+                  f"chain {chain} ends on the synchronizer first stage {members[-1]}")
+        notes.append(f"chain {chain}: {len(members)} flops on {'/'.join(map(str, clocks))}")
+    check(chained == flops, f"{len(flops - chained)} flops are in no chain")
+
+    # The scan enable reaches every flop through a buffer tree.
+    enable_loads = [sum(pin == "SCE" for _, pin in terminals) for terminals in layout["nets"].values()]
+    widest = max(enable_loads, default=0)
+    check(widest <= 64, f"a scan enable net drives {widest} flops directly, more than 64")
+    notes.append(f"scan enable reaches {sum(enable_loads)} pins over {sum(n > 0 for n in enable_loads)} nets")
+    if lengths:
+        mean = sum(lengths.values()) / len(lengths)
+        for chain, length in lengths.items():
+            check(abs(length - mean) <= 0.25 * mean,
+                  f"chain {chain} has {length} flops, against a mean of {mean:.0f}")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--settings", required=True)
+    arguments = parser.parse_args()
+
+    settings = read_settings(arguments.settings)
+    lefs = [settings["TECH_LEF"], settings["SC_LEF"]] + settings["ADDITIONAL_LEFS"].split()
+    tech, masters = read_lef(lefs)
+    layout = read_def(arguments.def_file)
+    halo = max(float(v) for v in settings["MACRO_PLACE_HALO"].split())
+
+    check_settings(settings)
+    core = check_outline(layout, masters, settings, tech["row_height"])
+    boxes = check_macros(layout, masters, core, halo)
+    check_pins(layout, core)
+    if boxes:
+        check_clock_pin(layout, boxes, masters)
+        check_reserved_tracks(layout, tech, boxes, core, halo)
+    check_layers(layout)
+    check_padding(layout, masters, tech["site"])
+    check_chains(layout)
+
+    for note in notes:
+        print(f"note: {note}")
+    for failure in failures[:50]:
+        print(f"FAIL: {failure}")
+    if len(failures) > 50:
+        print(f"FAIL: {len(failures) - 50} more")
+    print("floorplan check", "FAILED" if failures else "passed")
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,63 @@
+export DESIGN_NAME     = c2d
+export DESIGN_NICKNAME = c2d
+export PLATFORM        = sky130hd
+
+BLOCK_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+export FLOW_SCRIPTS := $(BLOCK_ROOT)/flow
+
+# DESIGN
+export SYNTH_NETLIST_FILES ?= $(BLOCK_ROOT)/build/synth/c2d.v
+export SDC_FILE            ?= $(BLOCK_ROOT)/constraints/c2d.sdc
+
+# MACRO VIEWS
+# The LEF copies carry antenna gate area on the SRAM inputs, which the kit's
+# views lack, so that the router protects those nets.
+SRAM_LEF_DIR ?= $(BLOCK_ROOT)/build/flow/views
+SRAM_LIB_DIR ?= $(BLOCK_ROOT)/build/synth/lib
+SRAM_GDS_DIR  = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds
+SRAM_MACROS   = sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_8x1024_8
+
+export ADDITIONAL_LEFS = $(foreach m,$(SRAM_MACROS),$(SRAM_LEF_DIR)/$(m).lef)
+export ADDITIONAL_GDS  = $(foreach m,$(SRAM_MACROS),$(SRAM_GDS_DIR)/$(m).gds)
+SRAM_LIBS = $(foreach m,$(SRAM_MACROS),$(SRAM_LIB_DIR)/$(m)_TT_1p8V_25C.lib)
+
+# CORNERS
+# The SRAMs have a typical view only, so both corners use it.
+CELL_LIB_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(CELL_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_LIBS)
+export FAST_LIB_FILES = $(CELL_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(SRAM_LIBS)
+
+# ROUTING LAYERS
+export MIN_ROUTING_LAYER     = met1
+export MAX_ROUTING_LAYER     = met4
+export MIN_CLK_ROUTING_LAYER = met3
+export IO_PLACER_H           = met3
+export IO_PLACER_V           = met2
+
+# FLOORPLAN
+export CORE_UTILIZATION  = 45
+export CORE_ASPECT_RATIO = 0.6667
+export CORE_MARGIN       = 5
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/floorplan.tcl
+
+export MACRO_PLACE_HALO    = 6 6
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macros.tcl
+export TAPCELL_TCL         = $(FLOW_SCRIPTS)/tapcell.tcl
+export PDN_TCL             = $(FLOW_SCRIPTS)/pdn.tcl
+export POST_PDN_TCL        = $(FLOW_SCRIPTS)/reserved_tracks.tcl
+
+# PLACE
+export PLACE_DENSITY               = 0.55
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 0
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
+export PRE_GLOBAL_PLACE_TCL        = $(FLOW_SCRIPTS)/padding.tcl
+export POST_GLOBAL_PLACE_TCL       = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export PRE_DETAIL_PLACE_TCL        = $(FLOW_SCRIPTS)/padding.tcl
+
+# CLOCK TREE
+export HOLD_SLACK_MARGIN = 0.15
+export PRE_CTS_TCL       = $(FLOW_SCRIPTS)/padding.tcl
+
+# ROUTE
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/padding.tcl

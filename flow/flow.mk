@@ -1,0 +1,153 @@
+# LAYOUT FLOW
+# Each step of the flow writes its database under build/flow. A step is run
+# again only when the content of its inputs changes: the database of the step
+# before it, its own hooks, its settings as the flow evaluates them, and the
+# libraries, views, netlist and constraints that every step reads.
+
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 8
+PYTHON    ?= python3
+
+flow_build    := build/flow
+flow_results  := $(flow_build)/results/sky130hd/c2d/base
+flow_stamps   := $(flow_build)/stamps
+flow_config   := $(CURDIR)/flow/config.mk
+flow_settings := $(flow_build)/settings.txt
+
+# LAYOUT_EXE, where the including Makefile names one, runs the flow's steps.
+orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(flow_config) WORK_HOME=$(abspath $(flow_build)) NUM_CORES=$(NUM_CORES) \
+	$(if $(LAYOUT_EXE),OPENROAD_EXE=$(LAYOUT_EXE))
+
+.PHONY: floorplan place check-floorplan flow-settings picture place-report FORCE
+FORCE:
+
+floorplan: $(flow_results)/2_floorplan.odb $(flow_results)/2_floorplan.sdc
+place: $(flow_results)/3_place.odb $(flow_results)/3_place.sdc $(flow_results)/3_place.def \
+	$(flow_results)/3_place.v
+
+# SETTINGS
+common_settings = PLATFORM DESIGN_NAME SYNTH_NETLIST_FILES SDC_FILE TECH_LEF SC_LEF \
+	ADDITIONAL_LEFS CORNERS SLOW_LIB_FILES FAST_LIB_FILES DONT_USE_CELLS \
+	MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER
+common_files = SYNTH_NETLIST_FILES SDC_FILE ADDITIONAL_LEFS SLOW_LIB_FILES FAST_LIB_FILES
+
+1_synth_settings =
+2_1_floorplan_settings = CORE_UTILIZATION CORE_ASPECT_RATIO CORE_MARGIN \
+	POST_FLOORPLAN_TCL IO_PLACER_H IO_PLACER_V SETUP_SLACK_MARGIN
+2_2_floorplan_macro_settings = MACRO_PLACE_HALO MACRO_PLACEMENT_TCL
+2_3_floorplan_tapcell_settings = TAPCELL_TCL MACRO_PLACE_HALO
+2_4_floorplan_pdn_settings = PDN_TCL POST_PDN_TCL
+3_1_place_gp_skip_io_settings = PLACE_DENSITY
+3_2_place_iop_settings =
+3_3_place_gp_settings = PLACE_DENSITY CELL_PAD_IN_SITES_GLOBAL_PLACEMENT \
+	GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN PRE_GLOBAL_PLACE_TCL POST_GLOBAL_PLACE_TCL
+3_4_place_resized_settings =
+3_5_place_dp_settings = CELL_PAD_IN_SITES_DETAIL_PLACEMENT PRE_DETAIL_PLACE_TCL
+
+all_settings = $(sort $(common_settings) $(foreach step,$(flow_steps),$($(step)_settings)))
+
+# The settings file is rewritten only when a value changes, so that its time
+# stamp stays put otherwise.
+$(flow_settings): FORCE
+	@mkdir -p $(@D)
+	@$(orfs) $(addprefix print-,$(all_settings)) > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+flow-settings: $(flow_settings)
+
+# SRAM VIEWS
+sram_lef_source = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef
+
+$(flow_build)/views/%.lef: $(sram_lef_source)/%.lef
+	@mkdir -p $(@D)
+	sed '/DIRECTION INPUT ;/a\      ANTENNAGATEAREA 0.06 ;' $< > $@
+
+sram_views = $(flow_build)/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef \
+	$(flow_build)/views/sky130_sram_1kbyte_1rw1r_8x1024_8.lef
+
+# STEPS
+# $(1) step, $(2) database and constraints it starts from, $(3) own hooks
+define flow_step
+$(flow_stamps)/$(1).sum: FORCE $(flow_settings) $(sram_views) $(SRAM_LIBS) $(2)
+	@mkdir -p $$(@D)
+	@( cat $(2) $(3) /dev/null; \
+	   grep -E '^($$(subst $$(space),|,$$(strip $(common_settings) $$($(1)_settings)))):' $(flow_settings); \
+	   for var in $(common_files); do \
+	     cat $$$$(sed -n "s/^$$$${var}: //p" $(flow_settings)); \
+	   done ) | sha256sum > $$@.new
+	@cmp -s $$@.new $$@ && rm $$@.new || mv $$@.new $$@
+
+$(flow_results)/$(1).odb: $(flow_stamps)/$(1).sum
+	$$(orfs) do-$(1)
+endef
+
+space := $(subst ,, )
+flow_steps = 1_synth 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell \
+	2_4_floorplan_pdn 3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp \
+	3_4_place_resized 3_5_place_dp
+
+$(eval $(call flow_step,1_synth,$(flow_results)/1_2_yosys.v $(flow_results)/1_2_yosys.sdc,))
+$(eval $(call flow_step,2_1_floorplan,$(flow_results)/1_synth.odb $(flow_results)/1_synth.sdc,\
+	flow/floorplan.tcl flow/geometry.tcl flow/pins.tcl flow/scan_replace.tcl))
+$(eval $(call flow_step,2_2_floorplan_macro,$(flow_results)/2_1_floorplan.odb,flow/geometry.tcl flow/macros.tcl))
+$(eval $(call flow_step,2_3_floorplan_tapcell,$(flow_results)/2_2_floorplan_macro.odb,flow/tapcell.tcl))
+$(eval $(call flow_step,2_4_floorplan_pdn,$(flow_results)/2_3_floorplan_tapcell.odb,\
+	flow/pdn.tcl flow/reserved_tracks.tcl))
+$(eval $(call flow_step,3_1_place_gp_skip_io,$(flow_results)/2_floorplan.odb $(flow_results)/2_floorplan.sdc,))
+$(eval $(call flow_step,3_2_place_iop,$(flow_results)/3_1_place_gp_skip_io.odb,))
+$(eval $(call flow_step,3_3_place_gp,$(flow_results)/3_2_place_iop.odb,\
+	flow/padding.tcl flow/scan_stitch.tcl))
+$(eval $(call flow_step,3_4_place_resized,$(flow_results)/3_3_place_gp.odb,))
+$(eval $(call flow_step,3_5_place_dp,$(flow_results)/3_4_place_resized.odb,flow/padding.tcl))
+
+# INPUTS AND COPIES
+# The netlist and constraints come from synthesis, so the flow's own
+# synthesis step is never run. SYNTH_NETLIST and SRAM_LIBS are the
+# synthesized netlist and the SRAM Liberty copies of the including Makefile.
+$(flow_results)/1_2_yosys.v: $(flow_settings) $(SYNTH_NETLIST) FORCE
+	@mkdir -p $(@D)
+	@source=$$(sed -n 's/^SYNTH_NETLIST_FILES: //p' $<); cmp -s $$source $@ || cp $$source $@
+
+$(flow_results)/1_2_yosys.sdc: $(flow_settings) FORCE
+	@mkdir -p $(@D)
+	@source=$$(sed -n 's/^SDC_FILE: //p' $<); cmp -s $$source $@ || cp $$source $@
+
+$(flow_results)/1_synth.sdc $(flow_results)/2_1_floorplan.sdc: %.sdc: %.odb
+
+$(flow_results)/2_floorplan.odb: $(flow_results)/2_4_floorplan_pdn.odb
+	cp $< $@
+
+$(flow_results)/2_floorplan.sdc: $(flow_results)/2_1_floorplan.sdc
+	cp $< $@
+
+$(flow_results)/3_place.odb: $(flow_results)/3_5_place_dp.odb
+	cp $< $@
+
+$(flow_results)/3_place.sdc: $(flow_results)/2_floorplan.sdc
+	cp $< $@
+
+# Other tools read the layout as DEF and the netlist as Verilog.
+$(flow_results)/%.def $(flow_results)/%.v: $(flow_results)/%.odb
+	$(orfs) run RUN_SCRIPT=$(CURDIR)/flow/write_views.tcl RUN_LOG_NAME_STEM=$*_views \
+		ODB_FILE=$(abspath $<) DEF_FILE=$(abspath $(flow_results)/$*.def) \
+		VERILOG_FILE=$(abspath $(flow_results)/$*.v)
+
+# CHECKS
+check-floorplan: $(flow_results)/3_place.def $(flow_settings)
+	$(PYTHON) flow/check_floorplan.py --def $(flow_results)/3_place.def --settings $(flow_settings)
+
+# PICTURE
+picture: $(flow_results)/3_place.def $(flow_settings)
+	cd $(flow_build) && QT_QPA_PLATFORM=offscreen \
+	TECH_LEF=$$(sed -n 's/^TECH_LEF: //p' settings.txt) \
+	SC_LEF=$$(sed -n 's/^SC_LEF: //p' settings.txt) \
+	ADDITIONAL_LEFS="$$(sed -n 's/^ADDITIONAL_LEFS: //p' settings.txt)" \
+	DEF_FILE=$(abspath $<) PICTURE_FILE=$(abspath $(flow_build))/place.png PICTURE_RESOLUTION=2.5 \
+	openroad -exit -no_splash $(CURDIR)/flow/picture.tcl
+
+# PLACEMENT REPORT
+# Timing at the slow corner on the placed design, then a global route trial
+# for congestion. The trial's wires are not kept.
+place-report: $(flow_results)/3_place.odb
+	$(orfs) run RUN_SCRIPT=$(CURDIR)/flow/place_report.tcl RUN_LOG_NAME_STEM=3_place_report

@@ -1,0 +1,4 @@
+# Rows stop one halo short of every macro, so that no cell blocks its pins.
+lassign $::env(MACRO_PLACE_HALO) halo_x halo_y
+tapcell -distance 14 -tapcell_master $::env(TAP_CELL_NAME) \
+  -halo_width_x $halo_x -halo_width_y $halo_y
