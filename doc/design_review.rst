@@ -55,7 +55,7 @@ row. ``doc/spec.rst`` carries every fix.
        not be reached. The channel arithmetic was wrong as well, giving
        about 95 um where flush ends give 162.5 um.
      - high
-     - Five equal channels of about 96.5 um per row, the end ones included,
+     - Five equal channels per row (78.2 um at the built outline), the end ones included,
        an edge channel on the port-0 face, and the same clearance around
        the occlusion macros.
      - floorplan check in CI (keep-outs and edge clearances), global route

@@ -346,37 +346,39 @@ activity of the sustained workload run.
 Size and floorplan
 ------------------
 
-The cell budget at ``RADIAL_TERMS`` = 2, to be replaced by the first
-synthesis:
+The plan budgeted about 38,000 cells at ``RADIAL_TERMS`` = 2. The first
+synthesis (``runs/synth-first.rst``) counted 21,845 cells at two terms, 57%
+of the plan: the reciprocal and the distortion unit came out far smaller
+than budgeted. Each radial term adds about 1,300 cells, so three terms come
+nearest the plan, and the block is built with three. No value of the
+parameter reaches 38,000, and no logic is added to reach a size.
 
-================================= ============
-Unit                              Cells
-================================= ============
-register file, crossing, shadows  3,700
-ray generator                     1,500
-projection and perspective        9,000
-reciprocal                        4,300
-distortion                        11,500
-row cache control                 2,000
-bilinear                          3,000
-occlusion                         800
-delay registers and output queue  2,200
-total                             38,000
-================================= ============
-
-Each radial term adds about 3,000 cells to the distortion unit, so one term
-gives about 35,000 and three about 41,000.
+================================= ============ ============ ============
+Unit                              Plan (T = 2) T = 3 cells  T = 3 flops
+================================= ============ ============ ============
+register file, crossing, shadows  3,700        1,123        1,030
+ray generator                     1,500        1,485        242
+projection and perspective        9,000        7,055        970
+reciprocal                        4,300        1,230        141
+distortion                        11,500       7,681        1,105
+row cache control                 2,000        1,110        467
+bilinear                          3,000        1,813        268
+occlusion                         800          375          66
+output queue                      2,200        661          359
+top glue and reset synchronizer                509          2
+total                             38,000       23,042       4,650
+================================= ============ ============ ============
 
 Utilization is taken as the flow defines it: all instance area, macros
 included, over the core area. The outline is derived from that:
 
 * macros: 8 x 683.1 x 416.54 um plus 2 x 455.3 x 446.46 um, 2.683 mm2
-* cells: about 38,000 at about 11 um2, 0.42 mm2
-* core at 45%: 3.10 / 0.45 = 6.90 mm2, and at 3:2 that is about
-  3,216 x 2,144 um
+* cells: 0.245 mm2 synthesized at three terms
+* core at 45%: 2.928 / 0.45 = 6.51 mm2, and at 3:2 that is
+  3,123.4 x 2,080.8 um, with the die 5 um larger on each side
 
-Three radial terms would raise the starting utilization at this outline to
-about 45.5%, and one term would lower it to about 44.5%.
+Scan flops, taps and repair take the placed utilization to about 46.9%
+(``runs/place-first.rst``).
 
 Counting cells alone over the area outside the macros would give 3.6 mm2,
 about 2,320 x 1,550 um, in which the macros cannot be placed at all. Only
@@ -392,12 +394,12 @@ The floorplan follows the data from west to east:
   row holds the word-parity 0 bank (macro 0, then macro 1) and then the
   word-parity 1 bank.
 * Every face of these macros carries pins, so no macro sits flush with the
-  core edge. Four macros take 2,732.4 um of the 3,216 um width, which leaves
-  five equal channels of about 96.5 um, the two at the ends included.
-* A channel of the same width runs between each row and the core edge for
-  the write bus. The centre band between the rows is then
-  2,144 - 2 x (96.5 + 416.54), about 1,118 um tall. The die adds 5 um
-  around the core.
+  core edge. Four macros take 2,732.4 um of the 3,123.4 um width, which
+  leaves five equal channels of 78.2 um, the two at the ends included.
+* A channel of about the same width runs between each row and the core edge
+  for the write bus, with each macro's top edge 0.8 um above a multiple of
+  6.9 um for the router. The centre band between the rows is about 1,091 um
+  tall.
 * The band holds the logic in data-flow order: input, ray generator,
   projection, reciprocal and distortion in the west half, the row cache
   control and the bilinear unit at the centre where the read buses
@@ -405,8 +407,8 @@ The floorplan follows the data from west to east:
   the east.
 * The two occlusion macros stand side by side at the east end of the band,
   centred in its height, with port 1 facing north. Their faces carry pins on
-  all sides too, so they keep a 96.5 um channel between them and to the east
-  core edge, and about 336 um above and below. Together they take about
+  all sides too, so they keep a 78.2 um channel between them and to the east
+  core edge. Together they take about
   1,200 um of the band's length.
 * Cells with six or more pins get one site of placement padding on each side
   for pin access.
@@ -450,5 +452,5 @@ Known risks
   share the north edge channel with the write bus.
 * The occlusion macros sit at mid-height of the east end, between the
   output queue and the ``out_*`` pins. The output nets either pass through
-  the 96.5 um channel east of them or go round them, so the output budget
+  the 78.2 um channel east of them or go round them, so the output budget
   of 6.9 ns inside the block must be checked on the first placement.
