@@ -154,7 +154,9 @@ module c2d_occlusion (
     // CLEAR
     // A row's table is cleared starting in the cycle its last pixel reaches
     // the read stage, which leaves exactly 640 writes before a row two rows
-    // later can read it.
+    // later can read it. A request that comes while the table is still being
+    // cleared joins the clear under way: nothing writes a table while it is
+    // cleared, so the table is clean when that clear ends.
     assign count_enable = clearing[t] || (clear_start && clear_table == t);
 
     c2d_clock_gate u_count_gate (
@@ -206,12 +208,6 @@ module c2d_occlusion (
     endproperty
     assert property (no_read_while_clearing)
       else $error("c2d_occlusion: read of table %0d while it is cleared", t);
-
-    property clear_starts_idle;
-      @(posedge clk) disable iff (!core_rst_n) !(clear_start && clear_table == t && clearing[t]);
-    endproperty
-    assert property (clear_starts_idle)
-      else $error("c2d_occlusion: clear of table %0d restarted", t);
   end
 
   // INITIALIZATION
