@@ -354,6 +354,11 @@ core has loaded the set, which it does only at a depth start of frame:
 3. The commit stops being pending within 10 core cycles and 10 fabric cycles
    after the load.
 
+When the pipeline was already empty, the load holds the depth input for
+exactly 6 cycles after the start-of-frame beat is accepted. ``depth_in_ready``
+is low on the 6 edges that follow that beat, and a waiting beat is accepted on
+the seventh.
+
 A commit written while the depth stream is between frames, at least 10 core
 cycles and 4 fabric cycles before the start-of-frame beat, is loaded at that
 frame. One written later is loaded at that frame or at the next. The loaded

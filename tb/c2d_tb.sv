@@ -17,6 +17,10 @@ module c2d_tb;
   localparam int GATE_LEAD = SPARE_WORDS + 1;
   localparam int INIT_LIMIT = 1024 + 64;
   localparam int PAIR_SETTLE = 128;
+  localparam int LOAD_HOLD = 6;              // edges without ready after a loading start of frame
+  localparam int TRIAL_PIXELS = 64;
+  localparam int CUT_EVEN = 300;             // pixels of row 0 before the cut
+  localparam int CUT_ODD = ROW_PIXELS + 50;  // up to column 50 of row 1
 
   // CASES
   localparam int WORKLOAD = 0;
@@ -325,7 +329,11 @@ module c2d_tb;
   bit depth_frame_valid[FRAME_TABLE];
   int depth_frame_pair[FRAME_TABLE];
   int depth_frame_first[FRAME_TABLE];
+  int depth_frame_second[FRAME_TABLE];
   int depth_frame_last[FRAME_TABLE];
+  bit depth_frame_open[FRAME_TABLE];  // outcome decided by the outputs
+  bit open_blank[FRAME_TABLE];        // every output so far unconfigured
+  bit open_colored[FRAME_TABLE];      // every output so far the expected word
   bit pair_recheck = 1'b0;
   int pair_recheck_frame = 0;
   int pair_recheck_cycle = 0;
@@ -336,6 +344,7 @@ module c2d_tb;
   int color_plan_rows = 0;
   int depth_plan_case = 0;
   bit depth_plan_valid = 1'b0;
+  bit depth_plan_open = 1'b0;
 
   typedef struct {
     int          frame;
@@ -367,6 +376,7 @@ module c2d_tb;
   int count_evicted = 0;
   int count_band_colored = 0;
   int count_band_blank = 0;
+  int load_count = 0;
 
   int watchdog_cycles = 100000;
 
@@ -541,6 +551,10 @@ module c2d_tb;
       depth_frame_valid[f] = depth_plan_valid;
       depth_frame_pair[f] = pair_now(case_pair_rows[depth_plan_case]);
       depth_frame_first[f] = cycle;
+      depth_frame_second[f] = -1;
+      depth_frame_open[f] = depth_plan_open;
+      open_blank[f] = 1'b1;
+      open_colored[f] = 1'b1;
       depth_live = 1'b1;
       depth_pixel = 0;
       pair_recheck = depth_plan_valid;
@@ -566,6 +580,8 @@ module c2d_tb;
     end
     pending.push_back(p);
     accepted++;
+    if (depth_pixel == 1)
+      depth_frame_second[f] = cycle;
     depth_pixel++;
     depth_frame_last[f] = cycle;
   endfunction
@@ -613,6 +629,22 @@ module c2d_tb;
       fail($sformatf("%s: %s, expected %s, got %s", rule, where(p), fields(want), fields(out_data)));
   endfunction
 
+  // A frame with an open outcome must be either unconfigured or colored as
+  // expected throughout. The run reads STATUS to tell the cases apart.
+  function automatic void check_open(pixel_t p, logic [41:0] exact);
+    int f;
+    f = p.frame;
+    if (!open_blank[f] && !open_colored[f])
+      return;
+    if (out_data !== {p.depth, 24'd0, 2'b01})
+      open_blank[f] = 1'b0;
+    if (out_data !== exact)
+      open_colored[f] = 1'b0;
+    if (!open_blank[f] && !open_colored[f])
+      fail($sformatf("frame mixes unconfigured and colored outputs: %s, expected %s or %s, got %s", where(p),
+                     fields({p.depth, 24'd0, 2'b01}), fields(exact), fields(out_data)));
+  endfunction
+
   function automatic void check_output();
     pixel_t p;
     logic [63:0] e;
@@ -648,6 +680,10 @@ module c2d_tb;
     if (!depth_frame_valid[p.frame]) begin
       count_invalid++;
       compare(p, {p.depth, 24'd0, 2'b01}, "configuration invalid");
+      return;
+    end
+    if (depth_frame_open[p.frame]) begin
+      check_open(p, exact);
       return;
     end
     if (!e[51]) begin
@@ -1064,6 +1100,23 @@ module c2d_tb;
       fail($sformatf("run did not reach its case: %s", what));
   endfunction
 
+  // A frame that loads a pending commit, with the pipeline empty. The input
+  // must then pause for exactly LOAD_HOLD edges after the start of frame.
+  task automatic send_load_frame(int c, int pixels);
+    int f;
+    int hold;
+    if (pending.size() != 0)
+      abandon("stimulus: load frame sent with pixels in flight");
+    repeat (16) @(negedge clk);
+    f = depth_frames;
+    send_depth_frame(c, pixels, 1'b1, 1000);
+    hold = depth_frame_second[f] - depth_frame_first[f] - 1;
+    load_count++;
+    if (hold != LOAD_HOLD)
+      fail($sformatf("depth input paused %0d cycles after the start of frame of a load, expected %0d",
+                     hold, LOAD_HOLD));
+  endtask
+
   // RUNS
   task automatic run_workload();
     int pixels;
@@ -1298,6 +1351,9 @@ module c2d_tb;
     int pixels;
     int rows;
     int limit;
+    int f;
+    int invalid_trials = 0;
+    string outcome;
     logic [31:0] value;
     bit error;
     load_case(WORKLOAD);
@@ -1374,6 +1430,59 @@ module c2d_tb;
     commit();
     read_expect(ADDR_STATUS, 32'h3);
     check_case_registers(WORKLOAD);
+
+    // fabric reset k cycles after a loading start of frame
+    wait (!color_busy);
+    send_color_frame(WORKLOAD, rows_needed(WORKLOAD, TRIAL_PIXELS), -1, 0, 0, 1000);
+    for (int k = 0; k <= 12; k++) begin
+      if (k > 0) begin
+        program_case(WORKLOAD);
+        commit();
+      end
+      send_load_frame(WORKLOAD, TRIAL_PIXELS);
+      wait_outputs(accepted, 2000);
+      wait_quiet();
+      read_expect(ADDR_STATUS, 32'h2);
+
+      // new set with ENABLE clear
+      program_case(WORKLOAD);
+      write_ok(ADDR_CTRL, 32'd0);
+      commit();
+      read_expect(ADDR_STATUS, 32'h3);
+      repeat (16) @(negedge clk);
+      f = depth_frames;
+      depth_plan_open = 1'b1;
+      fork
+        send_depth_frame(WORKLOAD, TRIAL_PIXELS, 1'b1, 1000);
+        begin
+          wait (depth_frames > f);
+          repeat (k) @(posedge clk);
+          @(negedge clk);
+          hresetn = 1'b0;
+          repeat (3) @(posedge hclk);
+          #1;
+          hresetn = 1'b1;
+        end
+      join
+      depth_plan_open = 1'b0;
+      wait_outputs(accepted, 2000);
+      wait_quiet();
+      read_word(ADDR_STATUS, value);
+      if (open_colored[f] && value === 32'h2) begin
+        outcome = "old set";
+      end else if (open_blank[f] && value === 32'h2) begin
+        outcome = "new set";
+      end else if (open_blank[f] && value === 32'h0) begin
+        outcome = "set invalid";
+        invalid_trials++;
+      end else begin
+        outcome = "none";
+        fail($sformatf("fabric reset %0d cycles after the start of frame: STATUS %08h, outputs %s", k, value,
+                       open_colored[f] ? "colored" : open_blank[f] ? "unconfigured" : "mixed"));
+      end
+      $display("fabric reset %0d cycles after the start of frame: %s", k, outcome);
+    end
+    require(invalid_trials > 0, "fabric reset inside a load");
   endtask
 
   task automatic run_commit();
@@ -1425,6 +1534,20 @@ module c2d_tb;
     check_case_registers(SECOND);
     wait_outputs(pixels_a + pixels_b, 40000);
     wait_quiet();
+
+    // loads with the pipeline empty
+    wait (!color_busy);
+    send_color_frame(WORKLOAD, rows_needed(WORKLOAD, TRIAL_PIXELS), -1, 0, 0, 1000);
+    program_case(WORKLOAD);
+    for (int i = 0; i < 4; i++) begin
+      commit();
+      read_expect(ADDR_STATUS, 32'h3);
+      send_load_frame(WORKLOAD, TRIAL_PIXELS);
+      wait_outputs(accepted, 2000);
+      wait_quiet();
+      read_expect(ADDR_STATUS, 32'h2);
+    end
+    require(load_count == 4, "loads with the pipeline empty");
   endtask
 
   task automatic run_random();
@@ -1463,6 +1586,32 @@ module c2d_tb;
     wait_outputs(pixels, 4000);
     wait_quiet();
     wait_status(32'h2, 4);
+  endtask
+
+  task automatic run_occlusion();
+    int pixels;
+    int base;
+    run_case(OCCLUSION);
+    pixels = case_depth_rows[OCCLUSION] * ROW_PIXELS;
+    wait (!color_busy);
+
+    // depth rows cut short by a start of frame
+    // A wide pairing window keeps every later frame on the color frame
+    // already held, whose rows stay resident.
+    write_ok(ADDR_PAIRING, 32'd511);
+    case_pair_rows[OCCLUSION] = 511;
+    commit();
+    read_expect(ADDR_STATUS, 32'h3);
+    base = depth_frames;
+    send_load_frame(OCCLUSION, CUT_EVEN);
+    send_depth_frame(OCCLUSION, pixels, 1'b1, 1000);
+    send_depth_frame(OCCLUSION, CUT_ODD, 1'b1, 1000);
+    send_depth_frame(OCCLUSION, pixels, 1'b1, 1000);
+    wait_outputs(accepted, 4000);
+    wait_quiet();
+    wait_status(32'h2, 4);
+    for (int f = base; f < depth_frames; f++)
+      require(depth_frame_pair[f] == 0, "frames after a cut paired with the held color frame");
   endtask
 
   task automatic run_ahb();
@@ -1629,7 +1778,7 @@ module c2d_tb;
       "fabric_reset": run_fabric_reset();
       "commit": run_commit();
       "random": run_random();
-      "occlusion": run_case(OCCLUSION);
+      "occlusion": run_occlusion();
       "edges": run_case(EDGES);
       "ahb": run_ahb();
       default: abandon($sformatf("unknown test %s", test));
