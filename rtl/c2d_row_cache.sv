@@ -338,6 +338,15 @@ module c2d_row_cache (
   assign upper_row12 = upper_sum >= 5'd12 ? 4'(upper_sum - 5'd12) : upper_sum[3:0];
   assign lower_row12 = next_row12(upper_row12);
 
+  // Slot code 3 never occurs, and it reads slot 0 rather than an unknown.
+  function automatic logic [8:0] slot_address(input logic [2:0][8:0] address, input logic [1:0] slot);
+    case (slot)
+      2'd1:    return address[1];
+      2'd2:    return address[2];
+      default: return address[0];
+    endcase
+  endfunction
+
   for (genvar b = 0; b < 4; b++) begin : g_bank_address
     logic [3:0] bank_row12;
     logic [1:0] slot_mod3;
@@ -346,7 +355,7 @@ module c2d_row_cache (
     assign bank_slot[b]    = bank_row12[3:1];
     assign bank_macro[b]   = bank_row12 >= 4'd6;
     assign slot_mod3       = 2'(bank_slot[b] % 3);
-    assign bank_address[b] = b[0] ? l2_odd_address[slot_mod3] : l2_even_address[slot_mod3];
+    assign bank_address[b] = b[0] ? slot_address(l2_odd_address, slot_mod3) : slot_address(l2_even_address, slot_mod3);
     assign bank_read[b]    = read && !(b[0] == 1'b0 && l2_last_word);
   end
 
