@@ -79,10 +79,11 @@ while {[llength $pending] > 0} {
     set output ""
     set step 0
     set flip 0
-    if {[regexp {__(clk)?(buf|dlygate|dlymetal|clkdlybuf)} $master]} {
+    # bufinv cells invert, with their output on Y.
+    if {[regexp {__(clk)?(buf|dlygate|dlymetal|clkdlybuf)} $master] && ![regexp {bufinv} $master]} {
       set output [$inst findITerm X]
       set step 1
-    } elseif {[regexp {__(clk)?inv} $master]} {
+    } elseif {[regexp {__(clk)?(inv|bufinv)} $master]} {
       set output [$inst findITerm Y]
       set step 1
       set flip 1

@@ -243,7 +243,11 @@ def parse_path(tokens, scale, routing_layers):
             index = end + 1
             continue
         if token == "RECT":
-            end = tokens.index(")", tokens.index(")", index) + 1)
+            # The router writes a patch as RECT ( dx1 dy1 dx2 dy2 ), other
+            # writers as two bracketed points.
+            end = tokens.index(")", index)
+            if len([v for v in tokens[index + 1:end] if v != "("]) < 4:
+                end = tokens.index(")", end + 1)
             values = [int(v) * scale for v in tokens[index + 1:end + 1] if v not in ("(", ")")]
             pieces.append(("rect", layer, (last[0] + values[0], last[1] + values[1],
                                            last[0] + values[2], last[1] + values[3])))

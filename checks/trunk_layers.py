@@ -9,7 +9,7 @@ from collections import defaultdict
 import layout as lay
 
 TRUNK_LAYERS = {"met3", "met4"}
-BUFFER = re.compile(r"__(clk)?(buf|inv|dlygate|dlymetal|clkdlybuf)")
+BUFFER = re.compile(r"__(clk)?(buf|inv|dlygate|dlymetal|clkdlybuf)")  # bufinv too
 GATE = re.compile(r"__s?dlclkp")
 OUTPUTS = ("X", "Y", "GCLK")
 
@@ -30,17 +30,21 @@ def clock_nets(layout, port):
         name = pending.pop()
         if name in found:
             continue
-        drives_stage = False
+        # A net that drives a buffer or an inverter is part of the trunk. One
+        # that drives only sinks (registers, SRAM clock pins and clock gates)
+        # comes from the last buffer level and is a leaf. The walk goes on
+        # through the clock gates into their own branches.
+        drives_buffer = False
         for inst, terminal in nets[name]["terminals"]:
             if inst == "PIN" or terminal in OUTPUTS:
                 continue
             master = layout["components"][inst]["master"]
             if BUFFER.search(master) or GATE.search(master):
-                drives_stage = True
                 for output in OUTPUTS:
                     if (inst, output) in net_of:
                         pending.append(net_of[(inst, output)])
-        found[name] = "trunk" if drives_stage else "leaf"
+                        drives_buffer = drives_buffer or bool(BUFFER.search(master))
+        found[name] = "trunk" if drives_buffer else "leaf"
     return found, nets
 
 
