@@ -7,6 +7,10 @@ EQUIV_VERSION := $(shell eqcheck --version 2>/dev/null)
 # databases, so layouts go to other tools as DEF.
 LAYOUT_EXE := $(shell command -v laypnr)
 
+# Detailed routing holds the clock trunk to its layers with the router's own
+# command.
+export LAYOUT_ROUTE_TCL := $(abspath tools/route.tcl)
+
 # LINT
 # Kit cells are read as trusted models and are not judged. The SRAMs are
 # given by their ports alone, cut from the simulation models into build/.
