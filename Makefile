@@ -82,11 +82,15 @@ early: $(SYNTH_NETLIST)
 # FLOW
 -include flow/flow.mk
 -include checks/checks.mk
+include handoff/handoff.mk
 PLACED_DEF ?= build/flow/results/sky130hd/c2d/base/3_place.def
 PLACED_NETLIST ?= build/flow/results/sky130hd/c2d/base/3_place.v
 
 # CI
 # The flow's placement leaves PLACED_DEF and PLACED_NETLIST.
+.PHONY: signoff
+signoff: signoff-all
+
 .PHONY: ci equivalence-place early-place
 ci:
 	$(MAKE) tools-check

@@ -56,8 +56,31 @@ export POST_GLOBAL_PLACE_TCL       = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export PRE_DETAIL_PLACE_TCL        = $(FLOW_SCRIPTS)/padding.tcl
 
 # CLOCK TREE
-export HOLD_SLACK_MARGIN = 0.15
-export PRE_CTS_TCL       = $(FLOW_SCRIPTS)/padding.tcl
+# Leaf clusters of up to 40 sinks within 150 um keep the tree to about ten
+# levels. The builder's default of smaller clusters gave 13 to 15 levels and
+# 3.55 ns of insertion at the slow corner.
+export CTS_CLUSTER_SIZE       = 40
+export CTS_CLUSTER_DIAMETER   = 150
+export HOLD_SLACK_MARGIN      = 0.15
+export SKIP_CTS_REPAIR_TIMING = 1
+export CONSTRAINTS_SDC        = $(BLOCK_ROOT)/constraints/c2d.sdc
+export PRE_CTS_TCL            = $(FLOW_SCRIPTS)/padding.tcl
+export POST_CTS_TCL           = $(FLOW_SCRIPTS)/cts_repair.tcl
 
-# ROUTE
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/padding.tcl
+# GLOBAL ROUTE
+# The flow's own antenna repair after global routing has no margin, so the
+# hook does it instead.
+export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_SCRIPTS)/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/antennas.tcl
+export SKIP_ANTENNA_REPAIR   = 1
+
+# DETAILED ROUTE
+# Diodes that the antenna repair adds after routing must keep the padding too.
+export PRE_DETAIL_ROUTE_TCL         = $(FLOW_SCRIPTS)/detail_route.tcl
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# FILL
+export PRE_FILLCELL_TCL = $(FLOW_SCRIPTS)/padding.tcl
+
+# FINAL REPORT
+export POST_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_report.tcl

@@ -7,6 +7,8 @@
 FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 8
 PYTHON    ?= python3
+# An interpreter with the klayout module, for the GDS
+PYTHON_EXE ?= python3
 
 flow_build    := build/flow
 flow_results  := $(flow_build)/results/sky130hd/c2d/base
@@ -19,12 +21,18 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(flow_config) WORK_HOME=$(abspath $(flow_build)) NUM_CORES=$(NUM_CORES) \
 	$(if $(LAYOUT_EXE),OPENROAD_EXE=$(LAYOUT_EXE))
 
-.PHONY: floorplan place check-floorplan flow-settings picture place-report FORCE
+.PHONY: floorplan place cts grt route final gds check-floorplan flow-settings picture \
+	route-picture place-report FORCE
 FORCE:
 
 floorplan: $(flow_results)/2_floorplan.odb $(flow_results)/2_floorplan.sdc
 place: $(flow_results)/3_place.odb $(flow_results)/3_place.sdc $(flow_results)/3_place.def \
 	$(flow_results)/3_place.v
+cts: $(flow_results)/4_cts.odb $(flow_results)/4_cts.sdc $(flow_results)/4_cts.def
+grt: $(flow_results)/5_1_grt.odb $(flow_results)/5_1_grt.sdc
+route: $(flow_results)/5_route.odb $(flow_results)/5_route.sdc
+final: $(flow_results)/6_final.odb $(flow_results)/6_final.def
+gds: $(flow_results)/6_final.gds
 
 # SETTINGS
 common_settings = PLATFORM DESIGN_NAME SYNTH_NETLIST_FILES SDC_FILE TECH_LEF SC_LEF \
@@ -44,6 +52,17 @@ common_files = SYNTH_NETLIST_FILES SDC_FILE ADDITIONAL_LEFS SLOW_LIB_FILES FAST_
 	GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN PRE_GLOBAL_PLACE_TCL POST_GLOBAL_PLACE_TCL
 3_4_place_resized_settings =
 3_5_place_dp_settings = CELL_PAD_IN_SITES_DETAIL_PLACEMENT PRE_DETAIL_PLACE_TCL
+4_1_cts_settings = CTS_BUF_LIST CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE CTS_ARGS \
+	PRE_CTS_TCL POST_CTS_TCL SKIP_CTS_REPAIR_TIMING CONSTRAINTS_SDC HOLD_SLACK_MARGIN \
+	SETUP_SLACK_MARGIN TNS_END_PERCENT CELL_PAD_IN_SITES_DETAIL_PLACEMENT
+5_1_grt_settings = FASTROUTE_TCL PRE_GLOBAL_ROUTE_TCL POST_GLOBAL_ROUTE_TCL GLOBAL_ROUTE_ARGS \
+	SKIP_INCREMENTAL_REPAIR HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN TNS_END_PERCENT \
+	MAX_REPAIR_ANTENNAS_ITER_GRT SKIP_ANTENNA_REPAIR CELL_PAD_IN_SITES_DETAIL_PLACEMENT
+5_2_route_settings = PRE_DETAIL_ROUTE_TCL LAYOUT_ROUTE_TCL POST_DETAIL_ROUTE_TCL DETAILED_ROUTE_ARGS \
+	DETAILED_ROUTE_END_ITERATION OR_SEED MAX_REPAIR_ANTENNAS_ITER_DRT SKIP_ANTENNA_REPAIR_POST_DRT
+5_3_fillcell_settings = FILL_CELLS PRE_FILLCELL_TCL
+6_1_fill_settings = USE_FILL
+6_report_settings = PRE_FINAL_REPORT_TCL POST_FINAL_REPORT_TCL PWR_NETS_VOLTAGES GND_NETS_VOLTAGES
 
 all_settings = $(sort $(common_settings) $(foreach step,$(flow_steps),$($(step)_settings)))
 
@@ -67,7 +86,8 @@ sram_views = $(flow_build)/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef \
 	$(flow_build)/views/sky130_sram_1kbyte_1rw1r_8x1024_8.lef
 
 # STEPS
-# $(1) step, $(2) database and constraints it starts from, $(3) own hooks
+# $(1) step, $(2) database and constraints it starts from, $(3) own hooks,
+# $(4) the database it writes, if that is not named after the step
 define flow_step
 $(flow_stamps)/$(1).sum: FORCE $(flow_settings) $(sram_views) $(SRAM_LIBS) $(2)
 	@mkdir -p $$(@D)
@@ -78,14 +98,14 @@ $(flow_stamps)/$(1).sum: FORCE $(flow_settings) $(sram_views) $(SRAM_LIBS) $(2)
 	   done ) | sha256sum > $$@.new
 	@cmp -s $$@.new $$@ && rm $$@.new || mv $$@.new $$@
 
-$(flow_results)/$(1).odb: $(flow_stamps)/$(1).sum
+$(flow_results)/$(or $(4),$(1)).odb: $(flow_stamps)/$(1).sum
 	$$(orfs) do-$(1)
 endef
 
 space := $(subst ,, )
 flow_steps = 1_synth 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell \
 	2_4_floorplan_pdn 3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp \
-	3_4_place_resized 3_5_place_dp
+	3_4_place_resized 3_5_place_dp 4_1_cts 5_1_grt 5_2_route 5_3_fillcell 6_1_fill 6_report
 
 $(eval $(call flow_step,1_synth,$(flow_results)/1_2_yosys.v $(flow_results)/1_2_yosys.sdc,))
 $(eval $(call flow_step,2_1_floorplan,$(flow_results)/1_synth.odb $(flow_results)/1_synth.sdc,\
@@ -100,6 +120,16 @@ $(eval $(call flow_step,3_3_place_gp,$(flow_results)/3_2_place_iop.odb,\
 	flow/padding.tcl flow/scan_stitch.tcl))
 $(eval $(call flow_step,3_4_place_resized,$(flow_results)/3_3_place_gp.odb,))
 $(eval $(call flow_step,3_5_place_dp,$(flow_results)/3_4_place_resized.odb,flow/padding.tcl))
+$(eval $(call flow_step,4_1_cts,$(flow_results)/3_place.odb $(flow_results)/3_place.sdc,\
+	flow/padding.tcl flow/cts_repair.tcl flow/stage_slack.tcl))
+$(eval $(call flow_step,5_1_grt,$(flow_results)/4_cts.odb $(flow_results)/4_cts.sdc,\
+	flow/padding.tcl flow/global_route.tcl flow/antennas.tcl flow/stage_slack.tcl))
+$(eval $(call flow_step,5_2_route,$(flow_results)/5_1_grt.odb $(flow_results)/5_1_grt.sdc,\
+	flow/padding.tcl flow/detail_route.tcl $(LAYOUT_ROUTE_TCL)))
+$(eval $(call flow_step,5_3_fillcell,$(flow_results)/5_2_route.odb,flow/padding.tcl))
+$(eval $(call flow_step,6_1_fill,$(flow_results)/5_route.odb $(flow_results)/5_route.sdc,))
+$(eval $(call flow_step,6_report,$(flow_results)/6_1_fill.odb $(flow_results)/6_1_fill.sdc,\
+	flow/final_report.tcl flow/stage_slack.tcl,6_final))
 
 # INPUTS AND COPIES
 # The netlist and constraints come from synthesis, so the flow's own
@@ -127,6 +157,30 @@ $(flow_results)/3_place.odb: $(flow_results)/3_5_place_dp.odb
 $(flow_results)/3_place.sdc: $(flow_results)/2_floorplan.sdc
 	cp $< $@
 
+# The tree step writes its constraints as 4_cts.sdc.
+$(flow_results)/4_cts.sdc: $(flow_results)/4_1_cts.odb
+$(flow_results)/5_1_grt.sdc: $(flow_results)/5_1_grt.odb
+
+$(flow_results)/4_cts.odb: $(flow_results)/4_1_cts.odb
+	cp $< $@
+
+$(flow_results)/5_route.odb: $(flow_results)/5_3_fillcell.odb
+	cp $< $@
+
+$(flow_results)/5_route.sdc $(flow_results)/6_1_fill.sdc: $(flow_results)/5_1_grt.sdc
+	cp $< $@
+
+# The final report writes the DEF, netlist and SPEF after the database.
+$(flow_results)/6_final.def $(flow_results)/6_final.v: $(flow_results)/6_final.odb ;
+
+# GDS
+# The stream comes from the final DEF. Pin shapes are then copied to the
+# drawing datatype, so that wires of the chip above, which read drawing
+# metal, reach them.
+$(flow_results)/6_final.gds: $(flow_results)/6_final.def flow/gds_pins.py
+	$(orfs) do-klayout_tech do-klayout do-klayout_wrap do-gds-merged
+	$(PYTHON_EXE) flow/gds_pins.py $(flow_results)/6_1_merged.gds $@
+
 # Other tools read the layout as DEF and the netlist as Verilog.
 $(flow_results)/%.def $(flow_results)/%.v: $(flow_results)/%.odb
 	$(orfs) run RUN_SCRIPT=$(CURDIR)/flow/write_views.tcl RUN_LOG_NAME_STEM=$*_views \
@@ -137,14 +191,23 @@ $(flow_results)/%.def $(flow_results)/%.v: $(flow_results)/%.odb
 check-floorplan: $(flow_results)/3_place.def $(flow_settings)
 	$(PYTHON) flow/check_floorplan.py --def $(flow_results)/3_place.def --settings $(flow_settings)
 
-# PICTURE
+# PICTURES
+# $(call draw_layout,DEF,PNG,MICRONS PER PIXEL)
+define draw_layout
+cd $(flow_build) && QT_QPA_PLATFORM=offscreen \
+TECH_LEF=$$(sed -n 's/^TECH_LEF: //p' settings.txt) \
+SC_LEF=$$(sed -n 's/^SC_LEF: //p' settings.txt) \
+ADDITIONAL_LEFS="$$(sed -n 's/^ADDITIONAL_LEFS: //p' settings.txt)" \
+DEF_FILE=$(abspath $(1)) PICTURE_FILE=$(abspath $(2)) PICTURE_RESOLUTION=$(3) \
+openroad -exit -no_splash $(CURDIR)/flow/picture.tcl
+endef
+
 picture: $(flow_results)/3_place.def $(flow_settings)
-	cd $(flow_build) && QT_QPA_PLATFORM=offscreen \
-	TECH_LEF=$$(sed -n 's/^TECH_LEF: //p' settings.txt) \
-	SC_LEF=$$(sed -n 's/^SC_LEF: //p' settings.txt) \
-	ADDITIONAL_LEFS="$$(sed -n 's/^ADDITIONAL_LEFS: //p' settings.txt)" \
-	DEF_FILE=$(abspath $<) PICTURE_FILE=$(abspath $(flow_build))/place.png PICTURE_RESOLUTION=2.5 \
-	openroad -exit -no_splash $(CURDIR)/flow/picture.tcl
+	$(call draw_layout,$<,$(flow_build)/place.png,2.5)
+
+# The routed layout's picture is the one that the records show, kept small.
+route-picture: $(flow_results)/6_final.def $(flow_settings)
+	$(call draw_layout,$<,runs/layout.png,5)
 
 # PLACEMENT REPORT
 # Timing at the slow corner on the placed design, then a global route trial

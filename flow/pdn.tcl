@@ -38,6 +38,9 @@ add_pdn_connect -grid core -layers {met4 met5}
 # MACRO GRIDS
 # The SRAM supply rings are on met4 along the macro edges, and the core
 # grid's met5 straps cross every macro, so a via is all they need.
-define_pdn_grid -name sram -voltage_domains CORE -macro \
+# The halo stops the core met4 straps short of the macros, since a strap
+# ending just above a macro's met4 read pins drove the router into the
+# macro's obstruction on met3.
+define_pdn_grid -name sram -voltage_domains CORE -macro -halo {6 6} \
   -cells {sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_8x1024_8}
 add_pdn_connect -grid sram -layers {met4 met5}

@@ -2,3 +2,8 @@ run,commit,radial_terms,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 synth-first,8992264-dirty,2,synth,0.07,0.0,,,,230332
 synth-terms3,507299c,3,synth,0.14,0.0,,,,244540
 place-first,b0cb4f9,3,place,0.99,0.0,,0,,363296
+cts-tree,b0cb4f9-dirty,3,cts,0.832,0.0,0.150,,,373093
+grt-capacity,b0cb4f9-dirty,3,grt,0.978,0.0,0.150,0,,379723
+route-first,b0cb4f9-dirty,3,route,0.889,0.0,0.089,1,2,375213
+route-second,b0cb4f9-dirty,3,route,0.912,0.0,0.086,0,2,380065
+route-trial-fixes,b0cb4f9-dirty,3,route,0.677,0.0,0.127,2,0,368656

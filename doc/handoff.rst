@@ -1,0 +1,121 @@
+Hand-off
+========
+
+The c2d block goes to chip integration as a flat sky130hd hard macro of
+3133.9 x 2092.7 um with ten SRAM macros inside. ``make handoff`` writes its
+views from the final layout into ``build/handoff``, and none of them is
+committed. This page lists the views and records the three manufacturability
+rules of the specification as measured on the routed block.
+
+Views
+-----
+
+=========== ============================================= ==========================
+View        File in ``build/handoff``                     Written by
+=========== ============================================= ==========================
+GDS         ``c2d.gds``                                   the flow's GDS step
+LEF         ``c2d.lef``                                   ``handoff/abstract.tcl``
+Liberty     ``lib/c2d_ss_100C_1v60.lib``,                 ``handoff/timing_model.tcl``
+            ``lib/c2d_tt_025C_1v80.lib``,
+            ``lib/c2d_ff_n40C_1v95.lib``
+netlist     ``c2d.v``                                     ``handoff/netlist.tcl``
+SPEF        ``spef/c2d_ss_100C_1v60.spef``, and the same  ``handoff/extract.tcl``
+            for ``tt_025C_1v80`` and ``ff_n40C_1v95``
+SDC         ``sdc/c2d_func.sdc``, ``sdc/c2d_shift.sdc``,  copies of ``constraints/``
+            ``sdc/c2d_capture.sdc``, ``sdc/c2d.sdc``
+=========== ============================================= ==========================
+
+The layout is read as the flow's final DEF (``HANDOFF_DEF``) with the
+platform's technology and cell LEFs and the run-time SRAM LEF copies. The
+GDS (``HANDOFF_GDS``) is the flow's own, with the SRAMs merged and the pin
+shapes copied to the drawing datatype.
+
+Abstract
+^^^^^^^^
+
+The abstract obstructs the wells, li1 and met1 to met3 over the whole block.
+On met4 it leaves a band open over every reserved track and obstructs the
+rest. A band is the track's 0.3 um wire with the 0.3 um met4 spacing on each
+side, 0.9 um in all, so a chip wire of minimum width on the track is legal
+against the obstructions beside it. The bands run over the core and stop at
+each macro's halo (6 um). A band that reaches the core edge goes on to the
+die edge, where the chip wire enters. The block's met4 and met5 wiring is
+written as drawn, so a block wire in a band would show in the abstract. The
+supply pins are the met5 straps.
+
+The flow's met4 blockages on the reserved tracks are taken off in the
+writing session, since the writer would otherwise put them into the
+abstract as obstructions. With its default bloat, or with
+``-bloat_occupied_layers``, the writer closes every band.
+
+``handoff/abstract_tracks.py`` reads the abstract and the DEF, finds the
+reserved tracks on its own (every fourth met4 track from the first, over the
+core less the macros and halos), and fails on any met4 obstruction or pin
+inside a band. It also fails if the abstract's size is not the die's or a
+layer from li1 to met4 has no obstruction. The abstract is kept only when
+the check passes. It was seen to fail on an abstract written with
+``-bloat_occupied_layers`` (2,614 faults) and on a copy with one met4
+obstruction across the block at half height (594 faults, ``make
+handoff-self-test``).
+
+Timing and parasitics
+^^^^^^^^^^^^^^^^^^^^^
+
+Parasitics are extracted from the final DEF with the kit's rule files for
+OpenRCX: ``max`` for ss, ``nom`` for tt and ``min`` for ff. The platform's
+technology LEF gives no resistance for the cut layers, so the extraction
+session takes it from the kit's nominal LEF.
+
+Each Liberty model is written in a session with one corner loaded, its SPEF,
+propagated clocks and the functional constraints. The constraints are copies
+of ``c2d_func.sdc`` and ``c2d.sdc`` without ``set_driving_cell``, which
+would add the driver's delay to every arc from an input. The models keep the
+constraints' derates: 5% OCV on cells and wires and 10% on the SRAM arcs.
+The SRAMs have a typical view only, so every arc through them is an estimate
+at the ss and ff corners.
+
+Netlist and constraints
+^^^^^^^^^^^^^^^^^^^^^^^
+
+The netlist is the routed one, scan chains stitched, without taps and fill,
+which have supply pins only. The SDC files are the project's constraints as
+they stand: each mode file sets ``sdc_mode`` and sources ``c2d.sdc`` from its
+own folder, which in turn sources the sign-off command's SDC helper
+(``/opt/signoff/sdc.tcl``) for the mean clock arrival that the port budgets
+count from.
+
+Manufacturability rules
+-----------------------
+
+The figures below come from the project's checks, ``make check-rules`` on
+the routed DEF, and from the abstract check. They were measured on the
+current routed layout, which still has two detailed-routing violations, and
+must be measured again whenever the layout changes.
+
+=========================== ================================== ======================== =================================
+Rule                        Limit                              Measured                 Script
+=========================== ================================== ======================== =================================
+clock trunk layers          trunk of ``clk`` on met3 and met4  not measured             ``checks/trunk_layers.py``
+                            only, jogs up to 2.72 um
+cell padding                one free site (0.46 um) each side  3,042 cells, 0 sides     ``checks/padding.py``
+                            of every cell with six or more     closer than one site
+                            signal pins
+reserved met4 tracks        no wire, via or pin on every       not measured             ``checks/reserved_tracks.py``
+                            fourth met4 track over the cells
+reserved tracks in the      no obstruction or pin within       848 tracks, 0 faults,    ``handoff/abstract_tracks.py``
+abstract                    0.45 um of a reserved track        74 open edge to edge
+=========================== ================================== ======================== =================================
+
+The trunk and reserved-track scripts stop with a parse error on the routed
+DEF, whose wiring contains patches written as ``RECT ( dx1 dy1 dx2 dy2 )``
+with one pair of parentheses. Neither rule has a figure on the routed block
+until the DEF reader takes that form. Signals are held to met1 to met4 by the
+flow's settings, and sign-off's routing check judges the top layer, so no
+script of ours measures that part of layer use.
+
+Of the 848 reserved tracks over the core, 74 run open from the south edge to
+the north edge: 19 in each of the channels along the west and east core
+edges and 18 in each of the first two channels between the cache macros from
+the west. The third of those channels is closed at mid-height by the
+occlusion macros. Every other reserved track is open over part of the height
+and ends at a macro's halo.

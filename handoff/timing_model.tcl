@@ -1,0 +1,31 @@
+foreach name {TECH_LEF SC_LEF ADDITIONAL_LEFS DEF_FILE CELL_LIB MACRO_LIBS SPEF_FILE SDC_FILE CORNER LIB_FILE} {
+  if {![info exists ::env($name)]} {
+    error "timing model: $name is not set"
+  }
+}
+
+# LIBRARIES AND LAYOUT
+# One corner is loaded in this session. With several, every model would get
+# the slow corner's clock-to-output delays.
+read_liberty $::env(CELL_LIB)
+foreach lib $::env(MACRO_LIBS) {
+  read_liberty $lib
+}
+read_lef $::env(TECH_LEF)
+read_lef $::env(SC_LEF)
+foreach lef $::env(ADDITIONAL_LEFS) {
+  read_lef $lef
+}
+read_def $::env(DEF_FILE)
+read_spef $::env(SPEF_FILE)
+
+# CONSTRAINTS
+# The SDC copy has no set_driving_cell, which would add the driver's delay to
+# every arc from an input. The clock tree is built, so the port budgets count
+# from the mean clock arrival at the registers.
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+
+# MODEL
+write_timing_model -library_name c2d_$::env(CORNER) -cell_name c2d $::env(LIB_FILE)
