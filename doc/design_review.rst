@@ -105,7 +105,7 @@ row. ``doc/spec.rst`` carries every fix.
      - The last pixel of a row writes nothing back and the clear starts on
        that cycle, counted from the occlusion stage's own row.
      - ``occlusion`` (back-to-back rows with a near object in the last
-       column)
+       column, and rows cut short by a start of frame)
    * - R9
      - The address ``slot x 160 + word / 2`` overflows nine bits for slots
        3 to 5 (slot 4, word 300 gives 790, read as 278). At x = 638.5 the
@@ -120,8 +120,9 @@ row. ``doc/spec.rst`` carries every fix.
        capture copy plus a shadow copy on ``clk``, more than its cell
        budget, where the register map needs about 700 bits.
      - low
-     - About 800 ``hclk`` flops, one shadow copy, seven ``clk`` chains and
-       one ``hclk`` chain of about 800 flops each.
+     - One shadow copy. The register file came out at 520 ``hclk`` flops,
+       so the seven ``clk`` chains hold 590 flops each and the ``hclk``
+       chain 520.
      - cell and flop count per unit in the first synthesis record in
        ``runs/``
    * - S1
@@ -141,8 +142,9 @@ row. ``doc/spec.rst`` carries every fix.
      - high
      - A pending load blocks only the entry into the ray generator. The
        later stages keep advancing and drain.
-     - ``commit`` (commit with the pipeline full and ``out_ready`` low for
-       a while)
+     - ``commit`` (a commit pending while frames run back to back, each
+       frame checked against one set, and the exact six-cycle cost of a
+       load on an empty pipeline)
    * - S3
      - The automatic reload after a core reset kept a commit pending, so
        software writes got ERROR, and it could load a set that software had
