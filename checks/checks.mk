@@ -15,8 +15,8 @@ check_python   = $(PYTHON) -B
 
 SCAN_DEF   ?= $(flow_results)/3_place.def
 SCAN_EDIT  ?=
-CLOCK_DEF  ?= $(flow_results)/4_cts.def
-CLOCK_SPEF ?=
+CLOCK_DEF  ?= $(flow_results)/6_final.def
+CLOCK_SPEF ?= $(flow_results)/6_final.spef
 ROUTED_DEF ?= $(flow_results)/6_final.def
 
 .PHONY: checks check-scan check-xprop check-clock check-rules check-util checks-self-test
