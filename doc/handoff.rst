@@ -88,30 +88,29 @@ Manufacturability rules
 -----------------------
 
 The figures below come from the project's checks, ``make check-rules`` on
-the routed DEF, and from the abstract check. They were measured on the
-current routed layout, which still has two detailed-routing violations, and
+the routed DEF built from commit cb7d829, and from the abstract check. They
 must be measured again whenever the layout changes.
 
 =========================== ================================== ======================== =================================
 Rule                        Limit                              Measured                 Script
 =========================== ================================== ======================== =================================
-clock trunk layers          trunk of ``clk`` on met3 and met4  not measured             ``checks/trunk_layers.py``
-                            only, jogs up to 2.72 um
-cell padding                one free site (0.46 um) each side  3,042 cells, 0 sides     ``checks/padding.py``
+clock trunk layers          trunk of ``clk`` on met3 and met4  254 trunk nets, longest  ``checks/trunk_layers.py``
+                            only, jogs up to 2.72 um           run off met3 and met4
+                                                               2.04 um (pin access)
+cell padding                one free site (0.46 um) each side  3,047 cells, 0 sides     ``checks/padding.py``
                             of every cell with six or more     closer than one site
                             signal pins
-reserved met4 tracks        no wire, via or pin on every       not measured             ``checks/reserved_tracks.py``
-                            fourth met4 track over the cells
+reserved met4 tracks        no wire, via or pin on every       848 tracks, 0 of 14,437  ``checks/reserved_tracks.py``
+                            fourth met4 track over the cells   met4 shapes on them
 reserved tracks in the      no obstruction or pin within       848 tracks, 0 faults,    ``handoff/abstract_tracks.py``
 abstract                    0.45 um of a reserved track        74 open edge to edge
 =========================== ================================== ======================== =================================
 
-The trunk and reserved-track scripts stop with a parse error on the routed
-DEF, whose wiring contains patches written as ``RECT ( dx1 dy1 dx2 dy2 )``
-with one pair of parentheses. Neither rule has a figure on the routed block
-until the DEF reader takes that form. Signals are held to met1 to met4 by the
-flow's settings, and sign-off's routing check judges the top layer, so no
-script of ours measures that part of layer use.
+The trunk of ``clk`` carries 28,214 um of met3 and 33,314 um of met4, and
+49 um of met1 and 220 um of met2 in pin-access jogs. Signals are held to met1
+to met4 by the flow's settings, and the sign-off command's routing check
+judges the top signal and supply layers, so no script of ours measures that
+part of layer use.
 
 Of the 848 reserved tracks over the core, 74 run open from the south edge to
 the north edge: 19 in each of the channels along the west and east core
