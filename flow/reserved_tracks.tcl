@@ -1,13 +1,15 @@
 # RESERVED MET4 TRACKS
 # Every fourth met4 track, from the first, stays empty over the standard-cell
 # area for chip nets that cross the block. A blockage as wide as a minimum
-# wire covers each one, from core edge to core edge, broken only where a macro
-# and its halo stand.
+# wire covers each one, broken only where a macro and its halo stand. It runs
+# on through the core margin to the die edge, where the chip wire enters, so
+# that no pin access wire of a port takes the track there.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set met4 [[[ord::get_db] getTech] findLayer met4]
 set core [$block getCoreArea]
+set die [$block getDieArea]
 lassign $::env(MACRO_PLACE_HALO) halo_x halo_y
 set half_width [expr {[$met4 getWidth] / 2}]
 set tracks [[$block findTrackGrid $met4] getGridX]
@@ -35,7 +37,7 @@ foreach {x skip1 skip2 skip3} $tracks {
       lappend gaps [list $bottom $top]
     }
   }
-  set y [$core yMin]
+  set y [$die yMin]
   foreach gap [lsort -integer -index 0 $gaps] {
     lassign $gap bottom top
     if {$bottom > $y} {
@@ -45,9 +47,9 @@ foreach {x skip1 skip2 skip3} $tracks {
     }
     set y [expr {max($y, $top)}]
   }
-  if {$y < [$core yMax]} {
+  if {$y < [$die yMax]} {
     odb::dbObstruction_create $block $met4 [expr {$x - $half_width}] $y \
-      [expr {$x + $half_width}] [$core yMax]
+      [expr {$x + $half_width}] [$die yMax]
     incr count
   }
 }
