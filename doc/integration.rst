@@ -136,9 +136,11 @@ Physical view
 
 * The abstract obstructs met1 to met4 over the block, except the reserved
   met4 tracks. Over the standard-cell area every fourth met4 track, 3.68 um
-  apart, is left empty for chip nets that cross the block. Only the tracks
-  in the five macro channels of each row run the full height, about 26 per
-  channel, since the macros block the rest.
+  apart, is left empty for chip nets that cross the block, and the band
+  stays open from the core edge to the die edge. 74 of the 848 tracks run
+  the full height, in the channels along the west and east core edges and in
+  the first two channels between the cache macros, since the macros and
+  their halos block the rest.
 * The supply pins are the block's met5 straps. met5 over the block carries
   nothing else, so the chip must not route signals there. The chip grid
   connects to these straps.
@@ -152,19 +154,20 @@ Physical view
 Hand-off views
 --------------
 
-The Makefile builds every view below from a clean checkout. None is
-committed.
+``make handoff`` builds every view below into ``build/handoff`` from a clean
+checkout, and ``doc/handoff.rst`` lists the files. None is committed.
 
 ================== =================================================================
 View               Content
 ================== =================================================================
 GDS                routed block with the SRAM macros merged
 LEF                abstract with the reserved met4 tracks open and met5 supply pins
-Liberty            block timing at the slow and fast corners
+Liberty            block timing at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95
 netlist            final routed netlist with the scan chains stitched
-SPEF               parasitics at the slow and fast corners
+SPEF               parasitics at the same three corners (max, nominal and min RC)
 SDC                one per mode: ``func``, ``shift`` and ``capture``
-rule record        one page with the manufacturability rules as measured on the
-                   routed block: routing layers, clock trunk layers, pin-access
-                   padding and the reserved met4 tracks
+rule record        ``doc/handoff.rst``: the three manufacturability rules as
+                   measured on the routed block (layer use with the clock trunk
+                   on met3 and met4, pin-access padding, the reserved met4
+                   tracks)
 ================== =================================================================
