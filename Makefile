@@ -89,7 +89,9 @@ PLACED_NETLIST ?= build/flow/results/sky130hd/c2d/base/3_place.v
 # CI
 # The flow's placement leaves PLACED_DEF and PLACED_NETLIST.
 .PHONY: signoff
-signoff: signoff-all
+signoff:
+	$(MAKE) equivalence-route
+	$(MAKE) signoff-all
 
 .PHONY: ci equivalence-place early-place
 ci:
@@ -104,6 +106,13 @@ ci:
 
 equivalence-place: place
 	$(call equivalence,$(PLACED_NETLIST),$(EQUIV_DIR)/place)
+
+# The routed netlist, with its tree, repair buffers and stitched chains.
+ROUTED_NETLIST ?= build/flow/results/sky130hd/c2d/base/6_final.v
+
+.PHONY: equivalence-route
+equivalence-route: gds
+	$(call equivalence,$(ROUTED_NETLIST),$(EQUIV_DIR)/route)
 
 early-place: place
 	$(SIGNOFF) --early $(PLACED_DEF) --out $(BUILD)/signoff-early-place
