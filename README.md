@@ -10,66 +10,79 @@ repair scripts.
 
 ![c2d layout](runs/layout.png)
 
+The routed block of commit 208a43c, 3.13 x 2.09 mm, drawn by
+`make route-picture`: eight row-cache SRAMs in two rows, the two occlusion
+SRAMs in the east, the logic in the centre band.
+
 ## Targets and results
 
-Figures come from the runs named in the table; the records are in `runs/`.
-Timing through the SRAMs rests on their typical-only Liberty view, derated
-by 10%, and is an estimate.
+The block is signed off: the sign-off command gave SIGNOFF PASS on the
+layout of commit 208a43c (`runs/signoff-second.rst`), and the project's own
+checks pass on it. Figures come from the runs named in the table; the records
+are in `runs/`. Timing, power and IR drop through the SRAMs rest on their
+typical-only Liberty view, derated by 10%, and are estimates.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Throughput over 64 rows of the workload | at least 0.95 pixels per cycle | 0.999 | bench, workload run | 7afccd3 |
-| Latency from depth accept to output, no stall | at most 28 cycles | 28 (three radial terms) | bench, workload run | 7afccd3 |
-| Mutants caught, all modules / control | at least 26 of 30 / 14 of 20 | passed both bars | CI sign-off run | 7afccd3 |
-| Line and branch coverage | at least 90% | passed | CI sign-off run | 7afccd3 |
-| Netlist equal to the RTL | proved | proved, synthesized and placed netlists | equivalence | 7afccd3 |
-| Starting utilization, 3:2 outline | 45% | 45.05% | `runs/place-first.rst` | b0cb4f9 |
-| Setup slack at placement, ss 1.60 V 100 C, 5% OCV | at least -0.67 ns (5% of the period) | +0.99 ns | `runs/place-first.rst` | b0cb4f9 |
-| Setup slack, routed, every mode | at least 0 ns | open | | |
-| Hold slack at ss and ff, routed | at least 0 ns | open | | |
-| Core clock insertion delay | at most 3.5 ns | open | | |
-| Core clock skew | at most 0.6 ns | open | | |
-| Port budgets: depth 5.3 ns, color 6.7 ns, output 6.0 ns, AHB 10 ns | met | constrained as specified; timing open | CI early run | 7afccd3 |
-| Static IR drop per rail | at most 36 mV (2%) | open | | |
-| Signals on met1 to met4, met5 for supply only | no other layer | open | | |
-| Clock trunk on met3 and met4 | no other layer | open | | |
-| Padding beside cells with six or more pins | one site each side | held at placement | floorplan check | b0cb4f9 |
-| Empty met4 tracks over the standard cells | one in four | held at placement | floorplan check | b0cb4f9 |
-| DRC, LVS and antennas | clean | open | | |
-| Sign-off verdict | SIGNOFF PASS | open | | |
+| Setup slack, ss 1.60 V 100 C, 5% OCV, every mode | at least 0 ns | +0.869 ns | `signoff-second` | 208a43c |
+| Hold slack at ss and ff, every mode | at least 0 ns | +0.461 ns ss, +0.119 ns ff | `signoff-second` | 208a43c |
+| Latency from depth accept to output, no stall | at most 28 cycles | 28 (three radial terms) | `signoff-second`, workload run | 208a43c |
+| Throughput over 64 rows of the workload | at least 0.95 pixels per cycle | 0.999 | `signoff-second`, workload run | 208a43c |
+| Core clock insertion delay, ss | at most 3.5 ns | 3.08 ns (3.06 ns, own check) | `signoff-second` | 208a43c |
+| Core clock skew | at most 0.6 ns | 0.32 ns (0.37 ns, own check) | `signoff-second` | 208a43c |
+| Port budgets: depth 5.3 ns, color 6.7 ns, output 6.0 ns, AHB 10 ns | met, port registers near the mean arrival | met, port skew 0.21 ns | `signoff-second` | 208a43c |
+| Starting utilization, 3:2 outline | 45% | 45.05% (47.06% placed) | `signoff-second`, `make check-util` | 208a43c |
+| Static IR drop per rail | at most 36 mV (2%) | 0.82 mV (0.046%), estimate | `signoff-second` | 208a43c |
+| Signals on met1 to met4, met5 for supply only | no other layer | met5 carries no signal | `signoff-second` | 208a43c |
+| Clock trunk on met3 and met4 | no other layer | longest run off them 2.04 um (pin access) | `make check-rules` | 208a43c |
+| Padding beside cells with six or more pins | one site each side | 3,042 cells, 0 short | `make check-rules` | 208a43c |
+| Empty met4 tracks over the standard cells | one in four | 848 tracks, 0 shapes on them | `make check-rules`, abstract check | 208a43c |
+| DRC, LVS, antennas | clean | clean | `signoff-second` | 208a43c |
+| Scan shift through every chain | all chains flush | 8 chains, 0 wrong bits | `make check-scan` | 208a43c |
+| No control output unknown after reset | none | none | `make check-xprop` | 208a43c |
+| Coverage, lines and branches | at least 90% | 98.8% and 97.9% | `signoff-second` | 208a43c |
+| Mutants caught, all modules and control | at least 85% and 70% | 90% and 90% | `signoff-second` | 208a43c |
+| Routed netlist equal to the RTL | proved | proved | `make equivalence-route` | 208a43c |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | `signoff-second` | 208a43c |
 
 The plan budgeted about 38,000 cells. The first synthesis counted 21,845 at
 two radial terms, so the block is built with three, the value nearest the
 plan, at 23,237 cells (`runs/synth-first.rst`). No value of the parameter
-comes near 38,000.
+comes near 38,000, and no logic was added to reach a size.
 
 ## Status
 
-The block is not signed off.
-
 Closed:
 
-- the interface specification and the reference model, with the bit-exact
-  arithmetic
+- the interface specification, the reference model and the review table
 - the RTL at full size, its self-checking testbench (eleven runs), coverage
   and mutants
-- synthesis and equivalence of the synthesized and placed netlists to the RTL
-- the floorplan, power grid, scan insertion and placement, held to the
-  floorplan and scan targets by the check in CI
+- synthesis, floorplan, power grid, scan, clock tree, routing and GDS, with
+  the netlists of synthesis, placement and routing proved equal to the RTL
+- the whole sign-off, SIGNOFF PASS, and the project's own checks
+- the hand-off views (`make handoff`) and the record of the three
+  manufacturability rules (`doc/handoff.rst`)
 
 Open:
 
-- clock tree, routing, GDS and the whole sign-off run
-- the hand-off views
-- every figure marked open above
+- The clock insertion at ss leaves 0.42 ns to its limit, and builds of the
+  same tree settings have spread by up to 0.48 ns. The tree is the builder's
+  own with tuned clusters, not a trunk placed by hand.
+- The SRAM figures are estimates on their typical-only view.
+- `make signoff` has been run in parts (the flow to GDS, the sign-off
+  command and each check); its whole sequence from a clean checkout is
+  listed in `runs/README.rst` when it has been run.
 
 ## Build
 
 | Command | What it does |
 |---|---|
-| `make` | synthesizes the block into `build/`. The Makefile's other targets run the layout and build the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) |
+| `make` | synthesizes the block into `build/` |
+| `make gds` | runs the layout flow to the routed, filled and streamed block |
+| `make handoff` | builds the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) into `build/handoff` |
+| `make checks` | runs the project's own checks on the layout |
 | `make ci` | what CI runs (the README's test command): the sign-off command's lock, design, bench, coverage and mutant checks, synthesis, the flow through placement, equivalence of the placed netlist to the RTL, the early sign-off check and the floorplan check |
-| `make signoff` | rebuilds everything from a clean checkout and runs the full sign-off and the project's own checks |
+| `make signoff` | rebuilds everything from a clean checkout to GDS, proves the routed netlist, runs the whole sign-off and the project's own checks |
 
 Tools needed:
 
