@@ -188,9 +188,11 @@ The write side takes one word per beat and is never back-pressured once
   first word of its replacement.
 * A pixel whose row has not arrived waits at L2 and stalls the pipeline
   ahead of it.
-* L2 treats a row as evicted when its replacement's first word could be
-  written before the read, within the three cycles after the issue. The
-  pixel then gets no_color.
+* L2 treats the upper row as evicted when its replacement's first word was
+  accepted on an edge before the issue edge, since that word is written no
+  later than the read. The pixel then gets no_color. The lower row counts as
+  arrived when its last word was accepted two edges before the issue or a
+  later row has started.
 
 A depth frame is paired at its start of frame with the color frame that
 started fewer than ``PAIR_ROWS`` complete rows earlier, or else with the next
