@@ -188,8 +188,10 @@ $(flow_results)/%.def $(flow_results)/%.v: $(flow_results)/%.odb
 		VERILOG_FILE=$(abspath $(flow_results)/$*.v)
 
 # CHECKS
-check-floorplan: $(flow_results)/3_place.def $(flow_settings)
+check-floorplan: $(flow_results)/3_place.def $(flow_settings) $(flow_results)/3_place.odb
 	$(PYTHON) flow/check_floorplan.py --def $(flow_results)/3_place.def --settings $(flow_settings)
+	$(orfs) run RUN_SCRIPT=$(CURDIR)/flow/check_layout.tcl RUN_LOG_NAME_STEM=3_place_legal \
+		ODB_FILE=$(abspath $(flow_results)/3_place.odb) 2>&1 | grep '^layout' ; exit $${PIPESTATUS[0]}
 
 # PICTURES
 # $(call draw_layout,DEF,PNG,MICRONS PER PIXEL)
