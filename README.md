@@ -17,8 +17,9 @@ SRAMs in the east, the logic in the centre band.
 ## Targets and results
 
 The block is signed off: the sign-off command gave SIGNOFF PASS on the
-layout of commit 208a43c (`runs/signoff-second.rst`), and the project's own
-checks pass on it. Figures come from the runs named in the table; the records
+layout of commit 208a43c (`runs/signoff-second.rst`), and `make signoff` from
+a clean checkout of commit 5258181 rebuilt the same layout to the last digit
+and passed again, with the project's own checks (`runs/make-signoff.rst`). Figures come from the runs named in the table; the records
 are in `runs/`. Timing, power and IR drop through the SRAMs rest on their
 typical-only Liberty view, derated by 10%, and are estimates.
 
@@ -69,9 +70,9 @@ Open:
   same tree settings have spread by up to 0.48 ns. The tree is the builder's
   own with tuned clusters, not a trunk placed by hand.
 - The SRAM figures are estimates on their typical-only view.
-- `make signoff` has been run in parts (the flow to GDS, the sign-off
-  command and each check); its whole sequence from a clean checkout is
-  listed in `runs/README.rst` when it has been run.
+- The `rtl` check of sign-off proves 13,904 of 14,570 compare points and
+  rests the other 666, partial sums of the distortion unit, on random
+  cycles.
 
 ## Build
 
