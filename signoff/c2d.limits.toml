@@ -1,7 +1,7 @@
 # Color-to-depth registration engine: the specification's limits
 kind = "block"
 kit = "sky130hd"
-cells = 76000                      # ceiling: twice the planned 38,000
+cells = 46600                      # ceiling: twice the planned 23,300 (three radial terms)
 
 [limits]
 ir_drop_pct = 2.0
@@ -84,3 +84,9 @@ min = 950
 [[goal]]
 figure = "bench_latency_cycles"
 max = 28
+
+# OUTLINE
+# The 3:2 outline at 45% starting utilization, frozen with the RTL.
+[[goal]]
+figure = "die_area_um2"
+max = 6560000
