@@ -5,7 +5,7 @@ The c2d engine sits between the depth engine and the DMA writer of a
 robotics RGB-D camera. For every depth pixel it works out where that pixel
 lands in the color image and returns the color seen there, filtered from the
 four nearest color pixels. It is one flat sky130hd block at level ``c2d``,
-clocked at 75 MHz, with about 38,000 standard cells and ten SRAM macros.
+clocked at 75 MHz, with about 23,300 standard cells and ten SRAM macros.
 What is seen at the ports and in the registers, with the arithmetic bit for
 bit, is specified in ``doc/interface.rst``. This note is the plan behind it:
 the pipeline, the memories, the clocks, test, power and the floorplan.
@@ -18,8 +18,8 @@ projection, reciprocal, perspective and lens distortion before the lookup.
 
 The number of radial lens terms is the parameter ``RADIAL_TERMS`` (1 to 3).
 It changes the area and the latency, never the throughput. It was planned
-at 2 and is set to 3, the value that comes nearest the planned cell count
-(see ``runs/synth-first.rst``).
+at 2 and is set to 3, the largest value allowed, which comes nearest the
+first plan's cell count (see ``runs/synth-first.rst``).
 
 All cell, flop, area and timing figures below are estimates from the plan.
 They will be replaced by the first synthesis and the first placed layout,
@@ -327,6 +327,7 @@ takes ``scan_en`` on its test enable, so gated banks shift.
 A scan shift simulation through every chain runs as one of the project's own
 checks. The macros are not scanned.
 
+
 Power
 -----
 
@@ -348,12 +349,14 @@ activity of the sustained workload run.
 Size and floorplan
 ------------------
 
-The plan budgeted about 38,000 cells at ``RADIAL_TERMS`` = 2. The first
-synthesis (``runs/synth-first.rst``) counted 21,845 cells at two terms, 57%
-of the plan: the reciprocal and the distortion unit came out far smaller
+The first plan budgeted about 38,000 cells at ``RADIAL_TERMS`` = 2. The
+first synthesis (``runs/synth-first.rst``) counted 21,845 cells at two terms,
+57% of that plan: the reciprocal and the distortion unit came out far smaller
 than budgeted. Each radial term adds about 1,300 cells, so three terms come
-nearest the plan, and the block is built with three. No value of the
-parameter reaches 38,000, and no logic is added to reach a size.
+nearest the first plan, and the block is built with three (23,237 cells).
+The planned size was then corrected to about 23,300 cells at three terms,
+and the size limit is a ceiling at twice that. No value of the parameter
+reaches 38,000, and no logic is added to reach a size.
 
 ================================= ============ ============ ============
 Unit                              Plan (T = 2) T = 3 cells  T = 3 flops
@@ -375,9 +378,21 @@ Utilization is taken as the flow defines it: all instance area, macros
 included, over the core area. The outline is derived from that:
 
 * macros: 8 x 683.1 x 416.54 um plus 2 x 455.3 x 446.46 um, 2.683 mm2
-* cells: 0.245 mm2 synthesized at three terms
-* core at 45%: 2.928 / 0.45 = 6.51 mm2, and at 3:2 that is
-  3,123.4 x 2,080.8 um, with the die 5 um larger on each side
+* cells: 0.246 mm2 synthesized at three terms, 2.929 mm2 with the macros
+* core at 45%: 2.929 / 0.45 = 6.508 mm2, and at 3:2 that is
+  3,124.4 x 2,082.9 um
+* die: that core with 5 um on each side, 3,133.915 x 2,092.715 um
+  (6.558 mm2)
+* core on whole sites (0.46 um) and rows (2.72 um) from the corner at
+  (5.06, 5.44) um: 6,790 sites by 765 rows, 3,123.4 x 2,080.8 um, up to
+  (3,128.46, 2,086.24) um, which gives the netlist 45.06% starting
+  utilization
+
+The outline was frozen at these figures with the RTL. The flow takes the die
+and core areas as given (``DIE_AREA`` and ``CORE_AREA``) in place of a
+utilization setting, so a later netlist moves neither the macros nor the
+pins. The floorplan check and ``make check-util`` still hold the netlist's
+starting utilization to 45% within one point on this outline.
 
 Scan flops, taps and repair take the placed utilization to about 46.9%
 (``runs/place-first.rst``).

@@ -8,6 +8,8 @@ from collections import defaultdict
 CACHE = "sky130_sram_2kbyte_1rw1r_32x512_8"
 OCCLUSION = "sky130_sram_1kbyte_1rw1r_8x1024_8"
 SIGNAL_LAYERS = ["met1", "met2", "met3", "met4"]
+DIE_AREA = (0.0, 0.0, 3133.915, 2092.715)  # frozen outline, um
+CORE_AREA = (5.06, 5.44, 3128.46, 2086.24)
 BUFFER = re.compile(r"__(buf|clkbuf|dlygate|dlymetal)")
 INVERTER = re.compile(r"__(inv|clkinv)")
 FIRST_STAGE = re.compile(r"_sync\.meta\b")
@@ -194,10 +196,11 @@ def netlist_area(path, masters):
 
 # CHECKS
 def check_settings(settings):
-    check(settings.get("CORE_UTILIZATION") == "45",
-          f"CORE_UTILIZATION is {settings.get('CORE_UTILIZATION')}, not 45")
-    ratio = float(settings.get("CORE_ASPECT_RATIO", "0"))
-    check(abs(ratio - 2 / 3) < 0.005, f"CORE_ASPECT_RATIO is {ratio}, not 2/3")
+    for name, frozen in (("DIE_AREA", DIE_AREA), ("CORE_AREA", CORE_AREA)):
+        value = tuple(float(v) for v in settings.get(name, "").split())
+        check(value == frozen, f"{name} is {settings.get(name)!r}, not the frozen {frozen}")
+    check(not settings.get("CORE_UTILIZATION"),
+          f"CORE_UTILIZATION is {settings.get('CORE_UTILIZATION')}, but the outline is frozen")
     check(settings.get("MIN_ROUTING_LAYER") == "met1",
           f"MIN_ROUTING_LAYER is {settings.get('MIN_ROUTING_LAYER')}, not met1")
     check(settings.get("MAX_ROUTING_LAYER") == "met4",

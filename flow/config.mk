@@ -36,9 +36,12 @@ export IO_PLACER_H           = met3
 export IO_PLACER_V           = met2
 
 # FLOORPLAN
-export CORE_UTILIZATION  = 45
-export CORE_ASPECT_RATIO = 0.6667
-export CORE_MARGIN       = 5
+# The outline was frozen with the RTL: the core is the 3:2 rectangle that
+# gives the synthesized netlist 45% starting utilization, on whole sites and
+# rows, and the die is 5 um larger on each side. A later netlist keeps it, so
+# the macros and pins stay where they are.
+export DIE_AREA  = 0 0 3133.915 2092.715
+export CORE_AREA = 5.06 5.44 3128.46 2086.24
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/floorplan.tcl
 
 export MACRO_PLACE_HALO    = 6 6

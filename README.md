@@ -3,7 +3,7 @@
 c2d is the color-to-depth registration engine of a robotics RGB-D camera SoC.
 For every depth pixel it finds where that pixel lands in the color image and
 returns the bilinearly filtered color there, with an occlusion flag and a
-no-color flag. It is one flat sky130hd block at 75 MHz with about 23,000
+no-color flag. It is one flat sky130hd block at 75 MHz with about 23,300
 standard cells and ten SRAM macros, written in SystemVerilog and laid out
 with OpenROAD-flow-scripts and our own floorplan, power grid, clock and
 repair scripts.
@@ -46,10 +46,12 @@ typical-only Liberty view, derated by 10%, and are estimates.
 | Routed netlist equal to the RTL | proved | proved | `make equivalence-route` | 208a43c |
 | Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | `signoff-second` | 208a43c |
 
-The plan budgeted about 38,000 cells. The first synthesis counted 21,845 at
-two radial terms, so the block is built with three, the value nearest the
-plan, at 23,237 cells (`runs/synth-first.rst`). No value of the parameter
-comes near 38,000, and no logic was added to reach a size.
+The first plan budgeted about 38,000 cells. The first synthesis counted
+21,845 at two radial terms, so the block is built with three, the largest
+value allowed, at 23,237 cells (`runs/synth-first.rst`). The planned size
+was then corrected to about 23,300 cells, and the outline was frozen at
+3,133.9 x 2,092.7 um with the RTL. No value of the parameter comes near
+38,000, and no logic was added to reach a size.
 
 ## Status
 
