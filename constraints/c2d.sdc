@@ -106,12 +106,28 @@ set_input_delay {*}$fabric -max 5.0 -add_delay [get_ports scan_en]
 set_input_delay {*}$fabric -min 0.0 -add_delay [get_ports scan_en]
 
 # CORE RESET
-# rst_n is asynchronous and has no clock to launch it. Its paths to the
-# reset synchronizer, and in test mode to every core flop, get a bound of one
-# core period.
-set_max_delay 13.333 -ignore_clock_latency -from [get_ports rst_n]
-# No hold check from rst_n, which has no launching edge.
-set_false_path -hold -from [get_ports rst_n]
+switch $sdc_mode {
+    func {
+        # rst_n is asynchronous in functional operation and reaches only the
+        # reset synchronizer, so one core period bounds it in place of a
+        # recovery check.
+        set_max_delay 13.333 -ignore_clock_latency -from [get_ports rst_n]
+        # No removal check from rst_n, which has no launching edge here.
+        set_false_path -hold -from [get_ports rst_n]
+    }
+    shift {
+        # Shift mode: the tester holds rst_n high, or the chains could not move.
+        set_case_analysis 1 [get_ports rst_n]
+    }
+    default {
+        # In capture the tester may assert and release rst_n between capture
+        # edges, and it reaches every core flop through the synchronizer's
+        # bypass. It is driven like scan_en, so recovery and removal are
+        # checked against clk. The flow repairs to this budget too.
+        set_input_delay {*}$outside -max 5.0 [get_ports rst_n]
+        set_input_delay {*}$outside -min 0.0 [get_ports rst_n]
+    }
+}
 
 # CLOCK DOMAIN CROSSINGS
 # clk and hclk are asynchronous. Core to fabric carries the commit

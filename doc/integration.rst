@@ -126,8 +126,10 @@ The block has full scan with eight chains: ``scan_in[0]`` to ``scan_in[6]``
 on ``clk`` and ``scan_in[7]`` on ``hclk``, about 800 flops each, each ending
 on the ``scan_out`` bit of the same index. ``scan_en`` shifts the chains and
 opens every clock gate. ``test_mode`` gives the tester direct control of the
-core reset through ``rst_n``. During shift and capture, ``test_mode`` is high
-and both ``rst_n`` and ``hresetn`` are held high. Shift runs at 25 MHz on
+core reset through ``rst_n``. During shift and capture, ``test_mode`` and
+``hresetn`` are held high. ``rst_n`` is held high during shift, and in
+capture it may be asserted and released between capture edges, 5 ns after
+``clk`` at most, as ``scan_en`` is. Shift runs at 25 MHz on
 both clocks. Capture runs at the functional periods. The SRAM macros are not
 scanned.
 

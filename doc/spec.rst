@@ -327,6 +327,27 @@ takes ``scan_en`` on its test enable, so gated banks shift.
 A scan shift simulation through every chain runs as one of the project's own
 checks. The macros are not scanned.
 
+The tester drives the test ports as follows, and the constraints of each mode
+time them to match:
+
+=============== ============================== ==================================
+Port            Shift                          Capture
+=============== ============================== ==================================
+``test_mode``   held high                      held high
+``scan_en``     high, switched between         low, switched between patterns,
+                patterns, 5 ns after ``clk``   5 ns after ``clk``
+``rst_n``       held high, so the chains can   held high, or asserted and
+                move                           released between capture edges
+                                               to test the reset network, 5 ns
+                                               after ``clk``
+``hresetn``     held high                      held high
+=============== ============================== ==================================
+
+In capture, ``rst_n`` goes straight to the asynchronous reset pin of every
+core flop through the synchronizer's bypass, so its release is timed for
+recovery and removal against ``clk`` with the tester's 5 ns, as ``scan_en``
+is. In shift it is a constant, and in functional operation it reaches only
+the reset synchronizer, bounded by one core period.
 
 Power
 -----

@@ -60,6 +60,12 @@ output_ns = [0.0, 5.0]
 name = "test_mode"
 input_ns = [0.0, 5.0]
 
+# In capture the tester may switch rst_n between capture edges.
+[[timing.port]]
+name = "rst_n"
+modes = ["capture"]
+input_ns = [0.0, 5.0]
+
 # MACROS
 # The layout is made with LEF copies that add antenna gate area to the
 # SRAM inputs. Simulation uses quiet models timed as the kit's, since the
