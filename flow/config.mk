@@ -82,5 +82,20 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 # FILL
 export PRE_FILLCELL_TCL = $(FLOW_SCRIPTS)/padding.tcl
 
+# ECO
+# The repair after routing times each corner on its own extraction, with the
+# kit's max rules at the slow corner, nom at the typical and min at the fast
+# one. The typical corner is reported, not repaired. The margins cover the
+# stage's own extraction, which read the routed block within 25 ps of
+# sign-off.
+RC_RULES_DIR = $(PDK_ROOT)/sky130A/libs.tech/openlane
+export TYPICAL_LIB_FILES = $(CELL_LIB_DIR)/sky130_fd_sc_hd__tt_025C_1v80.lib $(SRAM_LIBS)
+export ECO_RC_RULES = slow $(RC_RULES_DIR)/rules.openrcx.sky130A.max.calibre \
+	typical $(RC_RULES_DIR)/rules.openrcx.sky130A.nom.calibre \
+	fast $(RC_RULES_DIR)/rules.openrcx.sky130A.min.calibre
+export ECO_CUT_LEF      = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
+export ECO_SETUP_MARGIN = 0.05
+export ECO_HOLD_MARGIN  = 0.05
+
 # FINAL REPORT
 export POST_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_report.tcl

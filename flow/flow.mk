@@ -21,7 +21,7 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(flow_config) WORK_HOME=$(abspath $(flow_build)) NUM_CORES=$(NUM_CORES) \
 	$(if $(LAYOUT_EXE),OPENROAD_EXE=$(LAYOUT_EXE))
 
-.PHONY: floorplan place cts grt route final gds check-floorplan flow-settings picture \
+.PHONY: floorplan place cts grt route eco final gds check-floorplan flow-settings picture \
 	route-picture place-report FORCE
 FORCE:
 
@@ -31,6 +31,7 @@ place: $(flow_results)/3_place.odb $(flow_results)/3_place.sdc $(flow_results)/3
 cts: $(flow_results)/4_cts.odb $(flow_results)/4_cts.sdc $(flow_results)/4_cts.def
 grt: $(flow_results)/5_1_grt.odb $(flow_results)/5_1_grt.sdc
 route: $(flow_results)/5_route.odb $(flow_results)/5_route.sdc
+eco: $(flow_results)/5_4_eco.odb
 final: $(flow_results)/6_final.odb $(flow_results)/6_final.def
 gds: $(flow_results)/6_final.gds
 
@@ -61,6 +62,9 @@ common_files = SYNTH_NETLIST_FILES SDC_FILE ADDITIONAL_LEFS SLOW_LIB_FILES FAST_
 5_2_route_settings = PRE_DETAIL_ROUTE_TCL LAYOUT_ROUTE_TCL POST_DETAIL_ROUTE_TCL DETAILED_ROUTE_ARGS \
 	DETAILED_ROUTE_END_ITERATION OR_SEED MAX_REPAIR_ANTENNAS_ITER_DRT SKIP_ANTENNA_REPAIR_POST_DRT
 5_3_fillcell_settings = FILL_CELLS PRE_FILLCELL_TCL
+5_4_eco_settings = FILL_CELLS CONSTRAINTS_SDC TYPICAL_LIB_FILES ECO_RC_RULES ECO_CUT_LEF \
+	ECO_SETUP_MARGIN ECO_HOLD_MARGIN OR_SEED DETAILED_ROUTE_END_ITERATION \
+	MAX_REPAIR_ANTENNAS_ITER_DRT LAYOUT_ROUTE_TCL
 6_1_fill_settings = USE_FILL
 6_report_settings = PRE_FINAL_REPORT_TCL POST_FINAL_REPORT_TCL PWR_NETS_VOLTAGES GND_NETS_VOLTAGES
 
@@ -85,9 +89,40 @@ $(flow_build)/views/%.lef: $(sram_lef_source)/%.lef
 sram_views = $(flow_build)/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef \
 	$(flow_build)/views/sky130_sram_1kbyte_1rw1r_8x1024_8.lef
 
+# ECO
+# The repair after routing runs in one session on the flow's constraints.
+# Each mode's own constraints are then timed in a session of their own, on
+# the database before and after it, at every corner.
+eco_modes   := func shift capture
+eco_reports := $(flow_build)/reports/sky130hd/c2d/base
+
+define eco_stage
+rm -f $(eco_reports)/5_4_eco_*.txt $(eco_reports)/5_4_eco_slack.rpt
+$(orfs) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco > /dev/null
+grep '^eco:' $(flow_build)/logs/sky130hd/c2d/base/5_4_eco.log
+for run in before:5_3_fillcell after:5_4_eco; do \
+  state=$${run%%:*}; \
+  for mode in $(eco_modes); do \
+    $(orfs) run RUN_SCRIPT=$(CURDIR)/flow/eco_timing.tcl RUN_LOG_NAME_STEM=5_4_eco_$${mode}_$$state \
+      ODB_FILE=$(abspath $(flow_results))/$${run#*:}.odb SPEF_STEM=$(abspath $(flow_results))/5_4_eco_$$state \
+      MODE=$$mode MODE_SDC=$(CURDIR)/constraints/c2d_$$mode.sdc \
+      SLACK_FILE=$(abspath $(eco_reports))/5_4_eco_$${mode}_$$state.txt > /dev/null; \
+  done; \
+  cat $(eco_modes:%=$(eco_reports)/5_4_eco_%_$$state.txt) > $(eco_reports)/5_4_eco_$$state.txt; \
+done
+paste -d ' ' $(eco_reports)/5_4_eco_before.txt $(eco_reports)/5_4_eco_after.txt \
+  | awk 'BEGIN { print "worst slack in ns    before            after"; \
+                 print "mode     corner      setup    hold     setup    hold" } \
+         $$1 != $$5 || $$2 != $$6 { exit 1 } \
+         { printf "%-8s %-8s %8.3f %8.3f %8.3f %8.3f\n", $$1, $$2, $$3, $$4, $$7, $$8 }' \
+  > $(eco_reports)/5_4_eco_slack.rpt
+cat $(eco_reports)/5_4_eco_slack.rpt
+endef
+
 # STEPS
 # $(1) step, $(2) database and constraints it starts from, $(3) own hooks,
-# $(4) the database it writes, if that is not named after the step
+# $(4) the database it writes, if that is not named after the step, $(5) the
+# commands that run it, if the flow has no target for it
 define flow_step
 $(flow_stamps)/$(1).sum: FORCE $(flow_settings) $(sram_views) $(SRAM_LIBS) $(2)
 	@mkdir -p $$(@D)
@@ -99,13 +134,13 @@ $(flow_stamps)/$(1).sum: FORCE $(flow_settings) $(sram_views) $(SRAM_LIBS) $(2)
 	@cmp -s $$@.new $$@ && rm $$@.new || mv $$@.new $$@
 
 $(flow_results)/$(or $(4),$(1)).odb: $(flow_stamps)/$(1).sum
-	$$(orfs) do-$(1)
+	$(or $(5),$$(orfs) do-$(1))
 endef
 
 space := $(subst ,, )
 flow_steps = 1_synth 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell \
 	2_4_floorplan_pdn 3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp \
-	3_4_place_resized 3_5_place_dp 4_1_cts 5_1_grt 5_2_route 5_3_fillcell 6_1_fill 6_report
+	3_4_place_resized 3_5_place_dp 4_1_cts 5_1_grt 5_2_route 5_3_fillcell 5_4_eco 6_1_fill 6_report
 
 $(eval $(call flow_step,1_synth,$(flow_results)/1_2_yosys.v $(flow_results)/1_2_yosys.sdc,))
 $(eval $(call flow_step,2_1_floorplan,$(flow_results)/1_synth.odb $(flow_results)/1_synth.sdc,\
@@ -127,6 +162,9 @@ $(eval $(call flow_step,5_1_grt,$(flow_results)/4_cts.odb $(flow_results)/4_cts.
 $(eval $(call flow_step,5_2_route,$(flow_results)/5_1_grt.odb $(flow_results)/5_1_grt.sdc,\
 	flow/padding.tcl flow/detail_route.tcl $(LAYOUT_ROUTE_TCL)))
 $(eval $(call flow_step,5_3_fillcell,$(flow_results)/5_2_route.odb,flow/padding.tcl))
+$(eval $(call flow_step,5_4_eco,$(flow_results)/5_3_fillcell.odb,flow/eco.tcl flow/eco_timing.tcl \
+	$(eco_modes:%=constraints/c2d_%.sdc) flow/padding.tcl flow/global_route.tcl flow/detail_route.tcl \
+	$(LAYOUT_ROUTE_TCL),,$$(eco_stage)))
 $(eval $(call flow_step,6_1_fill,$(flow_results)/5_route.odb $(flow_results)/5_route.sdc,))
 $(eval $(call flow_step,6_report,$(flow_results)/6_1_fill.odb $(flow_results)/6_1_fill.sdc,\
 	flow/final_report.tcl flow/stage_slack.tcl,6_final))
@@ -164,7 +202,7 @@ $(flow_results)/5_1_grt.sdc: $(flow_results)/5_1_grt.odb
 $(flow_results)/4_cts.odb: $(flow_results)/4_1_cts.odb
 	cp $< $@
 
-$(flow_results)/5_route.odb: $(flow_results)/5_3_fillcell.odb
+$(flow_results)/5_route.odb: $(flow_results)/5_4_eco.odb
 	cp $< $@
 
 $(flow_results)/5_route.sdc $(flow_results)/6_1_fill.sdc: $(flow_results)/5_1_grt.sdc
