@@ -86,8 +86,8 @@ export PRE_FILLCELL_TCL = $(FLOW_SCRIPTS)/padding.tcl
 # The repair after routing times each corner on its own extraction, with the
 # kit's max rules at the slow corner, nom at the typical and min at the fast
 # one. The typical corner is reported, not repaired. The margins cover the
-# stage's own extraction, which read the routed block within 25 ps of
-# sign-off.
+# stage's own extraction, which read endpoints of the routed block up to
+# 26 ps (setup, slow) and 35 ps (hold, fast) better than sign-off does.
 RC_RULES_DIR = $(PDK_ROOT)/sky130A/libs.tech/openlane
 export TYPICAL_LIB_FILES = $(CELL_LIB_DIR)/sky130_fd_sc_hd__tt_025C_1v80.lib $(SRAM_LIBS)
 export ECO_RC_RULES = slow $(RC_RULES_DIR)/rules.openrcx.sky130A.max.calibre \

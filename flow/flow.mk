@@ -92,7 +92,10 @@ sram_views = $(flow_build)/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef \
 # ECO
 # The repair after routing runs in one session on the flow's constraints.
 # Each mode's own constraints are then timed in a session of their own, on
-# the database before and after it, at every corner.
+# the database before and after it, at every corner. The stage follows the
+# fill cells, so that the flow's own steps stay as they are and the route
+# that it checks is the one that goes on. It takes the fill cells out only
+# when it repairs.
 eco_modes   := func shift capture
 eco_reports := $(flow_build)/reports/sky130hd/c2d/base
 
