@@ -18,7 +18,7 @@ run             name of the run, also the name of its record if it has one
 commit          short hash of the checkout that was run
 radial_terms    ``RADIAL_TERMS`` of the build
 stage           last stage reached: synth, floorplan, place, cts, route,
-                signoff
+                eco, signoff
 wns_ns          worst setup slack over all modes and corners
 tns_ns          total negative setup slack
 hold_ns         worst hold slack

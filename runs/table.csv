@@ -10,3 +10,8 @@ route-trial-fixes,b0cb4f9-dirty,3,route,0.677,0.0,0.127,2,0,368656
 signoff-first,4596205,3,signoff,0.851,0.0,0.114,0,0,307300
 signoff-second,208a43c,3,signoff,0.869,0.0,0.119,0,0,314278
 make-signoff,5258181,3,signoff,0.869,0.0,0.119,0,0,314278
+eco-stage,9e27587,3,eco,0.846,0.0,0.131,,0,314278
+eco-stage-signoff,9e27587,3,signoff,0.869,0.0,0.119,,,314278
+eco-scratch-before,9e27587,3,route,-4.149,,-0.249,,0,313771
+eco-scratch,9e27587,3,eco,0.049,0.0,0.132,,0,313902
+eco-scratch-signoff,9e27587,3,signoff,0.271,0.0,0.128,,,313902

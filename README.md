@@ -63,6 +63,9 @@ Closed:
 - the whole sign-off, SIGNOFF PASS, and the project's own checks
 - the hand-off views (`make handoff`) and the record of the three
   manufacturability rules (`doc/handoff.rst`)
+- an ECO stage after routing, which repairs on the block's extracted
+  parasitics at every corner and found nothing to repair on the signed-off
+  layout (`runs/eco-stage.rst`)
 
 Open:
 
@@ -79,7 +82,8 @@ Open:
 | Command | What it does |
 |---|---|
 | `make` | synthesizes the block into `build/` |
-| `make gds` | runs the layout flow to the routed, filled and streamed block |
+| `make gds` | runs the layout flow to the routed, repaired, filled and streamed block |
+| `make eco` | runs the flow through the ECO stage after routing, which repairs setup, hold, slew, capacitance and fanout on the block's extracted parasitics at every corner, routes the changes and times each mode before and after (`runs/eco-stage.rst`) |
 | `make handoff` | builds the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) into `build/handoff` |
 | `make checks` | runs the project's own checks on the layout |
 | `make ci` | what CI runs (the README's test command): the sign-off command's lock, design, bench, coverage and mutant checks, synthesis, the flow through placement, equivalence of the placed netlist to the RTL, the early sign-off check and the floorplan check |
@@ -104,7 +108,7 @@ Tools needed:
 | `tb/` | self-checking top-level testbench |
 | `tests/cases/` | test inputs that we write |
 | `constraints/` | timing constraints, one file per mode |
-| `flow/` | layout settings and scripts: floorplan, power grid, placement, clock tree, routing |
+| `flow/` | layout settings and scripts: floorplan, power grid, placement, clock tree, routing, ECO |
 | `signoff/` | sign-off configuration, limits and pending items |
 | `tools/` | everything specific to the four tools named in `tools/README.rst` |
 | `doc/` | specification, interface, design review, integration notes |
