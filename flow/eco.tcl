@@ -32,6 +32,11 @@ proc extract_corners {stem} {
   }
 
   set timed [lmap scene [sta::scenes] {$scene name}]
+  foreach corner $timed {
+    if {![dict exists $::env(ECO_RC_RULES) $corner]} {
+      error "eco: ECO_RC_RULES gives no rules for the $corner corner"
+    }
+  }
   dict for {corner rules} $::env(ECO_RC_RULES) {
     set spef $::env(RESULTS_DIR)/${stem}_$corner.spef
     file delete $spef

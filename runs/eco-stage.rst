@@ -33,7 +33,8 @@ How the stage works
 * The written route is always checked whole: DRC by the router's checker,
   antennas, and unrouted nets. Any finding stops the stage with an error, as
   does a failed extraction or a mode file that cannot be read.
-* After the repair the route is extracted again. Each mode's own SDC is then
+* After the repair the route is extracted again, and a miss that is left
+  is logged as a warning for sign-off to judge. Each mode's own SDC is then
   timed in a session of its own, on the database before and after, at all
   three corners, into ``reports/.../5_4_eco_slack.rpt``.
 
