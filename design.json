@@ -64,7 +64,8 @@
       "+test=random +seed=3",
       "+test=occlusion",
       "+test=edges",
-      "+test=ahb"
+      "+test=ahb",
+      "+test=same_edge"
     ]
   },
   "spec": "doc/interface.rst",

@@ -21,6 +21,10 @@ module c2d_tb;
   localparam int TRIAL_PIXELS = 64;
   localparam int CUT_EVEN = 300;             // pixels of row 0 before the cut
   localparam int CUT_ODD = ROW_PIXELS + 50;  // up to column 50 of row 1
+  localparam int TRAIN_LEAD = 4;             // fabric cycles from the aligned edge to the first read
+  localparam int TRAIN_CYCLES = 40;
+  localparam int PAIR_EARLIEST = 18;         // edges from the accept of a start of frame to its pairing
+  localparam real ALIGN_MARGIN = 0.1;        // ns
 
   // CASES
   localparam int WORKLOAD = 0;
@@ -1102,20 +1106,128 @@ module c2d_tb;
 
   // A frame that loads a pending commit, with the pipeline empty. The input
   // must then pause for exactly LOAD_HOLD edges after the start of frame.
-  task automatic send_load_frame(int c, int pixels);
+  task automatic send_load_frame(int c, int pixels, bit valid);
     int f;
     int hold;
     if (pending.size() != 0)
       abandon("stimulus: load frame sent with pixels in flight");
     repeat (16) @(negedge clk);
     f = depth_frames;
-    send_depth_frame(c, pixels, 1'b1, 1000);
+    send_depth_frame(c, pixels, valid, 1000);
     hold = depth_frame_second[f] - depth_frame_first[f] - 1;
     load_count++;
     if (hold != LOAD_HOLD)
       fail($sformatf("depth input paused %0d cycles after the start of frame of a load, expected %0d",
                      hold, LOAD_HOLD));
   endtask
+
+  // Returns on a rising clk edge that follows a rising hclk edge by less than
+  // half a core period, and by more than ALIGN_MARGIN from either bound. With
+  // the stated 3:2 ratio every such start sees the two clocks meet in the same
+  // order, and their slow drift moves no edge past another within a trial.
+  task automatic align_clocks();
+    realtime start;
+    realtime gap;
+    do begin
+      @(posedge hclk);
+      start = $realtime;
+      @(posedge clk);
+      gap = $realtime - start;
+    end while (gap < ALIGN_MARGIN || gap > clk_period / 2.0 - ALIGN_MARGIN);
+  endtask
+
+  // STATUS TRAIN
+  // STATUS is read back to back in every fabric cycle of the train, except that
+  // one write is placed so that its data phase starts in cycle write_cycle (no
+  // write when negative). train_seen[c] is the commit pending bit in data phase
+  // cycle c, taken from STATUS or from the write's response, and -1 in the
+  // second cycle of an ERROR response, which no transfer can observe.
+  int train_seen[TRAIN_CYCLES];
+  bit train_error = 1'b0;
+
+  task automatic status_train(int write_cycle, logic [11:0] addr, logic [31:0] data);
+    int c;
+    int in_data;    // 0 none, 1 read, 2 write, 3 second ERROR cycle of the write
+    int next_data;
+    bit held;
+    for (int i = 0; i < TRAIN_CYCLES; i++)
+      train_seen[i] = -1;
+    train_error = 1'b0;
+    repeat (TRAIN_LEAD) @(negedge hclk);
+    c = -1;
+    in_data = 0;
+    held = 1'b0;
+    while (c < TRAIN_CYCLES || in_data != 0) begin
+      if (!held) begin
+        ahb_hsize = WORD;
+        if (c + 1 < TRAIN_CYCLES) begin
+          ahb_hsel = 1'b1;
+          ahb_htrans = NONSEQ;
+          ahb_hwrite = c + 1 == write_cycle;
+          ahb_haddr = c + 1 == write_cycle ? addr : ADDR_STATUS;
+        end else begin
+          ahb_hsel = 1'b0;
+          ahb_htrans = IDLE;
+          ahb_hwrite = 1'b0;
+        end
+      end
+      ahb_hwdata = in_data >= 2 ? data : 32'd0;
+      @(posedge hclk);
+
+      // response of the cycle that ends here
+      next_data = 0;
+      case (in_data)
+        1: begin
+          if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)
+            fail("AHB: STATUS read in the train not completed with OKAY");
+          if (c < TRAIN_CYCLES)
+            train_seen[c] = ahb_hrdata[0] === 1'b1 ? 1 : 0;
+        end
+        2: begin
+          if (ahb_hreadyout === 1'b1 && ahb_hresp === 1'b0) begin
+            train_seen[c] = 0;
+          end else if (ahb_hreadyout === 1'b0 && ahb_hresp === 1'b1) begin
+            train_seen[c] = 1;
+            train_error = 1'b1;
+            next_data = 3;
+          end else begin
+            fail("AHB: write in the train got neither OKAY nor a first ERROR cycle");
+          end
+        end
+        3: begin
+          if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b1)
+            fail("AHB: second ERROR cycle missing in the train");
+        end
+        default: ;
+      endcase
+      held = ahb_hready !== 1'b1;
+      if (!held && ahb_hsel && ahb_htrans == NONSEQ)
+        next_data = ahb_hwrite ? 2 : 1;
+      in_data = next_data;
+      c++;
+      @(negedge hclk);
+    end
+    ahb_hwdata = 32'd0;
+  endtask
+
+  // Cycles of the train at which the commit may have stopped being pending,
+  // from first to last. Both are -1 when the readings fit no single fall.
+  function automatic void pending_fall(output int first, output int last);
+    bit fits;
+    first = -1;
+    last = -1;
+    for (int e = 0; e <= TRAIN_CYCLES; e++) begin
+      fits = 1'b1;
+      for (int c = 0; c < TRAIN_CYCLES; c++)
+        if (train_seen[c] >= 0 && train_seen[c] != (c < e ? 1 : 0))
+          fits = 1'b0;
+      if (fits) begin
+        if (first < 0)
+          first = e;
+        last = e;
+      end
+    end
+  endfunction
 
   // RUNS
   task automatic run_workload();
@@ -1439,7 +1551,7 @@ module c2d_tb;
         program_case(WORKLOAD);
         commit();
       end
-      send_load_frame(WORKLOAD, TRIAL_PIXELS);
+      send_load_frame(WORKLOAD, TRIAL_PIXELS, 1'b1);
       wait_outputs(accepted, 2000);
       wait_quiet();
       read_expect(ADDR_STATUS, 32'h2);
@@ -1542,7 +1654,7 @@ module c2d_tb;
     for (int i = 0; i < 4; i++) begin
       commit();
       read_expect(ADDR_STATUS, 32'h3);
-      send_load_frame(WORKLOAD, TRIAL_PIXELS);
+      send_load_frame(WORKLOAD, TRIAL_PIXELS, 1'b1);
       wait_outputs(accepted, 2000);
       wait_quiet();
       read_expect(ADDR_STATUS, 32'h2);
@@ -1603,7 +1715,7 @@ module c2d_tb;
     commit();
     read_expect(ADDR_STATUS, 32'h3);
     base = depth_frames;
-    send_load_frame(OCCLUSION, CUT_EVEN);
+    send_load_frame(OCCLUSION, CUT_EVEN, 1'b1);
     send_depth_frame(OCCLUSION, pixels, 1'b1, 1000);
     send_depth_frame(OCCLUSION, CUT_ODD, 1'b1, 1000);
     send_depth_frame(OCCLUSION, pixels, 1'b1, 1000);
@@ -1612,6 +1724,124 @@ module c2d_tb;
     wait_status(32'h2, 4);
     for (int f = base; f < depth_frames; f++)
       require(depth_frame_pair[f] == 0, "frames after a cut paired with the held color frame");
+  endtask
+
+  // A write refused by a pending commit, placed so that the commit ends on the
+  // edge before, between or after the two cycles of its ERROR response. The
+  // first trial only reads STATUS, to find the cycle of the train in which the
+  // commit ends. The second ERROR cycle hides that cycle from the bus, so the
+  // later trials start at the same clock phase and must agree with the first
+  // wherever they can see it.
+  task automatic commit_end_trials();
+    int fall = -1;
+    int first;
+    int last;
+    int write_cycle;
+    logic [31:0] kept;
+    logic [31:0] data;
+    logic [31:0] value;
+    string place;
+    string response;
+    program_case(WORKLOAD);
+    write_ok(ADDR_CTRL, 32'd0);
+    read_word(ADDR_RAY0_X, kept);
+    for (int trial = 0; trial < 4; trial++) begin
+      write_cycle = trial == 0 ? -1 : fall - 3 + trial;
+      data = kept ^ (32'h0101_0000 << trial);
+      commit();
+      repeat (16) @(negedge clk);
+      align_clocks();
+      fork
+        send_load_frame(WORKLOAD, TRIAL_PIXELS, 1'b0);
+        status_train(write_cycle, ADDR_RAY0_X, data);
+      join
+      wait_outputs(accepted, 2000);
+      wait_quiet();
+      pending_fall(first, last);
+      if (trial == 0) begin
+        if (first != last || first < 2 || first >= TRAIN_CYCLES)
+          abandon($sformatf("STATUS train shows no single end of the commit (cycles %0d to %0d)", first, last));
+        fall = first;
+        $display("commit ends in cycle %0d of the STATUS train", fall);
+        continue;
+      end
+      if (fall < first || fall > last)
+        abandon($sformatf("stimulus: the commit ended in cycles %0d to %0d of trial %0d, in cycle %0d at first",
+                          first, last, trial, fall));
+
+      // ERROR while pending in the first cycle, and no change with ERROR
+      if (write_cycle == fall)
+        place = "as its data phase starts";
+      else if (write_cycle == fall - 1)
+        place = "between its two ERROR cycles";
+      else
+        place = "as its ERROR response ends";
+      response = train_error ? "ERROR" : "OKAY";
+      if (train_error != (write_cycle < fall))
+        fail($sformatf("AHB: write with the commit ending %s got %s", place, response));
+      read_word(ADDR_RAY0_X, value);
+      if (train_error && value !== kept)
+        fail($sformatf("AHB: write refused with ERROR, commit ending %s, changed RAY0_X to %08h", place, value));
+      if (!train_error && value !== data)
+        fail($sformatf("AHB: write taken with OKAY, commit ending %s, left RAY0_X at %08h", place, value));
+      $display("write with the commit ending %s: %s", place, response);
+      write_ok(ADDR_RAY0_X, kept);
+      read_expect(ADDR_STATUS, 32'h2);
+    end
+  endtask
+
+  // A depth start of frame paired on each edge around a color row boundary.
+  // The pairing edge lies between PAIR_EARLIEST edges after the accept and the
+  // edge before the output, which appears within the latency limit, so the
+  // accept is swept over every lead that puts the pairing two edges before,
+  // on, or two edges after the first word of the last row of the frame. Every
+  // frame must pair with its own color frame and finish once that row is
+  // written, with no further color.
+  task automatic pair_edge_trials();
+    int rows;
+    int lead;
+    int earliest;
+    int latest;
+    int f;
+    int start;
+    int boundary;
+    program_case(EDGES);
+    commit();
+    send_load_frame(EDGES, TRIAL_PIXELS, 1'b1);
+    wait_outputs(accepted, 2000);
+    wait_quiet();
+    read_expect(ADDR_STATUS, 32'h2);
+    rows = rows_needed(EDGES, ROW_PIXELS);
+    earliest = PAIR_EARLIEST - 2;
+    latest = 22 + 2 * terms - 1 + 2;
+    for (lead = earliest; lead <= latest; lead++) begin
+      $display("start of frame %0d edges before the first word of color row %0d", lead, rows - 1);
+      watchdog_cycles = cycle + 4 * ROW_WORDS * rows;
+      f = depth_frames;
+      fork
+        send_color_frame(EDGES, rows, -1, 0, 0, 1000);
+        begin
+          repeat ((rows - 1) * ROW_WORDS + 1 - lead) @(negedge clk);
+          send_depth_frame(EDGES, ROW_PIXELS, 1'b1, 1000);
+        end
+      join
+      wait_outputs(accepted, 2000);
+      wait_quiet();
+      start = color_frame_row[color_frames - 1];
+      boundary = row_last_cycle[start + rows - 2] + 1;
+      if (row_last_cycle[start + rows - 1] != boundary + ROW_WORDS - 1 || boundary - depth_frame_first[f] != lead)
+        abandon($sformatf("stimulus: start of frame accepted %0d edges before the row boundary, %0d planned",
+                          boundary - depth_frame_first[f], lead));
+      require(depth_frame_pair[f] == color_frames - 1, "frame paired with the color frame of its trial");
+    end
+  endtask
+
+  task automatic run_same_edge();
+    load_case(WORKLOAD);
+    load_case(EDGES);
+    start_up();
+    commit_end_trials();
+    pair_edge_trials();
   endtask
 
   task automatic run_ahb();
@@ -1781,6 +2011,7 @@ module c2d_tb;
       "occlusion": run_occlusion();
       "edges": run_case(EDGES);
       "ahb": run_ahb();
+      "same_edge": run_same_edge();
       default: abandon($sformatf("unknown test %s", test));
     endcase
 

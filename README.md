@@ -56,7 +56,7 @@ comes near 38,000, and no logic was added to reach a size.
 Closed:
 
 - the interface specification, the reference model and the review table
-- the RTL at full size, its self-checking testbench (eleven runs), coverage
+- the RTL at full size, its self-checking testbench (twelve runs), coverage
   and mutants
 - synthesis, floorplan, power grid, scan, clock tree, routing and GDS, with
   the netlists of synthesis, placement and routing proved equal to the RTL
