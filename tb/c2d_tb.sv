@@ -1792,11 +1792,11 @@ module c2d_tb;
 
   // A depth start of frame paired on each edge around a color row boundary.
   // The pairing edge lies between PAIR_EARLIEST edges after the accept and the
-  // edge before the output, which appears within the latency limit, so the
-  // accept is swept over every lead that puts the pairing two edges before,
-  // on, or two edges after the first word of the last row of the frame. Every
-  // frame must pair with its own color frame and finish once that row is
-  // written, with no further color.
+  // edge before the output, which appears within the latency limit. The accept
+  // is swept far enough that, for any pairing delay in those bounds, some
+  // trials pair from two edges before to two edges after the first word of the
+  // frame's last row. Every frame must pair with its own color frame and finish
+  // once that row is written, with no further color.
   task automatic pair_edge_trials();
     int rows;
     int lead;
