@@ -58,7 +58,7 @@ was then corrected to about 23,300 cells, and the outline was frozen at
 Closed:
 
 - the interface specification, the reference model and the review table
-- the RTL at full size, its self-checking testbench (eleven runs), coverage
+- the RTL at full size, its self-checking testbench (twelve runs), coverage
   and mutants
 - synthesis, floorplan, power grid, scan, clock tree, routing and GDS, with
   the netlists of synthesis, placement and routing proved equal to the RTL
