@@ -400,6 +400,8 @@ A color write and a lookup on one row slot      The lookup counts the row as evi
 Two pixels on one occlusion column              Handled in raster order, back to back included.
 A register write against a pending commit       ERROR response, no change.
 A COMMIT write while a commit is pending        ERROR response.
+A register write whose commit stops being       Decided in the first cycle of the data phase, as
+pending during its ERROR response               STATUS shows it there: ERROR, no change.
 A transfer in the cycle ``hresetn`` rises       Taken normally.
 A stream beat during or right after core reset  Not accepted until ``*_ready`` rises.
 A depth start of frame while a commit is        The frame waits for the load; the previous
