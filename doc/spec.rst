@@ -302,11 +302,74 @@ Core clock tree targets, at the slow corner:
 * the trunk, from the root to the last buffer level before the leaves, on
   met3 and met4 only
 
-``clk`` enters on the south edge through the middle channel and the trunk
-runs east and west along the centre band, with branches down the macro
-channels to the SRAM clock pins. The longest run is about 3.6 mm, which the
-plan puts at about 3 ns of insertion, close to the limit. ``hclk`` is local
-to the register file under the AHB pins and has no insertion target.
+Clock plan
+~~~~~~~~~~
+
+``clk`` enters on the south edge in the middle channel of the south row, at
+x = 1,568 um. Its sinks are packed in the centre of the band: the 44 clock
+gates and almost all registers lie within x = 1,000 to 2,250 um and
+y = 500 to 1,750 um, and only the input registers behind two gates reach
+the west edge. The 20 SRAM clock pins are the outliers:
+
+======================== ============================================ ==========================
+Sinks                    Where                                        Reached by
+======================== ============================================ ==========================
+cache ``clk1``, 8        band faces (y = 497 and 1,593), at the east  the channel mouths
+                         end of each macro
+cache ``clk0``, 8        west faces near the die edge (y = 123 and    the channels, 375 um in
+                         1,967), beside channels 0 to 3
+occlusion, 4             corners of the two occlusion macros          the channel between them
+clock gates, 44          centre of the band                           the gate tap
+registers on ``clk``,    centre of the band                           the register tap
+198
+======================== ============================================ ==========================
+
+Wire on met3 and met4 carries about 0.18 fF/um and 0.16 ohm/um, so 1 mm of
+trunk holds 180 fF and adds only about 14 ps of RC delay. Clock insertion
+is therefore set by the number of cell stages, not by wire. A clkbuf_16 at
+ss takes 0.23 ns into 40 fF and 0.41 ns into 180 fF. A stage of 700 um
+(126 fF with the next input) keeps the trunk slew near 0.22 ns at ss.
+
+The designed structure is:
+
+* root: the port, with the first trunk buffer above it in the middle channel
+* trunk: straight up the middle channel to the hub, on met3 and met4 with
+  double spacing, in 700 um stages (two stages for the 1,130 um to the hub)
+* hub: on the channel's axis, at the middle of the logic's sinks in y
+* taps: five clkbuf_16 side by side at the hub, one for each group, the
+  clock gates, the ungated registers, the south cache row, the north cache
+  row and the occlusion macros
+* below each tap, and below every clock gate, the tree builder with
+  clusters of 40 sinks within 150 um
+* delay cells ahead of every branch that ends early, from the root down,
+  until its latest sink is within 60 ps of the latest sink of the clock
+
+Insertion budget at ss:
+
+==================================== ========
+Segment                              Budget
+==================================== ========
+port to hub, two trunk stages        0.80 ns
+tap                                  0.30 ns
+tap to clock gate input              0.55 ns
+clock gate                           0.35 ns
+clock gate to register               1.00 ns
+total                                3.00 ns
+==================================== ========
+
+The margin of 0.5 ns to the specification's limit covers the spread of
+0.48 ns that earlier builds of one tree setting showed. The skew aim is
+0.4 ns.
+
+The designed structure did not meet this budget (``runs/clock-designed.rst``).
+The tree builder, given the tap nets, builds each net alone, so the gated
+branches are not balanced against each other, and the delay cells that
+balance them can only add latency. The block is therefore built with the
+builder's own tree over the whole clock, with leaf clusters of 40 sinks
+within 150 um, which measured 3.08 ns of insertion and 0.32 ns of skew at
+ss in sign-off. The trunk nets of that tree are held to met3 and met4 in
+detailed routing. ``hclk`` is local to the register file under the AHB pins
+and has no insertion target.
 
 Test
 ----

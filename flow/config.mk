@@ -64,7 +64,7 @@ export CTS_CLUSTER_DIAMETER   = 150
 export HOLD_SLACK_MARGIN      = 0.15
 export SKIP_CTS_REPAIR_TIMING = 1
 export CONSTRAINTS_SDC        = $(BLOCK_ROOT)/constraints/c2d.sdc
-export PRE_CTS_TCL            = $(FLOW_SCRIPTS)/clock_tree.tcl
+export PRE_CTS_TCL            = $(FLOW_SCRIPTS)/padding.tcl
 export POST_CTS_TCL           = $(FLOW_SCRIPTS)/cts_repair.tcl
 
 # GLOBAL ROUTE

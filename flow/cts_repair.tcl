@@ -5,7 +5,6 @@
 set ::clock_tree_built 1
 source $::env(CONSTRAINTS_SDC)
 set_propagated_clock [all_clocks]
-source [file join [file dirname [info script]] clock_balance.tcl]
 
 # REPAIR
 estimate_parasitics -placement

@@ -10,3 +10,5 @@ route-trial-fixes,b0cb4f9-dirty,3,route,0.677,0.0,0.127,2,0,368656
 signoff-first,4596205,3,signoff,0.851,0.0,0.114,0,0,307300
 signoff-second,208a43c,3,signoff,0.869,0.0,0.119,0,0,314278
 make-signoff,5258181,3,signoff,0.869,0.0,0.119,0,0,314278
+cts-builder-remeasured,5137bfc,3,route,0.869,0.0,0.119,0,,
+clock-designed,5c0ab3f,3,route,0.413,0.0,0.103,,,
