@@ -24,7 +24,7 @@ clock buffers (clk, at CTS)    806               750 cells, 213 of
                                                  them delay cells
 insertion / skew, ss           3.063 / 0.369 ns  4.149 / 0.624 ns
 insertion / skew, tt           1.775 / 0.225 ns  2.343 / 0.332 ns
-insertion / skew, ff           1.237 / 0.163 ns  not measured
+insertion / skew, ff           1.237 / 0.163 ns  1.619 / 0.237 ns
 setup slack, ss (flow)         +0.896 ns         +0.413 ns
 hold slack, ss / ff (flow)     +0.441 / +0.129   +0.390 / +0.103
 clock power, slow (flow)       3.21 mW           3.85 mW
@@ -82,6 +82,6 @@ Not done
   not completed. A second build at a placement density of 0.62 gave a
   placed database identical to the first, so it showed nothing, and we did
   not trace why.
-* The ff corner of the trial and sign-off on the trial were not run.
+* Sign-off was not run on the trial.
 * Clock power is the flow's report at the slow corner with its default
   activity, not the workload's.
