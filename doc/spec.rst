@@ -306,70 +306,68 @@ Clock plan
 ~~~~~~~~~~
 
 ``clk`` enters on the south edge in the middle channel of the south row, at
-x = 1,568 um. Its sinks are packed in the centre of the band: the 44 clock
-gates and almost all registers lie within x = 1,000 to 2,250 um and
-y = 500 to 1,750 um, and only the input registers behind two gates reach
-the west edge. The 20 SRAM clock pins are the outliers:
+x = 1,568 um. Its 4,130 register and clock-gate pins lie in the centre band,
+most of them within x = 1,000 to 2,250 um and y = 500 to 1,750 um, behind 44
+clock gates. The 20 SRAM clock pins lie far outside that box:
 
 ======================== ============================================ ==========================
-Sinks                    Where                                        Reached by
+Sinks                    Where                                        Distance from the port
 ======================== ============================================ ==========================
-cache ``clk1``, 8        band faces (y = 497 and 1,593), at the east  the channel mouths
+cache ``clk1``, 8        band faces (y = 497 and 1,593), at the east  0.5 to 3.1 mm
                          end of each macro
-cache ``clk0``, 8        west faces near the die edge (y = 123 and    the channels, 375 um in
-                         1,967), beside channels 0 to 3
-occlusion, 4             corners of the two occlusion macros          the channel between them
-clock gates, 44          centre of the band                           the gate tap
-registers on ``clk``,    centre of the band                           the register tap
-198
+cache ``clk0``, 8        die-edge faces (y = 123 and 1,967), at the   0.1 to 3.4 mm
+                         west end of each macro, beside channels 0
+                         to 3
+occlusion, 4             south and north faces of the two tables      1.4 to 2.4 mm
 ======================== ============================================ ==========================
 
-Wire on met3 and met4 carries about 0.18 fF/um and 0.16 ohm/um, so 1 mm of
-trunk holds 180 fF and adds only about 14 ps of RC delay. Clock insertion
-is therefore set by the number of cell stages, not by wire. A clkbuf_16 at
-ss takes 0.23 ns into 40 fF and 0.41 ns into 180 fF. A stage of 700 um
-(126 fF with the next input) keeps the trunk slew near 0.22 ns at ss.
+Left among the registers' sinks, the SRAM pins stretch the builder's tree
+over the whole die, and every register is then padded to the latest SRAM
+pin. The tree is therefore split in two:
 
-The designed structure is:
+* The register tree is the builder's. The SRAM pins are taken off ``clk``
+  before it runs (``flow/clock_tree.tcl``), so its box is the band's logic.
+  Its leaves hold clusters of up to 40 sinks within 150 um and aim at a
+  slew of 0.22 ns at ss, which is 0.13 ns at tt, under sign-off's 0.15 ns.
+  The builder's own aim, 0.163 ns at ss, costs two to four more levels.
+* The SRAM pins get three runs of their own from the port, one for each
+  cache row and one for the occlusion tables (``flow/clock_macros.tcl``,
+  after the tree and before timing repair). Each run is a chain of
+  clkbuf_16 repeaters at most 1 mm apart on met3 and met4, with double
+  width and spacing. A clkbuf_16 takes about 0.45 ns over 800 um at ss, so
+  shorter stages would cost more cell delay than they save in wire.
+* A cache row's run climbs the middle channel to the row's face of the band
+  and forks there to the west and the east. A leaf at the mouth of each
+  channel drives the ``clk1`` pin of the macro to its west, a few um away,
+  and the ``clk0`` pin of the macro to its east, down the channel. The
+  occlusion run follows the band's middle to the channel between the two
+  tables, where leaves above and below the pair drive two pins each.
+* Each SRAM leaf that ends early gets clkbuf_2 pads ahead of it (0.16 ns
+  each) until it is within that of the latest register. The pads are
+  counted on the placement's estimates, which read long runs slower than
+  the routed wires, so the far leaves come in up to 0.25 ns early after
+  routing.
 
-* root: the port, with the first trunk buffer above it in the middle channel
-* trunk: straight up the middle channel to the hub, on met3 and met4 with
-  double spacing, in 700 um stages (two stages for the 1,130 um to the hub)
-* hub: on the channel's axis, at the middle of the logic's sinks in y
-* taps: five clkbuf_16 side by side at the hub, one for each group, the
-  clock gates, the ungated registers, the south cache row, the north cache
-  row and the occlusion macros
-* below each tap, and below every clock gate, the tree builder with
-  clusters of 40 sinks within 150 um
-* delay cells ahead of every branch that ends early, from the root down,
-  until its latest sink is within 60 ps of the latest sink of the clock
+Insertion budget and result at ss, on the routed block without derates
+(``runs/clock-designed.rst``):
 
-Insertion budget at ss:
+=============================================== ======== ==============
+Segment                                         Budget   Measured
+=============================================== ======== ==============
+port to the register tree's root at the port    0.45 ns  0.40 ns
+trunk up the middle channel, about 1 mm         0.45 ns  0.34 ns
+tree in the band, about six levels with a gate  1.90 ns  1.79 ns
+latest register                                 2.80 ns  2.53 ns
+SRAM run root at the port                       0.70 ns  0.62 to 0.66 ns
+SRAM runs, up to four stages and a leaf         1.90 ns  1.63 to 1.97 ns
+latest SRAM pin, with pads                      2.90 ns  2.59 ns
+=============================================== ======== ==============
 
-==================================== ========
-Segment                              Budget
-==================================== ========
-port to hub, two trunk stages        0.80 ns
-tap                                  0.30 ns
-tap to clock gate input              0.55 ns
-clock gate                           0.35 ns
-clock gate to register               1.00 ns
-total                                3.00 ns
-==================================== ========
-
-The margin of 0.5 ns to the specification's limit covers the spread of
-0.48 ns that earlier builds of one tree setting showed. The skew aim is
-0.4 ns.
-
-The designed structure did not meet this budget (``runs/clock-designed.rst``).
-The tree builder, given the tap nets, builds each net alone, so the gated
-branches are not balanced against each other, and the delay cells that
-balance them can only add latency. The block is therefore built with the
-builder's own tree over the whole clock, with leaf clusters of 40 sinks
-within 150 um, which measured 3.08 ns of insertion and 0.32 ns of skew at
-ss in sign-off. The trunk nets of that tree are held to met3 and met4 in
-detailed routing. ``hclk`` is local to the register file under the AHB pins
-and has no insertion target.
+The aim is 3.0 ns of insertion and 0.4 ns of skew at ss, 0.5 ns and 0.2 ns
+inside the specification's limits, because builds of one tree setting have
+spread by up to 0.48 ns. ``hclk`` is local to the register file under the
+AHB pins and has no insertion target. Its tree is the builder's, with the
+same leaf settings.
 
 Test
 ----

@@ -59,15 +59,16 @@ export POST_GLOBAL_PLACE_TCL       = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export PRE_DETAIL_PLACE_TCL        = $(FLOW_SCRIPTS)/padding.tcl
 
 # CLOCK TREE
-# Leaf clusters of up to 40 sinks within 150 um keep the tree to about ten
-# levels. The builder's default of smaller clusters gave 13 to 15 levels and
-# 3.55 ns of insertion at the slow corner.
-export CTS_CLUSTER_SIZE       = 40
-export CTS_CLUSTER_DIAMETER   = 150
+# The builder makes the tree of the registers and clock gates, with leaf
+# clusters of up to 40 sinks within 150 um. The SRAM clock pins are taken off
+# clk before it runs and get runs of their own through the channels after it
+# (clock_macros.tcl, from the post-tree hook). CTS_TOOL_ARGS carries options
+# of the router's own, set in the tools include.
+export CTS_ARGS = -sink_clustering_size 40 -sink_clustering_max_diameter 150 $(CTS_TOOL_ARGS)
 export HOLD_SLACK_MARGIN      = 0.15
 export SKIP_CTS_REPAIR_TIMING = 1
 export CONSTRAINTS_SDC        = $(BLOCK_ROOT)/constraints/c2d.sdc
-export PRE_CTS_TCL            = $(FLOW_SCRIPTS)/padding.tcl
+export PRE_CTS_TCL            = $(FLOW_SCRIPTS)/clock_tree.tcl
 export POST_CTS_TCL           = $(FLOW_SCRIPTS)/cts_repair.tcl
 
 # GLOBAL ROUTE

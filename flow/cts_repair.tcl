@@ -6,6 +6,9 @@ set ::clock_tree_built 1
 source $::env(CONSTRAINTS_SDC)
 set_propagated_clock [all_clocks]
 
+# SRAM CLOCK BRANCHES
+source [file join [file dirname [info script]] clock_macros.tcl]
+
 # REPAIR
 estimate_parasitics -placement
 repair_timing_helper

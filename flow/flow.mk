@@ -121,7 +121,8 @@ $(eval $(call flow_step,3_3_place_gp,$(flow_results)/3_2_place_iop.odb,\
 $(eval $(call flow_step,3_4_place_resized,$(flow_results)/3_3_place_gp.odb,))
 $(eval $(call flow_step,3_5_place_dp,$(flow_results)/3_4_place_resized.odb,flow/padding.tcl))
 $(eval $(call flow_step,4_1_cts,$(flow_results)/3_place.odb $(flow_results)/3_place.sdc,\
-	flow/padding.tcl flow/cts_repair.tcl flow/stage_slack.tcl))
+	flow/padding.tcl flow/geometry.tcl flow/clock_tree.tcl flow/clock_macros.tcl flow/cts_repair.tcl \
+	flow/stage_slack.tcl))
 $(eval $(call flow_step,5_1_grt,$(flow_results)/4_cts.odb $(flow_results)/4_cts.sdc,\
 	flow/padding.tcl flow/global_route.tcl flow/antennas.tcl flow/stage_slack.tcl))
 $(eval $(call flow_step,5_2_route,$(flow_results)/5_1_grt.odb $(flow_results)/5_1_grt.sdc,\
