@@ -11,6 +11,11 @@ LAYOUT_EXE := $(shell command -v laypnr)
 # command.
 export LAYOUT_ROUTE_TCL := $(abspath tools/route.tcl)
 
+# The tree builder's leaves aim at a slew of 0.22 ns at ss, where its own
+# aim is 0.163 ns. That slew is 0.134 ns at tt, under sign-off's 0.15 ns,
+# and the register tree is two to four levels shallower.
+export CTS_TOOL_ARGS := -max_slew 0.22
+
 # LINT
 # Kit cells are read as trusted models and are not judged. The SRAMs are
 # given by their ports alone, cut from the simulation models into build/.
