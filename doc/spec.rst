@@ -302,11 +302,72 @@ Core clock tree targets, at the slow corner:
 * the trunk, from the root to the last buffer level before the leaves, on
   met3 and met4 only
 
-``clk`` enters on the south edge through the middle channel and the trunk
-runs east and west along the centre band, with branches down the macro
-channels to the SRAM clock pins. The longest run is about 3.6 mm, which the
-plan puts at about 3 ns of insertion, close to the limit. ``hclk`` is local
-to the register file under the AHB pins and has no insertion target.
+Clock plan
+~~~~~~~~~~
+
+``clk`` enters on the south edge in the middle channel of the south row, at
+x = 1,568 um. Its 4,130 register and clock-gate pins lie in the centre band,
+most of them within x = 1,000 to 2,250 um and y = 500 to 1,750 um, behind 44
+clock gates. The 20 SRAM clock pins lie far outside that box:
+
+======================== ============================================ ==========================
+Sinks                    Where                                        Distance from the port
+======================== ============================================ ==========================
+cache ``clk1``, 8        band faces (y = 497 and 1,593), at the east  0.5 to 3.1 mm
+                         end of each macro
+cache ``clk0``, 8        die-edge faces (y = 123 and 1,967), at the   0.1 to 3.4 mm
+                         west end of each macro, beside channels 0
+                         to 3
+occlusion, 4             south and north faces of the two tables      1.4 to 2.4 mm
+======================== ============================================ ==========================
+
+Left among the registers' sinks, the SRAM pins stretch the builder's tree
+over the whole die, and every register is then padded to the latest SRAM
+pin. The tree is therefore split in two:
+
+* The register tree is the builder's. The SRAM pins are taken off ``clk``
+  before it runs (``flow/clock_tree.tcl``), so its box is the band's logic.
+  Its leaves hold clusters of up to 40 sinks within 150 um and aim at a
+  slew of 0.22 ns at ss, which is 0.13 ns at tt, under sign-off's 0.15 ns.
+  The builder's own aim, 0.163 ns at ss, costs two to four more levels.
+* The SRAM pins get three runs of their own from the port, one for each
+  cache row and one for the occlusion tables (``flow/clock_macros.tcl``,
+  after the tree and before timing repair). Each run is a chain of
+  clkbuf_16 repeaters at most 1 mm apart on met3 and met4, with double
+  width and spacing. A clkbuf_16 takes about 0.45 ns over 800 um at ss, so
+  shorter stages would cost more cell delay than they save in wire.
+* A cache row's run climbs the middle channel to the row's face of the band
+  and forks there to the west and the east. A leaf at the mouth of each
+  channel drives the ``clk1`` pin of the macro to its west, a few um away,
+  and the ``clk0`` pin of the macro to its east, down the channel. The
+  occlusion run follows the band's middle to the channel between the two
+  tables, where leaves above and below the pair drive two pins each.
+* Each SRAM leaf that ends early gets clkbuf_2 pads ahead of it (0.16 ns
+  each) until it is within that of the latest register. The pads are
+  counted on the placement's estimates, which read long runs slower than
+  the routed wires, so the far leaves come in up to 0.25 ns early after
+  routing.
+
+Insertion budget and result at ss, on the routed block without derates
+(``runs/clock-designed.rst``):
+
+=============================================== ======== ==============
+Segment                                         Budget   Measured
+=============================================== ======== ==============
+port to the register tree's root at the port    0.45 ns  0.40 ns
+trunk up the middle channel, about 1 mm         0.45 ns  0.34 ns
+tree in the band, about six levels with a gate  1.90 ns  1.79 ns
+latest register                                 2.80 ns  2.53 ns
+SRAM run root at the port                       0.70 ns  0.62 to 0.66 ns
+SRAM runs, up to four stages and a leaf         1.90 ns  1.63 to 1.97 ns
+latest SRAM pin, with pads                      2.90 ns  2.59 ns
+=============================================== ======== ==============
+
+The aim is 3.0 ns of insertion and 0.4 ns of skew at ss, 0.5 ns and 0.2 ns
+inside the specification's limits, because builds of one tree setting have
+spread by up to 0.48 ns. ``hclk`` is local to the register file under the
+AHB pins and has no insertion target. Its tree is the builder's, with the
+same leaf settings.
 
 Test
 ----
