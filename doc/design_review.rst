@@ -8,7 +8,9 @@ and power budgets) and kept only faults it could show with a failing case.
 The plan was fixed for each of them, and no requirement was eased. Rows R1
 to R10 are that review. Rows S1 to S3 come from a second review of the same
 kind, made of the flow control and the reset rules once the unit boundaries
-were fixed.
+were fixed. Rows C1 to C6 come from a review of the signed-off block's
+constraints, floorplan, clock tree, flow scripts and records before
+hand-off, with the RTL frozen.
 
 The last column names the testbench run, or the layout run, that covers the
 row. ``doc/spec.rst`` carries every fix.
@@ -154,6 +156,60 @@ row. ``doc/spec.rst`` carries every fix.
        only a software commit loads it.
      - ``core_reset`` (STATUS after the reset, then a commit),
        ``fabric_reset``
+   * - C1
+     - The flow sized the core from a utilization setting, so any later
+       netlist change would have moved the outline, the macros and the
+       pins after they were frozen with the RTL.
+     - medium
+     - The die and core areas are given to the flow explicitly, derived
+       once in the specification. The floorplan check holds the flow to
+       them and still judges 45% starting utilization within one point.
+     - ``make check-floorplan`` in CI; the rebuilt placement was identical
+       to the one before
+   * - C2
+     - The clock tree was the builder's own over every sink, 3.08 ns at ss
+       against 3.5 ns, and builds of one setting had spread by 0.48 ns. The
+       SRAM pins at the die edges set its depth and padded every register.
+     - medium
+     - The SRAM pins get scripted runs from the port through the channels,
+       padded to the registers, and the builder makes the register tree
+       alone with leaves aimed at 0.22 ns at ss: 2.60 ns and 0.31 ns.
+     - ``runs/clock-designed.rst`` (two placements), ``make check-clock``,
+       sign-off ``clocks``
+   * - C3
+     - The flow had no ECO stage, so a violation left after routing could
+       only be mended by rerunning the flow.
+     - medium
+     - The stage after routing extracts each corner, times every mode,
+       repairs on the flow's constraints and routes the changes
+       incrementally. It logs when it finds nothing to repair.
+     - ``runs/eco-stage.rst`` (a scratch block with 389 violations),
+       ``make gds``
+   * - C4
+     - In shift and capture ``rst_n`` reaches every core flop's reset pin
+       through the synchronizer's bypass, but it had only a maximum delay
+       and no hold check, so recovery and removal went unchecked there.
+     - medium
+     - ``rst_n`` is held high by case analysis in shift, and in capture it
+       is timed against ``clk`` with the tester's 5 ns, as ``scan_en`` is.
+     - sign-off ``slack`` (recovery and removal in capture)
+   * - C5
+     - Two behaviours were reached by no run: a commit that stops being
+       pending between the two cycles of an ERROR response, and a depth
+       start of frame paired on the edge where a color row completes.
+     - low
+     - A new run places the write and the start of frame on each edge
+       around those events, with the outcomes of the interface
+       specification. No fault was found in the design.
+     - ``same_edge``, sign-off ``mutants`` (20 of 20 control mutants)
+   * - C6
+     - The routed run records quoted no timing path, so what limits the
+       period could not be read from them.
+     - low
+     - The sign-off record quotes the worst setup and hold path of each
+       mode at ss and ff, the worst path through an SRAM pin and the worst
+       path of each port budget.
+     - ``runs/signoff-third.rst``
 
 The review also recomputed figures and found them sound: the ray and
 projection algebra with the focal lengths folded in, the bilinear neighbours

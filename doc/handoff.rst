@@ -88,26 +88,26 @@ Manufacturability rules
 -----------------------
 
 The figures below come from the project's checks, ``make check-rules`` on
-the routed DEF built from commit 208a43c, and from the abstract check. They
+the routed DEF built from commit 53f3bf1, and from the abstract check. They
 must be measured again whenever the layout changes.
 
 =========================== ================================== ======================== =================================
 Rule                        Limit                              Measured                 Script
 =========================== ================================== ======================== =================================
-clock trunk layers          trunk of ``clk`` on met3 and met4  243 trunk nets, longest  ``checks/trunk_layers.py``
+clock trunk layers          trunk of ``clk`` on met3 and met4  191 trunk nets, longest  ``checks/trunk_layers.py``
                             only, jogs up to 2.72 um           run off met3 and met4
-                                                               2.04 um (pin access)
-cell padding                one free site (0.46 um) each side  3,042 cells, 0 sides     ``checks/padding.py``
+                                                               2.21 um (pin access)
+cell padding                one free site (0.46 um) each side  3,050 cells, 0 sides     ``checks/padding.py``
                             of every cell with six or more     closer than one site
                             signal pins
-reserved met4 tracks        no wire, via or pin on every       848 tracks, 0 of 15,708  ``checks/reserved_tracks.py``
+reserved met4 tracks        no wire, via or pin on every       848 tracks, 0 of 14,730  ``checks/reserved_tracks.py``
                             fourth met4 track over the cells   met4 shapes on them
 reserved tracks in the      no obstruction or pin within       848 tracks, 0 faults,    ``handoff/abstract_tracks.py``
 abstract                    0.45 um of a reserved track        74 open edge to edge
 =========================== ================================== ======================== =================================
 
-The trunk of ``clk`` carries 28,248 um of met3 and 33,431 um of met4, and
-43 um of met1 and 235 um of met2 in pin-access jogs. Signals are held to met1
+The trunk of ``clk`` carries 25,737 um of met3 and 25,079 um of met4, and
+25 um of met1 and 186 um of met2 in pin-access jogs. Signals are held to met1
 to met4 by the flow's settings, and the sign-off command's routing check
 judges the top signal and supply layers, so no script of ours measures that
 part of layer use.

@@ -16,4 +16,6 @@ eco-scratch-before,9e27587,3,route,-4.149,,-0.249,,0,313771
 eco-scratch,9e27587,3,eco,0.049,0.0,0.132,,0,313902
 eco-scratch-signoff,9e27587,3,signoff,0.271,0.0,0.128,,,313902
 cts-builder-remeasured,5137bfc,3,route,0.869,0.0,0.119,0,,
-clock-designed,5c0ab3f,3,route,0.413,0.0,0.103,,,
+clock-hub-trial,5c0ab3f,3,route,0.413,0.0,0.103,,,
+clock-designed,53f3bf1,3,route,0.838,0.0,0.102,2,0,
+signoff-third,53f3bf1,3,signoff,0.871,0.0,0.097,2,0,307585
