@@ -1,15 +1,15 @@
 Integration notes
 =================
 
-The c2d block is a flat sky130hd hard macro, about 3.2 x 2.1 mm, that
+The c2d block is a flat sky130hd hard macro, 3,133.9 x 2,092.7 um, that
 registers the color stream of the camera onto the depth stream. It sits
 between the depth engine and the DMA writer, takes the ISP scaler's color
 output, and is programmed over AHB-Lite. These notes say what the chip must
 provide and what it gets. Ports, registers and behaviour are specified in
 ``doc/interface.rst``, and the design in ``doc/spec.rst``.
 
-Sizes and timing figures here are plan estimates until the routed block has
-been signed off. The records in ``runs/`` hold the measured values.
+Measured figures come from the signed-off layout of commit 53f3bf1
+(``runs/signoff-third.rst``) unless a line names another run.
 
 Clocks and resets
 -----------------
@@ -28,15 +28,36 @@ Pin         What the chip provides
 
 The block's core clock tree is built to at most 3.5 ns of insertion delay
 and 0.6 ns of skew at the slow corner. The chip balances the depth engine,
-the ISP scaler and the DMA writer against the measured insertion, so that
-their flops see the same clock edge as the block's port registers.
+the ISP scaler and the DMA writer against the measured insertion below, so
+that their flops see the same clock edge as the block's port registers. The
+mean is the arrival at the registers that every port delay counts from.
 
-After ``rst_n`` the block clears its occlusion tables for 1,024 cycles
-before either stream's ready rises. A core reset alone leaves the
-configuration invalid (STATUS bit 1 low), and every pixel then comes out
-with no_color until software commits a set again. A fabric reset alone
-returns the registers to their reset values and leaves the core running on
-its loaded set.
+======================= ========== ========== ==========
+Insertion from the pin  ss         tt         ff
+======================= ========== ========== ==========
+``clk``, mean           2.583 ns   1.435 ns   0.960 ns
+``clk``, earliest       2.288 ns   1.307 ns   0.910 ns
+``clk``, latest         2.595 ns   1.470 ns   1.018 ns
+``hclk``, mean          1.436 ns   0.791 ns   0.531 ns
+======================= ========== ========== ==========
+
+The earliest and latest arrivals are those of ``make check-clock`` over the
+registers and the 20 SRAM clock pins, without derates.
+
+=========== ==================================================================
+Reset       Sequence
+=========== ==================================================================
+``rst_n``   Asserted at any time. Released through the block's synchronizer,
+            two ``clk`` edges later. The block then clears its occlusion
+            tables for 1,024 cycles, and ``depth_in_ready`` and
+            ``color_in_ready`` stay low until that ends. The configuration
+            is invalid (STATUS bit 1 low) until software commits a set.
+``hresetn`` Asserted at any time and released in step with ``hclk``. The
+            registers return to their reset values, and the first transfer
+            after the release is taken. The core keeps its loaded set.
+=========== ==================================================================
+
+While the configuration is invalid every pixel comes out with no_color.
 
 Port timing
 -----------
@@ -48,14 +69,17 @@ period less the external delay and the setup uncertainty. The constraints
 assume each input is driven by a ``sky130_fd_sc_hd__buf_4`` and each output
 loaded with 15 fF.
 
-============= ===================== ====== ============== ===============
-Interface     Ports                 Clock  External delay Left inside
-============= ===================== ====== ============== ===============
-depth in      ``depth_in_*``        clk    5.3 ns         7.6 ns
-color in      ``color_in_*``        clk    6.7 ns         6.2 ns
-output        ``out_*``             clk    6.0 ns         6.9 ns
-AHB-Lite      ``ahb_*``             hclk   10.0 ns        9.4 ns
-============= ===================== ====== ============== ===============
+============= ===================== ====== ============== =========== ============
+Interface     Ports                 Clock  External delay Left inside Worst slack
+============= ===================== ====== ============== =========== ============
+depth in      ``depth_in_*``        clk    5.3 ns         7.6 ns      +2.17 ns
+color in      ``color_in_*``        clk    6.7 ns         6.2 ns      +0.87 ns
+output        ``out_*``             clk    6.0 ns         6.9 ns      +1.75 ns
+AHB-Lite      ``ahb_*``             hclk   10.0 ns        9.4 ns      +3.24 ns
+============= ===================== ====== ============== =========== ============
+
+The worst slack is that of the interface's paths in either direction at ss.
+The color input is the path that limits the clock period.
 
 ``depth_in_ready``, ``color_in_ready``, ``out_valid``, ``out_data`` and
 ``out_sof`` come straight from registers. ``out_ready`` drives the output
@@ -123,8 +147,8 @@ Test
 ----
 
 The block has full scan with eight chains: ``scan_in[0]`` to ``scan_in[6]``
-on ``clk`` and ``scan_in[7]`` on ``hclk``, about 800 flops each, each ending
-on the ``scan_out`` bit of the same index. ``scan_en`` shifts the chains and
+on ``clk``, 590 flops each, and ``scan_in[7]`` on ``hclk``, 520 flops, each
+ending on the ``scan_out`` bit of the same index. ``scan_en`` shifts the chains and
 opens every clock gate. ``test_mode`` gives the tester direct control of the
 core reset through ``rst_n``. During shift and capture, ``test_mode`` and
 ``hresetn`` are held high. ``rst_n`` is held high during shift, and in
@@ -143,15 +167,26 @@ Physical view
   the full height, in the channels along the west and east core edges and in
   the first two channels between the cache macros, since the macros and
   their halos block the rest.
-* The supply pins are the block's met5 straps. met5 over the block carries
-  nothing else, so the chip must not route signals there. The chip grid
-  connects to these straps.
-* The block's static drop is held to 2% (36 mV) per rail, measured from its
-  met5 pins, with 5 mW per 512x32 macro and 2 mW per 1024x8 macro. The
-  chip's own drop to those pins adds to it and must be budgeted at the chip
-  level.
-* The SRAM macros have a typical Liberty view only, so the block's timing
-  through them is an estimate, derated by 10%.
+* The supply pins are the block's met5 straps, 228 shapes for VDD and 231
+  for VSS, across the whole core and over the macros. met5 over the block
+  carries nothing else, so the chip must not route signals there. The chip
+  grid must feed every strap, because the block's drop is measured with all
+  of them held at the supply.
+* The block's static drop is 0.82 mV (0.046%) per rail, against 2% (36 mV),
+  with the workload's 108.6 mW and 5 mW per 512x32 macro and 2 mW per
+  1024x8 macro. The chip's own drop to the straps adds to it and must be
+  budgeted at the chip level.
+
+What rests on the SRAMs' typical view
+-------------------------------------
+
+The SRAM macros have a typical Liberty view only. The block applies it at
+every corner with a 10% derate, so these figures are estimates:
+
+* every setup and hold slack through an SRAM pin, at every corner
+* the SRAMs' share of the workload's power, and the static drop that rests
+  on it
+* the SRAM arcs inside the block's Liberty views
 
 Hand-off views
 --------------
