@@ -10,41 +10,45 @@ repair scripts.
 
 ![c2d layout](runs/layout.png)
 
-The routed block of commit 208a43c, 3.13 x 2.09 mm, drawn by
+The routed block of commit 53f3bf1, 3.13 x 2.09 mm, drawn by
 `make route-picture`: eight row-cache SRAMs in two rows, the two occlusion
 SRAMs in the east, the logic in the centre band.
 
 ## Targets and results
 
 The block is signed off: the sign-off command gave SIGNOFF PASS on the
-layout of commit 208a43c (`runs/signoff-second.rst`), and `make signoff` from
-a clean checkout of commit 5258181 rebuilt the same layout to the last digit
-and passed again, with the project's own checks (`runs/make-signoff.rst`). Figures come from the runs named in the table; the records
-are in `runs/`. Timing, power and IR drop through the SRAMs rest on their
+layout of commit 53f3bf1 (`runs/signoff-third.rst`), with the outline
+frozen, the designed clock structure (`runs/clock-designed.rst`) and the
+ECO stage after routing, which found nothing to repair. `make signoff`
+from a clean checkout of commit 3dc651f rebuilt the same layout to the last
+digit and passed again, with the project's own checks
+(`runs/make-signoff-third.rst`).
+Figures come from the runs named in the table, and the records are in
+`runs/`. Timing, power and IR drop through the SRAMs rest on their
 typical-only Liberty view, derated by 10%, and are estimates.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Setup slack, ss 1.60 V 100 C, 5% OCV, every mode | at least 0 ns | +0.869 ns | `signoff-second` | 208a43c |
-| Hold slack at ss and ff, every mode | at least 0 ns | +0.461 ns ss, +0.119 ns ff | `signoff-second` | 208a43c |
-| Latency from depth accept to output, no stall | at most 28 cycles | 28 (three radial terms) | `signoff-second`, workload run | 208a43c |
-| Throughput over 64 rows of the workload | at least 0.95 pixels per cycle | 0.999 | `signoff-second`, workload run | 208a43c |
-| Core clock insertion delay, ss | at most 3.5 ns | 3.08 ns (3.06 ns, own check) | `signoff-second` | 208a43c |
-| Core clock skew | at most 0.6 ns | 0.32 ns (0.37 ns, own check) | `signoff-second` | 208a43c |
-| Port budgets: depth 5.3 ns, color 6.7 ns, output 6.0 ns, AHB 10 ns | met, port registers near the mean arrival | met, port skew 0.21 ns | `signoff-second` | 208a43c |
-| Starting utilization, 3:2 outline | 45% | 45.05% (47.06% placed) | `signoff-second`, `make check-util` | 208a43c |
-| Static IR drop per rail | at most 36 mV (2%) | 0.82 mV (0.046%), estimate | `signoff-second` | 208a43c |
-| Signals on met1 to met4, met5 for supply only | no other layer | met5 carries no signal | `signoff-second` | 208a43c |
-| Clock trunk on met3 and met4 | no other layer | longest run off them 2.04 um (pin access) | `make check-rules` | 208a43c |
-| Padding beside cells with six or more pins | one site each side | 3,042 cells, 0 short | `make check-rules` | 208a43c |
-| Empty met4 tracks over the standard cells | one in four | 848 tracks, 0 shapes on them | `make check-rules`, abstract check | 208a43c |
-| DRC, LVS, antennas | clean | clean | `signoff-second` | 208a43c |
-| Scan shift through every chain | all chains flush | 8 chains, 0 wrong bits | `make check-scan` | 208a43c |
-| No control output unknown after reset | none | none | `make check-xprop` | 208a43c |
-| Coverage, lines and branches | at least 90% | 98.8% and 97.9% | `signoff-second` | 208a43c |
-| Mutants caught, all modules and control | at least 85% and 70% | 90% and 90% | `signoff-second` | 208a43c |
-| Routed netlist equal to the RTL | proved | proved | `make equivalence-route` | 208a43c |
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | `signoff-second` | 208a43c |
+| Setup slack, ss 1.60 V 100 C, 5% OCV, every mode | at least 0 ns | +0.871 ns | `signoff-third` | 53f3bf1 |
+| Hold slack at ss and ff, every mode | at least 0 ns | +0.520 ns ss, +0.097 ns ff | `signoff-third` | 53f3bf1 |
+| Latency from depth accept to output, no stall | at most 28 cycles | 28 (three radial terms) | `signoff-third`, workload run | 53f3bf1 |
+| Throughput over 64 rows of the workload | at least 0.95 pixels per cycle | 0.999 | `signoff-third`, workload run | 53f3bf1 |
+| Core clock insertion delay, ss | at most 3.5 ns | 2.58 ns (2.60 ns, own check) | `signoff-third` | 53f3bf1 |
+| Core clock skew | at most 0.6 ns | 0.30 ns (0.31 ns, own check) | `signoff-third` | 53f3bf1 |
+| Port budgets: depth 5.3 ns, color 6.7 ns, output 6.0 ns, AHB 10 ns | met, port registers near the mean arrival | met, port skew 0.18 ns | `signoff-third` | 53f3bf1 |
+| Rectangle 3 wide by 2 tall at 45% starting utilization | 45%, die at most 6.56 mm2 | 45.05%, 6.558 mm2 (46.96% placed) | `signoff-third`, `make check-util` | 53f3bf1 |
+| Static IR drop per rail | at most 36 mV (2%) | 0.82 mV (0.046%), estimate | `signoff-third` | 53f3bf1 |
+| Signals on met1 to met4, met5 for supply only | no other layer | met5 carries no signal | `signoff-third` | 53f3bf1 |
+| Clock trunk on met3 and met4 | no other layer | longest run off them 2.21 um (pin access) | `make check-rules` | 53f3bf1 |
+| Padding beside cells with six or more pins | one site each side | 3,050 cells, 0 short | `make check-rules` | 53f3bf1 |
+| Empty met4 tracks over the standard cells | one in four | 848 tracks, 0 shapes on them | `make check-rules`, abstract check | 53f3bf1 |
+| DRC, LVS, antennas | clean | clean | `signoff-third` | 53f3bf1 |
+| Scan shift through every chain | all chains flush | 8 chains, 0 wrong bits | `make check-scan` | 53f3bf1 |
+| No control output unknown after reset | none | none | `make check-xprop` | 53f3bf1 |
+| Coverage, lines and branches | at least 90% | 98.8% and 97.9% | `signoff-third` | 53f3bf1 |
+| Mutants caught, all modules and control | at least 85% and 70% | 90% and 100% | `signoff-third` | 53f3bf1 |
+| Routed netlist equal to the RTL | proved | proved | `make equivalence-route` | 53f3bf1 |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | `signoff-third` | 53f3bf1 |
 
 The first plan budgeted about 38,000 cells. The first synthesis counted
 21,845 at two radial terms, so the block is built with three, the largest
@@ -58,26 +62,30 @@ was then corrected to about 23,300 cells, and the outline was frozen at
 Closed:
 
 - the interface specification, the reference model and the review table
-- the RTL at full size, its self-checking testbench (twelve runs), coverage
-  and mutants
-- synthesis, floorplan, power grid, scan, clock tree, routing and GDS, with
-  the netlists of synthesis, placement and routing proved equal to the RTL
+- the RTL at full size, frozen, its self-checking testbench (twelve runs),
+  coverage and mutants
+- synthesis, the frozen outline, floorplan, power grid, scan, the designed
+  clock structure, routing, the ECO stage and GDS, with the netlists of
+  synthesis, placement and routing proved equal to the RTL
+- the reset timing of the test modes: `rst_n` held high in shift and timed
+  against `clk` in capture
 - the whole sign-off, SIGNOFF PASS, and the project's own checks
 - the hand-off views (`make handoff`) and the record of the three
   manufacturability rules (`doc/handoff.rst`)
-- an ECO stage after routing, which repairs on the block's extracted
-  parasitics at every corner and found nothing to repair on the signed-off
-  layout (`runs/eco-stage.rst`)
 
 Open:
 
-- The clock insertion at ss leaves 0.42 ns to its limit, and builds of the
-  same tree settings have spread by up to 0.48 ns. The tree is the builder's
-  own with tuned clusters, not a trunk placed by hand.
 - The SRAM figures are estimates on their typical-only view.
 - The `rtl` check of sign-off proves 13,904 of 14,570 compare points and
   rests the other 666, partial sums of the distortion unit, on random
   cycles.
+- The clock-pin slew at tt is 133 ps against sign-off's 150 ps, and the
+  tree builder's result moved in a step when its slew aim was tightened
+  to 0.20 ns (`runs/clock-designed.rst`).
+- Three mutants survive every run, each explained in `tb/README.rst`.
+- The integration notes and the hand-off constraints are not yet
+  reworked for the final layout; the hand-off constraints still source the
+  sign-off command's helper.
 
 ## Build
 
