@@ -289,4 +289,4 @@ close $stream
 dict for {clock pin} $flatten::referenced {
   puts "constraints: $clock port delays count from $pin"
 }
-puts "constraints: [llength [regexp -all -inline -line {^[a-z_]+ } $text]] commands written to $::env(SDC_FILE)"
+puts "constraints: [llength [regexp -all -inline -line {^[a-z_]+ } $text]] commands from [file tail $::env(MODE_SDC)]"

@@ -12,6 +12,7 @@ handoff_logs     := $(handoff_build)/logs
 handoff_corners  := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 handoff_modes    := func shift capture
 handoff_openroad  = openroad -exit -no_splash -threads $(HANDOFF_THREADS)
+handoff_sta       = sta -no_splash -exit -threads $(HANDOFF_THREADS)
 handoff_lefs      = TECH_LEF="$$(sed -n 's/^TECH_LEF: //p' $(flow_settings))" \
                     SC_LEF="$$(sed -n 's/^SC_LEF: //p' $(flow_settings))" \
                     ADDITIONAL_LEFS="$$(sed -n 's/^ADDITIONAL_LEFS: //p' $(flow_settings))"
@@ -27,10 +28,10 @@ rc_ff_n40C_1v95 := min
 handoff_views := $(handoff_build)/$(TOP).gds $(handoff_build)/$(TOP).lef $(handoff_build)/$(TOP).v \
 	$(handoff_corners:%=$(handoff_build)/lib/$(TOP)_%.lib) \
 	$(handoff_corners:%=$(handoff_build)/spef/$(TOP)_%.spef) \
-	$(handoff_build)/sdc/$(TOP).sdc $(handoff_modes:%=$(handoff_build)/sdc/$(TOP)_%.sdc)
+	$(handoff_modes:%=$(handoff_build)/sdc/$(TOP)_%.sdc)
 
 .PHONY: handoff handoff-self-test signoff-all
-handoff: $(handoff_views)
+handoff: $(handoff_views) $(handoff_build)/timing.txt $(handoff_build)/model_ports.txt
 
 # GDS
 $(handoff_build)/$(TOP).gds: $(HANDOFF_GDS)
@@ -67,17 +68,18 @@ $(handoff_build)/spef/$(TOP)_%.spef: $(HANDOFF_DEF) handoff/extract.tcl $(flow_s
 
 # TIMING MODELS
 # Each corner is modelled in a session of its own, from the functional
-# constraints less set_driving_cell.
+# hand-off constraints less set_driving_cell, which may run over several
+# lines.
 handoff_timing_sdc := $(handoff_build)/timing_sdc
 
-$(handoff_timing_sdc)/%.sdc: constraints/%.sdc
+$(handoff_timing_sdc)/%.sdc: $(handoff_build)/sdc/%.sdc
 	mkdir -p $(@D)
-	sed '/^ *set_driving_cell /d' $< > $@.tmp
+	awk '/^set_driving_cell / { skip = 1 } !skip { print } skip && !/\\$$/ { skip = 0 }' $< > $@.tmp
 	! grep -n set_driving_cell $@.tmp
 	mv $@.tmp $@
 
 $(handoff_build)/lib/$(TOP)_%.lib: $(handoff_build)/spef/$(TOP)_%.spef handoff/timing_model.tcl \
-		$(handoff_timing_sdc)/$(TOP)_func.sdc $(handoff_timing_sdc)/$(TOP).sdc | $(SRAM_LIBS)
+		$(handoff_timing_sdc)/$(TOP)_func.sdc | $(SRAM_LIBS)
 	mkdir -p $(@D) $(handoff_logs)
 	$(handoff_lefs) DEF_FILE=$(HANDOFF_DEF) SPEF_FILE=$(abspath $<) \
 	    CELL_LIB=$(handoff_cell_libs)/sky130_fd_sc_hd__$*.lib MACRO_LIBS="$(abspath $(SRAM_LIBS))" \
@@ -86,17 +88,108 @@ $(handoff_build)/lib/$(TOP)_%.lib: $(handoff_build)/spef/$(TOP)_%.spef handoff/t
 	    || { tail -5 $(handoff_logs)/timing_model_$*.log; exit 1; }
 
 # CONSTRAINTS
-# The mode files source c2d.sdc from their own folder, so it goes with them.
-$(handoff_build)/sdc/%.sdc: constraints/%.sdc
+# Each mode file is run in a session with the final layout and the
+# parasitics of every corner, and written out flat in plain SDC, so that it
+# needs neither the sign-off helper nor the session's variables.
+handoff_spefs       := $(handoff_corners:%=$(handoff_build)/spef/$(TOP)_%.spef)
+handoff_sdc_corners  = $(foreach corner,$(handoff_corners),$(corner) \
+                       $(handoff_cell_libs)/sky130_fd_sc_hd__$(corner).lib $(abspath $(handoff_build)/spef/$(TOP)_$(corner).spef))
+
+$(handoff_build)/sdc/$(TOP)_%.sdc: constraints/$(TOP)_%.sdc constraints/$(TOP).sdc handoff/constraints.tcl \
+		$(handoff_spefs) | $(SRAM_LIBS)
+	mkdir -p $(@D) $(handoff_logs)
+	$(handoff_lefs) DEF_FILE=$(HANDOFF_DEF) CORNERS="$(handoff_sdc_corners)" MACRO_LIBS="$(abspath $(SRAM_LIBS))" \
+	    MODE_SDC=$< SDC_FILE=$(abspath $@.tmp) \
+	    $(handoff_openroad) handoff/constraints.tcl > $(handoff_logs)/constraints_$*.log 2>&1 \
+	    || { tail -5 $(handoff_logs)/constraints_$*.log; exit 1; }
+	grep '^constraints:' $(handoff_logs)/constraints_$*.log
+	! grep -nE '(^|[^a-z_])source |/opt/|at_mean_arrival|mean_clock_arrival|clock_tree_built' $@.tmp
+	mv $@.tmp $@
+
+# CONSTRAINT CHECK
+# Each mode's hand-off SDC is read with the hand-off netlist, SPEF and
+# Liberty in a fresh timer session, one corner each. It fails on an error,
+# an unconstrained endpoint or a query that matches nothing, and gives the
+# worst slack beside the sign-off figure of this layout (ns, setup then
+# hold, from the third whole sign-off).
+handoff_checks := $(handoff_build)/checks
+handoff_mode    = $(firstword $(subst _, ,$(1)))
+handoff_corner  = $(patsubst $(call handoff_mode,$(1))_%,%,$(1))
+handoff_check_logs := $(foreach mode,$(handoff_modes),$(handoff_corners:%=$(handoff_checks)/$(mode)_%.log))
+
+signoff_slack_func_ss_100C_1v60    := 0.871,0.520
+signoff_slack_func_ff_n40C_1v95    := ,0.097
+signoff_slack_capture_ss_100C_1v60 := 0.871,0.520
+signoff_slack_capture_ff_n40C_1v95 := ,0.097
+signoff_slack_shift_ss_100C_1v60   := 10.756,0.520
+signoff_slack_shift_ff_n40C_1v95   := ,0.097
+
+# $(call handoff_check,SDC,NETLIST,CORNER,MODE,LOG,EXTRA)
+define handoff_check
+$(6) CELL_LIB=$(handoff_cell_libs)/sky130_fd_sc_hd__$(3).lib MACRO_LIBS="$(abspath $(SRAM_LIBS))" \
+    NETLIST=$(2) SPEF_FILE=$(handoff_build)/spef/$(TOP)_$(3).spef SDC_FILE=$(1) MODE=$(4) CORNER=$(3) \
+    $(handoff_sta) handoff/timing_check.tcl > $(5) 2>&1 \
+    && ! sed -n '/^check: reading/,/^check: constraints read/p' $(5) | grep -iE 'warning|error'
+endef
+
+$(handoff_checks)/%.log: handoff/timing_check.tcl $(handoff_build)/$(TOP).v $(handoff_spefs) \
+		$(handoff_modes:%=$(handoff_build)/sdc/$(TOP)_%.sdc) | $(SRAM_LIBS)
 	mkdir -p $(@D)
-	cp $< $@
+	$(call handoff_check,$(handoff_build)/sdc/$(TOP)_$(call handoff_mode,$*).sdc,$(handoff_build)/$(TOP).v,$(call handoff_corner,$*),$(call handoff_mode,$*),$@.tmp,SIGNOFF_SLACK=$(signoff_slack_$*)) \
+	    || { grep -E '^check:|^Error|^Warning' $@.tmp; exit 1; }
+	grep -E '^check: .*slack' $@.tmp
+	mv $@.tmp $@
+
+$(handoff_build)/timing.txt: $(handoff_check_logs)
+	grep -h '^check: ' $^ > $@
+
+# MODEL AGAINST THE BLOCK
+# The block is timed at each corner with the constraints that the model was
+# written from, at a few ports, and each figure is set beside the model's arc
+# at the constraints' output load.
+handoff_model_ports := depth_in_data[0] color_in_sof out_ready ahb_hwdata[0] out_valid depth_in_ready ahb_hrdata[0]
+handoff_load        := 0.015
+
+# The model was seen to leave out the derates and the clock uncertainty, so
+# the block is timed once more without them.
+$(handoff_timing_sdc)/$(TOP)_func_bare.sdc: $(handoff_timing_sdc)/$(TOP)_func.sdc
+	awk '/^(set_timing_derate|set_clock_uncertainty) / { skip = 1 } !skip { print } skip && !/\\$$/ { skip = 0 }' $< > $@.tmp
+	! grep -nE 'set_timing_derate|set_clock_uncertainty' $@.tmp
+	mv $@.tmp $@
+
+$(handoff_checks)/model_%.log: handoff/timing_check.tcl $(handoff_build)/$(TOP).v $(handoff_build)/spef/$(TOP)_%.spef \
+		$(handoff_timing_sdc)/$(TOP)_func.sdc | $(SRAM_LIBS)
+	mkdir -p $(@D)
+	$(call handoff_check,$(handoff_timing_sdc)/$(TOP)_func.sdc,$(handoff_build)/$(TOP).v,$*,model,$@.tmp,PORTS="$(handoff_model_ports)") \
+	    || { grep -E '^check:|^Error|^Warning' $@.tmp; exit 1; }
+	mv $@.tmp $@
+
+$(handoff_checks)/bare_%.log: handoff/timing_check.tcl $(handoff_build)/$(TOP).v $(handoff_build)/spef/$(TOP)_%.spef \
+		$(handoff_timing_sdc)/$(TOP)_func_bare.sdc | $(SRAM_LIBS)
+	mkdir -p $(@D)
+	$(call handoff_check,$(handoff_timing_sdc)/$(TOP)_func_bare.sdc,$(handoff_build)/$(TOP).v,$*,bare,$@.tmp,PORTS="$(handoff_model_ports)") \
+	    || { grep -E '^check:|^Error|^Warning' $@.tmp; exit 1; }
+	mv $@.tmp $@
+
+.SECONDARY: $(handoff_corners:%=$(handoff_checks)/model_%.log) $(handoff_corners:%=$(handoff_checks)/bare_%.log)
+
+$(handoff_build)/model_ports_%.txt: $(handoff_build)/lib/$(TOP)_%.lib $(handoff_checks)/model_%.log \
+		$(handoff_checks)/bare_%.log handoff/model_ports.py
+	$(PYTHON) -B handoff/model_ports.py --lib $< --block $(handoff_checks)/model_$*.log \
+	    --bare $(handoff_checks)/bare_$*.log --load $(handoff_load) > $@.tmp || { cat $@.tmp; exit 1; }
+	mv $@.tmp $@
+
+$(handoff_build)/model_ports.txt: $(handoff_corners:%=$(handoff_build)/model_ports_%.txt)
+	for corner in $(handoff_corners); do echo "$$corner"; cat $(handoff_build)/model_ports_$$corner.txt; done > $@
+	cat $@
 
 # ABSTRACT CHECK ON A FAULT
 # A copy of the abstract gets one met4 obstruction across the block at half
 # its height, where the check must fail.
 handoff_faults := $(handoff_build)/faults
 
-handoff-self-test: $(handoff_build)/$(TOP).lef
+handoff-self-test: $(handoff_build)/$(TOP).lef $(handoff_build)/sdc/$(TOP)_func.sdc $(handoff_build)/$(TOP).v \
+		$(handoff_build)/spef/$(TOP)_ss_100C_1v60.spef | $(SRAM_LIBS)
 	mkdir -p $(handoff_faults)
 	awk '{ print } /^  SIZE / { width = $$2; height = $$4 } \
 	     /^  OBS/ { obstructions = 1 } \
@@ -107,6 +200,22 @@ handoff-self-test: $(handoff_build)/$(TOP).lef
 	    echo "abstract_tracks.py passed a faulty abstract"; exit 1; \
 	else \
 	    grep -E '^abstract:' $(handoff_faults)/crossed.log | head -3; echo "abstract_tracks.py failed on its fault"; \
+	fi
+	$(MAKE) --no-print-directory handoff-sdc-self-test
+
+# CONSTRAINT CHECK ON A FAULT
+# A copy of the functional constraints loses both output delays of
+# depth_in_ready, where the check must fail.
+.PHONY: handoff-sdc-self-test
+handoff-sdc-self-test: $(handoff_build)/sdc/$(TOP)_func.sdc $(handoff_build)/$(TOP).v \
+		$(handoff_build)/spef/$(TOP)_ss_100C_1v60.spef | $(SRAM_LIBS)
+	mkdir -p $(handoff_faults)
+	grep -v '^set_output_delay .*\[get_ports depth_in_ready\]$$' $< > $(handoff_faults)/$(TOP)_func.sdc || true
+	test $$(( $$(wc -l < $<) - $$(wc -l < $(handoff_faults)/$(TOP)_func.sdc) )) -eq 2
+	if $(call handoff_check,$(handoff_faults)/$(TOP)_func.sdc,$(handoff_build)/$(TOP).v,ss_100C_1v60,func,$(handoff_faults)/func.log); then \
+	    echo "timing_check.tcl passed a copy without a port delay"; exit 1; \
+	else \
+	    grep -E '^check: FAIL' $(handoff_faults)/func.log | head -5; echo "timing_check.tcl failed on its fault"; \
 	fi
 
 # SIGN-OFF FROM A CLEAN BUILD

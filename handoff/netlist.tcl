@@ -33,3 +33,61 @@ puts "netlist: [llength $physical] cells without signal pins are left out"
 
 # NETLIST
 write_verilog -remove_cells $physical $::env(VERILOG_FILE)
+
+# SCAN CHAINS
+# Each chain is traced back from its scan_out port, through buffers and the
+# scan data input of every flop, to the scan_in port of the same index.
+set block [ord::get_db_block]
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc signal_inputs {inst} {
+  set inputs {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend inputs $iterm
+    }
+  }
+  return $inputs
+}
+
+set chain 0
+set traced 0
+while {[set out_port [$block findBTerm "scan_out\[$chain\]"]] ne "NULL"} {
+  set in_port "scan_in\[$chain\]"
+  set net [$out_port getNet]
+  set flops 0
+  while {[lsearch -exact [lmap bterm [$net getBTerms] { $bterm getName }] $in_port] < 0} {
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+      error "netlist: chain $chain stops at net [$net getName], which no cell drives"
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^sky130_fd_sc_hd__s(e)?df} $master]} {
+      incr flops
+      set net [[$inst findITerm SCD] getNet]
+    } elseif {[llength [set inputs [signal_inputs $inst]]] == 1} {
+      set net [[lindex $inputs 0] getNet]
+    } else {
+      error "netlist: chain $chain passes [$inst getName] ($master), which is neither a scan flop nor a buffer"
+    }
+    if {$flops > 100000} {
+      error "netlist: chain $chain does not end"
+    }
+  }
+  puts "netlist: chain $chain: $flops scan flops from $in_port to scan_out\[$chain\]"
+  incr traced $flops
+  incr chain
+}
+if {$chain == 0} {
+  error "netlist: the block has no scan_out port"
+}
+puts "netlist: $chain chains, $traced scan flops"

@@ -107,6 +107,7 @@ if {[info exists ::env(PORTS)]} {
         set edge [expr {$side eq "max" ? [[$path target_clk] period] : 0.0}]
         set figure [expr {$side eq "max" ? $edge - $latest : $latest - $edge}]
         puts [format "port: %s %s %s %.4f" $port $check [get_name [$path target_clk]] [sta::time_sta_ui $figure]]
+        puts [format "arrival: %s %s %.4f" $port $side [sta::time_sta_ui $at_port]]
       }
     } else {
       foreach {check side} {clock_to_output_max max clock_to_output_min min} {

@@ -21,11 +21,8 @@ read_spef $::env(SPEF_FILE)
 
 # CONSTRAINTS
 # The SDC copy has no set_driving_cell, which would add the driver's delay to
-# every arc from an input. The clock tree is built, so the port budgets count
-# from the mean clock arrival at the registers.
-set ::clock_tree_built 1
+# every arc from an input. It propagates the clocks itself.
 read_sdc $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
 
 # MODEL
 write_timing_model -library_name c2d_$::env(CORNER) -cell_name c2d $::env(LIB_FILE)
