@@ -204,8 +204,9 @@ handoff-self-test: $(handoff_build)/$(TOP).lef $(handoff_build)/sdc/$(TOP)_func.
 	$(MAKE) --no-print-directory handoff-sdc-self-test
 
 # CONSTRAINT CHECK ON A FAULT
-# A copy of the functional constraints loses both output delays of
-# depth_in_ready, where the check must fail.
+# One copy of the functional constraints loses both output delays of
+# depth_in_ready, and another names a port that does not exist in them. The
+# check must fail on each.
 .PHONY: handoff-sdc-self-test
 handoff-sdc-self-test: $(handoff_build)/sdc/$(TOP)_func.sdc $(handoff_build)/$(TOP).v \
 		$(handoff_build)/spef/$(TOP)_ss_100C_1v60.spef | $(SRAM_LIBS)
@@ -216,6 +217,13 @@ handoff-sdc-self-test: $(handoff_build)/sdc/$(TOP)_func.sdc $(handoff_build)/$(T
 	    echo "timing_check.tcl passed a copy without a port delay"; exit 1; \
 	else \
 	    grep -E '^check: FAIL' $(handoff_faults)/func.log | head -5; echo "timing_check.tcl failed on its fault"; \
+	fi
+	sed 's/\[get_ports depth_in_ready\]$$/[get_ports depth_in_rdy]/' $< > $(handoff_faults)/$(TOP)_unmatched.sdc
+	test $$(grep -c depth_in_rdy $(handoff_faults)/$(TOP)_unmatched.sdc) -eq 2
+	if $(call handoff_check,$(handoff_faults)/$(TOP)_unmatched.sdc,$(handoff_build)/$(TOP).v,ss_100C_1v60,func,$(handoff_faults)/unmatched.log); then \
+	    echo "timing_check.tcl passed a copy with an unmatched port"; exit 1; \
+	else \
+	    grep -E '^Warning.*not found' $(handoff_faults)/unmatched.log | head -5; echo "timing_check.tcl failed on its fault"; \
 	fi
 
 # SIGN-OFF FROM A CLEAN BUILD
