@@ -21,8 +21,8 @@ Liberty     ``lib/c2d_ss_100C_1v60.lib``,                 ``handoff/timing_model
 netlist     ``c2d.v``                                     ``handoff/netlist.tcl``
 SPEF        ``spef/c2d_ss_100C_1v60.spef``, and the same  ``handoff/extract.tcl``
             for ``tt_025C_1v80`` and ``ff_n40C_1v95``
-SDC         ``sdc/c2d_func.sdc``, ``sdc/c2d_shift.sdc``,  copies of ``constraints/``
-            ``sdc/c2d_capture.sdc``, ``sdc/c2d.sdc``
+SDC         ``sdc/c2d_func.sdc``, ``sdc/c2d_shift.sdc``,  ``handoff/constraints.tcl``
+            ``sdc/c2d_capture.sdc``
 =========== ============================================= ==========================
 
 The layout is read as the flow's final DEF (``HANDOFF_DEF``) with the
@@ -67,22 +67,32 @@ technology LEF gives no resistance for the cut layers, so the extraction
 session takes it from the kit's nominal LEF.
 
 Each Liberty model is written in a session with one corner loaded, its SPEF,
-propagated clocks and the functional constraints. The constraints are copies
-of ``c2d_func.sdc`` and ``c2d.sdc`` without ``set_driving_cell``, which
-would add the driver's delay to every arc from an input. The models keep the
-constraints' derates: 5% OCV on cells and wires and 10% on the SRAM arcs.
-The SRAMs have a typical view only, so every arc through them is an estimate
-at the ss and ff corners.
+propagated clocks and the functional hand-off SDC without
+``set_driving_cell``, which would add the driver's delay to every arc from
+an input. The models leave out the SDC's derates and clock uncertainty:
+their setup and hold arcs equal the block's own figures timed without them.
+They also hold one clock-to-output table per edge, from the late path, so
+an early change at an output (3.2 ns after ``hclk`` at ss on
+``ahb_hrdata[0]``, against 5.9 ns in the model) is not in them. The
+comparison is in ``runs/handoff-views.rst``. The SRAMs have a typical view
+only, so every arc through them is an estimate at the ss and ff corners.
 
 Netlist and constraints
 ^^^^^^^^^^^^^^^^^^^^^^^
 
 The netlist is the routed one, scan chains stitched, without taps and fill,
-which have supply pins only. The SDC files are the project's constraints as
-they stand: each mode file sets ``sdc_mode`` and sources ``c2d.sdc`` from its
-own folder, which in turn sources the sign-off command's SDC helper
-(``/opt/signoff/sdc.tcl``) for the mean clock arrival that the port budgets
-count from.
+which have supply pins only. Its writing session traces each chain from
+``scan_out`` back to ``scan_in``.
+
+Each SDC file is one mode of ``constraints/`` written flat in plain SDC. The
+mode file is run in a session with the final layout and the SPEF of all
+three corners, and every constraint is written with its objects named and
+its variables resolved, under its comments. The port delays name the
+register that they count from (``-reference_pin``), the one nearest the
+mean clock arrival at ss, tt and ff together, and the file propagates the
+clocks itself. It sources nothing. ``make handoff`` reads each file with
+the netlist and the SPEF of each corner in a fresh timer session and fails
+on an error, an unconstrained endpoint or a query that matches nothing.
 
 Manufacturability rules
 -----------------------

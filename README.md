@@ -86,7 +86,7 @@ Open:
 | `make` | synthesizes the block into `build/` |
 | `make gds` | runs the layout flow to the routed, repaired, filled and streamed block |
 | `make eco` | runs the flow through the ECO stage after routing, which repairs setup, hold, slew, capacitance and fanout on the block's extracted parasitics at every corner, routes the changes and times each mode before and after (`runs/eco-stage.rst`) |
-| `make handoff` | builds the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) into `build/handoff` |
+| `make handoff` | builds the hand-off views into `build/handoff` (GDS, abstract LEF, netlist, SPEF and Liberty per corner, one flat SDC per mode that stands alone), checks the abstract's reserved tracks and the netlist's scan chains, times each mode's SDC with the netlist and SPEF at every corner against the sign-off slack, and sets the Liberty models beside the block's own port timing (`runs/handoff-views.rst`) |
 | `make checks` | runs the project's own checks on the layout |
 | `make ci` | what CI runs (the README's test command): the sign-off command's lock, design, bench, coverage and mutant checks, synthesis, the flow through placement, equivalence of the placed netlist to the RTL, the early sign-off check and the floorplan check |
 | `make signoff` | rebuilds everything from a clean checkout to GDS, proves the routed netlist, runs the whole sign-off and the project's own checks |
