@@ -253,8 +253,8 @@ proc flatten::constraint {comment name rest} {
     if {![dict exists $referenced $clock]} {
       set pin [get_full_name [lindex $values $index+1]]
       dict set referenced $clock $pin
-      lappend comment "# Port delays on $clock count from its arrival at $pin, the register" \
-        "# nearest the mean arrival of $clock at every corner of the final layout."
+      lappend comment "# Port delays on $clock count from its arrival at" "# $pin," \
+        "# the register nearest the mean arrival of $clock at every corner of the" "# final layout."
     }
   }
 

@@ -97,6 +97,7 @@ Tools needed:
 - the synthesis, place-and-route, simulation and equivalence tools listed in
   [tools/README.rst](tools/README.rst), with their versions
 - OpenROAD-flow-scripts
+- OpenSTA (`sta`), which reads the hand-off constraints alone
 - Verilator
 - Python 3
 - the sky130A PDK with `sky130_fd_sc_hd` and `sky130_sram_macros`
