@@ -31,7 +31,9 @@ has loads but no parasitics.
 
 All figures below are from ``make -j2 handoff`` on commit 2f48476, run after
 ``build/flow`` and ``build/handoff`` were removed, so the layout was rebuilt
-by the flow from the synthesized netlist. The layout is deterministic, and
+by the flow from the synthesized netlist. ``make handoff`` and ``make
+handoff-self-test`` were run again on commit a3d9f4a, which only rewraps a
+comment of the flat SDC, with the same figures. The layout is deterministic, and
 the project's clock check on it gave exactly the insertion and skew of the
 third whole sign-off (2.288 to 2.595 ns at ss).
 
@@ -179,8 +181,8 @@ not exist in place of it. Both fail::
     check: FAIL func ss_100C_1v60: Warning: There is 1 unconstrained endpoint.
     check: FAIL func ss_100C_1v60:   depth_in_ready
     timing_check.tcl failed on its fault
-    Warning 366: c2d_unmatched.sdc line 64, port 'depth_in_rdy' not found.
-    Warning 366: c2d_unmatched.sdc line 65, port 'depth_in_rdy' not found.
+    Warning 366: c2d_unmatched.sdc line 66, port 'depth_in_rdy' not found.
+    Warning 366: c2d_unmatched.sdc line 67, port 'depth_in_rdy' not found.
     timing_check.tcl failed on its fault
 
 The abstract check failed on its own fault as before (594 faults).
