@@ -32,9 +32,9 @@ set ::clock_tree_built 1
 # FLATTENING
 # The mode file is run command by command in this session, so that the mean
 # clock arrival is taken on the final layout. Each constraint is written out
-# with its objects named and its variables resolved. Control structures and
-# variables stay behind, with the helper that the project's constraints
-# source, and a comment goes with the first command written after it.
+# with its objects named and its variables resolved. Control structures,
+# variables and the sign-off procedures that the constraints source stay
+# behind, and their comments go with the first command written after them.
 namespace eval flatten {
   variable lines {}
   variable pending {}

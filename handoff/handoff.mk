@@ -90,7 +90,8 @@ $(handoff_build)/lib/$(TOP)_%.lib: $(handoff_build)/spef/$(TOP)_%.spef handoff/t
 # CONSTRAINTS
 # Each mode file is run in a session with the final layout and the
 # parasitics of every corner, and written out flat in plain SDC, so that it
-# needs neither the sign-off helper nor the session's variables.
+# needs neither the sign-off command's SDC procedures nor the session's
+# variables.
 handoff_spefs       := $(handoff_corners:%=$(handoff_build)/spef/$(TOP)_%.spef)
 handoff_sdc_corners  = $(foreach corner,$(handoff_corners),$(corner) \
                        $(handoff_cell_libs)/sky130_fd_sc_hd__$(corner).lib $(abspath $(handoff_build)/spef/$(TOP)_$(corner).spef))

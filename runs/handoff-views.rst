@@ -4,9 +4,9 @@ Hand-off views with stand-alone constraints
 The block goes to chip integration as a hard macro, and the integrator gets
 the views of ``build/handoff`` and nothing else. Until this run the SDC
 files there were copies of ``constraints/``. Each mode file sourced
-``c2d.sdc``, which sourced the sign-off command's SDC helper from
+``c2d.sdc``, which sourced the sign-off command's SDC procedures from
 ``/opt/signoff`` to find the mean clock arrival that the port delays count
-from. A timer outside this machine has neither the helper nor the path, so
+from. A timer outside this machine has neither those procedures nor the path, so
 those files could not be read there.
 
 We now write each mode's hand-off SDC flat, in plain SDC, from the final
@@ -14,11 +14,11 @@ layout (``handoff/constraints.tcl``). The mode file is run command by
 command in an openroad session that holds the final DEF and the hand-off
 SPEF of ss, tt and ff. Every constraint is written with its objects named
 and its variables resolved, under the comments that stand above it in
-``constraints/``. The helper is sourced in that session only. The port
+``constraints/``. The sign-off procedures are sourced in that session only. The port
 delays name the register that they count from with ``-reference_pin``,
-chosen by the helper as the one nearest the mean clock arrival at all three
+chosen by ``at_mean_arrival`` as the one nearest the mean clock arrival at all three
 corners together. One file therefore serves every corner. The flat files
-add ``set_propagated_clock [all_clocks]``, which the helper did in the
+add ``set_propagated_clock [all_clocks]``, which ``at_mean_arrival`` did in the
 session before. The hand-off no longer carries ``c2d.sdc``.
 
 ``make handoff`` then reads each mode's SDC with the hand-off netlist, the
