@@ -62,8 +62,11 @@ While the configuration is invalid every pixel comes out with no_color.
 Port timing
 -----------
 
-Every port is timed against the mean arrival of its clock at the block's
-registers. The external delays below are the specification's, the same in
+Every port is timed against the arrival of its clock at one of the block's
+registers, the one nearest the mean arrival at ss, tt and ff. The hand-off
+constraints name it with ``-reference_pin``
+(``u_distort.g_radius[3].r2_q[14]$_DFF_P_/CLK`` for ``clk``,
+``u_regs.g_wide[11].value[4]$_DFF_PN0_/CLK`` for ``hclk``). The external delays below are the specification's, the same in
 both directions, with a minimum of zero for hold. The time left inside is the
 period less the external delay and the setup uncertainty. The constraints
 assume each input is driven by a ``sky130_fd_sc_hd__buf_4`` and each output
@@ -177,6 +180,18 @@ Physical view
   1024x8 macro. The chip's own drop to the straps adds to it and must be
   budgeted at the chip level.
 
+Using the timing models
+-----------------------
+
+The Liberty models of the block (``runs/handoff-views.rst``) carry no
+derate and no clock uncertainty, so the chip applies its own. They hold the
+late clock-to-output path only. At ``ahb_hrdata`` the earliest change comes
+2.7 ns at ss (1.3 ns at tt, 0.8 ns at ff) before the model's figure, so hold
+at the AHB read data must be timed with the netlist, the SPEF and the
+hand-off SDC, not with the model. The model's insertion of ``clk`` from an
+ideal edge at the pin, with no driving cell, is 2.213, 1.224 and 0.816 ns at
+ss, tt and ff, and that of ``hclk`` 1.329, 0.733 and 0.494 ns.
+
 What rests on the SRAMs' typical view
 -------------------------------------
 
@@ -202,7 +217,8 @@ LEF                abstract with the reserved met4 tracks open and met5 supply p
 Liberty            block timing at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95
 netlist            final routed netlist with the scan chains stitched
 SPEF               parasitics at the same three corners (max, nominal and min RC)
-SDC                one per mode: ``func``, ``shift`` and ``capture``
+SDC                one per mode: ``func``, ``shift`` and ``capture``, flat and
+                   standard, with nothing sourced
 rule record        ``doc/handoff.rst``: the three manufacturability rules as
                    measured on the routed block (layer use with the clock trunk
                    on met3 and met4, pin-access padding, the reserved met4
