@@ -8,6 +8,13 @@ standard cells and ten SRAM macros, written in SystemVerilog and laid out
 with OpenROAD-flow-scripts and our own floorplan, power grid, clock and
 repair scripts.
 
+This is release 1.0 of the block: the layout of commit 53f3bf1, signed off
+whole (`runs/signoff-third.rst`), rebuilt from a clean checkout and signed
+off again (`runs/make-signoff-third.rst`), and passed by the sign-off
+command's release run (`runs/release-1.0.rst`). The hand-off views come from
+`make handoff` (`runs/handoff-views.rst`). What stays open, and what rests
+on estimates, is listed under Status.
+
 ![c2d layout](runs/layout.png)
 
 The routed block of commit 53f3bf1, 3.13 x 2.09 mm, drawn by
@@ -70,8 +77,10 @@ Closed:
 - the reset timing of the test modes: `rst_n` held high in shift and timed
   against `clk` in capture
 - the whole sign-off, SIGNOFF PASS, and the project's own checks
-- the hand-off views (`make handoff`) and the record of the three
-  manufacturability rules (`doc/handoff.rst`)
+- the hand-off views (`make handoff`), with stand-alone constraints for
+  each mode that are timed alone against the sign-off slack, the integration
+  notes, and the record of the three manufacturability rules
+  (`doc/handoff.rst`)
 
 Open:
 
@@ -83,9 +92,12 @@ Open:
   tree builder's result moved in a step when its slew aim was tightened
   to 0.20 ns (`runs/clock-designed.rst`).
 - Three mutants survive every run, each explained in `tb/README.rst`.
-- The integration notes and the hand-off constraints are not yet
-  reworked for the final layout; the hand-off constraints still source the
-  sign-off command's helper.
+- The block's Liberty models hold the late clock-to-output path only. At
+  `ahb_hrdata` the earliest change comes 2.7 ns at ss before the model's
+  figure, so hold there must be timed with the netlist, SPEF and SDC
+  (`doc/integration.rst`).
+- Global routing ends with 2 tracks of overflow on 2 gcell edges, which
+  detailed routing clears.
 
 ## Build
 
