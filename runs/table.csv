@@ -20,3 +20,4 @@ clock-hub-trial,5c0ab3f,3,route,0.413,0.0,0.103,,,
 clock-designed,53f3bf1,3,route,0.838,0.0,0.102,2,0,
 signoff-third,53f3bf1,3,signoff,0.871,0.0,0.097,2,0,307585
 make-signoff-third,3dc651f,3,signoff,0.871,0.0,0.097,2,0,307585
+release-1.0,3dc651f,3,signoff,0.871,0.0,0.097,2,0,307585
