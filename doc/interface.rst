@@ -255,8 +255,10 @@ The disparity is taken from the reciprocal by the programmed shift:
 The engine keeps, for the current depth row, the largest disparity written so
 far in each color column. Every pixel that is valid and inside, with the
 configuration valid and enabled, is checked against column ``xi``: it is
-occluded when the stored value is greater than ``disp + MARGIN``, and the
-column then keeps the larger of the two. The store starts at zero for every
+occluded when the stored value is greater than ``disp + MARGIN``. After the
+check the column holds the larger of the stored value and ``disp``, whether
+the pixel was occluded or not, so an occluded pixel leaves the stored value
+as it was. The store starts at zero for every
 depth row, so only earlier pixels of the same depth row can occlude a pixel.
 Two pixels on one column follow each other in raster order, including back
 to back. The store of a row is cleared while the previous row is processed.
@@ -266,15 +268,50 @@ frame that uses the store waits for that clear, up to 640 cycles.
 Output fields
 ~~~~~~~~~~~~~
 
+The occlusion check and the residency check are made separately for every
+pixel, and the output fields follow from both. An occluded pixel lands on a
+surface that a nearer pixel already covers, so the color there is not its
+own, and it is returned with no color.
+
 =================================================== ======== ======== =========== ========================
 Case                                                no_color occluded Y, Cb, Cr   occlusion store
 =================================================== ======== ======== =========== ========================
 configuration invalid or ``ENABLE`` clear           1        0        0           untouched
 ``d == 0`` or ``Z < 4096``                          1        0        0           untouched
 not inside the image                                1        0        0           untouched
-inside, a needed row evicted                        1        computed 0           updated
-inside, both rows resident                          0        computed filtered    updated
+inside, occluded, a needed row evicted              1        1        0           updated
+inside, occluded, both rows resident                1        1        0           updated
+inside, not occluded, a needed row evicted          1        0        0           updated
+inside, not occluded, both rows resident            0        0        filtered    updated
 =================================================== ======== ======== =========== ========================
+
+Release 1.0 differs in one row only. There an occluded pixel with both rows
+resident has ``no_color`` clear and carries the filtered color at its landing
+point, which is the color of the pixel that occludes it. Every other row, the
+``occluded`` flag and the depth field are the same in both releases, and so
+is the occlusion store.
+
+The cases where the two flags meet:
+
+=================================================== ===============================================
+Case                                                Output
+=================================================== ===============================================
+Occluded, both rows resident                        ``no_color`` and ``occluded`` set, Y, Cb and Cr
+                                                    zero.
+Occluded, a needed row evicted                      The same.
+First pixel of a depth row                          Never occluded, since the store starts at zero
+                                                    for every row, whatever earlier rows stored in
+                                                    its column. This holds also when the last pixel
+                                                    of the row before landed on the same color
+                                                    column one cycle earlier. It has color when its
+                                                    rows are resident.
+Two pixels of one depth row landing on one color    The second is checked against a store that
+column on consecutive cycles                        already holds the first. If the first occludes
+                                                    it, the second has both flags set and zero
+                                                    color. The first pixel's output is not changed
+                                                    by the second. The same holds with one or more
+                                                    cycles between them.
+=================================================== ===============================================
 
 A pixel whose rows have not arrived waits at the issue point and stalls the
 depth input. The engine decides residency on the edge at which the pixel
@@ -282,9 +319,10 @@ leaves the issue point. Its upper row counts as evicted if the first word of
 the row that replaces it was accepted on an earlier edge, and its lower row
 counts as arrived if its last word was accepted two edges earlier or more, or
 a later row has started. Since eviction only comes nearer with time, a pixel
-whose two rows are both resident, and more than three words away from
-eviction, when its output appears always has a color. A pixel with a row
-already evicted when its depth beat is accepted never has one.
+that is not occluded, and whose two rows are both resident and more than
+three words away from eviction when its output appears, always has a color.
+A pixel with a row already evicted when its depth beat is accepted never has
+one.
 
 Registers
 ---------
