@@ -83,6 +83,7 @@ early: $(SYNTH_NETLIST)
 -include flow/flow.mk
 -include checks/checks.mk
 include handoff/handoff.mk
+include eco/eco.mk
 PLACED_DEF ?= build/flow/results/sky130hd/c2d/base/3_place.def
 PLACED_NETLIST ?= build/flow/results/sky130hd/c2d/base/3_place.v
 
