@@ -42,12 +42,13 @@ check-scan: $(SCAN_DEF) $(flow_settings) | $(SRAM_LIBS)
 # FOUR-STATE RUN
 define unknown_outputs
 mkdir -p $(dir $(2))
-$(call simulate_rtl,xcheck_tb,$(RTL) $(1),$(2)) || { grep -E '^xcheck:|ERROR' $(2); exit 1; }
+$(call simulate_rtl,xcheck_tb,$(XCHECK_RTL) $(1),$(2)) || { grep -E '^xcheck:|ERROR' $(2); exit 1; }
 grep -E '^xcheck:' $(2)
 grep -q '^XCHECK PASS' $(2)
 endef
 
 XCHECK_HARNESS ?= checks/xcheck_tb.sv
+XCHECK_RTL     ?= $(RTL)
 
 check-xprop:
 	$(call unknown_outputs,$(XCHECK_HARNESS),$(checks_build)/xcheck/sim.log)

@@ -10,7 +10,10 @@ to R10 are that review. Rows S1 to S3 come from a second review of the same
 kind, made of the flow control and the reset rules once the unit boundaries
 were fixed. Rows C1 to C6 come from a review of the signed-off block's
 constraints, floorplan, clock tree, flow scripts and records before
-hand-off, with the RTL frozen.
+hand-off, with the RTL frozen. Rows E1 to E9 come from a review of the
+release 1.1 change (``doc/eco1.rst``), made from the requirements, the
+changed interface specification and the ECO plan alone, before the change
+was applied to the layout.
 
 The last column names the testbench run, or the layout run, that covers the
 row. ``doc/spec.rst`` carries every fix.
@@ -210,6 +213,90 @@ row. ``doc/spec.rst`` carries every fix.
        mode at ss and ff, the worst path through an SRAM pin and the worst
        path of each port budget.
      - ``runs/signoff-third.rst``
+   * - E1
+     - The ECO routes in a new session on the 1.0 database. The routing
+       layer range is a session setting, so without it the new net could be
+       routed on met5 or on a reserved met4 track, and neither the frozen
+       check nor DRC would show it.
+     - high
+     - The ECO script reads the flow's global routing layers and holds the
+       detailed router to met1 to met4. The reserved tracks are blockages
+       stored in the database. The project's rule checks and the hand-off
+       abstract's track check run on the ECO layout as on 1.0's.
+     - ``make eco1-checks`` (``check-rules``), sign-off ``routing``, the
+       abstract check of ``make handoff``
+   * - E2
+     - A weak gate on 25 loads could fail slew at ss, and the ECO stage
+       would then resize it or add buffers, which the plan's frozen
+       exceptions did not allow for.
+     - medium
+     - The gate is an ``or2_4``, the drive of the ``sdfxtp_4`` that drove
+       these loads in 1.0. The configuration bounds cells added (1), nets
+       rerouted (3), cells moved and resized (0) as goals. The ECO stage
+       found nothing to repair.
+     - sign-off ``frozen`` and ``goals`` of ``c2d-eco1``
+   * - E3
+     - With its functional loads moved to the gate, ``horizontal_no_color``
+       drives only the gate and the next scan input, so the shift path to
+       that input gets faster and its hold margin at ff shrinks.
+     - medium
+     - Measured on both layouts in shift at ff: 0.362 ns in 1.0, 0.230 ns
+       in 1.1. The other changed net, ``horizontal_occluded`` to the scan
+       input of ``out_data[32]``, went from 0.172 to 0.286 ns. No hold
+       buffer is needed.
+     - ``runs/eco1.rst``, sign-off ``slack`` (shift, ff)
+   * - E4
+     - The equivalence proof holds ``scan_en`` low, so a scan input moved to
+       the new net by mistake would not be seen.
+     - medium
+     - The scan shift simulation through all eight chains and the
+       four-state run are made on the ECO's routed layout and patched RTL.
+       The integration notes state that capture responses of ``out_data``
+       change, so test patterns made for 1.0 must be made again.
+     - ``make eco1-checks`` (``check-scan``, ``check-xprop``)
+   * - E5
+     - The residency paragraph said that a pixel with both rows resident
+       far from eviction always has a color, which an occluded pixel no
+       longer has.
+     - medium
+     - The sentence now excludes occluded pixels.
+     - ``occlusion`` run of the patched testbench
+   * - E6
+     - "Two pixels on one column, back to back" could be read as one depth
+       column, 640 pixels apart, which never uses the forwarding path. The
+       first pixel of a row was not tied to the last pixel of the row
+       before on the same color column.
+     - low
+     - The table names two pixels of one depth row landing on one color
+       column on consecutive cycles, and says that the first pixel of a row
+       is not occluded by the last one of the row before.
+     - ``occlusion`` run of the patched testbench
+   * - E7
+     - "The column then keeps the larger of the two" could be read as
+       applying only to an occluded pixel, or as writing an occluded
+       pixel's own disparity.
+     - low
+     - The occlusion rule now says that after the check the column holds
+       the larger of the stored value and ``disp``, whether the pixel was
+       occluded or not.
+     - ``occlusion`` run of the patched testbench
+   * - E8
+     - The ``ID`` register reads the same in 1.0 and 1.1, so software
+       cannot tell which rule for occluded pixels applies.
+     - low
+     - None in the design, since the release keeps every register. The
+       integration notes say so, and the release is known from the
+       hand-off.
+     - ``doc/integration.rst``
+   * - E9
+     - The plan listed the D pin of ``out_data[0]`` among the loads without
+       saying that this is the bilinear unit's output register ahead of
+       the output queue, not the port register.
+     - low
+     - The ECO script names the register and stops unless it finds exactly
+       25 functional loads, one of them that D pin, and one scan input.
+     - ``eco/functional.tcl`` (seen to stop when run a second time on its
+       own result)
 
 The review also recomputed figures and found them sound: the ray and
 projection algebra with the focal lengths folded in, the bilinear neighbours

@@ -37,18 +37,20 @@ row clear and the store's write-back are not touched.
 Netlist change
 --------------
 
-In the routed 1.0 netlist the register ``horizontal_no_color`` drives the 24
-gates that zero the three color components, the D pin of ``out_data[0]``,
-and the scan input of the next flop of its chain. The edit adds one two-input
-OR of ``horizontal_no_color`` and ``horizontal_occluded``, and moves every
-functional load of ``horizontal_no_color`` to its output. The scan input
-stays on the register's own output, so no chain changes length or order.
-The only other net that changes is ``horizontal_occluded``, which gains the
-OR's second input.
+In the routed 1.0 netlist the register ``horizontal_no_color`` (an
+``sdfxtp_4``) drives 24 gates that zero the three color components, the D
+pin of ``out_data[0]``, and the scan input of ``select_depth[7]``, the next
+flop of its chain. ``out_data`` here is the bilinear unit's output register,
+which feeds the output queue, not the port register. The edit adds one
+``or2_4`` of ``horizontal_no_color`` and ``horizontal_occluded``, whose
+drive matches the register's, and moves the 25 functional loads to its
+output. The scan input stays on the register's own output, so no chain
+changes length or order. The only other net that changes is
+``horizontal_occluded``, which gains the gate's second input.
 
 The script finds these loads in the database by their net and pin names, and
-stops if their number or kinds differ from the ones above. It writes no
-other logic change.
+stops unless it finds exactly 25 functional loads, one of them that D pin,
+and one scan input. It writes no other logic change.
 
 Layout change
 -------------
@@ -69,20 +71,45 @@ where it is:
    fail, and times every mode before and after. Then the flow's final steps
    write the database, DEF, netlist and GDS.
 
+Targets
+-------
+
+The change adds one cell and changes the pins of three nets, the two flag
+nets and the gate's output. The sign-off configuration holds these as goals,
+with no cell moved or resized. Filler cells are not counted by the frozen
+check, so the filler that the gate replaces, and the narrower one placed in
+the gap beside it, need no exception.
+
+=================== ====== ====================================================
+Goal                Bound  Derivation
+=================== ====== ====================================================
+``cells_added``     1      the OR gate
+``nets_rerouted``   3      ``horizontal_no_color``, ``horizontal_occluded``,
+                           ``blank``
+``cells_moved``     0      every 1.0 cell stays where it is
+``cells_resized``   0      the ECO stage repairs nothing
+=================== ====== ====================================================
+
 Checks
 ------
 
 * The routed ECO netlist is proved equal to the patched RTL with ``scan_en``
-  held low.
+  held low and the scan outputs left out, as 1.0's is
+  (``make eco1-equivalence``).
 * The sign-off configuration ``c2d-eco1`` includes the same locked limits,
   describes the patched RTL, and holds a ``[frozen]`` table with 1.0's final
-  layout as its start: ports, pins, pin order, outline, placement and clock
-  tree are kept. The filler cells taken out are its only exception.
-* The testbench patch adds to the ``occlusion`` run occluded pixels in every
-  case of the interface specification where the two flags meet, and checks
-  all 42 bits of each output.
+  layout as its start. Ports, pins, pin order, outline, placement and clock
+  tree are kept.
+* The project's own checks run on the ECO's routed layout and patched RTL
+  (``make eco1-checks``): the scan shift through all eight chains, the
+  four-state run, the clock tree, the routed rules and the utilization.
+* The testbench patch extends the ``occlusion`` run with occluded pixels in
+  every case of the interface specification where the two flags meet, and
+  checks all 42 bits of each output.
 * Coverage and mutants of the patched design are held to the same bars as
   1.0.
+* The worst setup path through the gate at ss and the worst hold path at ff
+  are reported from the ECO stage's extraction (``make eco1-through``).
 
 Spare cells for a metal-only change
 -----------------------------------

@@ -139,3 +139,27 @@ eco1-equivalence: RTL := $(ECO_RTL)
 eco1-equivalence: SYNTH_DIR := $(ECO_SYNTH_DIR)
 eco1-equivalence: $(ECO_RESULTS)/6_final.v $(ECO_SYNTH_NETLIST) $(ECO_SRC)/rtl/applied
 	$(call equivalence,$(ECO_RESULTS)/6_final.v,$(EQUIV_DIR)/eco1-route)
+
+# PATHS THROUGH THE CHANGE
+# The worst setup path at the slow corner and hold path at the fast one,
+# on the parasitics that the ECO stage extracted from the final route.
+ECO_GATES := u_row_cache.u_bilinear.eco1_blank
+
+eco1-through: $(ECO_RESULTS)/6_final.odb eco/through.tcl
+	$(eco_orfs) run RUN_SCRIPT=$(CURDIR)/eco/through.tcl RUN_LOG_NAME_STEM=6_eco1_through \
+	    ODB_FILE=$(abspath $(ECO_RESULTS))/6_final.odb SPEF_STEM=$(abspath $(ECO_RESULTS))/5_4_eco_after \
+	    MODE_SDC=$(CURDIR)/constraints/c2d_func.sdc REPORT_FILE=$(abspath $(ECO_REPORTS))/6_eco1_through.rpt \
+	    GATES="$(ECO_GATES)" > /dev/null
+	grep '^eco1:' $(ECO_LOGS)/6_eco1_through.log
+
+# PROJECT CHECKS
+# The same checks as 1.0's, on the ECO's routed layout and patched RTL. The
+# scan chains are traced and shifted on the routed layout, since the ECO has
+# no placed layout of its own.
+.PHONY: eco1-checks
+eco1-checks: $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.spef $(ECO_SRC)/rtl/applied
+	$(MAKE) --no-print-directory checks checks_build=$(ECO_BUILD)/checks XCHECK_RTL="$(ECO_RTL)" \
+	    SCAN_DEF=$(ECO_RESULTS)/6_final.def CLOCK_DEF=$(ECO_RESULTS)/6_final.def \
+	    CLOCK_SPEF=$(ECO_RESULTS)/6_final.spef ROUTED_DEF=$(ECO_RESULTS)/6_final.def
+
+$(ECO_RESULTS)/6_final.spef: $(ECO_RESULTS)/6_final.odb ;

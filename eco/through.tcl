@@ -34,4 +34,12 @@ set stream [open $::env(REPORT_FILE) w]
 puts $stream [report_checks -path_delay max -corner slow -through $pins {*}$fields -format full_clock_expanded]
 puts $stream [report_checks -path_delay min -corner fast -through $pins {*}$fields -format full_clock_expanded]
 close $stream
-puts "eco1: setup through the new gates [format %.3f [sta::worst_slack_through $pins max slow]]"
+foreach {delay corner} {max slow min fast} {
+  set path [lindex [find_timing_paths -path_delay $delay -corner $corner -through $pins] 0]
+  if {$path eq ""} {
+    error "eco1: no $delay path through the new gates at the $corner corner"
+  }
+  puts [format "eco1: worst %s path through the new gates at the %s corner, slack %.3f ns, from %s to %s" \
+    $delay $corner [get_property $path slack] [get_full_name [get_property $path startpoint]] \
+    [get_full_name [get_property $path endpoint]]]
+}
