@@ -30,10 +30,10 @@ foreach gate $::env(GATES) {
   lappend pins {*}$found
 }
 set fields {-fields {slew cap input_pins} -digits 3}
-set stream [open $::env(REPORT_FILE) w]
-puts $stream [report_checks -path_delay max -corner slow -through $pins {*}$fields -format full_clock_expanded]
-puts $stream [report_checks -path_delay min -corner fast -through $pins {*}$fields -format full_clock_expanded]
-close $stream
+report_checks -path_delay max -corner slow -through $pins {*}$fields -format full_clock_expanded \
+  > $::env(REPORT_FILE)
+report_checks -path_delay min -corner fast -through $pins {*}$fields -format full_clock_expanded \
+  >> $::env(REPORT_FILE)
 foreach {delay corner} {max slow min fast} {
   set path [lindex [find_timing_paths -path_delay $delay -corner $corner -through $pins] 0]
   if {$path eq ""} {

@@ -134,7 +134,7 @@ reason = "The flow swaps the flops for scan flops and stitches the chains after 
 
 # POWER
 [power]
-workload = "test=workload +cases=build/eco1/src/tests/cases"
+workload = "test=workload,cases=cases"
 
 # ECO TARGETS
 # One OR gate is added, and three nets change their pins: the two flags and
