@@ -15,9 +15,10 @@ View        File in ``build/handoff``                     Written by
 =========== ============================================= ==========================
 GDS         ``c2d.gds``                                   the flow's GDS step
 LEF         ``c2d.lef``                                   ``handoff/abstract.tcl``
-Liberty     ``lib/c2d_ss_100C_1v60.lib``,                 ``handoff/timing_model.tcl``
-            ``lib/c2d_tt_025C_1v80.lib``,
-            ``lib/c2d_ff_n40C_1v95.lib``
+Liberty     ``lib/c2d_ss_100C_1v60.lib`` (late) and       ``handoff/timing_model.tcl``
+            ``lib/c2d_ss_100C_1v60_early.lib`` (early),   and
+            and the same for ``tt_025C_1v80`` and         ``handoff/timing_views.py``
+            ``ff_n40C_1v95``
 netlist     ``c2d.v``                                     ``handoff/netlist.tcl``
 SPEF        ``spef/c2d_ss_100C_1v60.spef``, and the same  ``handoff/extract.tcl``
             for ``tt_025C_1v80`` and ``ff_n40C_1v95``
@@ -25,10 +26,14 @@ SDC         ``sdc/c2d_func.sdc``, ``sdc/c2d_shift.sdc``,  ``handoff/constraints.
             ``sdc/c2d_capture.sdc``
 =========== ============================================= ==========================
 
-The layout is read as the flow's final DEF (``HANDOFF_DEF``) with the
+Release 1.1's views are written from the ECO's final layout, in
+``build/eco1``. The layout is read as that final DEF (``HANDOFF_DEF``) with the
 platform's technology and cell LEFs and the run-time SRAM LEF copies. The
 GDS (``HANDOFF_GDS``) is the flow's own, with the SRAMs merged and the pin
-shapes copied to the drawing datatype.
+shapes copied to the drawing datatype. The timing model writer gives the
+cell, its pins and their capacitances and the clock insertion arcs, and
+``timing_views.py`` writes every port arc of both views from the block's
+own timing ("Using the timing models" in the integration notes).
 
 Abstract
 ^^^^^^^^
@@ -97,9 +102,11 @@ on an error, an unconstrained endpoint or a query that matches nothing.
 Manufacturability rules
 -----------------------
 
-The figures below come from the project's checks, ``make check-rules`` on
-the routed DEF built from commit 53f3bf1, and from the abstract check. They
-must be measured again whenever the layout changes.
+The figures below come from the project's checks on release 1.1's routed
+DEF (``make eco1-checks``, the ECO on the layout of commit 53f3bf1), and
+from the abstract check of ``make handoff`` on the same DEF. They must be
+measured again whenever the layout changes. Release 1.0 measured the same,
+but for 14,730 met4 shapes in place of 14,733.
 
 =========================== ================================== ======================== =================================
 Rule                        Limit                              Measured                 Script
@@ -110,7 +117,7 @@ clock trunk layers          trunk of ``clk`` on met3 and met4  191 trunk nets, l
 cell padding                one free site (0.46 um) each side  3,050 cells, 0 sides     ``checks/padding.py``
                             of every cell with six or more     closer than one site
                             signal pins
-reserved met4 tracks        no wire, via or pin on every       848 tracks, 0 of 14,730  ``checks/reserved_tracks.py``
+reserved met4 tracks        no wire, via or pin on every       848 tracks, 0 of 14,733  ``checks/reserved_tracks.py``
                             fourth met4 track over the cells   met4 shapes on them
 reserved tracks in the      no obstruction or pin within       848 tracks, 0 faults,    ``handoff/abstract_tracks.py``
 abstract                    0.45 um of a reserved track        74 open edge to edge

@@ -124,6 +124,11 @@ written again.
 ID (0x000) reads ``0xC2D0010T``, where ``T`` is the block's
 ``RADIAL_TERMS``. The lens coefficients above ``T`` are stored but unused.
 
+Releases 1.0 and 1.1 read the same ID. They differ only at an occluded
+pixel whose color rows are resident, which 1.0 returns with the occluder's
+color and 1.1 with ``no_color`` set. Software that depends on the
+difference must take the release from the hand-off, not from the block.
+
 What the block expects of its neighbours
 ----------------------------------------
 
@@ -160,6 +165,43 @@ capture it may be asserted and released between capture edges, 5 ns after
 both clocks. Capture runs at the functional periods. The SRAM macros are not
 scanned.
 
+Release 1.1 keeps every chain's length and order, but the capture response
+of ``out_data`` in the bilinear unit changes where the occluded flag is
+set, so test patterns made for 1.0 must be made again.
+
+Spare cells for a metal-only ECO
+--------------------------------
+
+The block has no spare cells, so a functional change after release, such as
+release 1.1's, adds cells and uses every layer. A later release that must
+keep its base layers would need spare cells placed with the logic, their
+inputs tied and their outputs open, from which a change is made by
+rewiring on metal alone.
+
+We would place them as modules of eleven cells: two each of ``nand2_2``,
+``nor2_2`` and ``inv_2``, and one each of ``mux2_2``, ``or2_2``,
+``and2_2``, ``a21oi_2``, ``o21ai_2`` and ``sdfxtp_1``, with two tie
+cells. The flop is left free for the tree builder and gets its clock from
+the nearest leaf in the change itself. One module goes on each 200 x 200 um
+tile of the core that holds 20 or more logic cells in the 1.1 layout, 68
+tiles, so that every gate is within about 140 um of a module. With that
+reach a new net adds at most about 0.3 mm of met1 to met4 wire, which adds
+about 0.1 ns at ss to the paths that such a change touches.
+
+=========================== =========================================
+Item                        Cost
+=========================== =========================================
+cells                       68 x 13 = 884, 3.8% of the 23,237 cells
+area                        68 x 109 um2 = 7,400 um2, 0.11% of the
+                            core, utilization 45.05% to 45.16%
+leakage, tt                 68 x 0.051 nW, 3.5 nW
+=========================== =========================================
+
+The modules would be placed after global placement, ahead of the tree, and
+kept from optimization, and they need no entry in the sign-off
+configuration. Release 1.1's change would then have been an OR from the
+module nearest the bilinear unit's output register.
+
 Physical view
 -------------
 
@@ -183,14 +225,63 @@ Physical view
 Using the timing models
 -----------------------
 
-The Liberty models of the block (``runs/handoff-views.rst``) carry no
-derate and no clock uncertainty, so the chip applies its own. They hold the
-late clock-to-output path only. At ``ahb_hrdata`` the earliest change comes
-2.7 ns at ss (1.3 ns at tt, 0.8 ns at ff) before the model's figure, so hold
-at the AHB read data must be timed with the netlist, the SPEF and the
-hand-off SDC, not with the model. The model's insertion of ``clk`` from an
-ideal edge at the pin, with no driving cell, is 2.213, 1.224 and 0.816 ns at
-ss, tt and ff, and that of ``hclk`` 1.329, 0.733 and 0.494 ns.
+Each corner has two Liberty views of the cell ``c2d`` in ``build/handoff/lib``.
+They hold the same pins, pin capacitances, setup and hold arcs and clock
+insertion arcs, and differ in the clock-to-output arcs:
+
+================================== ============================================
+View                               Clock-to-output arcs
+================================== ============================================
+``c2d_ss_100C_1v60.lib``           latest change of each output (late view)
+``c2d_ss_100C_1v60_early.lib``     earliest change of each output (early view)
+================================== ============================================
+
+The tt_025C_1v80 and ff_n40C_1v95 pairs are named the same way. The chip
+reads the late view for max paths and the early view for min paths. In
+OpenSTA, with one analysis corner for each of the block's:
+
+.. code-block:: tcl
+
+   read_liberty -corner ss -max build/handoff/lib/c2d_ss_100C_1v60.lib
+   read_liberty -corner ss -min build/handoff/lib/c2d_ss_100C_1v60_early.lib
+
+A timer that takes the early view as its min library reads them the same
+way. With the late view alone, hold at the chip is timed against the latest
+change, which at ``ahb_hresp`` comes 3.6 ns at ss (1.8 ns at tt, 1.1 ns at
+ff) after the earliest.
+
+Points to note:
+
+* The views carry no derate and no clock uncertainty, so the chip applies
+  its own.
+* Every arc counts from the clock edge at the block's clock pins, so the
+  chip must propagate its clocks to them. With ideal clocks OpenSTA takes
+  the clock insertion arcs off the clock-to-output arcs (6.630 ns became
+  5.248 ns at ``ahb_hrdata[0]``, ss).
+* The clock-to-output arcs are tables over the whole capacitance of the
+  output net. That includes the pin's own capacitance, which is the block's
+  wire to the port (110.5 fF at ``ahb_hrdata[0]``, ss). OpenSTA adds it to
+  the chip's load. A timer that leaves it out reads the late arc of
+  ``ahb_hrdata[0]`` 0.27 ns early at ss.
+* The tables hold the block's own figures at chip loads of 0, 5, 15, 30,
+  50, 100 and 150 fF on every output, with the late outputs 10 ps later and
+  the early ones 10 ps earlier than the block, because interpolation
+  between two loads read up to 5.7 ps under the block. Beyond 150 fF they
+  are extrapolated.
+* The setup and hold arcs are the worst over those loads, because the
+  output loads also slow some input paths (``out_ready`` gains 56 ps of
+  setup at ss from 15 to 150 fF).
+* ``rst_n`` has a setup arc to ``clk`` only. The block bounds it by
+  ``set_max_delay`` in the functional mode, and the model takes the recovery
+  check at the reset synchronizer's flops instead.
+* The views model the functional mode. Scan shift and capture are timed
+  with the netlist, the SPEF and their own hand-off SDC.
+
+The model's insertion of ``clk`` from an ideal edge at the pin, with no
+driving cell, is 2.213, 1.224 and 0.816 ns at ss, tt and ff, and that of
+``hclk`` 1.329, 0.733 and 0.494 ns. Every arc of both views was compared
+with the block's own timing at the constraints' 15 fF and at the middle of
+every interval of the tables (run record "Early and late timing views").
 
 What rests on the SRAMs' typical view
 -------------------------------------
@@ -214,7 +305,8 @@ View               Content
 ================== =================================================================
 GDS                routed block with the SRAM macros merged
 LEF                abstract with the reserved met4 tracks open and met5 supply pins
-Liberty            block timing at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95
+Liberty            late and early views at ss_100C_1v60, tt_025C_1v80 and
+                   ff_n40C_1v95
 netlist            final routed netlist with the scan chains stitched
 SPEF               parasitics at the same three corners (max, nominal and min RC)
 SDC                one per mode: ``func``, ``shift`` and ``capture``, flat and

@@ -3,8 +3,9 @@
 # build/handoff. This file is read after flow/flow.mk, whose settings file
 # names the LEF views.
 
-HANDOFF_DEF     ?= $(flow_results)/6_final.def
-HANDOFF_GDS     ?= $(flow_results)/6_final.gds
+# Release 1.1's views come from the ECO's layout.
+HANDOFF_DEF     ?= $(BUILD)/eco1/flow/results/sky130hd/c2d/base/6_final.def
+HANDOFF_GDS     ?= $(BUILD)/eco1/flow/results/sky130hd/c2d/base/6_final.gds
 HANDOFF_THREADS ?= 2
 
 handoff_build    := $(BUILD)/handoff
@@ -27,11 +28,13 @@ rc_ff_n40C_1v95 := min
 
 handoff_views := $(handoff_build)/$(TOP).gds $(handoff_build)/$(TOP).lef $(handoff_build)/$(TOP).v \
 	$(handoff_corners:%=$(handoff_build)/lib/$(TOP)_%.lib) \
+	$(handoff_corners:%=$(handoff_build)/lib/$(TOP)_%_early.lib) \
 	$(handoff_corners:%=$(handoff_build)/spef/$(TOP)_%.spef) \
 	$(handoff_modes:%=$(handoff_build)/sdc/$(TOP)_%.sdc)
 
 .PHONY: handoff handoff-self-test signoff-all
-handoff: $(handoff_views) $(handoff_build)/timing.txt $(handoff_build)/model_ports.txt
+handoff: $(handoff_views) $(handoff_build)/timing.txt $(handoff_build)/model_ports.txt \
+	$(handoff_build)/model_between.txt
 
 # GDS
 $(handoff_build)/$(TOP).gds: $(HANDOFF_GDS)
@@ -69,8 +72,10 @@ $(handoff_build)/spef/$(TOP)_%.spef: $(HANDOFF_DEF) handoff/extract.tcl $(flow_s
 # TIMING MODELS
 # Each corner is modelled in a session of its own, from the functional
 # hand-off constraints less set_driving_cell, which may run over several
-# lines.
+# lines. The model writer gives the cell, its pins and their capacitances,
+# and the clock insertion arcs.
 handoff_timing_sdc := $(handoff_build)/timing_sdc
+handoff_writer     := $(handoff_build)/timing_model
 
 $(handoff_timing_sdc)/%.sdc: $(handoff_build)/sdc/%.sdc
 	mkdir -p $(@D)
@@ -78,7 +83,7 @@ $(handoff_timing_sdc)/%.sdc: $(handoff_build)/sdc/%.sdc
 	! grep -n set_driving_cell $@.tmp
 	mv $@.tmp $@
 
-$(handoff_build)/lib/$(TOP)_%.lib: $(handoff_build)/spef/$(TOP)_%.spef handoff/timing_model.tcl \
+$(handoff_writer)/$(TOP)_%.lib: $(handoff_build)/spef/$(TOP)_%.spef handoff/timing_model.tcl \
 		$(handoff_timing_sdc)/$(TOP)_func.sdc | $(SRAM_LIBS)
 	mkdir -p $(@D) $(handoff_logs)
 	$(handoff_lefs) DEF_FILE=$(HANDOFF_DEF) SPEF_FILE=$(abspath $<) \
@@ -86,6 +91,54 @@ $(handoff_build)/lib/$(TOP)_%.lib: $(handoff_build)/spef/$(TOP)_%.spef handoff/t
 	    SDC_FILE=$(handoff_timing_sdc)/$(TOP)_func.sdc CORNER=$* LIB_FILE=$(abspath $@) \
 	    $(handoff_openroad) handoff/timing_model.tcl > $(handoff_logs)/timing_model_$*.log 2>&1 \
 	    || { tail -5 $(handoff_logs)/timing_model_$*.log; exit 1; }
+
+# The views carry neither the derates nor the clock uncertainty, so the block
+# is timed without them.
+$(handoff_timing_sdc)/$(TOP)_func_bare.sdc: $(handoff_timing_sdc)/$(TOP)_func.sdc
+	awk '/^(set_timing_derate|set_clock_uncertainty) / { skip = 1 } !skip { print } skip && !/\\$$/ { skip = 0 }' $< > $@.tmp
+	! grep -nE 'set_timing_derate|set_clock_uncertainty' $@.tmp
+	mv $@.tmp $@
+
+# PORT FIGURES AT EACH LOAD
+# The block's own figures at every port, with every output at one load per
+# session. The constraints' 15 fF is among the loads, so the views are exact
+# there. Setup and hold are the worst over the loads, because the output
+# loads also slow some input paths, and they hold for any load up to the last.
+handoff_view_loads := 0 0.005 0.015 0.03 0.05 0.1 0.15
+
+# Between two loads a timer interpolates the tables, which read up to
+# 4.5 ps under the block's late outputs at ss. The late outputs are
+# therefore written 10 ps late and the early ones 10 ps early, and the
+# views are also compared at the middle of every interval.
+handoff_view_guard    := 0.010
+handoff_between_loads := 0.0025 0.01 0.0225 0.04 0.075 0.125
+handoff_figures    := $(handoff_build)/figures
+handoff_at_load     = $(lastword $(subst _, ,$(1)))
+handoff_load_corner = $(patsubst %_$(call handoff_at_load,$(1)),%,$(1))
+
+$(handoff_figures)/%.log: handoff/timing_check.tcl $(handoff_build)/$(TOP).v \
+		$(handoff_corners:%=$(handoff_build)/spef/$(TOP)_%.spef) \
+		$(handoff_timing_sdc)/$(TOP)_func_bare.sdc | $(SRAM_LIBS)
+	mkdir -p $(@D)
+	$(call handoff_check,$(handoff_timing_sdc)/$(TOP)_func_bare.sdc,$(handoff_build)/$(TOP).v,$(call handoff_load_corner,$*),view,$@.tmp,PORT_FIGURES=1 OUTPUT_LOAD=$(call handoff_at_load,$*)) \
+	    || { grep -E '^check:|^Error|^Warning' $@.tmp; exit 1; }
+	mv $@.tmp $@
+
+# VIEWS
+# The late view is read for max paths and the early view for min paths. Both
+# are the writer's model with every port arc replaced by the block's figures.
+define handoff_views_rule
+$(handoff_build)/lib/$(TOP)_$(1).lib $(handoff_build)/lib/$(TOP)_$(1)_early.lib &: $(handoff_writer)/$(TOP)_$(1).lib \
+		$(handoff_view_loads:%=$(handoff_figures)/$(1)_%.log) handoff/timing_views.py
+	mkdir -p $(handoff_build)/lib
+	$(PYTHON) -B handoff/timing_views.py --model $(handoff_writer)/$(TOP)_$(1).lib \
+	    --figures $(foreach load,$(handoff_view_loads),$(load)=$(handoff_figures)/$(1)_$(load).log) \
+	    --late $(handoff_build)/lib/$(TOP)_$(1).lib.tmp --early $(handoff_build)/lib/$(TOP)_$(1)_early.lib.tmp \
+	    --guard $(handoff_view_guard)
+	mv $(handoff_build)/lib/$(TOP)_$(1)_early.lib.tmp $(handoff_build)/lib/$(TOP)_$(1)_early.lib
+	mv $(handoff_build)/lib/$(TOP)_$(1).lib.tmp $(handoff_build)/lib/$(TOP)_$(1).lib
+endef
+$(foreach corner,$(handoff_corners),$(eval $(call handoff_views_rule,$(corner))))
 
 # CONSTRAINTS
 # Each mode file is run in a session with the final layout and the
@@ -112,7 +165,7 @@ $(handoff_build)/sdc/$(TOP)_%.sdc: constraints/$(TOP)_%.sdc constraints/$(TOP).s
 # Liberty in a fresh timer session, one corner each. It fails on an error,
 # an unconstrained endpoint or a query that matches nothing, and gives the
 # worst slack beside the sign-off figure of this layout (ns, setup then
-# hold, from the third whole sign-off).
+# hold, from the sign-off of c2d-eco1, equal to 1.0's).
 handoff_checks := $(handoff_build)/checks
 handoff_mode    = $(firstword $(subst _, ,$(1)))
 handoff_corner  = $(patsubst $(call handoff_mode,$(1))_%,%,$(1))
@@ -144,45 +197,77 @@ $(handoff_checks)/%.log: handoff/timing_check.tcl $(handoff_build)/$(TOP).v $(ha
 $(handoff_build)/timing.txt: $(handoff_check_logs)
 	grep -h '^check: ' $^ > $@
 
-# MODEL AGAINST THE BLOCK
-# The block is timed at each corner with the constraints that the model was
-# written from, at a few ports, and each figure is set beside the model's arc
-# at the constraints' output load.
-handoff_model_ports := depth_in_data[0] color_in_sof out_ready ahb_hwdata[0] out_valid depth_in_ready ahb_hrdata[0]
-handoff_load        := 0.015
-
-# The model was seen to leave out the derates and the clock uncertainty, so
-# the block is timed once more without them.
-$(handoff_timing_sdc)/$(TOP)_func_bare.sdc: $(handoff_timing_sdc)/$(TOP)_func.sdc
-	awk '/^(set_timing_derate|set_clock_uncertainty) / { skip = 1 } !skip { print } skip && !/\\$$/ { skip = 0 }' $< > $@.tmp
-	! grep -nE 'set_timing_derate|set_clock_uncertainty' $@.tmp
-	mv $@.tmp $@
-
-$(handoff_checks)/model_%.log: handoff/timing_check.tcl $(handoff_build)/$(TOP).v $(handoff_build)/spef/$(TOP)_%.spef \
-		$(handoff_timing_sdc)/$(TOP)_func.sdc | $(SRAM_LIBS)
-	mkdir -p $(@D)
-	$(call handoff_check,$(handoff_timing_sdc)/$(TOP)_func.sdc,$(handoff_build)/$(TOP).v,$*,model,$@.tmp,PORTS="$(handoff_model_ports)") \
-	    || { grep -E '^check:|^Error|^Warning' $@.tmp; exit 1; }
-	mv $@.tmp $@
+# VIEWS AGAINST THE BLOCK
+# Both views are read as the chip reads them, by a timer with one instance of
+# the model, and every arc is set beside the block's own figure at the
+# constraints' load. An arc that is optimistic, missing or unread fails.
+handoff_load := 0.015
 
 $(handoff_checks)/bare_%.log: handoff/timing_check.tcl $(handoff_build)/$(TOP).v $(handoff_build)/spef/$(TOP)_%.spef \
 		$(handoff_timing_sdc)/$(TOP)_func_bare.sdc | $(SRAM_LIBS)
 	mkdir -p $(@D)
-	$(call handoff_check,$(handoff_timing_sdc)/$(TOP)_func_bare.sdc,$(handoff_build)/$(TOP).v,$*,bare,$@.tmp,PORTS="$(handoff_model_ports)") \
+	$(call handoff_check,$(handoff_timing_sdc)/$(TOP)_func_bare.sdc,$(handoff_build)/$(TOP).v,$*,bare,$@.tmp,PORT_FIGURES=1) \
 	    || { grep -E '^check:|^Error|^Warning' $@.tmp; exit 1; }
 	mv $@.tmp $@
 
-.SECONDARY: $(handoff_corners:%=$(handoff_checks)/model_%.log) $(handoff_corners:%=$(handoff_checks)/bare_%.log)
+# $(call handoff_read,LATE,EARLY,CORNER,WRAPPER,LOG)
+define handoff_read
+LATE_LIB=$(1) EARLY_LIB=$(2) SDC_FILE=$(handoff_timing_sdc)/$(TOP)_func_bare.sdc LOAD=$(handoff_load) \
+    WRAPPER=$(abspath $(4)) CORNER=$(3) $(handoff_sta) handoff/model_read.tcl > $(5) 2>&1
+endef
 
-$(handoff_build)/model_ports_%.txt: $(handoff_build)/lib/$(TOP)_%.lib $(handoff_checks)/model_%.log \
-		$(handoff_checks)/bare_%.log handoff/model_ports.py
-	$(PYTHON) -B handoff/model_ports.py --lib $< --block $(handoff_checks)/model_$*.log \
-	    --bare $(handoff_checks)/bare_$*.log --load $(handoff_load) > $@.tmp || { cat $@.tmp; exit 1; }
+$(handoff_checks)/read_%.log: handoff/model_read.tcl $(handoff_build)/lib/$(TOP)_%.lib $(handoff_build)/lib/$(TOP)_%_early.lib \
+		$(handoff_timing_sdc)/$(TOP)_func_bare.sdc
+	mkdir -p $(@D)
+	$(call handoff_read,$(handoff_build)/lib/$(TOP)_$*.lib,$(handoff_build)/lib/$(TOP)_$*_early.lib,$*,$(@:.log=.v),$@.tmp) \
+	    || { grep -E '^model:|^Error|^Warning' $@.tmp; exit 1; }
+	! grep -E '^(Error|Warning)' $@.tmp
 	mv $@.tmp $@
+
+.SECONDARY: $(handoff_corners:%=$(handoff_checks)/bare_%.log) $(handoff_corners:%=$(handoff_checks)/read_%.log) \
+	$(foreach corner,$(handoff_corners),$(handoff_view_loads:%=$(handoff_figures)/$(corner)_%.log)) \
+	$(handoff_corners:%=$(handoff_writer)/$(TOP)_%.lib)
+
+$(handoff_build)/model_ports_%.txt: $(handoff_checks)/bare_%.log $(handoff_checks)/read_%.log handoff/model_ports.py
+	$(PYTHON) -B handoff/model_ports.py --block $(handoff_checks)/bare_$*.log --model $(handoff_checks)/read_$*.log \
+	    --late $(handoff_build)/lib/$(TOP)_$*.lib --early $(handoff_build)/lib/$(TOP)_$*_early.lib > $@.tmp \
+	    || { grep -A8 '^Worst margin' $@.tmp; grep '^model:' $@.tmp | head -20; exit 1; }
+	mv $@.tmp $@
+
+# BETWEEN THE LOADS
+# The same comparison at the middle of every interval of the tables, where
+# the block's figures come from a session at that load.
+handoff_between := $(handoff_checks)/between
+handoff_between_results := $(foreach corner,$(handoff_corners),$(handoff_between_loads:%=$(handoff_between)/ports_$(corner)_%.txt))
+
+$(handoff_between)/read_%.log: handoff/model_read.tcl $(handoff_timing_sdc)/$(TOP)_func_bare.sdc \
+		$(foreach corner,$(handoff_corners),$(handoff_build)/lib/$(TOP)_$(corner).lib $(handoff_build)/lib/$(TOP)_$(corner)_early.lib)
+	mkdir -p $(@D)
+	LATE_LIB=$(handoff_build)/lib/$(TOP)_$(call handoff_load_corner,$*).lib \
+	EARLY_LIB=$(handoff_build)/lib/$(TOP)_$(call handoff_load_corner,$*)_early.lib \
+	SDC_FILE=$(handoff_timing_sdc)/$(TOP)_func_bare.sdc LOAD=$(call handoff_at_load,$*) \
+	WRAPPER=$(abspath $(@:.log=.v)) CORNER=$(call handoff_load_corner,$*) $(handoff_sta) handoff/model_read.tcl > $@.tmp 2>&1 \
+	    || { grep -E '^model:|^Error|^Warning' $@.tmp; exit 1; }
+	! grep -E '^(Error|Warning)' $@.tmp
+	mv $@.tmp $@
+
+$(handoff_between)/ports_%.txt: $(handoff_figures)/%.log $(handoff_between)/read_%.log handoff/model_ports.py
+	$(PYTHON) -B handoff/model_ports.py --block $< --model $(handoff_between)/read_$*.log \
+	    --late $(handoff_build)/lib/$(TOP)_$(call handoff_load_corner,$*).lib \
+	    --early $(handoff_build)/lib/$(TOP)_$(call handoff_load_corner,$*)_early.lib > $@.tmp \
+	    || { grep -A8 '^Worst margin' $@.tmp; grep '^model:' $@.tmp | head -20; exit 1; }
+	mv $@.tmp $@
+
+.SECONDARY: $(foreach corner,$(handoff_corners),$(handoff_between_loads:%=$(handoff_figures)/$(corner)_%.log) \
+	$(handoff_between_loads:%=$(handoff_between)/read_$(corner)_%.log))
+
+$(handoff_build)/model_between.txt: $(handoff_between_results)
+	for result in $^; do echo "$$(basename $$result .txt): $$(grep '^model:' $$result)"; done > $@
+	cat $@
 
 $(handoff_build)/model_ports.txt: $(handoff_corners:%=$(handoff_build)/model_ports_%.txt)
 	for corner in $(handoff_corners); do echo "$$corner"; cat $(handoff_build)/model_ports_$$corner.txt; done > $@
-	cat $@
+	for corner in $(handoff_corners); do echo "$$corner"; sed -n '/^Worst margin/,$$p' $(handoff_build)/model_ports_$$corner.txt; done
 
 # ABSTRACT CHECK ON A FAULT
 # A copy of the abstract gets one met4 obstruction across the block at half
@@ -203,6 +288,7 @@ handoff-self-test: $(handoff_build)/$(TOP).lef $(handoff_build)/sdc/$(TOP)_func.
 	    grep -E '^abstract:' $(handoff_faults)/crossed.log | head -3; echo "abstract_tracks.py failed on its fault"; \
 	fi
 	$(MAKE) --no-print-directory handoff-sdc-self-test
+	$(MAKE) --no-print-directory handoff-model-self-test
 
 # CONSTRAINT CHECK ON A FAULT
 # One copy of the functional constraints loses both output delays of
@@ -227,6 +313,44 @@ handoff-sdc-self-test: $(handoff_build)/sdc/$(TOP)_func.sdc $(handoff_build)/$(T
 	    grep -E '^Warning.*not found' $(handoff_faults)/unmatched.log | head -5; echo "timing_check.tcl failed on its fault"; \
 	fi
 
+# VIEW CHECK ON A FAULT
+# One copy of the slow late view has the rising clock-to-output of
+# ahb_hrdata[0] made 50 ps earlier. One copy of the slow early view has lost
+# the hold arc of out_ready. The comparison must fail on each.
+handoff_fault_corner := ss_100C_1v60
+handoff_fault_views  := $(handoff_build)/lib/$(TOP)_$(handoff_fault_corner).lib \
+	$(handoff_build)/lib/$(TOP)_$(handoff_fault_corner)_early.lib
+
+.PHONY: handoff-model-self-test
+handoff-model-self-test: $(handoff_fault_views) $(handoff_checks)/bare_$(handoff_fault_corner).log \
+		$(handoff_timing_sdc)/$(TOP)_func_bare.sdc
+	mkdir -p $(handoff_faults)
+	awk '/pin\("ahb_hrdata\[0\]"\)/ { pin = 1 } pin && /cell_rise/ { table = 1 } \
+	     table && /values\(/ { match($$0, /"[^"]*"/); count = split(substr($$0, RSTART + 1, RLENGTH - 2), values, ", "); \
+	         line = ""; for (i = 1; i <= count; i++) line = line (i > 1 ? ", " : "") sprintf("%.5f", values[i] - 0.05); \
+	         $$0 = substr($$0, 1, RSTART) line substr($$0, RSTART + RLENGTH - 1); pin = 0; table = 0; changed++ } \
+	     { print } END { exit changed != 1 }' $(word 1,$(handoff_fault_views)) > $(handoff_faults)/$(TOP)_fast_output.lib
+	! cmp -s $(word 1,$(handoff_fault_views)) $(handoff_faults)/$(TOP)_fast_output.lib
+	$(call handoff_read,$(handoff_faults)/$(TOP)_fast_output.lib,$(word 2,$(handoff_fault_views)),$(handoff_fault_corner),$(handoff_faults)/fast_output.v,$(handoff_faults)/fast_output_read.log)
+	if $(PYTHON) -B handoff/model_ports.py --block $(handoff_checks)/bare_$(handoff_fault_corner).log \
+	        --model $(handoff_faults)/fast_output_read.log --late $(handoff_faults)/$(TOP)_fast_output.lib \
+	        --early $(word 2,$(handoff_fault_views)) > $(handoff_faults)/fast_output.txt; then \
+	    echo "model_ports.py passed a late view with an optimistic arc"; exit 1; \
+	else \
+	    grep '^model: FAIL' $(handoff_faults)/fast_output.txt; echo "model_ports.py failed on its fault"; \
+	fi
+	awk '/pin\("out_ready"\)/ { pin = 1 } pin && /^      timing\(\)/ { group = ""; keep = 1 } \
+	     pin && keep { group = group $$0 "\n"; if ($$0 ~ /^      \}/) { keep = 0; if (group ~ /hold_rising/) { pin = 0; dropped++ } else printf "%s", group }; next } \
+	     { print } END { exit dropped != 1 }' $(word 2,$(handoff_fault_views)) > $(handoff_faults)/$(TOP)_no_hold_early.lib
+	$(call handoff_read,$(word 1,$(handoff_fault_views)),$(handoff_faults)/$(TOP)_no_hold_early.lib,$(handoff_fault_corner),$(handoff_faults)/no_hold.v,$(handoff_faults)/no_hold_read.log)
+	if $(PYTHON) -B handoff/model_ports.py --block $(handoff_checks)/bare_$(handoff_fault_corner).log \
+	        --model $(handoff_faults)/no_hold_read.log --late $(word 1,$(handoff_fault_views)) \
+	        --early $(handoff_faults)/$(TOP)_no_hold_early.lib > $(handoff_faults)/no_hold.txt; then \
+	    echo "model_ports.py passed an early view without a hold arc"; exit 1; \
+	else \
+	    grep '^model: FAIL' $(handoff_faults)/no_hold.txt; echo "model_ports.py failed on its fault"; \
+	fi
+
 # SIGN-OFF FROM A CLEAN BUILD
 # The files that each sign-off configuration reads are built first, through
 # the flow's own targets, so a configuration added for an ECO is built and
@@ -244,4 +368,5 @@ signoff-all:
 	    signoff run $$config -j $(THREADS) --out $(BUILD)/signoff-all/$$(basename $$config .toml) || status=1; \
 	done; \
 	$(MAKE) --no-print-directory checks || status=1; \
+	$(MAKE) --no-print-directory eco1-checks || status=1; \
 	exit $$status

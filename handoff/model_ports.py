@@ -1,10 +1,18 @@
 #!/usr/bin/env python3
-"""Compare the timing model's port arcs with the block's own timing at the same corner."""
+"""Compare every port arc of the timing views with the block's own timing at one corner."""
 
 import argparse
-import bisect
 import re
 import sys
+
+KINDS = ("setup", "hold", "late_output", "early_output")
+CHECK_TYPES = {"setup_rising": "setup", "hold_rising": "hold"}
+CHECK_TABLES = {"rise_constraint": "rise", "fall_constraint": "fall"}
+DELAY_TABLES = {"cell_rise": "rise", "cell_fall": "fall"}
+INSERTION_TYPES = ("min_clock_tree_path", "max_clock_tree_path")
+
+# Figures are printed to 0.01 ps, so two equal figures can differ by that much.
+RESOLUTION = 0.00001
 
 
 def groups(text, name):
@@ -18,87 +26,157 @@ def groups(text, name):
         yield found.group(1).strip('"'), text[found.end():position - 1]
 
 
-def read_pins(path):
-    """{pin: [{timing_type, related_pin, table name: (index, values)}]} from a Liberty model."""
-    pins = {}
-    for pin, body in groups(open(path).read(), "pin"):
-        arcs = []
-        for _, group in groups(body, "timing"):
-            arc = {}
-            for key in ("timing_type", "related_pin"):
-                value = re.search(rf'\b{key}\s*:\s*"?(\w+)"?\s*;', group)
-                arc[key] = value.group(1) if value else None
-            for table in ("cell_rise", "cell_fall", "rise_constraint", "fall_constraint"):
-                for _, content in groups(group, table):
-                    index = re.search(r'index_1\("([^"]+)"\)', content)
-                    values = re.search(r'values\("([^"]+)"\)', content)
-                    arc[table] = ([float(v) for v in index.group(1).split(",")] if index else None,
-                                  [float(v) for v in values.group(1).split(",")])
-            arcs.append(arc)
-        pins[pin] = arcs
-    return pins
+def attribute(body, key):
+    value = re.search(rf'^\s*{key}\s*:\s*"?([^";]+)"?\s*;', body, re.M)
+    return value.group(1).strip() if value else None
 
 
-def lookup(table, load):
-    index, values = table
-    if index is None:
-        return values[0]
-    position = min(max(bisect.bisect_left(index, load), 1), len(index) - 1)
-    low, high = index[position - 1], index[position]
-    fraction = (load - low) / (high - low)
-    return values[position - 1] + fraction * (values[position] - values[position - 1])
+def read_view(path, output_kind, problems):
+    """Arcs {(port, kind, related pin, rf): table text}, check arcs apart, and pin capacitances."""
+    text = open(path).read()
+    arcs = {}
+    capacitance = {}
+    insertion = 0
+    for pin, body in groups(text, "pin"):
+        capacitance[pin] = attribute(body, "capacitance")
+        for _, timing in groups(body, "timing"):
+            timing_type = attribute(timing, "timing_type")
+            related = attribute(timing, "related_pin")
+            if timing_type in INSERTION_TYPES:
+                insertion += 1
+                continue
+            if timing_type in CHECK_TYPES:
+                kind, tables = CHECK_TYPES[timing_type], CHECK_TABLES
+            elif timing_type == "rising_edge":
+                kind, tables = output_kind, DELAY_TABLES
+            else:
+                problems.append(f"{path}: {pin} has a {timing_type} arc, which is not compared")
+                continue
+            for table, rf in tables.items():
+                for _, content in groups(timing, table):
+                    if kind in CHECK_TYPES.values() and "index_1" in content:
+                        problems.append(f"{path}: {pin} {kind} {rf} depends on a transition, which is not compared")
+                    arcs[(pin, kind, related, rf)] = " ".join(content.split())
+    return arcs, capacitance, insertion
 
 
-KINDS = {"setup": ("setup_rising", ["rise_constraint", "fall_constraint"], max),
-         "hold": ("hold_rising", ["rise_constraint", "fall_constraint"], max),
-         "clock_to_output_max": ("rising_edge", ["cell_rise", "cell_fall"], max),
-         "clock_to_output_min": ("rising_edge", ["cell_rise", "cell_fall"], min)}
-
-
-def read_figures(path):
-    """{(port, figure, clock): ns} from the 'port:' lines of a block timing log."""
+def read_figures(path, prefix, problems):
+    """Figures {(port, kind, clock, rf): ns}, ports without figures, and clock sources."""
     figures = {}
-    for line in open(path):
+    bare_ports = {}
+    clocks = {}
+    counted = None
+    for number, line in enumerate(open(path), 1):
         fields = line.split()
-        if len(fields) == 5 and fields[0] == "port:" and fields[2] in KINDS:
-            figures[tuple(fields[1:4])] = float(fields[4])
-    return figures
+        if line.startswith("clock: ") and len(fields) >= 3:
+            for source in fields[2:]:
+                clocks[source] = fields[1]
+        elif line.startswith(f"{prefix}: ") and len(fields) == 6 and fields[2] in KINDS \
+                and fields[4] in ("rise", "fall"):
+            try:
+                figures[tuple(fields[1:5])] = float(fields[5])
+            except ValueError:
+                problems.append(f"{path}:{number}: unreadable figure: {line.strip()}")
+        elif line.startswith(f"{prefix}: ") and len(fields) == 3 and fields[2] in ("none", "clock"):
+            bare_ports[fields[1]] = fields[2]
+        elif re.match(rf"^(check|model): .*: (\d+) port figures at (\d+) ports$", line.strip()):
+            counted = int(re.search(r"(\d+) port figures", line).group(1))
+        elif line.startswith(f"{prefix}: "):
+            problems.append(f"{path}:{number}: unparsed line: {line.strip()}")
+    if counted is None:
+        problems.append(f"{path}: no count of port figures, so the run did not finish")
+    elif counted != len(figures):
+        problems.append(f"{path}: {counted} port figures announced, {len(figures)} read")
+    return figures, bare_ports, clocks
 
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--lib", required=True)
-    parser.add_argument("--block", required=True, help="block timing log with the model's constraints")
-    parser.add_argument("--bare", required=True, help="the same without derates and clock uncertainty")
-    parser.add_argument("--load", type=float, required=True, help="output load in pF, as the constraints set it")
+    parser.add_argument("--block", required=True, help="block timing log with PORT_FIGURES")
+    parser.add_argument("--model", required=True, help="log of model_read.tcl on both views")
+    parser.add_argument("--late", required=True, help="late view, read for max paths")
+    parser.add_argument("--early", required=True, help="early view, read for min paths")
     arguments = parser.parse_args()
 
-    pins = read_pins(arguments.lib)
-    block = read_figures(arguments.block)
-    bare = read_figures(arguments.bare)
-    if not block or set(block) != set(bare):
-        print("model: FAIL the block logs have no port figures, or not the same ones")
-        return 1
+    problems = []
+    block, block_bare, clocks = read_figures(arguments.block, "port", problems)
+    model, model_bare, _ = read_figures(arguments.model, "model", problems)
+    late_arcs, late_caps, insertion = read_view(arguments.late, "late_output", problems)
+    early_arcs, early_caps, _ = read_view(arguments.early, "early_output", problems)
+    if not clocks:
+        problems.append(f"{arguments.block}: no clock lines")
 
-    failures = 0
-    print(f"{'port':<18} {'figure':<20} {'clock':<5} {'block':>7} {'bare':>7} {'model':>7} "
-          f"{'model-block':>12} {'model-bare':>11}")
-    for key in block:
-        port, figure, clock = key
-        timing_type, tables, pick = KINDS[figure]
-        arcs = [arc for arc in pins.get(port, [])
-                if arc.get("timing_type") == timing_type and arc.get("related_pin") == clock]
-        tables = [table for table in tables if len(arcs) == 1 and table in arcs[0]]
-        if not tables:
-            print(f"{port:<18} {figure:<20} {clock:<5} {block[key]:7.3f} {bare[key]:7.3f} {'none':>7}")
-            failures += 1
+    # The early view is a copy of the late one but for its output arcs.
+    late_checks = {key: table for key, table in late_arcs.items() if key[1] in CHECK_TYPES.values()}
+    early_checks = {key: table for key, table in early_arcs.items() if key[1] in CHECK_TYPES.values()}
+    if late_checks != early_checks:
+        for key in sorted(set(late_checks) ^ set(early_checks)):
+            problems.append(f"{' '.join(key)}: in one view only")
+        for key in sorted(set(late_checks) & set(early_checks)):
+            if late_checks[key] != early_checks[key]:
+                problems.append(f"{' '.join(key)}: the views differ")
+    if late_caps != early_caps:
+        problems.append("the views give their pins different capacitances")
+
+    views = {}
+    for (pin, kind, related, rf), table in list(late_arcs.items()) + list(early_arcs.items()):
+        if related not in clocks:
+            problems.append(f"{pin} {kind}: related pin {related} is no clock source")
             continue
-        model = pick(lookup(arcs[0][table], arguments.load) for table in tables)
-        print(f"{port:<18} {figure:<20} {clock:<5} {block[key]:7.3f} {bare[key]:7.3f} {model:7.3f} "
-              f"{model - block[key]:+12.3f} {model - bare[key]:+11.3f}")
-    if failures:
-        print(f"model: FAIL {failures} figures have no arc in {arguments.lib}")
-    return 1 if failures else 0
+        views[(pin, kind, clocks[related], rf)] = table
+
+    rows = []
+    failures = []
+    for key in sorted(set(block) | set(model) | set(views)):
+        port, kind, clock, rf = key
+        missing = [name for name, source in (("block figure", block), ("model figure", model), ("arc", views))
+                   if key not in source]
+        if missing:
+            failures.append(f"{port} {kind} {clock} {rf}: no {', no '.join(missing)}")
+            continue
+        margin = block[key] - model[key] if kind == "early_output" else model[key] - block[key]
+        flag = "optimistic" if margin < -RESOLUTION - 1e-9 else ""
+        rows.append((port, kind, clock, rf, block[key], model[key], margin, flag))
+        if flag:
+            failures.append(f"{port} {kind} {clock} {rf}: model {model[key]:.5f} ns, "
+                            f"block {block[key]:.5f} ns, optimistic by {-margin:.5f} ns")
+
+    # The model also holds the supply pins, which the netlist leaves out.
+    ports = set(block_bare) | set(model_bare) | {key[0] for key in list(block) + list(model)}
+    supplies = sorted(port for port in ports if port not in block_bare and model_bare.get(port) == "none"
+                      and not any(key[0] == port for key in list(block) + list(views)))
+    for port in sorted(ports):
+        if port not in block_bare and port not in supplies and not any(key[0] == port for key in block):
+            failures.append(f"{port}: not in the block's timing")
+        if port not in model_bare and not any(key[0] == port for key in model):
+            failures.append(f"{port}: not in the model")
+    without = sorted(port for port in ports if port not in supplies
+                     and not any(key[0] == port for key in block))
+
+    print(f"{'port':<18} {'figure':<13} {'clock':<5} {'edge':<4} {'block':>9} {'model':>9} {'margin':>9}")
+    for port, kind, clock, rf, figure, value, margin, flag in rows:
+        print(f"{port:<18} {kind:<13} {clock:<5} {rf:<4} {figure:9.5f} {value:9.5f} {margin:+9.5f} {flag}".rstrip())
+    print()
+    print("Worst margin per figure (ns, model less block, early output block less model):")
+    for kind in KINDS:
+        kind_rows = [row for row in rows if row[1] == kind]
+        if not kind_rows:
+            failures.append(f"no {kind} figure at all")
+            continue
+        worst = min(kind_rows, key=lambda row: row[6])
+        largest = max(kind_rows, key=lambda row: row[6])
+        print(f"  {kind:<13} {worst[6]:+9.5f}  {worst[0]} {worst[2]} {worst[3]}, {len(kind_rows)} arcs, "
+              f"largest {largest[6]:+.5f} at {largest[0]} {largest[3]}")
+    print(f"Ports without arcs or figures: {' '.join(without)}")
+    print(f"Model pins that the netlist lacks, without arcs: {' '.join(supplies)}")
+    print(f"Clock insertion arcs not compared: {insertion}")
+
+    for line in problems + failures:
+        print(f"model: FAIL {line}")
+    verdict = "FAIL" if problems or failures else "PASS"
+    print(f"model: {verdict} {len(rows)} arcs at {len(ports)} ports, "
+          f"{sum(1 for row in rows if row[7])} optimistic, {len(problems) + len(failures)} faults")
+    return 1 if problems or failures else 0
 
 
 if __name__ == "__main__":

@@ -50,6 +50,13 @@ if {[catch {read_sdc $::env(SDC_FILE)} message]} {
 }
 puts "check: constraints read"
 
+# The load is set before anything is timed. Once the parasitics of a net are
+# reduced, the timer keeps them through a later set_load on its port.
+if {[info exists ::env(OUTPUT_LOAD)]} {
+  set_load $::env(OUTPUT_LOAD) [all_outputs]
+  puts "check: $label: output load $::env(OUTPUT_LOAD) pF"
+}
+
 sta::with_output_to_variable report {
   check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
 }
@@ -91,32 +98,99 @@ foreach {check side reference} [list setup max $signoff_setup hold min $signoff_
   puts "$line ($start to $end)"
 }
 
-# PORT ARCS
-# Each figure counts from the clock edge at the clk or hclk port, at the
-# port conditions of the constraints, for comparison with the timing model.
-if {[info exists ::env(PORTS)]} {
-  foreach port $::env(PORTS) {
+# PORT FIGURES
+# Every port as the timing model gives it, from an ideal edge at the clock
+# port. Setup is the data delay from the port to the capture pin less that
+# pin's clock arrival, plus the setup or recovery time. Hold is the clock
+# arrival less the data delay, plus the hold or removal time. The late and
+# early output figures are the arrivals at the port at the output load.
+if {[info exists ::env(PORT_FIGURES)]} {
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    set sources {}
+    foreach source [get_property $clock sources] {
+      lappend sources [get_full_name $source]
+    }
+    puts "clock: [get_name $clock] [join $sources]"
+    lappend clock_ports {*}$sources
+  }
+
+  # An input that the constraints bound by set_max_delay alone gets an input
+  # delay here, because the model writer times every input from an edge.
+  foreach name $missing {
+    set_input_delay 0 -clock [lindex [all_clocks] 0] [get_ports [string trim $name]]
+  }
+
+  set ports {}
+  foreach object [get_ports *] {
+    lappend ports [get_full_name $object]
+  }
+  set figures 0
+  foreach port [lsort -dictionary $ports] {
     set object [get_ports $port]
+    set found 0
+    if {$port in $clock_ports} {
+      puts "port: $port clock"
+      continue
+    }
+
     if {[get_property $object direction] eq "input"} {
-      foreach {check side} {setup max hold min} {
-        set path [lindex [find_timing_paths -from $object -path_delay $side -sort_by_slack] 0]
-        set points [get_property $path points]
-        set at_port [sta::time_ui_sta [get_property [lindex $points 0] arrival]]
-        set inside [expr {[$path data_arrival_time] - $at_port}]
-        set latest [expr {[$path data_required_time] - $inside}]
-        set edge [expr {$side eq "max" ? [[$path target_clk] period] : 0.0}]
-        set figure [expr {$side eq "max" ? $edge - $latest : $latest - $edge}]
-        puts [format "port: %s %s %s %.4f" $port $check [get_name [$path target_clk]] [sta::time_sta_ui $figure]]
-        puts [format "arrival: %s %s %.4f" $port $side [sta::time_sta_ui $at_port]]
+      foreach rf {rise fall} {
+        foreach {check side} {setup max hold min} {
+          set worst [dict create]
+          foreach path [find_timing_paths -${rf}_from $object -path_delay $side \
+                          -group_path_count 1000000 -endpoint_path_count 1] {
+            set clock [$path target_clk]
+            if {[$path is_output_delay]} {
+              puts "check: FAIL $label: $port reaches [get_full_name [get_property $path endpoint]] through no register"
+              incr failures
+              continue
+            }
+            # Ends of set_max_delay without a capture register have no clock.
+            if {$clock eq "NULL"} {
+              continue
+            }
+            set points [get_property $path points]
+            set inside [expr {[$path data_arrival_time] - [sta::time_ui_sta [get_property [lindex $points 0] arrival]]}]
+            set figure [expr {$side eq "max" ? $inside - [$path target_clk_delay] + [$path margin]
+                                             : [$path target_clk_delay] - $inside + [$path margin]}]
+            set name [get_name $clock]
+            if {![dict exists $worst $name] || $figure > [dict get $worst $name]} {
+              dict set worst $name $figure
+            }
+          }
+          dict for {name figure} $worst {
+            puts [format "port: %s %s %s %s %.5f" $port $check $name $rf [sta::time_sta_ui $figure]]
+            incr figures
+            set found 1
+          }
+        }
       }
     } else {
-      foreach {check side} {clock_to_output_max max clock_to_output_min min} {
-        set path [lindex [find_timing_paths -to $object -path_delay $side -sort_by_slack] 0]
-        puts [format "port: %s %s %s %.4f" $port $check [get_name [get_property $path startpoint_clock]] \
-          [sta::time_sta_ui [$path data_arrival_time]]]
+      foreach clock [all_clocks] {
+        foreach rf {rise fall} {
+          foreach {kind side} {late_output max early_output min} {
+            set path [lindex [find_timing_paths -from $clock -${rf}_to $object -path_delay $side] 0]
+            if {$path ne ""} {
+              puts [format "port: %s %s %s %s %.5f" $port $kind [get_name $clock] $rf \
+                      [sta::time_sta_ui [$path data_arrival_time]]]
+              incr figures
+              set found 1
+            }
+          }
+        }
+      }
+      foreach side {max min} {
+        foreach rf {rise fall} {
+          puts [format "slew: %s %s %s %.5f" $port $side $rf [get_property $object slew_${side}_$rf]]
+        }
       }
     }
+    if {!$found} {
+      puts "port: $port none"
+    }
   }
+  puts "check: $label: $figures port figures at [llength $ports] ports"
 }
 
 if {$failures} {

@@ -25,4 +25,7 @@ read_spef $::env(SPEF_FILE)
 read_sdc $::env(SDC_FILE)
 
 # MODEL
+# Nothing is timed before the model is written. The writer sets the output
+# loads aside, but a timer that has already reduced a net's parasitics keeps
+# them, and the clock-to-output arcs then came out up to 0.2 ns high.
 write_timing_model -library_name c2d_$::env(CORNER) -cell_name c2d $::env(LIB_FILE)
