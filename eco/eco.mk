@@ -163,3 +163,16 @@ eco1-checks: $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.spef $(ECO_SRC)/r
 	    CLOCK_SPEF=$(ECO_RESULTS)/6_final.spef ROUTED_DEF=$(ECO_RESULTS)/6_final.def
 
 $(ECO_RESULTS)/6_final.spef: $(ECO_RESULTS)/6_final.odb ;
+
+# PICTURES
+# The whole block for the README, and the gate with its neighbours for the
+# ECO's record.
+.PHONY: eco1-picture
+eco1-picture: $(ECO_RESULTS)/6_final.def $(flow_settings)
+	$(call draw_layout,$<,runs/layout.png,5)
+	cd $(flow_build) && QT_QPA_PLATFORM=offscreen \
+	TECH_LEF=$$(sed -n 's/^TECH_LEF: //p' settings.txt) \
+	SC_LEF=$$(sed -n 's/^SC_LEF: //p' settings.txt) \
+	ADDITIONAL_LEFS="$$(sed -n 's/^ADDITIONAL_LEFS: //p' settings.txt)" \
+	DEF_FILE=$(abspath $<) PICTURE_FILE=$(CURDIR)/runs/eco1-gate.png PICTURE_RESOLUTION=0.04 \
+	PICTURE_MARGIN=12 GATE=$(ECO_GATES) openroad -exit -no_splash $(CURDIR)/eco/picture.tcl
