@@ -15,3 +15,19 @@ c2d,setup_slack_ns,0.870608
 c2d,synth_cells,23227
 c2d,timed_endpoints,32769
 c2d,wire_length_um,1.88528e+06
+c2d-eco1,bench_cycles,50935
+c2d-eco1,bench_latency_cycles,28
+c2d-eco1,bench_throughput_permille,999
+c2d-eco1,cell_area_um2,307594
+c2d-eco1,core_area_um2,6.49917e+06
+c2d-eco1,die_area_um2,6.55839e+06
+c2d-eco1,excepted_endpoints,3030
+c2d-eco1,exceptions,13
+c2d-eco1,hold_slack_ns,0.096666
+c2d-eco1,max_delays_ns,13.333
+c2d-eco1,period_ns,13.333
+c2d-eco1,power_mw,108.545
+c2d-eco1,setup_slack_ns,0.870569
+c2d-eco1,synth_cells,23648
+c2d-eco1,timed_endpoints,32769
+c2d-eco1,wire_length_um,1.88549e+06
