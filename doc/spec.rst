@@ -48,6 +48,11 @@ register file    ``c2d_regs``        AHB-Lite slave on ``hclk``, commit request
 commit crossing  ``c2d_cfg_sync``    commit handshake, load sequence, shadow set
 ================ =================== ==================================================
 
+In release 1.1 the bilinear unit's last stage also clears the color of an
+occluded pixel and sets its no_color flag. The change was made as an ECO on
+the frozen 1.0 design (``doc/eco1.rst``), so ``rtl/`` holds 1.0's RTL and
+``eco/rtl.patch`` the change.
+
 The SRAMs, the clock gate cell and the synchronizers sit behind wrappers of
 their own: ``c2d_sram_512x32``, ``c2d_sram_1024x8``, ``c2d_clock_gate``
 (``sky130_fd_sc_hd__sdlclkp``), ``c2d_sync`` (two flops) and

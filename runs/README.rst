@@ -50,4 +50,9 @@ The first synthesis record also gives the cell and flop count per unit,
 against the budget in ``doc/spec.rst``.
 
 The layout picture that the README shows is ``runs/layout.png``, taken from
-the latest routed run.
+the latest routed run, release 1.1's ECO. ``runs/eco1-gate.png`` shows the
+ECO's one gate with its wires.
+
+Release 1.1's rows take the ECO stage's own extraction for ``eco1`` and
+sign-off's for the others. Their overflow is left empty, because the ECO's
+incremental global route reports none for the block as a whole.
