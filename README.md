@@ -8,7 +8,7 @@ standard cells and ten SRAM macros, written in SystemVerilog and laid out
 with OpenROAD-flow-scripts and our own floorplan, power grid, clock and
 repair scripts.
 
-This is release 1.1 of the block, commit @REL11@. It is release 1.0's
+This is release 1.1 of the block. It is release 1.0's
 signed-off layout with one functional change made as an ECO, and with
 hand-off timing models that are never optimistic. What stays open, and
 what rests on estimates, is listed under Status.
@@ -42,7 +42,9 @@ the band (`runs/eco1-gate.png`).
 ## Targets and results
 
 Release 1.1 is signed off: the sign-off command gave SIGNOFF PASS for
-`c2d-eco1` (`runs/signoff-eco1.rst`), and @MAKESIGNOFF@
+`c2d-eco1` (`runs/signoff-eco1.rst`). `make signoff` from a clean
+checkout, which rebuilds and signs off both releases, and the release run
+of `c2d-eco1` have not been recorded yet.
 Release 1.0's figures stand beside, from its third whole sign-off of the
 layout of commit 53f3bf1 (`runs/signoff-third.rst`). Timing, power and IR
 drop through the SRAMs rest on their typical-only Liberty view, derated by
@@ -108,7 +110,8 @@ Closed:
 
 Open:
 
-- @RELEASE@
+- `make signoff` from a clean checkout and the release run of `c2d-eco1`
+  are not recorded yet.
 - The SRAM figures are estimates on their typical-only view.
 - The `rtl` check of sign-off proves 13,904 of 14,570 compare points and
   rests the other 666, partial sums of the distortion unit, on random
