@@ -122,6 +122,47 @@ The routed ECO netlist was proved equal to the patched RTL with
   padded cells with 0 short sides, reserved tracks clear
 * utilization 45.05% at the start, 46.01% final
 
+Testbench
+---------
+
+The testbench patch was written from the changed interface specification,
+apart from the RTL patch. The ``occlusion`` run now replays the occlusion
+store from each case's columns and disparities, judges an occluded pixel
+as its depth with zero color and both flags, and counts the cases where the
+two flags meet. It fails when any count is zero. From the sign-off bench of
+commit 076e084:
+
+=================================================================== =====
+Case                                                                Count
+=================================================================== =====
+occluded, both rows resident and more than three words from eviction 3238
+occluded, a needed row evicted                                      71
+first pixel of a row behind an earlier row's store                  15
+occluded by the pixel just before on its column                     85
+first pixel right after a nearer last pixel, back to back           3
+occluded after a lower occluded pixel on its column                 1053
+=================================================================== =====
+
+Every output of these pixels was compared in all 42 bits. The twelve runs
+took 14.8 s together. At commit b505260 each testbench was run once on the
+other release's RTL, and each failed in 10 of its 12 runs (``edges`` and
+``same_edge`` hold no occluded pixel). The 1.0 testbench on the patched RTL::
+
+    ERROR at 1038005.231 ns, cycle 77847: rows resident: frame 0 (occlusion) pixel 261 (row 0, column 261), accepted at cycle 77819, expected 020446e9ede (depth 2065 Y 27 Cb 167 Cr 183 occluded 1 no_color 0), got 02044000003 (depth 2065 Y 0 Cb 0 Cr 0 occluded 1 no_color 1)
+    BENCH FAIL 856 errors
+
+The patched testbench on 1.0's RTL::
+
+    ERROR at 1038005.231 ns, cycle 77847: occluded: frame 0 (occlusion) pixel 261 (row 0, column 261), accepted at cycle 77819, expected 02044000003 (depth 2065 Y 0 Cb 0 Cr 0 occluded 1 no_color 1), got 020446e9ede (depth 2065 Y 27 Cb 167 Cr 183 occluded 1 no_color 0)
+    BENCH FAIL 1064 errors
+
+With the row-boundary frame taken out of the bench, the run stops with
+``run did not reach its case: first pixels of a row right after a nearer
+last pixel on their column``. Coverage on the patched design is 98.8% of
+lines and 97.9% of branches, and 27 of 30 mutants over all modules and
+20 of 20 in control logic are caught. The three survivors are 1.0's, and no
+drawn mutant fell in the changed logic.
+
 What was not checked
 --------------------
 
