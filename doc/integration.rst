@@ -8,8 +8,11 @@ output, and is programmed over AHB-Lite. These notes say what the chip must
 provide and what it gets. Ports, registers and behaviour are specified in
 ``doc/interface.rst``, and the design in ``doc/spec.rst``.
 
-Measured figures come from the signed-off layout of commit 53f3bf1
-(``runs/signoff-third.rst``) unless a line names another run.
+This is release 1.1. Its layout is release 1.0's, the signed-off layout of
+commit 53f3bf1, with one gate added by an ECO (``doc/eco1.rst``), and its
+sign-off gave every timing, clock and power figure of 1.0 to the last digit
+(``runs/make-signoff-1.1.rst``). Measured figures come from 1.0's third
+whole sign-off (``runs/signoff-third.rst``) unless a line names another run.
 
 Clocks and resets
 -----------------

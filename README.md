@@ -42,9 +42,10 @@ the band (`runs/eco1-gate.png`).
 ## Targets and results
 
 Release 1.1 is signed off: the sign-off command gave SIGNOFF PASS for
-`c2d-eco1` (`runs/signoff-eco1.rst`). `make signoff` from a clean
-checkout, which rebuilds and signs off both releases, and the release run
-of `c2d-eco1` have not been recorded yet.
+`c2d-eco1` (`runs/signoff-eco1.rst`), and `make signoff` from a clean
+checkout of commit 4a400ed rebuilt both releases byte for byte and gave
+SIGNOFF PASS for `c2d-eco1` and for `c2d`, with the project's own checks
+passed on both layouts (`runs/make-signoff-1.1.rst`). @RELEASE_LINE@
 Release 1.0's figures stand beside, from its third whole sign-off of the
 layout of commit 53f3bf1 (`runs/signoff-third.rst`). Timing, power and IR
 drop through the SRAMs rest on their typical-only Liberty view, derated by
@@ -110,8 +111,7 @@ Closed:
 
 Open:
 
-- `make signoff` from a clean checkout and the release run of `c2d-eco1`
-  are not recorded yet.
+- @RELEASE_OPEN@
 - The SRAM figures are estimates on their typical-only view.
 - The `rtl` check of sign-off proves 13,904 of 14,570 compare points and
   rests the other 666, partial sums of the distortion unit, on random
