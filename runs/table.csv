@@ -24,3 +24,4 @@ release-1.0,3dc651f,3,signoff,0.871,0.0,0.097,2,0,307585
 eco1,147cd9f,3,eco,0.836,0.0,0.102,,0,307594
 signoff-eco1,b505260,3,signoff,0.871,0.0,0.097,,0,307594
 make-signoff-1.1,4a400ed,3,signoff,0.871,0.0,0.097,,0,307594
+release-1.1,4a400ed,3,signoff,0.871,0.0,0.097,,0,307594

@@ -8,10 +8,11 @@ standard cells and ten SRAM macros, written in SystemVerilog and laid out
 with OpenROAD-flow-scripts and our own floorplan, power grid, clock and
 repair scripts.
 
-This is release 1.1 of the block. It is release 1.0's
-signed-off layout with one functional change made as an ECO, and with
-hand-off timing models that are never optimistic. What stays open, and
-what rests on estimates, is listed under Status.
+This is release 1.1 of the block, the layout that `make eco1-gds` builds at
+commit 4a400ed and later. It is release 1.0's signed-off layout with one
+functional change made as an ECO, and with hand-off timing models that are
+never optimistic. What stays open, and what rests on estimates, is listed
+under Status.
 
 ![c2d layout](runs/layout.png)
 
@@ -45,8 +46,9 @@ Release 1.1 is signed off: the sign-off command gave SIGNOFF PASS for
 `c2d-eco1` (`runs/signoff-eco1.rst`), and `make signoff` from a clean
 checkout of commit 4a400ed rebuilt both releases byte for byte and gave
 SIGNOFF PASS for `c2d-eco1` and for `c2d`, with the project's own checks
-passed on both layouts (`runs/make-signoff-1.1.rst`). @RELEASE_LINE@
-Release 1.0's figures stand beside, from its third whole sign-off of the
+passed on both layouts (`runs/make-signoff-1.1.rst`). The sign-off
+command's release run of `c2d-eco1` passed on the same build
+(`runs/release-1.1.rst`). Release 1.0's figures stand beside, from its third whole sign-off of the
 layout of commit 53f3bf1 (`runs/signoff-third.rst`). Timing, power and IR
 drop through the SRAMs rest on their typical-only Liberty view, derated by
 10%, and are estimates.
@@ -77,7 +79,7 @@ drop through the SRAMs rest on their typical-only Liberty view, derated by
 | `make eco1-gds` | synthesizes the patched RTL, then makes release 1.1's change on 1.0's final routed database, runs the flow's ECO stage and final steps on it and streams the GDS (`runs/eco1.rst`) |
 | `make eco1-equivalence`, `make eco1-checks`, `make eco1-through`, `make eco1-picture` | proves the ECO's routed netlist equal to the patched RTL, runs the project's checks on the ECO, reports the paths through the new gate, draws the block and the gate |
 | `make handoff` | 709a736 |
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | `signoff-eco1` | b505260 |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, also with `--release` | SIGNOFF PASS | `signoff-eco1`, `make-signoff-1.1`, `release-1.1` | b505260, 4a400ed |
 
 The first plan budgeted about 38,000 cells. The first synthesis counted
 21,845 at two radial terms, so the block is built with three, the largest
@@ -111,7 +113,6 @@ Closed:
 
 Open:
 
-- @RELEASE_OPEN@
 - The SRAM figures are estimates on their typical-only view.
 - The `rtl` check of sign-off proves 13,904 of 14,570 compare points and
   rests the other 666, partial sums of the distortion unit, on random
