@@ -75,10 +75,7 @@ drop through the SRAMs rest on their typical-only Liberty view, derated by
 | Mutants caught, all modules and control | at least 85% and 70% | 90% and 100% | same | `signoff-eco1`, and with the row boundary case | b505260, 076e084 |
 | Routed netlist equal to the RTL | proved | proved, against the patched RTL | proved | `make eco1-equivalence`, sign-off `equiv` and `rtl` | 147cd9f, b505260 |
 | ECO: cells added, moved, resized; nets rerouted | 1, 0, 0; 3 (own goals) | 1, 0, 0; 3 | | `signoff-eco1`, frozen check | b505260 |
-| Hand-off views never optimistic | every arc, every corner | 803 arcs at 216 ports, 0 optimistic, at 15 fF and between the loads | 239 to 246 optimistic, no early arc | `make eco-sources` | applies the patches of `eco/` to copies of the RTL, model and testbench in `build/eco1/src`, and writes the patched model's cases there |
-| `make eco1-gds` | synthesizes the patched RTL, then makes release 1.1's change on 1.0's final routed database, runs the flow's ECO stage and final steps on it and streams the GDS (`runs/eco1.rst`) |
-| `make eco1-equivalence`, `make eco1-checks`, `make eco1-through`, `make eco1-picture` | proves the ECO's routed netlist equal to the patched RTL, runs the project's checks on the ECO, reports the paths through the new gate, draws the block and the gate |
-| `make handoff` | 709a736 |
+| Hand-off views never optimistic | every arc, every corner | 803 arcs at 216 ports, 0 optimistic, at 15 fF and between the loads | 239 to 246 optimistic, no early arc | `make handoff` | 709a736 |
 | Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, also with `--release` | SIGNOFF PASS | `signoff-eco1`, `make-signoff-1.1`, `release-1.1` | b505260, 4a400ed |
 
 The first plan budgeted about 38,000 cells. The first synthesis counted
@@ -139,6 +136,9 @@ Open:
 | `make` | synthesizes the block into `build/` |
 | `make gds` | runs the layout flow to the routed, repaired, filled and streamed block |
 | `make eco` | runs the flow through the ECO stage after routing, which repairs setup, hold, slew, capacitance and fanout on the block's extracted parasitics at every corner, routes the changes and times each mode before and after (`runs/eco-stage.rst`) |
+| `make eco-sources` | applies the patches of `eco/` to copies of the RTL, model and testbench in `build/eco1/src`, and writes the patched model's cases there |
+| `make eco1-gds` | synthesizes the patched RTL, then makes release 1.1's change on 1.0's final routed database, runs the flow's ECO stage and final steps on it and streams the GDS (`runs/eco1.rst`) |
+| `make eco1-equivalence`, `make eco1-checks`, `make eco1-through`, `make eco1-picture` | proves the ECO's routed netlist equal to the patched RTL, runs the project's checks on the ECO, reports the paths through the new gate, draws the block and the gate |
 | `make handoff` | builds release 1.1's hand-off views from the ECO's layout into `build/handoff` (GDS, abstract LEF, netlist, SPEF, a late and an early Liberty view per corner, one flat SDC per mode that stands alone), checks the abstract's reserved tracks and the netlist's scan chains, times each mode's SDC with the netlist and SPEF at every corner against the sign-off slack, and compares every arc of the Liberty views with the block's own timing (`runs/handoff-views.rst`, `runs/handoff-models.rst`) |
 | `make checks` | runs the project's own checks on 1.0's layout |
 | `make ci` | what CI runs (the README's test command): the sign-off command's lock, design, bench, coverage and mutant checks of 1.0, the ECO's patches applied with no fuzz and its lock, design and bench checks, synthesis, the flow through placement, equivalence of the placed netlist to the RTL, the early sign-off check and the floorplan check. The ECO's coverage and mutants run in its whole sign-off under `make signoff`, to keep CI near 20 minutes |
