@@ -84,6 +84,7 @@ early: $(SYNTH_NETLIST)
 -include checks/checks.mk
 include handoff/handoff.mk
 include eco/eco.mk
+include release/release.mk
 PLACED_DEF ?= build/flow/results/sky130hd/c2d/base/3_place.def
 PLACED_NETLIST ?= build/flow/results/sky130hd/c2d/base/3_place.v
 

@@ -1,0 +1,28 @@
+# EARLIER RELEASES
+# rtl/ holds the newest release, so each earlier one is rebuilt from its own
+# release commit. The commit is cloned under build/releases and its own
+# make signoff runs there, in an environment that carries none of this
+# Makefile's exported settings. The routed DEF and netlist of every layout
+# that the commit builds must then equal, byte for byte, those of the
+# release's recorded build (release/layouts.sha256).
+release_commit.1.0 := 3dc651f
+release_commit.1.1 := 4a400ed
+releases           := 1.0 1.1
+release_build      := $(BUILD)/releases
+release_env         = env -i PATH="$$PATH" HOME="$$HOME" LANG="$${LANG:-C.UTF-8}" TERM="$${TERM:-xterm}" \
+	TMPDIR=/tmp PDK="$${PDK:-sky130A}" PDK_ROOT="$(PDK_ROOT)" FLOW_HOME="$(FLOW_HOME)" \
+	PYTHON_EXE="$${PYTHON_EXE:-python3}"
+
+.PHONY: releases $(releases:%=release-%)
+releases: $(releases:%=release-%)
+
+$(releases:%=release-%): release-%:
+	test -n "$(release_commit.$*)"
+	rm -rf $(release_build)/$*
+	mkdir -p $(release_build)
+	git clone --quiet --no-local . $(release_build)/$*
+	git -C $(release_build)/$* checkout --quiet --detach $(release_commit.$*)
+	cd $(release_build)/$* && $(release_env) make signoff > $(abspath $(release_build))/$*.log 2>&1 \
+	    || { tail -30 $(abspath $(release_build))/$*.log; exit 1; }
+	grep -h 'SIGNOFF ' $(release_build)/$*.log
+	cd $(release_build) && grep ' $*/' $(CURDIR)/release/layouts.sha256 | sha256sum --check --strict
