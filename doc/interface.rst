@@ -285,11 +285,11 @@ inside, not occluded, a needed row evicted          1        0        0         
 inside, not occluded, both rows resident            0        0        filtered    updated
 =================================================== ======== ======== =========== ========================
 
-Release 1.0 differs in one row only. There an occluded pixel with both rows
-resident has ``no_color`` clear and carries the filtered color at its landing
-point, which is the color of the pixel that occludes it. Every other row, the
-``occluded`` flag and the depth field are the same in both releases, and so
-is the occlusion store.
+Releases 1.1 and 2.0 follow this table. Release 1.0 differs in one row
+only. There an occluded pixel with both rows resident has ``no_color`` clear
+and carries the filtered color at its landing point, which is the color of
+the pixel that occludes it. Every other row, the ``occluded`` flag and the
+depth field are the same in every release, and so is the occlusion store.
 
 The cases where the two flags meet:
 
@@ -335,7 +335,7 @@ writes. ``ahb_hprot`` and ``ahb_hburst`` are ignored.
 ========== ============ ====== ============ ==============================================
 Address    Name         Access Reset        Description
 ========== ============ ====== ============ ==============================================
-0x000      ID           RO     0xC2D0010T   Identification. T is ``RADIAL_TERMS``.
+0x000      ID           RO     0xC2D002RT   Identification, below.
 0x004      CTRL         RW     0            Bit 0 ``ENABLE``. Part of the configuration.
 0x008      COMMIT       W      0            Writing 1 to bit 0 requests a commit. Reads 0.
 0x00C      STATUS       RO     0            Bit 0 commit pending, bit 1 configuration valid.
@@ -362,6 +362,37 @@ Address    Name         Access Reset        Description
 
 Unused bits read as zero. Coefficients above ``RADIAL_TERMS`` are stored and
 read back but not used.
+
+Identification
+~~~~~~~~~~~~~~
+
+ID is read-only, and a write to it is taken with OKAY and ignored.
+
+======= ================ ===========================================================
+Bits    Field            Value
+======= ================ ===========================================================
+31:16   part             0xC2D0
+15:12   reserved         0
+11:8    base release     the release of the base layers, 2 from release 2.0 on
+7:4     metal revision   0 at release 2.0, raised by each metal-only change
+3:0     radial terms     ``RADIAL_TERMS``, 3 in every release
+======= ================ ===========================================================
+
+Each bit of the metal revision comes from a tie cell of its own, so a change
+made on the metal layers alone can set the field to any value. The base
+release is fixed by the base layers.
+
+======= ============== ===============================================
+Release ID             Note
+======= ============== ===============================================
+1.0     0xC2D00103     base release 1, no revision field
+1.1     0xC2D00103     the same as 1.0
+2.0     0xC2D00203     base release 2, metal revision 0
+2.r     0xC2D002r3     metal revision ``r`` of release 2.0, 1 to 15
+======= ============== ===============================================
+
+Releases 1.0 and 1.1 cannot be told apart by ID. Every release from 2.0 on
+reads a value of its own.
 
 AHB-Lite responses
 ~~~~~~~~~~~~~~~~~~
