@@ -6,6 +6,7 @@
     "rtl/c2d_clock_gate.sv",
     "rtl/c2d_sram_512x32.sv",
     "rtl/c2d_sram_1024x8.sv",
+    "rtl/c2d_tie.sv",
     "rtl/c2d_regs.sv",
     "rtl/c2d_cfg_sync.sv",
     "rtl/c2d_raygen.sv",

@@ -62,7 +62,26 @@ module c2d_regs #(
   localparam logic [9:0] INDEX_PAIRING    = 10'd22;
 
   localparam int WIDE_WORDS = 12;
-  localparam logic [31:0] ID_VALUE = 32'hC2D0_0100 | 32'(RADIAL_TERMS);
+
+  // IDENTIFICATION
+  localparam logic [15:0] ID_PART         = 16'hC2D0;
+  localparam logic [3:0]  ID_BASE_RELEASE = 4'd2;
+  localparam logic [3:0]  METAL_REVISION  = 4'd0;
+
+  // Each revision bit has a tie cell of its own, kept through synthesis and
+  // layout, so that a change on the metal layers alone can set any value.
+  logic [3:0]  revision;
+  logic [31:0] id_value;
+
+  for (genvar b = 0; b < 4; b++) begin : g_revision
+    c2d_tie #(
+        .VALUE(METAL_REVISION[b])
+    ) u_tie (
+        .value(revision[b])
+    );
+  end
+
+  assign id_value = {ID_PART, 4'd0, ID_BASE_RELEASE, revision, 4'(RADIAL_TERMS)};
 
   // COMMIT CROSSING
   logic ack_sync;
@@ -330,7 +349,7 @@ module c2d_regs #(
   always_comb begin
     read_word = '0;
     case (data_index)
-      INDEX_ID:         read_word = ID_VALUE;
+      INDEX_ID:         read_word = id_value;
       INDEX_CTRL:       read_word = {31'b0, reg_enable};
       INDEX_STATUS:     read_word = {30'b0, valid_sync, pending};
       INDEX_CENTER_X:   read_word = {12'b0, reg_center_x};
