@@ -54,9 +54,17 @@ if {[llength $gates] > 0} {
     set_dont_touch $gates
 }
 
+# So do the tie cells of the ID revision, one for each bit, with the logic
+# that reads them.
+set ties [get_cells -hierarchical -filter "ref_name == sky130_fd_sc_hd__conb_1" *]
+if {[llength $ties] != 4} {
+    error "expected the 4 revision tie cells, found [llength $ties]"
+}
+set_dont_touch $ties
+
 # Units are the instances of the design's own modules. Wrappers of
 # synchronizers, clock gates and SRAMs count for the unit around them.
-set wrappers {c2d_sync c2d_reset_sync c2d_clock_gate c2d_sram_512x32 c2d_sram_1024x8}
+set wrappers {c2d_sync c2d_reset_sync c2d_clock_gate c2d_sram_512x32 c2d_sram_1024x8 c2d_tie}
 foreach instance [get_cells -hierarchical -filter "is_hierarchical == 1" *] {
     if {[get_property $instance ref_name] ni $wrappers} {
         set is_unit([get_full_name $instance]) 1

@@ -27,7 +27,7 @@ for macro in $(SRAM_MACROS); do \
     { sed -n '/^module/,/^);/p' tb/models/$$macro.v; echo endmodule; } > $(BUILD)/lint/$$macro.v; \
 done
 gatesyn lint --top $(TOP) --rules chip --portable --threads $(THREADS) --empty-blackboxes \
-    --ours tb/cells/sky130_fd_sc_hd__sdlclkp_1.v $(foreach stub,$(LINT_STUBS),--ours $(stub)) $(RTL)
+    --ours tb/cells/sky130_fd_sc_hd__sdlclkp_1.v --ours tb/cells/sky130_fd_sc_hd__conb_1.v $(foreach stub,$(LINT_STUBS),--ours $(stub)) $(RTL)
 endef
 
 # SYNTHESIS

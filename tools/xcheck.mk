@@ -5,7 +5,7 @@
 XCHECK_CELL_MODELS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/primitives.v \
                       $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v
 XCHECK_SRAM_MODELS := $(SRAM_MACROS:%=tb/models/%.v)
-XCHECK_GATE_MODEL  := tb/cells/sky130_fd_sc_hd__sdlclkp_1.v
+XCHECK_GATE_MODEL  := tb/cells/sky130_fd_sc_hd__sdlclkp_1.v tb/cells/sky130_fd_sc_hd__conb_1.v
 
 # $(call simulate_netlist,TOP,SOURCES,ARGUMENT FILE,LOG)
 define simulate_netlist
