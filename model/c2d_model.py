@@ -375,8 +375,12 @@ def run(cfg, depth, color, hits=None):
             color, geometry.xi[active], geometry.fx[active],
             geometry.yi[active], geometry.fy[active])
 
-    out_data = output_word(depth, y, cb, cr, occluded,
-                           (~active).astype(np.int64))
+    # An occluded pixel has no color of its own, resident rows or not.
+    no_color = ~active | (occluded == 1)
+    y[no_color] = 0
+    cb[no_color] = 0
+    cr[no_color] = 0
+    out_data = output_word(depth, y, cb, cr, occluded, no_color.astype(np.int64))
     needs = active.astype(np.int64)
     expect = out_data | (np.where(active, geometry.yi, 0) << 42) | (needs << 51)
     return Result(geometry, occluded, stored, out_data, expect)
@@ -572,6 +576,33 @@ def selftest():
                                      [1, 1, 1, 1, 1, 1, 1, 0], 6)
     check.equal("occlusion flags", occluded, [0, 0, 1, 0, 0, 1, 0, 0])
     check.equal("occlusion store", stored, [0, 100, 100, 0, 100, 120, 120, -1])
+    occluded, stored = occlusion_row([10, 10, 10], [200, 100, 150], [1, 1, 1], 0)
+    check.equal("store kept by an occluded pixel", [list(occluded), list(stored)], [[0, 1, 1], [0, 200, 200]])
+
+    # output fields of occluded pixels
+    # Every pixel takes the same ray with no baseline, so all land on one
+    # point and only the disparity tells them apart.
+    cfg = point_config()
+    depth = np.zeros((2, WIDTH), dtype=np.int64)
+    depth[0, :4] = [1000, 2000, 1000, 0]
+    depth[0, WIDTH - 1] = 500
+    depth[1, :2] = [2000, 3000]
+    color = np.zeros((242, WORDS), dtype=np.int64)
+    color[240, 160] = 20 | (100 << 8) | (30 << 16) | (10 << 24)
+    color[241, 160] = 40 | (100 << 8) | (50 << 16) | (10 << 24)
+    color[240, 161] = 60 | (200 << 8) | (70 << 16) | (50 << 24)
+    color[241, 161] = 80 | (200 << 8) | (90 << 16) | (50 << 24)
+    result = run(cfg, depth, color)
+    word = result.out_data
+    colored = output_word(1000, 35, 125, 20, 0, 0)
+    check.equal("colored pixel", word[0, 0], colored)
+    check.equal("occluded pixel", word[0, 1], output_word(2000, 0, 0, 0, 1, 1))
+    check.equal("pixel the store does not occlude", word[0, 2], colored)
+    check.equal("pixel without depth", word[0, 3], output_word(0, 0, 0, 0, 0, 1))
+    check.equal("first pixel of the next row", word[1, 0], output_word(2000, 35, 125, 20, 0, 0))
+    check.equal("occluded pixel of the next row", word[1, 1], output_word(3000, 0, 0, 0, 1, 1))
+    check.equal("occluded pixel keeps its rows", [result.expect[0, 1] >> 51, (result.expect[0, 1] >> 42) & 511],
+                [1, 240])
 
     # register round trip
     cfg = point_config(k=(-16384, 131071, -131072), base=(-5, 7, -(1 << 31)),
