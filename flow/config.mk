@@ -42,6 +42,7 @@ export IO_PLACER_V           = met2
 # the macros and pins stay where they are.
 export DIE_AREA  = 0 0 3133.915 2092.715
 export CORE_AREA = 5.06 5.44 3128.46 2086.24
+export PRE_FLOORPLAN_TCL  = $(FLOW_SCRIPTS)/revision_ties.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/floorplan.tcl
 
 export MACRO_PLACE_HALO    = 6 6
@@ -55,7 +56,7 @@ export PLACE_DENSITY               = 0.55
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 0
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
 export PRE_GLOBAL_PLACE_TCL        = $(FLOW_SCRIPTS)/padding.tcl
-export POST_GLOBAL_PLACE_TCL       = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL       = $(FLOW_SCRIPTS)/global_place_post.tcl
 export PRE_DETAIL_PLACE_TCL        = $(FLOW_SCRIPTS)/padding.tcl
 
 # CLOCK TREE

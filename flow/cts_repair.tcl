@@ -6,6 +6,15 @@ set ::clock_tree_built 1
 source $::env(CONSTRAINTS_SDC)
 set_propagated_clock [all_clocks]
 
+# SPARE FLOPS
+# The tree builder takes a spare flop as a sink only while it is free, so it
+# is kept from repair from here on.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match spare_*_flop [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+
 # SRAM CLOCK BRANCHES
 source [file join [file dirname [info script]] clock_macros.tcl]
 

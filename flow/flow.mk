@@ -43,7 +43,7 @@ common_files = SYNTH_NETLIST_FILES SDC_FILE ADDITIONAL_LEFS SLOW_LIB_FILES FAST_
 
 1_synth_settings =
 2_1_floorplan_settings = DIE_AREA CORE_AREA CORE_UTILIZATION \
-	POST_FLOORPLAN_TCL IO_PLACER_H IO_PLACER_V SETUP_SLACK_MARGIN
+	PRE_FLOORPLAN_TCL POST_FLOORPLAN_TCL IO_PLACER_H IO_PLACER_V SETUP_SLACK_MARGIN
 2_2_floorplan_macro_settings = MACRO_PLACE_HALO MACRO_PLACEMENT_TCL
 2_3_floorplan_tapcell_settings = TAPCELL_TCL MACRO_PLACE_HALO
 2_4_floorplan_pdn_settings = PDN_TCL POST_PDN_TCL
@@ -147,7 +147,7 @@ flow_steps = 1_synth 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell \
 
 $(eval $(call flow_step,1_synth,$(flow_results)/1_2_yosys.v $(flow_results)/1_2_yosys.sdc,))
 $(eval $(call flow_step,2_1_floorplan,$(flow_results)/1_synth.odb $(flow_results)/1_synth.sdc,\
-	flow/floorplan.tcl flow/geometry.tcl flow/pins.tcl flow/scan_replace.tcl))
+	flow/revision_ties.tcl flow/floorplan.tcl flow/geometry.tcl flow/pins.tcl flow/scan_replace.tcl))
 $(eval $(call flow_step,2_2_floorplan_macro,$(flow_results)/2_1_floorplan.odb,flow/geometry.tcl flow/macros.tcl))
 $(eval $(call flow_step,2_3_floorplan_tapcell,$(flow_results)/2_2_floorplan_macro.odb,flow/tapcell.tcl))
 $(eval $(call flow_step,2_4_floorplan_pdn,$(flow_results)/2_3_floorplan_tapcell.odb,\
@@ -155,7 +155,7 @@ $(eval $(call flow_step,2_4_floorplan_pdn,$(flow_results)/2_3_floorplan_tapcell.
 $(eval $(call flow_step,3_1_place_gp_skip_io,$(flow_results)/2_floorplan.odb $(flow_results)/2_floorplan.sdc,))
 $(eval $(call flow_step,3_2_place_iop,$(flow_results)/3_1_place_gp_skip_io.odb,))
 $(eval $(call flow_step,3_3_place_gp,$(flow_results)/3_2_place_iop.odb,\
-	flow/padding.tcl flow/scan_stitch.tcl))
+	flow/padding.tcl flow/global_place_post.tcl flow/scan_stitch.tcl flow/spares.tcl))
 $(eval $(call flow_step,3_4_place_resized,$(flow_results)/3_3_place_gp.odb,))
 $(eval $(call flow_step,3_5_place_dp,$(flow_results)/3_4_place_resized.odb,flow/padding.tcl))
 $(eval $(call flow_step,4_1_cts,$(flow_results)/3_place.odb $(flow_results)/3_place.sdc,\
