@@ -48,15 +48,15 @@ register file    ``c2d_regs``        AHB-Lite slave on ``hclk``, commit request
 commit crossing  ``c2d_cfg_sync``    commit handshake, load sequence, shadow set
 ================ =================== ==================================================
 
-In release 1.1 the bilinear unit's last stage also clears the color of an
-occluded pixel and sets its no_color flag. The change was made as an ECO on
-the frozen 1.0 design (``doc/eco1.rst``), so ``rtl/`` holds 1.0's RTL and
-``eco/rtl.patch`` the change.
+The bilinear unit's last stage clears the color of an occluded pixel and
+sets its no_color flag. Release 1.1 made that change as an ECO on the frozen
+1.0 design (``doc/eco1.rst``), and release 2.0 carries it in the RTL.
 
-The SRAMs, the clock gate cell and the synchronizers sit behind wrappers of
-their own: ``c2d_sram_512x32``, ``c2d_sram_1024x8``, ``c2d_clock_gate``
-(``sky130_fd_sc_hd__sdlclkp``), ``c2d_sync`` (two flops) and
-``c2d_reset_sync``.
+The SRAMs, the clock gate cell, the synchronizers and the tie cells of the
+ID revision sit behind wrappers of their own: ``c2d_sram_512x32``,
+``c2d_sram_1024x8``, ``c2d_clock_gate`` (``sky130_fd_sc_hd__sdlclkp``),
+``c2d_sync`` (two flops), ``c2d_reset_sync`` and ``c2d_tie``
+(``sky130_fd_sc_hd__conb_1``).
 
 The ray generator keeps the ray of the current pixel and adds a per-pixel
 increment along a row, or a per-row increment to the ray of the row's first
@@ -530,6 +530,137 @@ south     ``clk``                                            middle channel
 south     ``rst_n``, ``scan_en``, ``test_mode``,             beside ``clk``
           ``scan_in``, ``scan_out``
 ========= ================================================== =========================
+
+Release 2.0
+-----------
+
+Releases 1.0 and 1.1 can take no further change without new base layers.
+The 1.0 layout has no spare cells, so 1.1's one OR gate was an all-layer
+ECO (``runs/eco1.rst``), and the ``ID`` register reads the same in both
+releases (review row E8). Release 2.0 is a respin of the base layers on the
+same limits and the frozen outline. It takes three changes, and nothing
+else in the RTL changes:
+
+* 1.1's rule for occluded pixels, in the RTL as 1.1's ECO patch stated it
+* a metal revision field in ``ID``, from tie cells that metal can rewire
+* spare modules placed with the logic, for metal-only changes
+
+The next change to 2.0 is planned as a metal-only one, made on mcon and
+met1 to met4 with their vias alone. Release 2.0 is judged by whether such a
+change can be made from what it places.
+
+Revision field
+~~~~~~~~~~~~~~
+
+``ID`` bits [11:8] give the base release (2) and bits [7:4] the metal
+revision (0 at 2.0), as the interface specification gives them. The base
+release is an RTL constant and changes with the base layers. Each revision
+bit comes from a ``c2d_tie`` instance of its own
+(``u_regs.g_revision[b].u_tie.u_cell``, b = 0 to 3), whose
+``sky130_fd_sc_hd__conb_1`` has both a HI and a LO output. The bit's net
+leaves from LO for 0 and from HI for 1.
+
+* Synthesis keeps the four cells (dont_touch), so the bits are not folded
+  into constants and the ID read logic stays between the cells and
+  ``ahb_hrdata[7:4]``. The rest of the ID is constant logic.
+* The flow marks them dont_touch before its tie repair, which otherwise
+  replaces every tie cell with one per load and would leave no cell of the
+  revision's own (seen on the first 2.0 floorplan, which lost all four).
+* A metal-only change sets bit b to 1 by cutting the bit's met1 wire from
+  the LO pin's mcon and joining it to an mcon on the HI pin of the same
+  cell. The two pins lie within one 1.38 um cell, so the change moves
+  neither cell nor net and touches only mcon and met1 near the cell. Any
+  value from 0 to 15 can be set so.
+* The equivalence proof and sign-off's comparison with the RTL see the
+  cells as constant drivers. After such a change the RTL's
+  ``METAL_REVISION`` must be raised to match, or both fail, which is
+  intended.
+
+Spare modules
+~~~~~~~~~~~~~
+
+A spare module holds one each of ``and2_2``, ``or2_2``, ``xor2_2``,
+``mux2_2``, ``a21oi_2``, ``o21ai_2`` and ``sdfxtp_1``, two each of
+``nand2_2``, ``nor2_2`` and ``inv_2``, and two ``conb_1`` tie cells: 15
+cells, 47.8 um of one row and 125 um2. The mix covers the gates that a
+one-line RTL fix usually needs (1.1's fix was one OR), a mux for a select,
+an XOR for arithmetic, a flop for a pipeline stage, and inverter pairs that
+can serve as a buffer or as hold delay. The drive of 2 lets a spare drive
+the wire that the reach below allows.
+
+Placement rule and count:
+
+* After global placement the core is cut into 200 um tiles from its lower
+  left corner. A logic cell is any placed cell of the netlist other than
+  taps, tie cells and the buffers that the flow adds, since a functional
+  change never targets those.
+* Each tile that holds logic gets one module for each 500 logic cells or
+  part of them, at the centroid of its share of the cells (the tile's cells
+  taken in order of x). The dense tiles of the band get two to four.
+* Once those are placed, a further module goes beside the logic cell
+  farthest from any, until every logic cell is within the reach of 200 um
+  (Manhattan, to a module's centre) of one.
+* On the 2.0 placement this gave 82 modules by the tile rule and one more
+  for reach, 83 modules of 1,245 cells, for 22,824 logic cells, with the
+  farthest logic cell 188.4 um from a module (placement log of the first
+  2.0 flow run, ``runs/spares-first.rst``).
+* Each module is placed on free sites of the row nearest its centre,
+  legally and fixed, off the taps, the macro halos and the soft blockages
+  of the cache channels. Each tie cell keeps one free site on each side, as
+  the flow's padding gives every tie cell, to avoid npc.2 against its
+  neighbours.
+
+A new net from a spare to the logic it serves is at most about 200 um of
+met1 to met4 wire, about 0.1 ns at ss on a ``_2`` drive, which a change
+must budget on the path it touches.
+
+Ties, outputs and the flop:
+
+* Tie cell 0's LO ties every input of the first seven gates in row order,
+  and tie cell 1's LO every input of the other five and the flop's D, SCD
+  and SCE. Each tie net stays within its half of the module. A change cuts
+  a spare's input from its tie net and joins it to the new signal.
+* Outputs are left open, so a spare loads nothing and is not timed.
+* The flop's clock pin is on the clock that most flops among its cells run
+  on (81 modules on ``clk``, 2 on ``hclk``). It is a sink of the clock tree
+  like any register, so a change that uses it rewires only D and Q, and
+  its clock is already balanced. A flop with its clock tied off would
+  leave an unclocked register, which the constraint check refuses, and
+  would need a clock wire added later with no balance.
+* The flop's SCE and SCD are tied low and it is stitched into no chain,
+  so 2.0's chains and test patterns do not depend on the spares, and a
+  change that uses a spare flop leaves the chains as they are. The flop
+  captures its tied D in every mode and is not observed. ATPG counts its
+  faults as untestable.
+* The flow keeps the spares from repair and resizing (dont_touch on the
+  gates, the ties and the tie nets). The flop is left free until the tree
+  is built, because the tree builder refuses a fixed sink, and is kept from
+  repair from the step after the tree on.
+
+Cost, on the 2.0 layout:
+
+========================== ==========================================
+Item                       Value
+========================== ==========================================
+cells                      1,245, 5.4% of the synthesized 22,940
+area                       83 x 125.1 = 10,380 um2, 0.16% of the core
+floorplan utilization      45.03%, the netlist alone, unchanged
+placed utilization         47.04% with taps, scan, repair and spares
+clock sinks added          83 flops, 1.8% of the 4,650 registers
+========================== ==========================================
+
+Floorplan and clocking
+~~~~~~~~~~~~~~~~~~~~~~
+
+The outline, macro places, pins, grid and reserved tracks are 1.x's, since
+the outline is frozen. The floorplan utilization, which the flow defines on
+the netlist alone, stays at 45% within one point, and the spares come on
+top of it after global placement. The spare flops join the register tree
+as sinks, and the tree targets of this note hold with them.
+
+The release keeps the chains of 1.x in count and clock, eight chains, but
+their order follows the new placement, so 1.x's test patterns do not apply
+to 2.0.
 
 Known risks
 -----------
