@@ -83,7 +83,6 @@ early: $(SYNTH_NETLIST)
 -include flow/flow.mk
 -include checks/checks.mk
 include handoff/handoff.mk
-include eco/eco.mk
 include release/release.mk
 PLACED_DEF ?= build/flow/results/sky130hd/c2d/base/3_place.def
 PLACED_NETLIST ?= build/flow/results/sky130hd/c2d/base/3_place.v
@@ -93,22 +92,18 @@ PLACED_NETLIST ?= build/flow/results/sky130hd/c2d/base/3_place.v
 .PHONY: signoff
 signoff:
 	$(MAKE) equivalence-route
-	$(MAKE) eco-sources
-	$(MAKE) eco1-equivalence
 	$(MAKE) signoff-all
 
 .PHONY: ci equivalence-place early-place
 ci:
 	$(MAKE) tools-check
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci
-	$(MAKE) eco-sources
-	signoff run signoff/c2d-eco1.toml -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff-ci-eco1
 	$(MAKE) synth
 	$(MAKE) place
 	$(MAKE) equivalence-place
 	$(MAKE) early-place
 	$(MAKE) check-floorplan
-	@echo "ci: 8 passed, 0 failed"
+	@echo "ci: 7 passed, 0 failed"
 
 equivalence-place: place
 	$(call equivalence,$(PLACED_NETLIST),$(EQUIV_DIR)/place)

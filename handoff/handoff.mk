@@ -3,9 +3,8 @@
 # build/handoff. This file is read after flow/flow.mk, whose settings file
 # names the LEF views.
 
-# Release 1.1's views come from the ECO's layout.
-HANDOFF_DEF     ?= $(BUILD)/eco1/flow/results/sky130hd/c2d/base/6_final.def
-HANDOFF_GDS     ?= $(BUILD)/eco1/flow/results/sky130hd/c2d/base/6_final.gds
+HANDOFF_DEF     ?= $(flow_results)/6_final.def
+HANDOFF_GDS     ?= $(flow_results)/6_final.gds
 HANDOFF_THREADS ?= 2
 
 handoff_build    := $(BUILD)/handoff
@@ -368,5 +367,4 @@ signoff-all:
 	    signoff run $$config -j $(THREADS) --out $(BUILD)/signoff-all/$$(basename $$config .toml) || status=1; \
 	done; \
 	$(MAKE) --no-print-directory checks || status=1; \
-	$(MAKE) --no-print-directory eco1-checks || status=1; \
 	exit $$status
