@@ -114,9 +114,67 @@ def shrink_core(text):
     return kept
 
 
+def filter_section(text, section, keep):
+    match = re.search(rf"^{section} \d+ ;\n(.*?)^END {section}", text, re.S | re.M)
+    if not match:
+        raise lay.LayoutError(f"the layout has no {section} section")
+    found = re.findall(r"^\s*- .*?;[ \t]*\n", match.group(1), re.S | re.M)
+    if "".join(found) != match.group(1):
+        raise lay.LayoutError(f"the {section} section holds lines that are no statements")
+    kept = [s for s in map(keep, found) if s]
+    end = match.end() - len(f"END {section}")
+    return text[:match.start()] + f"{section} {len(kept)} ;\n" + "".join(kept) + text[end:]
+
+
+def drop_cells(text, dropped):
+    """Remove the cells whose names match, their terminals, and the nets left empty."""
+    names = set()
+
+    def component(statement):
+        name = statement.split()[1].replace("\\", "")
+        if dropped.match(name):
+            names.add(name)
+            return None
+        return statement
+
+    def net(statement):
+        head, plus, tail = statement.partition("+")
+        if not plus:
+            head, tail = statement[:statement.rindex(";")], statement[statement.rindex(";"):]
+        terminals = re.findall(r"\( (\S+) (\S+) \)", head)
+        kept = [t for t in terminals if t[0].replace("\\", "") not in names]
+        if len(kept) == len(terminals):
+            return statement
+        if not kept:
+            return None
+        start = head.split("(")[0]
+        return start + " ".join(f"( {inst} {pin} )" for inst, pin in kept) + " " + plus + tail
+
+    text = filter_section(text, "COMPONENTS", component)
+    if not names:
+        raise lay.LayoutError(f"no cell matches {dropped.pattern}")
+    print(f"spoil: {len(names)} cells removed, such as {sorted(names)[0]}")
+    return filter_section(text, "NETS", net)
+
+
+def untie_input(text):
+    """Take the first input of the xor2 of the middle spare module off its tie net."""
+    modules = sorted(set(re.findall(r"^\s*- (spare_\d{3})_xor2 ", text, re.M)))
+    if not modules:
+        raise lay.LayoutError("the layout has no spare modules")
+    module = modules[len(modules) // 2]
+    pattern = re.compile(rf"^(\s*- {module}_low_0 (?:(?!;).)*?)\( {module}_xor2 A \) ?", re.M | re.S)
+    spoiled, count = pattern.subn(lambda m: m.group(1), text, count=1)
+    if not count:
+        raise lay.LayoutError(f"net {module}_low_0 does not reach {module}_xor2 A")
+    print(f"spoil: {module}_xor2 A taken off {module}_low_0")
+    return spoiled
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("fault", choices=["chain", "unknown", "leaf", "core", "padding", "track", "trunk"])
+    parser.add_argument("fault", choices=["chain", "unknown", "leaf", "core", "padding", "track", "trunk",
+                                          "spares", "revision", "untied"])
     parser.add_argument("source")
     parser.add_argument("copy")
     parser.add_argument("--settings")
@@ -131,6 +189,12 @@ def main():
         text = delay_leaf(text)
     elif arguments.fault == "core":
         text = shrink_core(text)
+    elif arguments.fault == "spares":
+        text = drop_cells(text, re.compile(r"spare_\d{3}_"))
+    elif arguments.fault == "revision":
+        text = drop_cells(text, re.compile(r"u_regs\.g_revision\[\d+\]\.u_tie\.u_cell$"))
+    elif arguments.fault == "untied":
+        text = untie_input(text)
     else:
         settings = lay.read_settings(arguments.settings)
         settings["DEF"] = arguments.source

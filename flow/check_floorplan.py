@@ -1,9 +1,11 @@
 #!/usr/bin/env python3
 
 import argparse
+import math
 import re
 import sys
 from collections import defaultdict
+from pathlib import Path
 
 CACHE = "sky130_sram_2kbyte_1rw1r_32x512_8"
 OCCLUSION = "sky130_sram_1kbyte_1rw1r_8x1024_8"
@@ -13,6 +15,30 @@ CORE_AREA = (5.06, 5.44, 3128.46, 2086.24)
 BUFFER = re.compile(r"__(buf|clkbuf|dlygate|dlymetal)")
 INVERTER = re.compile(r"__(inv|clkinv)")
 FIRST_STAGE = re.compile(r"_sync\.meta\b")
+OUTPUT_PINS = ("Q", "Q_N", "X", "Y", "GCLK", "LO", "HI")
+CLOCK_PORTS = ("clk", "hclk")
+
+# SPARE MODULES
+SPARE_CELLS = [  # role, master, tie half that drives its inputs
+    ("nand2_0", "nand2_2", 0), ("nor2_0", "nor2_2", 0), ("inv_0", "inv_2", 0),
+    ("and2", "and2_2", 0), ("tie_0", "conb_1", None), ("xor2", "xor2_2", 0),
+    ("a21oi", "a21oi_2", 0), ("mux2", "mux2_2", 0), ("o21ai", "o21ai_2", 1),
+    ("nand2_1", "nand2_2", 1), ("nor2_1", "nor2_2", 1), ("tie_1", "conb_1", None),
+    ("inv_1", "inv_2", 1), ("or2", "or2_2", 1), ("flop", "sdfxtp_1", 1),
+]
+SPARE = re.compile(r"^spare_(\d{3})_(\w+)$")
+TILE = 200.0  # um, from the core's lower-left corner
+REACH = 200.0  # um, Manhattan, logic cell to module centre
+CELLS_PER_MODULE = 500
+MODULE_SHARE = 0.9  # legalization moves cells across tile edges
+NOT_LOGIC = re.compile(r"tapvpwrvgnd|__fill|__decap|__diode|__conb")
+FLOW_BUFFER = re.compile(
+    r"^(input|output|rebuffer|load_slew|wire|max_length|split|hold|clkbuf|clkload|clone|port_buffer)")
+ANTENNA_REPAIR = re.compile(r"^(antload|antbuf)\d")
+
+# REVISION TIES
+REVISION_TIE = re.compile(r"^u_regs\.g_revision\[(\d+)\]\.u_tie\.u_cell$")
+REGISTERS_RTL = Path(__file__).resolve().parent.parent / "rtl" / "c2d_regs.sv"
 
 failures = []
 notes = []
@@ -45,9 +71,11 @@ def read_lef(paths):
             pins = {}
             for pin, pin_body in re.findall(r"^\s*PIN (\S+)\s*\n(.*?)^\s*END \1", body, re.S | re.M):
                 use = re.search(r"USE (\w+)", pin_body)
+                direction = re.search(r"DIRECTION (\w+)", pin_body)
                 rect = re.search(r"RECT\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)", pin_body)
                 pins[pin] = {
                     "use": use.group(1) if use else "SIGNAL",
+                    "direction": direction.group(1) if direction else None,
                     "rect": tuple(float(v) for v in rect.groups()) if rect else None,
                 }
             masters[name] = {
@@ -121,14 +149,18 @@ def read_def(path):
     layout["pins"] = pins
 
     nets = {}
+    net_use = {}
     routed_layers = defaultdict(set)
     for statement in statements(text, "NETS"):
         name = statement.split()[1].replace("\\", "")
         nets[name] = [(inst.replace("\\", ""), pin)
                       for inst, pin in re.findall(r"\( (\S+) (\S+) \)", statement.split("+")[0])]
+        use = re.search(r"\+ USE (\w+)", statement)
+        net_use[name] = use.group(1) if use else "SIGNAL"
         for layer in re.findall(r"(?:ROUTED|NEW) (\S+)", statement):
             routed_layers[layer].add(name)
     layout["nets"] = nets
+    layout["net_use"] = net_use
     layout["routed_layers"] = routed_layers
 
     special = []
@@ -413,40 +445,48 @@ def check_padding(layout, masters, site):
     notes.append(f"{count} cells with six or more signal pins checked for padding")
 
 
-def check_chains(layout):
-    components = layout["components"]
+# WIRING
+def connectivity(layout):
     loads = defaultdict(list)
     driver = {}
-    for net, terminals in layout["nets"].items():
-        for inst, pin in terminals:
-            if inst == "PIN":
-                continue
-            if pin in ("Q", "Q_N", "X", "Y", "GCLK", "LO", "HI"):
-                driver[net] = (inst, pin)
-            else:
-                loads[net].append((inst, pin))
     net_of = {}
     for net, terminals in layout["nets"].items():
         for inst, pin in terminals:
             net_of[(inst, pin)] = net
-    port_nets = {name: pin["net"] for name, pin in layout["pins"].items()}
+            if inst == "PIN":
+                continue
+            if pin in OUTPUT_PINS:
+                driver[net] = (inst, pin)
+            else:
+                loads[net].append((inst, pin))
+    return {"loads": loads, "driver": driver, "net_of": net_of,
+            "port_nets": {name: pin["net"] for name, pin in layout["pins"].items()}}
 
-    flops = {n for n, c in components.items() if re.search(r"__s?e?df", c["master"])}
+
+def clock_of(net, wiring):
+    """Clock port that a net is fed from, through buffers, inverters and gates."""
+    for _ in range(100):
+        for port, port_net in wiring["port_nets"].items():
+            if port_net == net and port in CLOCK_PORTS:
+                return port
+        if net not in wiring["driver"]:
+            return None
+        inst, _ = wiring["driver"][net]
+        net = wiring["net_of"].get((inst, "CLK")) or wiring["net_of"].get((inst, "A"))
+        if net is None:
+            return None
+    return None
+
+
+def check_chains(layout, wiring):
+    components = layout["components"]
+    loads, net_of, port_nets = wiring["loads"], wiring["net_of"], wiring["port_nets"]
+
+    every_flop = {n for n, c in components.items() if re.search(r"__s?e?df", c["master"])}
+    spare_flops = {n for n in every_flop if SPARE.match(n)}
+    flops = every_flop - spare_flops
     plain = [n for n in flops if not re.search(r"__(sdf|sedf)", components[n]["master"])]
     check(not plain, f"{len(plain)} flops are not scan flops, such as {plain[:3]}")
-
-    def clock_of(net):
-        for _ in range(100):
-            for port, port_net in port_nets.items():
-                if port_net == net and port in ("clk", "hclk"):
-                    return port
-            if net not in driver:
-                return None
-            inst, _ = driver[net]
-            net = net_of.get((inst, "CLK")) or net_of.get((inst, "A"))
-            if net is None:
-                return None
-        return None
 
     def successors(net):
         found, queue, seen = [], [net], set()
@@ -493,7 +533,7 @@ def check_chains(layout):
             check(inst not in chained, f"flop {inst} is in two chains")
             chained.add(inst)
             members.append(inst)
-            clocks.add(clock_of(net_of.get((inst, "CLK")) or net_of.get((inst, "CLK_N"))))
+            clocks.add(clock_of(net_of.get((inst, "CLK")) or net_of.get((inst, "CLK_N")), wiring))
             net = net_of.get((inst, "Q"))
             if not check(net is not None, f"flop {inst} in chain {chain} drives nothing"):
                 break
@@ -503,7 +543,10 @@ def check_chains(layout):
             check(not first_stage(members[-1]),
                   f"chain {chain} ends on the synchronizer first stage {members[-1]}")
         notes.append(f"chain {chain}: {len(members)} flops on {'/'.join(map(str, clocks))}")
-    check(chained == flops, f"{len(flops - chained)} flops are in no chain")
+    check(not flops - chained, f"{len(flops - chained)} flops are in no chain")
+    chained_spares = sorted(chained & spare_flops)
+    check(not chained_spares, f"{len(chained_spares)} spare flops are in a chain, such as {chained_spares[:3]}")
+    notes.append(f"{len(spare_flops - chained)} spare flops in no chain")
 
     # The scan enable reaches every flop through a buffer tree.
     enable_loads = [sum(pin == "SCE" for _, pin in terminals) for terminals in layout["nets"].values()]
@@ -517,28 +560,189 @@ def check_chains(layout):
                   f"chain {chain} has {length} flops, against a mean of {mean:.0f}")
 
 
+def check_spares(layout, masters, tech, wiring):
+    components = layout["components"]
+    net_of, nets = wiring["net_of"], layout["nets"]
+    modules = defaultdict(dict)
+    for name in components:
+        match = SPARE.match(name)
+        if match:
+            modules[match.group(1)][match.group(2)] = name
+        elif name.startswith("spare"):
+            failures.append(f"cell {name} is named as a spare but follows no module's pattern")
+
+    # MODULES
+    roles = [role for role, _, _ in SPARE_CELLS]
+    centres = []
+    clocks = defaultdict(int)
+    for number, cells in sorted(modules.items()):
+        module = f"spare_{number}"
+        missing = [role for role in roles if role not in cells]
+        unknown = sorted(set(cells) - set(roles))
+        check(not unknown, f"{module} has cells of no listed role: {unknown}")
+        if not check(not missing, f"{module} lacks {missing}"):
+            continue
+        for role, master, _ in SPARE_CELLS:
+            inst = cells[role]
+            component = components[inst]
+            check(component["master"] == f"sky130_fd_sc_hd__{master}",
+                  f"{inst} is {component['master']}, not sky130_fd_sc_hd__{master}")
+            check(component["status"] == "FIXED", f"{inst} is {component['status']}, not FIXED")
+        if not all(components[cells[role]]["master"] in masters and components[cells[role]]["x"] is not None
+                   for role in roles):
+            continue
+        boxes = [component_box(components[cells[role]], masters) for role in roles]
+        in_row = check(len({box[1] for box in boxes}) == 1, f"{module} spans more than one row")
+        check(not in_row or [box[0] for box in boxes] == sorted(box[0] for box in boxes),
+              f"{module} does not stand in its row order")
+        centres.append(((min(box[0] for box in boxes) + max(box[2] for box in boxes)) / 2,
+                        boxes[0][1] + tech["row_height"] / 2))
+
+        # TIED INPUTS
+        for half in (0, 1):
+            tie_net = f"{module}_low_{half}"
+            driver = (cells[f"tie_{half}"], "LO")
+            wanted = {driver}
+            for role, master, tie in SPARE_CELLS:
+                if tie != half:
+                    continue
+                for pin, shape in masters[f"sky130_fd_sc_hd__{master}"]["pins"].items():
+                    if shape["direction"] == "INPUT" and shape["use"] not in ("POWER", "GROUND", "CLOCK"):
+                        wanted.add((cells[role], pin))
+                        net = net_of.get((cells[role], pin))
+                        check(net == tie_net, f"{cells[role]} {pin} is on {net or 'no net'}, not {tie_net}")
+            found = set(nets.get(tie_net, []))
+            check(driver in found, f"net {tie_net} is not driven by {driver[0]} LO")
+            extra = sorted(found - wanted)
+            check(not extra, f"net {tie_net} also reaches {extra[:3]}")
+
+        # OPEN OUTPUTS
+        for role, master, tie in SPARE_CELLS:
+            for pin, shape in masters[f"sky130_fd_sc_hd__{master}"]["pins"].items():
+                if shape["direction"] != "OUTPUT" or (tie is None and pin == "LO"):
+                    continue
+                loads = [t for t in nets.get(net_of.get((cells[role], pin)), []) if t != (cells[role], pin)]
+                check(not loads, f"{cells[role]} {pin} drives {loads[:3]}")
+
+        # FLOP CLOCK
+        flop = cells["flop"]
+        net = net_of.get((flop, "CLK"))
+        clock = clock_of(net, wiring) if net else None
+        on_port = net in (wiring["port_nets"].get(port) for port in CLOCK_PORTS)
+        if check(clock is not None and (on_port or layout["net_use"].get(net) == "CLOCK"),
+                 f"{flop} CLK is on {net or 'no net'}, neither a clock port net nor a clock net of the tree"):
+            clocks[clock] += 1
+
+    # LOGIC CELLS
+    # A routed layout also holds the clock tree and the router's antenna
+    # repair, which are left out like the flow's other buffers.
+    def tree_buffer(name, master):
+        return ((BUFFER.search(master) or INVERTER.search(master))
+                and any(layout["net_use"].get(net_of.get((name, pin))) == "CLOCK" for pin in ("X", "Y")))
+
+    origin = (min(row[0] for row in layout["rows"]), min(row[1] for row in layout["rows"]))
+    logic = []
+    tiles = defaultdict(int)
+    for name, component in components.items():
+        master = masters.get(component["master"])
+        if (master is None or master["block"] or component["x"] is None or SPARE.match(name)
+                or NOT_LOGIC.search(component["master"]) or FLOW_BUFFER.match(name)
+                or ANTENNA_REPAIR.match(name) or tree_buffer(name, component["master"])):
+            continue
+        box = component_box(component, masters)
+        x, y = (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
+        logic.append((name, x, y))
+        tiles[(math.floor((x - origin[0]) / TILE), math.floor((y - origin[1]) / TILE))] += 1
+    by_tiles = sum(math.ceil(count / CELLS_PER_MODULE) for count in tiles.values())
+    check(len(modules) >= MODULE_SHARE * by_tiles,
+          f"{len(modules)} spare modules, under {MODULE_SHARE:.0%} of the {by_tiles} that the tile rule gives")
+    notes.append(f"{len(modules)} spare modules, {len(centres)} of them complete; the tile rule gives "
+                 f"{by_tiles} on {len(logic)} logic cells in {len(tiles)} tiles")
+    if clocks:
+        notes.append("spare flops on " + ", ".join(f"{port} {count}" for port, count in sorted(clocks.items())))
+
+    # REACH
+    if not check(centres, "no complete spare module, so no logic cell is within reach of one"):
+        return
+    farthest, worst = None, 0.0
+    for name, x, y in logic:
+        nearest = min(abs(x - cx) + abs(y - cy) for cx, cy in centres)
+        if nearest > worst:
+            farthest, worst = name, nearest
+    check(worst <= REACH, f"logic cell {farthest} is {worst:.2f} um from the nearest spare module")
+    notes.append(f"farthest logic cell {farthest}, {worst:.2f} um from a spare module")
+
+
+def metal_revision(path):
+    text = open(path).read()
+    match = re.search(r"\bMETAL_REVISION\s*=\s*(?:\d+'([bdh]))?([0-9a-fA-F_]+)\s*;", text)
+    if not match:
+        return None
+    digits = match.group(2).replace("_", "")
+    return int(digits, {"b": 2, "h": 16}.get(match.group(1), 10))
+
+
+def check_revision(layout, wiring, registers):
+    components, nets, net_of = layout["components"], layout["nets"], wiring["net_of"]
+    ties = {}
+    for name, component in components.items():
+        match = REVISION_TIE.match(name)
+        if match:
+            ties[int(match.group(1))] = name
+        elif "g_revision" in name:
+            failures.append(f"cell {name} stands in the revision field but is no revision tie")
+    if not check(sorted(ties) == [0, 1, 2, 3], f"revision tie cells for bits {sorted(ties)}, not 0 to 3"):
+        return
+
+    value = 0
+    outputs = []
+    for bit, name in sorted(ties.items()):
+        check(components[name]["master"] == "sky130_fd_sc_hd__conb_1",
+              f"{name} is {components[name]['master']}, not sky130_fd_sc_hd__conb_1")
+        driving = [pin for pin in ("HI", "LO")
+                   if any(t != (name, pin) for t in nets.get(net_of.get((name, pin)), []))]
+        if not check(len(driving) == 1, f"{name} drives loads from {driving or 'neither output'}, not one output"):
+            continue
+        outputs.append(driving[0])
+        value |= (driving[0] == "HI") << bit
+
+    expected = metal_revision(registers)
+    if not check(expected is not None, f"no METAL_REVISION value was found in {registers}"):
+        return
+    if len(outputs) == 4:
+        check(value == expected, f"revision tie cells give {value}, but METAL_REVISION is {expected}")
+        notes.append(f"revision tie cells give {value} (bits 3 to 0 from {' '.join(reversed(outputs))}), "
+                     f"METAL_REVISION {expected}")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--settings", required=True)
+    parser.add_argument("--registers", default=str(REGISTERS_RTL))
+    parser.add_argument("--spares-only", action="store_true")
     arguments = parser.parse_args()
 
     settings = read_settings(arguments.settings)
     lefs = [settings["TECH_LEF"], settings["SC_LEF"]] + settings["ADDITIONAL_LEFS"].split()
     tech, masters = read_lef(lefs)
     layout = read_def(arguments.def_file)
+    wiring = connectivity(layout)
     halo = max(float(v) for v in settings["MACRO_PLACE_HALO"].split())
 
-    check_settings(settings)
-    core = check_outline(layout, masters, settings, tech["row_height"])
-    boxes = check_macros(layout, masters, core, halo)
-    check_pins(layout, core)
-    if boxes:
-        check_clock_pin(layout, boxes, masters)
-        check_reserved_tracks(layout, tech, boxes, core, halo)
-    check_layers(layout)
-    check_padding(layout, masters, tech["site"])
-    check_chains(layout)
+    if not arguments.spares_only:
+        check_settings(settings)
+        core = check_outline(layout, masters, settings, tech["row_height"])
+        boxes = check_macros(layout, masters, core, halo)
+        check_pins(layout, core)
+        if boxes:
+            check_clock_pin(layout, boxes, masters)
+            check_reserved_tracks(layout, tech, boxes, core, halo)
+        check_layers(layout)
+        check_padding(layout, masters, tech["site"])
+        check_chains(layout, wiring)
+    check_spares(layout, masters, tech, wiring)
+    check_revision(layout, wiring, arguments.registers)
 
     for note in notes:
         print(f"note: {note}")
@@ -546,7 +750,8 @@ def main():
         print(f"FAIL: {failure}")
     if len(failures) > 50:
         print(f"FAIL: {len(failures) - 50} more")
-    print("floorplan check", "FAILED" if failures else "passed")
+    name = "spare cell check" if arguments.spares_only else "floorplan check"
+    print(name, "FAILED" if failures else "passed")
     return 1 if failures else 0
 
 

@@ -21,8 +21,8 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(flow_config) WORK_HOME=$(abspath $(flow_build)) NUM_CORES=$(NUM_CORES) \
 	$(if $(LAYOUT_EXE),OPENROAD_EXE=$(LAYOUT_EXE))
 
-.PHONY: floorplan place cts grt route eco final gds check-floorplan flow-settings picture \
-	route-picture place-report FORCE
+.PHONY: floorplan place cts grt route eco final gds check-floorplan check-floorplan-self-test \
+	flow-settings picture route-picture place-report FORCE
 FORCE:
 
 floorplan: $(flow_results)/2_floorplan.odb $(flow_results)/2_floorplan.sdc
@@ -234,6 +234,28 @@ check-floorplan: $(flow_results)/3_place.def $(flow_settings) $(flow_results)/3_
 	$(PYTHON) flow/check_floorplan.py --def $(flow_results)/3_place.def --settings $(flow_settings)
 	$(orfs) run RUN_SCRIPT=$(CURDIR)/flow/check_layout.tcl RUN_LOG_NAME_STEM=3_place_legal \
 		ODB_FILE=$(abspath $(flow_results)/3_place.odb) 2>&1 | grep '^layout' ; exit $${PIPESTATUS[0]}
+
+# The check runs on copies of the placed layout with one fault each, and must
+# fail on each with the FAIL line that names the fault. Any other failure,
+# such as a copy that cannot be read, fails the self-test.
+floorplan_faults := $(flow_build)/faults
+
+# $(call floorplan_fault,FAULT,FAIL LINE PATTERN)
+define floorplan_fault
+$(PYTHON) -B checks/spoil.py $(1) $(flow_results)/3_place.def $(floorplan_faults)/$(1).def
+if $(PYTHON) flow/check_floorplan.py --def $(floorplan_faults)/$(1).def --settings $(flow_settings) \
+	> $(floorplan_faults)/$(1).log 2>&1; then echo "check_floorplan.py passed the $(1) fault"; exit 1; fi
+grep '^FAIL' $(floorplan_faults)/$(1).log | head -5
+grep -q -E '^FAIL: $(2)' $(floorplan_faults)/$(1).log \
+	|| { echo "check_floorplan.py failed on the $(1) copy, but not on its fault"; tail -3 $(floorplan_faults)/$(1).log; exit 1; }
+echo "check_floorplan.py failed on the $(1) fault"
+endef
+
+check-floorplan-self-test: $(flow_results)/3_place.def $(flow_settings)
+	mkdir -p $(floorplan_faults)
+	$(call floorplan_fault,spares,0 spare modules)
+	$(call floorplan_fault,revision,revision tie cells for bits \[\])
+	$(call floorplan_fault,untied,spare_[0-9]+_xor2 A is on no net)
 
 # PICTURES
 # $(call draw_layout,DEF,PNG,MICRONS PER PIXEL)
