@@ -19,8 +19,8 @@ CLOCK_DEF  ?= $(flow_results)/6_final.def
 CLOCK_SPEF ?= $(flow_results)/6_final.spef
 ROUTED_DEF ?= $(flow_results)/6_final.def
 
-.PHONY: checks check-scan check-xprop check-clock check-rules check-util checks-self-test
-checks: check-scan check-xprop check-clock check-rules check-util
+.PHONY: checks check-scan check-xprop check-clock check-rules check-util check-spares checks-self-test
+checks: check-scan check-xprop check-clock check-rules check-util check-spares
 
 # SCAN SHIFT
 # $(call scan_shift,DEF,FOLDER)
@@ -91,6 +91,12 @@ check-util: $(ROUTED_DEF) $(flow_settings)
 	$(check_python) checks/utilization.py --def $(ROUTED_DEF) --settings $(flow_settings) \
 	    | tee $(checks_build)/rules/utilization.txt; exit $${PIPESTATUS[0]}
 
+# SPARE CELLS AND REVISION TIES
+check-spares: $(ROUTED_DEF) $(flow_settings)
+	mkdir -p $(checks_build)/rules
+	$(check_python) flow/check_floorplan.py --spares-only --def $(ROUTED_DEF) --settings $(flow_settings) \
+	    | tee $(checks_build)/rules/spares.txt; exit $${PIPESTATUS[0]}
+
 # FAULTS
 # Each check runs once on a copy with one fault in it and must fail there.
 faults := $(checks_build)/faults
@@ -113,3 +119,5 @@ checks-self-test: $(flow_settings) | $(SRAM_LIBS)
 	$(call expect_failure,$(check_python) checks/reserved_tracks.py --def $(faults)/track.def --settings $(flow_settings),$(faults)/track.log,reserved_tracks.py)
 	$(check_python) checks/spoil.py core $(SCAN_DEF) $(faults)/core.def
 	$(call expect_failure,$(check_python) checks/utilization.py --def $(faults)/core.def --settings $(flow_settings),$(faults)/core.log,utilization.py)
+	$(check_python) checks/spoil.py untied $(ROUTED_DEF) $(faults)/untied.def
+	$(call expect_failure,$(check_python) flow/check_floorplan.py --spares-only --def $(faults)/untied.def --settings $(flow_settings),$(faults)/spares.log,check_floorplan.py --spares-only)
