@@ -46,6 +46,11 @@ module c2d_tb;
   localparam logic [11:0] ADDR_OCCLUSION = 12'h054;
   localparam logic [11:0] ADDR_PAIRING = 12'h058;
 
+  // IDENTIFICATION
+  localparam logic [15:0] ID_PART = 16'hC2D0;
+  localparam logic [3:0] ID_BASE_RELEASE = 4'd2;
+  localparam logic [3:0] ID_METAL_REVISION = 4'd0;
+
   localparam logic [1:0] IDLE = 2'b00;
   localparam logic [1:0] BUSY = 2'b01;
   localparam logic [1:0] NONSEQ = 2'b10;
@@ -1137,8 +1142,31 @@ module c2d_tb;
   endfunction
 
   function automatic logic [31:0] id_value();
-    return {28'hC2D0010, 4'(terms)};
+    return {ID_PART, 4'd0, ID_BASE_RELEASE, ID_METAL_REVISION, 4'(terms)};
   endfunction
+
+  function automatic string id_field(string name, int msb, int lsb, logic [31:0] value, logic [31:0] want);
+    logic [31:0] mask;
+    mask = (32'd1 << (msb - lsb + 1)) - 32'd1;
+    if (((value >> lsb) & mask) === ((want >> lsb) & mask))
+      return "";
+    return $sformatf(" %s [%0d:%0d] is %0h, expected %0h.", name, msb, lsb, (value >> lsb) & mask,
+                     (want >> lsb) & mask);
+  endfunction
+
+  // ID field by field
+  task automatic check_id(string when);
+    logic [31:0] value;
+    logic [31:0] want;
+    string wrong;
+    read_word(ADDR_ID, value);
+    want = id_value();
+    wrong = {id_field("part", 31, 16, value, want), id_field("reserved", 15, 12, value, want),
+             id_field("base release", 11, 8, value, want), id_field("metal revision", 7, 4, value, want),
+             id_field("radial terms", 3, 0, value, want)};
+    if (wrong != "")
+      fail($sformatf("AHB: ID reads %08h %s, expected %08h.%s", value, when, want, wrong));
+  endtask
 
   function automatic bit is_config(logic [11:0] addr);
     return addr == ADDR_CTRL || (addr >= ADDR_RAY0_X && addr <= ADDR_PAIRING);
@@ -1167,7 +1195,7 @@ module c2d_tb;
   endtask
 
   task automatic check_reset_values();
-    read_expect(ADDR_ID, id_value());
+    check_id("at reset");
     read_expect(ADDR_COMMIT, 32'd0);
     for (logic [11:0] a = ADDR_CTRL; a <= ADDR_PAIRING; a += 12'd4)
       if (is_config(a))
@@ -1589,6 +1617,7 @@ module c2d_tb;
     wait_quiet();
     wait_status(32'h0, 8);
     check_case_registers(WORKLOAD);
+    check_id("after a core reset");
 
     // frame C after a new commit
     commit();
@@ -1690,7 +1719,7 @@ module c2d_tb;
       fail($sformatf("AHB: read-back after hresetn gave %08h, error %b", value, error));
 
     // reset values, commit cancelled
-    read_expect(ADDR_ID, id_value());
+    check_id("after a fabric reset");
     read_expect(ADDR_CTRL, 32'd0);
     read_expect(ADDR_RAY0_X, 32'd0);
     read_expect(ADDR_K1, 32'd0);
@@ -2087,8 +2116,10 @@ module c2d_tb;
     end
 
     // read-only and unmapped addresses
+    write_ok(ADDR_ID, 32'hFFFF_FFFF);
+    check_id("after a write of ffffffff");
     write_ok(ADDR_ID, 32'd0);
-    read_expect(ADDR_ID, id_value());
+    check_id("after a write of 0");
     write_ok(ADDR_STATUS, 32'hFFFF_FFFF);
     read_expect(ADDR_STATUS, 32'h0);
     write_ok(12'h05C, 32'hFFFF_FFFF);
@@ -2185,6 +2216,7 @@ module c2d_tb;
     write_error(ADDR_K1, 32'h0, 3'd1);
     write_ok(12'h05C, 32'h1);
     write_ok(ADDR_ID, 32'h1);
+    check_id("after a write with a commit pending");
     read_expect(ADDR_COMMIT, 32'd0);
     read_expect(ADDR_STATUS, 32'h1);
     check_case_registers(WORKLOAD);
