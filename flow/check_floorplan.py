@@ -22,10 +22,13 @@ CLOCK_PORTS = ("clk", "hclk")
 SPARE_CELLS = [  # role, master, tie half that drives its inputs
     ("nand2_0", "nand2_2", 0), ("nor2_0", "nor2_2", 0), ("inv_0", "inv_2", 0),
     ("and2", "and2_2", 0), ("tie_0", "conb_1", None), ("xor2", "xor2_2", 0),
-    ("a21oi", "a21oi_2", 0), ("mux2", "mux2_2", 0), ("o21ai", "o21ai_2", 1),
-    ("nand2_1", "nand2_2", 1), ("nor2_1", "nor2_2", 1), ("tie_1", "conb_1", None),
-    ("inv_1", "inv_2", 1), ("or2", "or2_2", 1), ("flop", "sdfxtp_1", 1),
+    ("a21oi", "a21oi_2", 0), ("mux2", "mux2_2", 0), ("delay", "dlygate4sd3_1", 0),
+    ("diode", "diode_2", None), ("o21ai", "o21ai_2", 1), ("nand2_1", "nand2_2", 1),
+    ("nor2_1", "nor2_2", 1), ("inv_1", "inv_2", 1), ("tie_1", "conb_1", None),
+    ("or2", "or2_2", 1), ("flop_0", "sdfrtp_1", 1), ("flop_1", "sdfrtp_1", 1),
 ]
+LOWER_CELLS = 10  # the first cells stand in the lower of a module's two rows
+SPARE_FLOPS = ("flop_0", "flop_1")
 SPARE = re.compile(r"^spare_(\d{3})_(\w+)$")
 TILE = 200.0  # um, from the core's lower-left corner
 REACH = 200.0  # um, Manhattan, logic cell to module centre
@@ -478,6 +481,21 @@ def clock_of(net, wiring):
     return None
 
 
+DELAY_BUFFER = re.compile(r"__(buf|clkbuf|clkdlybuf|dlygate|dlymetal)")
+
+
+def buffered_root(net, wiring, components):
+    """First net above a chain of buffers and delay cells that ends on this one."""
+    for _ in range(100):
+        driver = wiring["driver"].get(net)
+        if driver is None or not DELAY_BUFFER.search(components[driver[0]]["master"]):
+            return net
+        net = wiring["net_of"].get((driver[0], "A"))
+        if net is None:
+            return None
+    return None
+
+
 def check_chains(layout, wiring):
     components = layout["components"]
     loads, net_of, port_nets = wiring["loads"], wiring["net_of"], wiring["port_nets"]
@@ -571,6 +589,13 @@ def check_spares(layout, masters, tech, wiring):
         elif name.startswith("spare"):
             failures.append(f"cell {name} is named as a spare but follows no module's pattern")
 
+    # Reset nets of the logic's flops, above their buffers
+    # (the reset synchronizer's flops take the raw port and are left out)
+    reset_roots = set()
+    for (inst, pin), net in net_of.items():
+        if pin == "RESET_B" and not SPARE.match(inst) and not inst.startswith("u_reset_sync."):
+            reset_roots.add(buffered_root(net, wiring, components))
+
     # MODULES
     roles = [role for role, _, _ in SPARE_CELLS]
     centres = []
@@ -592,11 +617,15 @@ def check_spares(layout, masters, tech, wiring):
                    for role in roles):
             continue
         boxes = [component_box(components[cells[role]], masters) for role in roles]
-        in_row = check(len({box[1] for box in boxes}) == 1, f"{module} spans more than one row")
-        check(not in_row or [box[0] for box in boxes] == sorted(box[0] for box in boxes),
+        lower, upper = boxes[:LOWER_CELLS], boxes[LOWER_CELLS:]
+        in_rows = check(len({box[1] for box in lower}) == 1 and len({box[1] for box in upper}) == 1
+                        and abs(upper[0][1] - lower[0][1] - tech["row_height"]) < 1e-3,
+                        f"{module} does not stand in two rows, one above the other")
+        check(not in_rows or all([box[0] for box in half] == sorted(box[0] for box in half)
+                                 for half in (lower, upper)),
               f"{module} does not stand in its row order")
         centres.append(((min(box[0] for box in boxes) + max(box[2] for box in boxes)) / 2,
-                        boxes[0][1] + tech["row_height"] / 2))
+                        lower[0][1] + tech["row_height"]))
 
         # TIED INPUTS
         for half in (0, 1):
@@ -607,7 +636,8 @@ def check_spares(layout, masters, tech, wiring):
                 if tie != half:
                     continue
                 for pin, shape in masters[f"sky130_fd_sc_hd__{master}"]["pins"].items():
-                    if shape["direction"] == "INPUT" and shape["use"] not in ("POWER", "GROUND", "CLOCK"):
+                    if (shape["direction"] == "INPUT" and shape["use"] not in ("POWER", "GROUND", "CLOCK")
+                            and pin != "RESET_B"):
                         wanted.add((cells[role], pin))
                         net = net_of.get((cells[role], pin))
                         check(net == tie_net, f"{cells[role]} {pin} is on {net or 'no net'}, not {tie_net}")
@@ -624,14 +654,23 @@ def check_spares(layout, masters, tech, wiring):
                 loads = [t for t in nets.get(net_of.get((cells[role], pin)), []) if t != (cells[role], pin)]
                 check(not loads, f"{cells[role]} {pin} drives {loads[:3]}")
 
-        # FLOP CLOCK
-        flop = cells["flop"]
-        net = net_of.get((flop, "CLK"))
-        clock = clock_of(net, wiring) if net else None
-        on_port = net in (wiring["port_nets"].get(port) for port in CLOCK_PORTS)
-        if check(clock is not None and (on_port or layout["net_use"].get(net) == "CLOCK"),
-                 f"{flop} CLK is on {net or 'no net'}, neither a clock port net nor a clock net of the tree"):
-            clocks[clock] += 1
+        # OPEN DIODE
+        diode = cells["diode"]
+        check(not net_of.get((diode, "DIODE")), f"{diode} DIODE is on {net_of.get((diode, 'DIODE'))}, not open")
+
+        # FLOP CLOCK AND RESET
+        for role in SPARE_FLOPS:
+            flop = cells[role]
+            net = net_of.get((flop, "CLK"))
+            clock = clock_of(net, wiring) if net else None
+            on_port = net in (wiring["port_nets"].get(port) for port in CLOCK_PORTS)
+            if check(clock is not None and (on_port or layout["net_use"].get(net) == "CLOCK"),
+                     f"{flop} CLK is on {net or 'no net'}, neither a clock port net nor a clock net of the tree"):
+                clocks[clock] += 1
+            reset = net_of.get((flop, "RESET_B"))
+            root = buffered_root(reset, wiring, components) if reset else None
+            check(root is not None and root in reset_roots,
+                  f"{flop} RESET_B is on {reset or 'no net'}, whose reset reaches no flop of the logic")
 
     # LOGIC CELLS
     # A routed layout also holds the clock tree and the router's antenna

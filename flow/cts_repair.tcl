@@ -10,7 +10,7 @@ set_propagated_clock [all_clocks]
 # The tree builder takes a spare flop as a sink only while it is free, so it
 # is kept from repair from here on.
 foreach inst [[ord::get_db_block] getInsts] {
-  if {[string match spare_*_flop [$inst getName]]} {
+  if {[string match spare_*_flop_* [$inst getName]]} {
     $inst setDoNotTouch 1
   }
 }

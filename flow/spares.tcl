@@ -1,37 +1,48 @@
 # SPARE MODULES
 # Every 200 um tile of the core that holds logic gets one spare module for
-# each 500 logic cells or part of them, at the centre of the cells it serves.
-# A module is placed legally and fixed, its inputs are tied low and its
-# outputs left open, so that a later change can be made on the metal layers
-# alone. Its flop is a sink of the clock that most of those cells' flops run
-# on, and is never stitched into a chain.
+# each 500 logic cells or part of them, at the centre of the cells it serves,
+# and further modules go beside any logic cell still out of reach. A module
+# is placed legally and fixed, its inputs are tied low and its outputs left
+# open, so that a later change can be made on the metal layers alone. Its
+# flops are sinks of the clock and the reset of the domain around them, and
+# are never stitched into a chain.
 
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 set tile [expr {round(200 * $dbu)}]
-set reach [expr {round(200 * $dbu)}]
-set cells_per_module 500
 
-# Row order of a module: role, master, tie that drives its inputs. Each tie
-# cell sits in the middle of the half that it drives.
+# The reach is 200 um on the final layout. Legalization, repair and the tree
+# move logic cells after this step, by up to 72 um on the first 2.0 layout,
+# so modules are placed to reach every cell within 150 um here.
+set reach [expr {round(150 * $dbu)}]
+set cells_per_module 500
+set fabric_modules 3
+
+# Row order of a module: role, master, tie cell that drives its inputs. Each
+# tie cell sits in the middle of the half that it drives. The diode's pin is
+# left open for a later net that needs antenna protection.
 set module_cells {
-  nand2_0 nand2_2  0
-  nor2_0  nor2_2   0
-  inv_0   inv_2    0
-  and2    and2_2   0
-  tie_0   conb_1   {}
-  xor2    xor2_2   0
-  a21oi   a21oi_2  0
-  mux2    mux2_2   0
-  o21ai   o21ai_2  1
-  nand2_1 nand2_2  1
-  nor2_1  nor2_2   1
-  tie_1   conb_1   {}
-  inv_1   inv_2    1
-  or2     or2_2    1
-  flop    sdfxtp_1 1
+  nand2_0 nand2_2       0
+  nor2_0  nor2_2        0
+  inv_0   inv_2         0
+  and2    and2_2        0
+  tie_0   conb_1        {}
+  xor2    xor2_2        0
+  a21oi   a21oi_2       0
+  mux2    mux2_2        0
+  delay   dlygate4sd3_1 0
+  diode   diode_2       {}
+  o21ai   o21ai_2       1
+  nand2_1 nand2_2       1
+  nor2_1  nor2_2        1
+  inv_1   inv_2         1
+  tie_1   conb_1        {}
+  or2     or2_2         1
+  flop_0  sdfrtp_1      1
+  flop_1  sdfrtp_1      1
 }
+set flop_roles {flop_0 flop_1}
 
 # LOGIC CELLS
 # Taps, tie cells and the buffers that the flow adds are never the object of
@@ -53,7 +64,34 @@ if {[llength $logic] == 0} {
   utl::error FLW 970 "No logic cells to place spare modules for."
 }
 
-# CLOCK OF A FLOP
+# Global placement leaves some cells over a macro, where legalization will
+# not keep them. Such a cell is taken at the nearest edge of the macro.
+set keepouts {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend keepouts [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+set moved_cells 0
+set projected {}
+foreach cell $logic {
+  lassign $cell inst x y
+  foreach keepout $keepouts {
+    lassign $keepout left bottom right top
+    if {$x > $left && $x < $right && $y > $bottom && $y < $top} {
+      set edges [list [list [expr {$x - $left}] $left $y] [list [expr {$right - $x}] $right $y] \
+        [list [expr {$y - $bottom}] $x $bottom] [list [expr {$top - $y}] $x $top]]
+      lassign [lindex [lsort -integer -index 0 $edges] 0] distance x y
+      incr moved_cells
+      break
+    }
+  }
+  lappend projected [list $inst $x $y]
+}
+set logic $projected
+
+# CLOCK AND RESET OF EACH FLOP
 proc root_clock {net} {
   for {set depth 0} {$depth < 32} {incr depth} {
     foreach bterm [$net getBTerms] {
@@ -81,6 +119,66 @@ proc root_clock {net} {
   return ""
 }
 
+set flops {}
+foreach cell $logic {
+  lassign $cell inst x y
+  set clock_pin [$inst findITerm CLK]
+  if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
+    continue
+  }
+  set clock_net [$clock_pin getNet]
+  if {![info exists clock_of([$clock_net getName])]} {
+    set clock_of([$clock_net getName]) [root_clock $clock_net]
+  }
+  set clock $clock_of([$clock_net getName])
+  set reset_pin [$inst findITerm RESET_B]
+  set reset_net [expr {$reset_pin eq "NULL" ? "NULL" : [$reset_pin getNet]}]
+  lappend flops [list $inst $x $y $clock $reset_net]
+}
+
+# The reset of a spare flop is the net on the reset pin of the nearest flop
+# of its clock. The reset synchronizer's own flops take the raw rst_n and
+# are passed over.
+proc nearest_reset {flops clock x y} {
+  set best -1
+  set found NULL
+  foreach flop $flops {
+    lassign $flop inst flop_x flop_y flop_clock reset_net
+    if {$flop_clock ne $clock || $reset_net eq "NULL" || [string match u_reset_sync.* [$inst getName]]} {
+      continue
+    }
+    set distance [expr {abs($flop_x - $x) + abs($flop_y - $y)}]
+    if {$best < 0 || $distance < $best} {
+      set best $distance
+      set found $reset_net
+    }
+  }
+  if {$found eq "NULL"} {
+    utl::error FLW 978 "No flop on $clock has a reset net."
+  }
+  return $found
+}
+
+# Share of fabric-clock flops among the cells that a module serves
+proc fabric_share {cells} {
+  set core 0
+  set fabric 0
+  foreach cell $cells {
+    set inst [lindex $cell 0]
+    if {[info exists ::spare_domain([$inst getName])]} {
+      if {$::spare_domain([$inst getName]) eq "hclk"} {
+        incr fabric
+      } elseif {$::spare_domain([$inst getName]) eq "clk"} {
+        incr core
+      }
+    }
+  }
+  return [expr {$core + $fabric == 0 ? 0.0 : double($fabric) / ($core + $fabric)}]
+}
+foreach flop $flops {
+  set ::spare_domain([[lindex $flop 0] getName]) [lindex $flop 3]
+}
+
 # MODULE CENTRES
 set core [$block getCoreArea]
 foreach cell $logic {
@@ -98,21 +196,11 @@ foreach key [lsort -dictionary [array names tile_cells]] {
     set share [lrange $cells [expr {$part * $count / $modules}] [expr {($part + 1) * $count / $modules - 1}]]
     set sum_x 0
     set sum_y 0
-    set votes [dict create clk 0 hclk 0]
     foreach cell $share {
-      lassign $cell inst x y
-      incr sum_x $x
-      incr sum_y $y
-      set clock_pin [$inst findITerm CLK]
-      if {$clock_pin ne "NULL" && [$clock_pin getNet] ne "NULL"} {
-        set clock [root_clock [$clock_pin getNet]]
-        if {[dict exists $votes $clock]} {
-          dict incr votes $clock
-        }
-      }
+      incr sum_x [lindex $cell 1]
+      incr sum_y [lindex $cell 2]
     }
-    set clock [expr {[dict get $votes hclk] > [dict get $votes clk] ? "hclk" : "clk"}]
-    lappend centres [list [expr {$sum_x / [llength $share]}] [expr {$sum_y / [llength $share]}] $clock]
+    lappend centres [list [expr {$sum_x / [llength $share]}] [expr {$sum_y / [llength $share]}] [fabric_share $share]]
   }
 }
 
@@ -166,9 +254,9 @@ proc is_free {y x0 x1} {
 }
 
 # Site positions of each cell of a module along one row from x, or an empty
-# list when the module does not fit within a stretch of twice its width.
-# A tie cell keeps one free site on each side.
-proc fit_module {row x widths ties} {
+# list when the module does not fit within a stretch of twice its width. A
+# padded cell keeps one free site on each side.
+proc fit_module {row x widths pads} {
   set site_width $::spare_site_width
   lassign $row row_object row_x0 row_y row_x1
   set x [expr {$row_x0 + (($x - $row_x0) / $site_width) * $site_width}]
@@ -178,8 +266,8 @@ proc fit_module {row x widths ties} {
     incr total $width
   }
   set places {}
-  foreach width $widths tie $ties {
-    set pad [expr {$tie ? $site_width : 0}]
+  foreach width $widths padded $pads {
+    set pad [expr {$padded ? $site_width : 0}]
     while {$x + $width + 2 * $pad <= $row_x1 && ![is_free $row_y $x [expr {$x + $width + 2 * $pad}]]} {
       incr x $site_width
     }
@@ -192,18 +280,27 @@ proc fit_module {row x widths ties} {
   return $places
 }
 
+# Padding follows the flow's rule: tie cells, and cells with six or more
+# signal pins.
 set widths {}
-set ties {}
+set pads {}
 set module_width 0
 foreach {role master_name tie} $module_cells {
   set master [$db findMaster sky130_fd_sc_hd__$master_name]
   if {$master eq "NULL"} {
     utl::error FLW 971 "Spare cell master sky130_fd_sc_hd__$master_name is not loaded."
   }
+  set signal_pins 0
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ni {POWER GROUND}} {
+      incr signal_pins
+    }
+  }
+  set padded [expr {$master_name eq "conb_1" || $signal_pins >= 6}]
   set masters($role) $master
   lappend widths [$master getWidth]
-  lappend ties [expr {$master_name eq "conb_1"}]
-  incr module_width [$master getWidth]
+  lappend pads $padded
+  incr module_width [expr {[$master getWidth] + ($padded ? 2 * $::spare_site_width : 0)}]
 }
 
 # PLACEMENT
@@ -230,31 +327,77 @@ proc reach_of {logic count} {
   return [list $worst $farthest]
 }
 
+# Each module takes two rows, one above the other: its first ten cells in
+# the lower row and the rest in the upper one. Either half fits between the
+# occlusion macros, where a whole module would not.
+set lower_cells 10
+set lower_width 0
+set upper_width 0
+set position 0
+foreach width $widths padded $pads {
+  set span [expr {$width + ($padded ? 2 * $::spare_site_width : 0)}]
+  if {$position < $lower_cells} {
+    incr lower_width $span
+  } else {
+    incr upper_width $span
+  }
+  incr position
+}
+set half_width [expr {max($lower_width, $upper_width)}]
+foreach row $rows {
+  lappend ::spare_rows_at([lindex $row 2]) $row
+}
+set ::spare_row_height $row_height
+
+proc upper_row {row} {
+  lassign $row row_object x0 y0 x1 y1
+  set above [expr {$y0 + $::spare_row_height}]
+  if {![info exists ::spare_rows_at($above)]} {
+    return {}
+  }
+  foreach candidate $::spare_rows_at($above) {
+    if {[lindex $candidate 1] < $x1 && [lindex $candidate 3] > $x0} {
+      return $candidate
+    }
+  }
+  return {}
+}
+
 set index 0
 set added 0
 set queue $centres
 while {1} {
   while {[llength $queue] > 0} {
-    set centre [lindex $queue 0]
+    lassign [lindex $queue 0] centre_x centre_y share
     set queue [lrange $queue 1 end]
-    lassign $centre centre_x centre_y clock
-    set start_x [expr {$centre_x - $module_width / 2}]
+    set start_x [expr {$centre_x - $half_width / 2}]
     set by_distance {}
     foreach row $rows {
       lassign $row row_object x0 y0 x1 y1
-      if {$x1 - $x0 < 2 * $module_width} {
+      if {$x1 - $x0 < $half_width} {
         continue
       }
-      set gap_x [expr {$start_x < $x0 ? $x0 - $start_x : ($start_x + $module_width > $x1 ? $start_x + $module_width - $x1 : 0)}]
-      lappend by_distance [list [expr {abs(($y0 + $y1) / 2 - $centre_y) + $gap_x}] $row]
+      set gap_x [expr {$start_x < $x0 ? $x0 - $start_x : ($start_x + $half_width > $x1 ? $start_x + $half_width - $x1 : 0)}]
+      lappend by_distance [list [expr {abs($y1 - $centre_y) + $gap_x}] $row]
     }
     set places {}
     foreach candidate [lsort -integer -index 0 $by_distance] {
       set row [lindex $candidate 1]
+      set upper [upper_row $row]
+      if {[llength $upper] == 0} {
+        continue
+      }
       lassign $row row_object x0 y0 x1 y1
-      set from [expr {max($x0, min($start_x, $x1 - 2 * $module_width))}]
-      set places [fit_module $row $from $widths $ties]
-      if {[llength $places] > 0} {
+      set from [expr {max($x0, min($start_x, $x1 - 2 * $half_width))}]
+      set lower_places [fit_module $row $from [lrange $widths 0 $lower_cells-1] [lrange $pads 0 $lower_cells-1]]
+      if {[llength $lower_places] == 0} {
+        continue
+      }
+      lassign $upper upper_object upper_x0 upper_y0 upper_x1
+      set from [expr {max($upper_x0, min($start_x, $upper_x1 - 2 * $half_width))}]
+      set upper_places [fit_module $upper $from [lrange $widths $lower_cells end] [lrange $pads $lower_cells end]]
+      if {[llength $upper_places] > 0} {
+        set places [concat $lower_places $upper_places]
         break
       }
     }
@@ -263,14 +406,18 @@ while {1} {
     }
 
     set prefix [format "spare_%03d" $index]
-    set orient [[lindex $row 0] getOrient]
-    foreach {role master_name tie} $module_cells x $places {
+    set position 0
+    foreach {role master_name tie} $module_cells x $places padded $pads {
+      set place_row [expr {$position < $lower_cells ? $row : $upper}]
+      set place_y [lindex $place_row 2]
       set inst [odb::dbInst_create $block $masters($role) ${prefix}_$role]
-      $inst setOrient $orient
-      $inst setLocation $x $y0
+      $inst setOrient [[lindex $place_row 0] getOrient]
+      $inst setLocation $x $place_y
       $inst setPlacementStatus FIRM
-      take $y0 $x [expr {$x + [$masters($role) getWidth]}]
+      set pad [expr {$padded ? $::spare_site_width : 0}]
+      take $place_y [expr {$x - $pad}] [expr {$x + [$masters($role) getWidth] + $pad}]
       set spare_cell($role) $inst
+      incr position
     }
 
     # TIES
@@ -284,30 +431,33 @@ while {1} {
       }
       foreach iterm [$spare_cell($role) getITerms] {
         set mterm [$iterm getMTerm]
-        if {[$mterm getSigType] in {POWER GROUND} || [$mterm getIoType] ne "INPUT" || [$mterm getName] eq "CLK"} {
+        if {[$mterm getSigType] in {POWER GROUND} || [$mterm getIoType] ne "INPUT" || [$mterm getName] in {CLK RESET_B}} {
           continue
         }
         $iterm connect $low($tie)
       }
     }
-    [$spare_cell(flop) findITerm CLK] connect [[$block findBTerm $clock] getNet]
 
-    # Repair must neither size nor buffer a spare. The flop is left to the tree
-    # builder, which refuses a fixed sink, and is kept after the tree.
+    # Repair must neither size nor buffer a spare. The flops are left to the
+    # tree builder, which refuses a fixed sink, and are kept after the tree.
     foreach {role master_name tie} $module_cells {
-      if {$role ne "flop"} {
+      if {$role ni $flop_roles} {
         $spare_cell($role) setDoNotTouch 1
       }
     }
     $low(0) setDoNotTouch 1
     $low(1) setDoNotTouch 1
 
-    set first [lindex $places 0]
-    set last [expr {[lindex $places end] + [$masters(flop) getWidth]}]
+    set first [expr {min([lindex $places 0], [lindex $places $lower_cells])}]
+    set last 0
+    foreach {role master_name tie} $module_cells {
+      set last [expr {max($last, [[$spare_cell($role) getBBox] xMax])}]
+    }
     set ::spare_x($index) [expr {($first + $last) / 2}]
-    set ::spare_y($index) [expr {$y0 + $row_height / 2}]
-    utl::info FLW 973 [format "%s at (%.2f, %.2f) um, %d cells, flop on %s" $prefix \
-      [expr {$first / double($dbu)}] [expr {$y0 / double($dbu)}] [expr {[llength $module_cells] / 3}] $clock]
+    set ::spare_y($index) [expr {$y0 + $row_height}]
+    set module_share($index) $share
+    set module_flops($index) [list $spare_cell(flop_0) $spare_cell(flop_1)]
+    set module_start($index) [list $first $y0]
     incr index
   }
 
@@ -315,27 +465,59 @@ while {1} {
   if {$worst <= $reach} {
     break
   }
-  if {$added == 10} {
-    utl::error FLW 975 [format "%s is %.1f um from the nearest spare module after %d added modules." \
-      [[lindex $farthest 0] getName] [expr {$worst / double($dbu)}] $added]
+  if {$added == 40} {
+    utl::error FLW 975 [format "%s at (%.1f, %.1f) um is %.1f um from the nearest spare module after %d added modules." \
+      [[lindex $farthest 0] getName] [expr {[lindex $farthest 1] / double($dbu)}] [expr {[lindex $farthest 2] / double($dbu)}] \
+      [expr {$worst / double($dbu)}] $added]
   }
   lassign $farthest inst x y
-  set votes [dict create clk 0 hclk 0]
+  set near {}
   foreach entry $logic {
-    lassign $entry near near_x near_y
-    set clock_pin [$near findITerm CLK]
-    if {abs($near_x - $x) + abs($near_y - $y) < $reach / 2 && $clock_pin ne "NULL" && [$clock_pin getNet] ne "NULL"} {
-      set clock [root_clock [$clock_pin getNet]]
-      if {[dict exists $votes $clock]} {
-        dict incr votes $clock
-      }
+    if {abs([lindex $entry 1] - $x) + abs([lindex $entry 2] - $y) < $reach / 2} {
+      lappend near $entry
     }
   }
-  set clock [expr {[dict get $votes hclk] > [dict get $votes clk] ? "hclk" : "clk"}]
-  lappend queue [list $x $y $clock]
+  lappend queue [list $x $y [fabric_share $near]]
   incr added
+}
+
+# FLOP DOMAINS
+# A module's flops run on hclk where most flops around it do. The register
+# file is small, so the modules with the largest share of hclk flops are
+# also put on hclk until there are enough for a change there, a
+# synchronizer pair among them.
+set by_share {}
+for {set module 0} {$module < $index} {incr module} {
+  lappend by_share [list $module $module_share($module)]
+}
+set fabric 0
+foreach entry [lsort -real -decreasing -index 1 $by_share] {
+  lassign $entry module share
+  if {$share > 0.5 || ($fabric < $fabric_modules && $share > 0.0)} {
+    set domain($module) hclk
+    incr fabric
+  } else {
+    set domain($module) clk
+  }
+}
+if {$fabric < $fabric_modules} {
+  utl::error FLW 979 "Only $fabric spare modules lie among hclk flops."
+}
+
+for {set module 0} {$module < $index} {incr module} {
+  set clock $domain($module)
+  set clock_net [[$block findBTerm $clock] getNet]
+  lassign $module_start($module) x y
+  set reset_net [nearest_reset $flops $clock $::spare_x($module) $::spare_y($module)]
+  foreach flop $module_flops($module) {
+    [$flop findITerm CLK] connect $clock_net
+    [$flop findITerm RESET_B] connect $reset_net
+  }
+  utl::info FLW 973 [format "spare_%03d at (%.2f, %.2f) um, %d cells, flops on %s and %s" $module \
+    [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [expr {[llength $module_cells] / 3}] \
+    $clock [$reset_net getName]]
 }
 global_connect
 
-utl::info FLW 974 [format "Placed %d spare modules of %d cells for %d logic cells, %d of them for reach alone, the farthest cell %.1f um from one." \
-  $index [expr {$index * [llength $module_cells] / 3}] [llength $logic] $added [expr {$worst / double($dbu)}]]
+utl::info FLW 974 [format "Placed %d spare modules of %d cells for %d logic cells (%d taken off a macro), %d modules for reach alone, %d with flops on hclk, the farthest cell %.1f um from one." \
+  $index [expr {$index * [llength $module_cells] / 3}] [llength $logic] $moved_cells $added $fabric [expr {$worst / double($dbu)}]]
