@@ -13,7 +13,10 @@ constraints, floorplan, clock tree, flow scripts and records before
 hand-off, with the RTL frozen. Rows E1 to E9 come from a review of the
 release 1.1 change (``doc/eco1.rst``), made from the requirements, the
 changed interface specification and the ECO plan alone, before the change
-was applied to the layout.
+was applied to the layout. Rows V1 to V5 come from a review of the release
+2.0 plan (the spare modules, the revision field and 1.1's rule in the RTL),
+made from the requirements, the interface specification and the design
+note alone, after the first 2.0 placement and before sign-off.
 
 The last column names the testbench run, or the layout run, that covers the
 row. ``doc/spec.rst`` carries every fix.
@@ -298,6 +301,64 @@ row. ``doc/spec.rst`` carries every fix.
      - ``eco/functional.tcl`` (seen to stop when run a second time on its
        own result)
 
+   * - V1
+     - The spare flop was an ``sdfxtp_1`` with no reset. A later change
+       that needs a resettable bit (a flag set by a start of frame and
+       cleared at the end of the table clear, or a new control bit with a
+       reset value of 0) would come out of reset unknown, and the RTL's
+       reset could not be proved on it.
+     - high
+     - Each module has two ``sdfrtp_1`` flops, their reset pins on the
+       reset of their domain (the synchronized core reset, or
+       ``hresetn``), with the flow's padding beside them.
+     - floorplan check (each spare flop's reset reaches the logic's flops
+       through buffers), ``make check-spares`` on the routed layout,
+       ``runs/spares-first.rst``
+   * - V2
+     - The spare flops are in no chain. A later change that uses one as
+       state leaves a register that ATPG can neither set nor observe, and
+       the 1,566 spare cells add faults that no pattern tests.
+     - high
+     - None in the layout. The release keeps spares out of every chain, so
+       that 2.0's chains and patterns do not depend on them and a change
+       that leaves a spare unused changes no pattern. The plan now says
+       how a change that uses a spare flop links it into the nearest chain
+       on metal (SCE, SCD and Q) and that patterns are then made again, and
+       that the spares' own faults are tied and counted as untestable.
+     - floorplan check (174 spare flops in no chain), ``make check-scan``
+       (eight chains flush)
+   * - V3
+     - Spare flops followed the majority clock of each module, so only 2
+       of 83 ran on ``hclk``. A status bit with a synchronizer into the
+       register file needs three hclk flops, two of them side by side.
+     - medium
+     - Two flops per module, and the three modules with the largest share
+       of hclk flops run on ``hclk`` whatever the majority: 6 hclk spare
+       flops in three pairs by the register file.
+     - floorplan check (``spare flops on clk 168, hclk 6``)
+   * - V4
+     - A metal-only change has no way to add hold delay. A spare gate
+       between two flops on different leaves at ff gives about 0.21 ns of
+       data path where about 0.30 ns is needed, and the module's inverter
+       pair adds only about 0.03 ns.
+     - medium
+     - Each module has a ``dlygate4sd3_1``, about 0.35 ns at ff. The plan
+       gives the setup and hold budget of a new net from a spare. Timing
+       each spare against its nearby leaves is left to the change's own
+       sign-off, because in 2.0 a spare drives nothing.
+     - floorplan check (module contents), the plan's spare modules section
+   * - V5
+     - Nothing kept the next change metal-only. A rerouted net that breaks
+       the antenna rule would get a diode from the flow's repair, a new
+       cell in the base layers, and no step compared the base layers.
+     - medium
+     - Each module has a ``diode_2`` with its pin open. The plan says that
+       a change inserts no cell, repairs antennas with the module's diode,
+       and compares every layer below mcon with 2.0's GDS in its own
+       sign-off.
+     - floorplan check (diode present and open); the layer comparison
+       belongs to the change's sign-off and has not been run
+
 The review also recomputed figures and found them sound: the ray and
 projection algebra with the focal lengths folded in, the bilinear neighbours
 for interior even and odd x, the latency of 24, 26 and 28 cycles for one,
@@ -306,4 +367,9 @@ paths with about 5 ns to spare at the slow corner (on the typical-only SRAM
 model, so an estimate), the core of about 6.9 mm2 at 45%, a clock insertion
 of about 3 ns over the longest 3.6 mm run, a static drop under 10 mV with
 met5 supply pins, and a 1.6 um met4 strap between reserved tracks 3.68 um
-apart.
+apart. The release 2.0 review recomputed the module's width and area, the
+spares' share of cells, area and registers, the reach against the
+placement log and the revision field's sixteen values, and found them
+sound. It also found two figures that did not reconcile: 2.0's smaller
+cell count (synthesis is not incremental, so the plan now says so), and
+the clock table's register count, which is the first plan's estimate.

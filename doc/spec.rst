@@ -579,75 +579,119 @@ leaves from LO for 0 and from HI for 1.
 Spare modules
 ~~~~~~~~~~~~~
 
-A spare module holds one each of ``and2_2``, ``or2_2``, ``xor2_2``,
-``mux2_2``, ``a21oi_2``, ``o21ai_2`` and ``sdfxtp_1``, two each of
-``nand2_2``, ``nor2_2`` and ``inv_2``, and two ``conb_1`` tie cells: 15
-cells, 47.8 um of one row and 125 um2. The mix covers the gates that a
-one-line RTL fix usually needs (1.1's fix was one OR), a mux for a select,
-an XOR for arithmetic, a flop for a pipeline stage, and inverter pairs that
-can serve as a buffer or as hold delay. The drive of 2 lets a spare drive
-the wire that the reach below allows.
+A spare module holds 18 cells in two rows, one above the other:
+
+========= ============================================================ =========
+Row       Cells, west to east                                          Width
+========= ============================================================ =========
+lower     ``nand2_2``, ``nor2_2``, ``inv_2``, ``and2_2``, tie cell 0,  29.0 um
+          ``xor2_2``, ``a21oi_2``, ``mux2_2``, ``dlygate4sd3_1``,
+          ``diode_2``
+upper     ``o21ai_2``, ``nand2_2``, ``nor2_2``, ``inv_2``, tie cell 1, 38.6 um
+          ``or2_2``, two ``sdfrtp_1``
+========= ============================================================ =========
+
+The tie cells are ``conb_1``, and a module takes 173.9 um2. The mix covers
+the gates that a one-line RTL fix usually needs (1.1's fix was one OR), a
+mux for a select, an XOR for arithmetic, two flops for a pipeline stage or
+a synchronizer pair, inverter pairs that serve as a buffer, a delay cell
+for hold, and a diode for a rerouted net that breaks the antenna rule. The
+drive of 2 lets a spare drive the wire that the reach below allows. Two
+rows keep either half narrower than the 66 um rows between the occlusion
+macros, where a one-row module of 67.6 um did not fit.
 
 Placement rule and count:
 
 * After global placement the core is cut into 200 um tiles from its lower
   left corner. A logic cell is any placed cell of the netlist other than
   taps, tie cells and the buffers that the flow adds, since a functional
-  change never targets those.
+  change never targets those. A cell that global placement left over a
+  macro is taken at the macro's nearest edge, where legalization will put
+  it (47 cells on the 2.0 placement).
 * Each tile that holds logic gets one module for each 500 logic cells or
   part of them, at the centroid of its share of the cells (the tile's cells
   taken in order of x). The dense tiles of the band get two to four.
 * Once those are placed, a further module goes beside the logic cell
-  farthest from any, until every logic cell is within the reach of 200 um
-  (Manhattan, to a module's centre) of one.
-* On the 2.0 placement this gave 82 modules by the tile rule and one more
-  for reach, 83 modules of 1,245 cells, for 22,824 logic cells, with the
-  farthest logic cell 188.4 um from a module (placement log of the first
-  2.0 flow run, ``runs/spares-first.rst``).
-* Each module is placed on free sites of the row nearest its centre,
+  farthest from any, until every logic cell is within 150 um (Manhattan,
+  to a module's centre) of one. The reach promised on the final layout is
+  200 um. The 50 um between them is for legalization, repair and the tree,
+  which moved single cells by up to 72 um on the first 2.0 placement.
+* On the 2.0 placement this gave 81 modules by the tile rule and 6 more for
+  reach, 87 modules of 1,566 cells for 22,824 logic cells. The farthest
+  logic cell is 146.9 um from a module at global placement, 147.0 um on
+  the placed layout and 179.7 um on the routed one (``runs/spares-first.rst``).
+* Each module is placed on free sites of the two rows nearest its centre,
   legally and fixed, off the taps, the macro halos and the soft blockages
-  of the cache channels. Each tie cell keeps one free site on each side, as
-  the flow's padding gives every tie cell, to avoid npc.2 against its
-  neighbours.
+  of the cache channels. Tie cells and the flops (six signal pins) keep one
+  free site on each side, as the flow's padding rule gives them.
 
 A new net from a spare to the logic it serves is at most about 200 um of
-met1 to met4 wire, about 0.1 ns at ss on a ``_2`` drive, which a change
-must budget on the path it touches.
+met1 to met4 wire. That costs about 0.1 ns at ss for the wire and about
+0.3 ns for the spare gate itself, on a ``_2`` drive, which a change must
+budget on the path it touches. At ff a spare gate and a short wire add
+only about 0.06 ns, so a change that shortens a path between two flops on
+different leaves must check hold. The module's delay cell gives about
+0.35 ns at ff, and its inverter pair about 0.03 ns.
 
-Ties, outputs and the flop:
+Ties, outputs and the flops:
 
-* Tie cell 0's LO ties every input of the first seven gates in row order,
-  and tie cell 1's LO every input of the other five and the flop's D, SCD
-  and SCE. Each tie net stays within its half of the module. A change cuts
-  a spare's input from its tie net and joins it to the new signal.
-* Outputs are left open, so a spare loads nothing and is not timed.
-* The flop's clock pin is on the clock that most flops among its cells run
-  on (81 modules on ``clk``, 2 on ``hclk``). It is a sink of the clock tree
-  like any register, so a change that uses it rewires only D and Q, and
-  its clock is already balanced. A flop with its clock tied off would
-  leave an unclocked register, which the constraint check refuses, and
-  would need a clock wire added later with no balance.
-* The flop's SCE and SCD are tied low and it is stitched into no chain,
-  so 2.0's chains and test patterns do not depend on the spares, and a
-  change that uses a spare flop leaves the chains as they are. The flop
-  captures its tied D in every mode and is not observed. ATPG counts its
-  faults as untestable.
+* Tie cell 0's LO ties every input of the lower row, the diode aside, and
+  tie cell 1's LO every input of the upper row and the flops' D, SCD and
+  SCE. Each tie net stays within its row. A change cuts a spare's input
+  from its tie net and joins it to the new signal.
+* Outputs are left open, so a spare loads nothing and is not timed. The
+  diode's pin is open too.
+* The flops are sinks of the clock tree like any register, so a change
+  that uses one rewires only D and Q, and its clock is already balanced. A
+  flop with its clock tied off would be an unclocked register, which the
+  constraint check refuses, and would need a clock wire added later with
+  no balance.
+* A module's flops run on ``hclk`` where hclk flops are the majority among
+  the cells it serves, and the three modules with the largest share of
+  hclk flops are put on ``hclk`` in any case. The register file is small
+  (520 hclk flops against 4,130 on ``clk``), and a change there, such as a
+  status bit with a synchronizer, needs at least three hclk flops, two of
+  them side by side. On the 2.0 layout 168 spare flops run on ``clk`` and 6
+  on ``hclk``.
+* Each flop's reset pin is on the reset of its domain, the net of the
+  nearest logic flop of the same clock (the synchronized core reset, or
+  ``hresetn``), so a resettable register can be made from it with no reset
+  wire. The reset synchronizer's own flops, which take the raw ``rst_n``,
+  are passed over.
+* The flops' SCE and SCD are tied low and they are stitched into no chain,
+  so 2.0's chains and test patterns do not depend on the spares. A change
+  that uses a spare flop links it into the nearest chain on metal (SCE to
+  the ``scan_en`` net, SCD from one chain flop's Q, its Q to the next one's
+  SCD), and test patterns are then made again. Until then a spare flop
+  captures its tied D in every mode and is not observed, and ATPG counts
+  the faults of the spares as tied and untestable.
 * The flow keeps the spares from repair and resizing (dont_touch on the
-  gates, the ties and the tie nets). The flop is left free until the tree
-  is built, because the tree builder refuses a fixed sink, and is kept from
-  repair from the step after the tree on.
+  gates, the ties and the tie nets). The flops are left free until the
+  tree is built, because the tree builder refuses a sink that is kept
+  (dont_touch), and are kept from repair from the step after the tree on.
+
+A metal-only change itself must insert no cell, so its flow has no
+placement, repair or fill step, and its antenna repair uses the module's
+diode. Its own sign-off compares every layer below mcon with 2.0's GDS.
 
 Cost, on the 2.0 layout:
 
 ========================== ==========================================
 Item                       Value
 ========================== ==========================================
-cells                      1,245, 5.4% of the synthesized 22,940
-area                       83 x 125.1 = 10,380 um2, 0.16% of the core
-floorplan utilization      45.03%, the netlist alone, unchanged
-placed utilization         47.04% with taps, scan, repair and spares
-clock sinks added          83 flops, 1.8% of the 4,650 registers
+cells                      1,566, 6.8% of the synthesized 22,940
+area                       87 x 173.9 = 15,130 um2, 0.23% of the core
+floorplan utilization      45.03%, the netlist alone
+placed utilization         47.12% with taps, scan, repair and spares
+clock sinks added          174 flops, 3.7% of the 4,650 registers
 ========================== ==========================================
+
+The synthesized netlist has 22,940 cells against 1.0's 23,227, although
+2.0 adds the OR, the four tie cells and their read gates. Synthesis is not
+incremental, and the distortion unit alone came out 214 cells smaller. The
+floorplan utilization follows the netlist's area, 243,959 um2 against
+244,942 um2. The register count is that of synthesis, 4,650, not the first
+plan's estimate in the clock table above.
 
 Floorplan and clocking
 ~~~~~~~~~~~~~~~~~~~~~~
