@@ -287,10 +287,13 @@ row. ``doc/spec.rst`` carries every fix.
      - The ``ID`` register reads the same in 1.0 and 1.1, so software
        cannot tell which rule for occluded pixels applies.
      - low
-     - None in the design, since the release keeps every register. The
+     - None in 1.1, since the release keeps every register. The
        integration notes say so, and the release is known from the
-       hand-off.
-     - ``doc/integration.rst``
+       hand-off. Release 2.0 gives ``ID`` a base-release field and a metal
+       revision from tie cells, so every release from 2.0 on reads a value
+       of its own.
+     - ``doc/integration.rst``; for 2.0 the ``ahb``, ``core_reset`` and
+       ``fabric_reset`` runs (ID field by field)
    * - E9
      - The plan listed the D pin of ``out_data[0]`` among the loads without
        saying that this is the bilinear unit's output register ahead of
