@@ -36,11 +36,12 @@ create_clock -name hclk -period 40 [get_ports hclk]
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
 
+# The spare modules' flops are in no chain, and the spare check holds them.
 proc scan_flops {clock} {
   set count 0
   foreach cell [all_registers -clock $clock -edge_triggered -cells] {
     set master [get_property $cell ref_name]
-    if {[string match sky130_sram_* $master]} {
+    if {[string match sky130_sram_* $master] || [string match spare_* [get_full_name $cell]]} {
       continue
     }
     if {![regexp {^sky130_fd_sc_hd__s(e)?df} $master]} {
@@ -55,7 +56,7 @@ set core_flops [scan_flops clk]
 set fabric_flops [scan_flops hclk]
 set all_flops 0
 foreach cell [get_cells -hierarchical *] {
-  if {[regexp {^sky130_fd_sc_hd__s?e?df} [get_property $cell ref_name]]} {
+  if {[regexp {^sky130_fd_sc_hd__s?e?df} [get_property $cell ref_name]] && ![string match spare_* [get_full_name $cell]]} {
     incr all_flops
   }
 }

@@ -32,6 +32,7 @@ SPARE_FLOPS = ("flop_0", "flop_1")
 SPARE = re.compile(r"^spare_(\d{3})_(\w+)$")
 TILE = 200.0  # um, from the core's lower-left corner
 REACH = 200.0  # um, Manhattan, logic cell to module centre
+FLOP_REACH = 100.0  # um, spare flop to the nearest logic flop of its clock
 CELLS_PER_MODULE = 500
 MODULE_SHARE = 0.9  # legalization moves cells across tile edges
 NOT_LOGIC = re.compile(r"tapvpwrvgnd|__fill|__decap|__diode|__conb")
@@ -578,7 +579,7 @@ def check_chains(layout, wiring):
                   f"chain {chain} has {length} flops, against a mean of {mean:.0f}")
 
 
-def check_spares(layout, masters, tech, wiring):
+def check_spares(layout, masters, tech, wiring, hold_reach=True):
     components = layout["components"]
     net_of, nets = wiring["net_of"], layout["nets"]
     modules = defaultdict(dict)
@@ -600,23 +601,28 @@ def check_spares(layout, masters, tech, wiring):
     roles = [role for role, _, _ in SPARE_CELLS]
     centres = []
     clocks = defaultdict(int)
+    flopless_centres = []
+    flop_centres = []
     for number, cells in sorted(modules.items()):
         module = f"spare_{number}"
         missing = [role for role in roles if role not in cells]
         unknown = sorted(set(cells) - set(roles))
         check(not unknown, f"{module} has cells of no listed role: {unknown}")
-        if not check(not missing, f"{module} lacks {missing}"):
+        flopless = sorted(missing) == sorted(SPARE_FLOPS)
+        if not check(not missing or flopless, f"{module} lacks {missing}"):
             continue
-        for role, master, _ in SPARE_CELLS:
+        module_cells = [cell for cell in SPARE_CELLS if cell[0] in cells]
+        module_roles = [cell[0] for cell in module_cells]
+        for role, master, _ in module_cells:
             inst = cells[role]
             component = components[inst]
             check(component["master"] == f"sky130_fd_sc_hd__{master}",
                   f"{inst} is {component['master']}, not sky130_fd_sc_hd__{master}")
             check(component["status"] == "FIXED", f"{inst} is {component['status']}, not FIXED")
         if not all(components[cells[role]]["master"] in masters and components[cells[role]]["x"] is not None
-                   for role in roles):
+                   for role in module_roles):
             continue
-        boxes = [component_box(components[cells[role]], masters) for role in roles]
+        boxes = [component_box(components[cells[role]], masters) for role in module_roles]
         lower, upper = boxes[:LOWER_CELLS], boxes[LOWER_CELLS:]
         in_rows = check(len({box[1] for box in lower}) == 1 and len({box[1] for box in upper}) == 1
                         and abs(upper[0][1] - lower[0][1] - tech["row_height"]) < 1e-3,
@@ -632,7 +638,7 @@ def check_spares(layout, masters, tech, wiring):
             tie_net = f"{module}_low_{half}"
             driver = (cells[f"tie_{half}"], "LO")
             wanted = {driver}
-            for role, master, tie in SPARE_CELLS:
+            for role, master, tie in module_cells:
                 if tie != half:
                     continue
                 for pin, shape in masters[f"sky130_fd_sc_hd__{master}"]["pins"].items():
@@ -647,7 +653,7 @@ def check_spares(layout, masters, tech, wiring):
             check(not extra, f"net {tie_net} also reaches {extra[:3]}")
 
         # OPEN OUTPUTS
-        for role, master, tie in SPARE_CELLS:
+        for role, master, tie in module_cells:
             for pin, shape in masters[f"sky130_fd_sc_hd__{master}"]["pins"].items():
                 if shape["direction"] != "OUTPUT" or (tie is None and pin == "LO"):
                     continue
@@ -659,7 +665,11 @@ def check_spares(layout, masters, tech, wiring):
         check(not net_of.get((diode, "DIODE")), f"{diode} DIODE is on {net_of.get((diode, 'DIODE'))}, not open")
 
         # FLOP CLOCK AND RESET
+        if flopless:
+            flopless_centres.append((module, centres[-1]))
         for role in SPARE_FLOPS:
+            if role not in cells:
+                continue
             flop = cells[role]
             net = net_of.get((flop, "CLK"))
             clock = clock_of(net, wiring) if net else None
@@ -667,6 +677,7 @@ def check_spares(layout, masters, tech, wiring):
             if check(clock is not None and (on_port or layout["net_use"].get(net) == "CLOCK"),
                      f"{flop} CLK is on {net or 'no net'}, neither a clock port net nor a clock net of the tree"):
                 clocks[clock] += 1
+                flop_centres.append((flop, clock, centres[-1]))
             reset = net_of.get((flop, "RESET_B"))
             root = buffered_root(reset, wiring, components) if reset else None
             check(root is not None and root in reset_roots,
@@ -708,8 +719,36 @@ def check_spares(layout, masters, tech, wiring):
         nearest = min(abs(x - cx) + abs(y - cy) for cx, cy in centres)
         if nearest > worst:
             farthest, worst = name, nearest
-    check(worst <= REACH, f"logic cell {farthest} is {worst:.2f} um from the nearest spare module")
-    notes.append(f"farthest logic cell {farthest}, {worst:.2f} um from a spare module")
+    beyond = sum(1 for name, x, y in logic if min(abs(x - cx) + abs(y - cy) for cx, cy in centres) > REACH)
+    if hold_reach:
+        check(worst <= REACH, f"logic cell {farthest} is {worst:.2f} um from the nearest spare module")
+    notes.append(f"farthest logic cell {farthest}, {worst:.2f} um from a spare module, {beyond} beyond {REACH:.0f} um")
+    if not hold_reach:
+        # Repair after placement rebuilds logic and reuses the names of the
+        # cells it replaces, so the reach is held on the placed layout and
+        # only reported here.
+        notes.append("reach reported, not held, on this layout")
+
+    # FLOPS WHERE THE TREE STANDS
+    # A module keeps its flops only with a logic flop of their clock within
+    # FLOP_REACH, and has none otherwise.
+    logic_flops = defaultdict(list)
+    for name, x, y in logic:
+        if re.search(r"__s?e?df", components[name]["master"]):
+            net = net_of.get((name, "CLK"))
+            logic_flops[clock_of(net, wiring) if net else None].append((x, y))
+
+    def nearest_flop(clock_list, centre):
+        distances = [abs(x - centre[0]) + abs(y - centre[1]) for clock in clock_list for x, y in logic_flops[clock]]
+        return min(distances) if distances else float("inf")
+
+    for flop, clock, centre in flop_centres:
+        distance = nearest_flop([clock], centre)
+        check(distance <= FLOP_REACH, f"{flop} runs on {clock} {distance:.1f} um from the nearest logic flop of it")
+    for module, centre in flopless_centres:
+        distance = nearest_flop(CLOCK_PORTS, centre)
+        check(distance > FLOP_REACH, f"{module} has no flops, but a logic flop stands {distance:.1f} um from it")
+    notes.append(f"{len(flopless_centres)} spare modules without flops, away from every logic flop")
 
 
 def metal_revision(path):
@@ -780,7 +819,7 @@ def main():
         check_layers(layout)
         check_padding(layout, masters, tech["site"])
         check_chains(layout, wiring)
-    check_spares(layout, masters, tech, wiring)
+    check_spares(layout, masters, tech, wiring, hold_reach=not arguments.spares_only)
     check_revision(layout, wiring, arguments.registers)
 
     for note in notes:

@@ -47,7 +47,7 @@ set flop_roles {flop_0 flop_1}
 # LOGIC CELLS
 # Taps, tie cells and the buffers that the flow adds are never the object of
 # a functional change, so they neither call for a module nor count for one.
-set flow_buffers {^(input|output|rebuffer|load_slew|wire|max_length|split|hold|clkbuf|clkload|clone|port_buffer)}
+set flow_buffers {^(input|output|rebuffer|load_slew|wire|max_length|split|hold|clkbuf|clkload|clone|port_buffer|scan_out_driver)}
 set logic {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -139,6 +139,20 @@ foreach cell $logic {
 # The reset of a spare flop is the net on the reset pin of the nearest flop
 # of its clock. The reset synchronizer's own flops take the raw rst_n and
 # are passed over.
+proc nearest_flop {flops clock x y} {
+  set best -1
+  foreach flop $flops {
+    lassign $flop inst flop_x flop_y flop_clock reset_net
+    if {$flop_clock eq $clock} {
+      set distance [expr {abs($flop_x - $x) + abs($flop_y - $y)}]
+      if {$best < 0 || $distance < $best} {
+        set best $distance
+      }
+    }
+  }
+  return $best
+}
+
 proc nearest_reset {flops clock x y} {
   set best -1
   set found NULL
@@ -504,20 +518,44 @@ if {$fabric < $fabric_modules} {
   utl::error FLW 979 "Only $fabric spare modules lie among hclk flops."
 }
 
+# The flops join the tree as sinks only where a leaf cluster of their clock
+# already stands, that is with a logic flop of the same clock within 100 um.
+# Spare flops away from the registers, at the die edges or among the input
+# logic in the west, stretched the builder's tree as the SRAM pins did (3.34
+# to 4.09 ns at ss on the first 2.0 layout), so such a module has no flops.
+set flop_reach [expr {round(100 * $dbu)}]
+
+set flopless 0
+set cells 0
 for {set module 0} {$module < $index} {incr module} {
   set clock $domain($module)
-  set clock_net [[$block findBTerm $clock] getNet]
   lassign $module_start($module) x y
-  set reset_net [nearest_reset $flops $clock $::spare_x($module) $::spare_y($module)]
-  foreach flop $module_flops($module) {
-    [$flop findITerm CLK] connect $clock_net
-    [$flop findITerm RESET_B] connect $reset_net
+  set nearest [nearest_flop $flops $clock $::spare_x($module) $::spare_y($module)]
+  set count [expr {[llength $module_cells] / 3}]
+  if {$nearest < 0 || $nearest > $flop_reach} {
+    set tie_net [[[lindex $module_flops($module) 0] findITerm D] getNet]
+    $tie_net setDoNotTouch 0
+    foreach flop $module_flops($module) {
+      odb::dbInst_destroy $flop
+    }
+    $tie_net setDoNotTouch 1
+    incr count -[llength $module_flops($module)]
+    incr flopless
+    utl::info FLW 973 [format "spare_%03d at (%.2f, %.2f) um, %d cells, no flops, the nearest %s flop %.1f um away" \
+      $module [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $count $clock [expr {$nearest / double($dbu)}]]
+  } else {
+    set clock_net [[$block findBTerm $clock] getNet]
+    set reset_net [nearest_reset $flops $clock $::spare_x($module) $::spare_y($module)]
+    foreach flop $module_flops($module) {
+      [$flop findITerm CLK] connect $clock_net
+      [$flop findITerm RESET_B] connect $reset_net
+    }
+    utl::info FLW 973 [format "spare_%03d at (%.2f, %.2f) um, %d cells, flops on %s and %s" $module \
+      [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $count $clock [$reset_net getName]]
   }
-  utl::info FLW 973 [format "spare_%03d at (%.2f, %.2f) um, %d cells, flops on %s and %s" $module \
-    [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [expr {[llength $module_cells] / 3}] \
-    $clock [$reset_net getName]]
+  incr cells $count
 }
 global_connect
 
-utl::info FLW 974 [format "Placed %d spare modules of %d cells for %d logic cells (%d taken off a macro), %d modules for reach alone, %d with flops on hclk, the farthest cell %.1f um from one." \
-  $index [expr {$index * [llength $module_cells] / 3}] [llength $logic] $moved_cells $added $fabric [expr {$worst / double($dbu)}]]
+utl::info FLW 974 [format "Placed %d spare modules of %d cells for %d logic cells (%d taken off a macro), %d modules for reach alone, %d with flops on hclk, %d without flops, the farthest cell %.1f um from one." \
+  $index $cells [llength $logic] $moved_cells $added $fabric $flopless [expr {$worst / double($dbu)}]]
