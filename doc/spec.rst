@@ -617,9 +617,13 @@ Placement rule and count:
   200 um. The 50 um between them is for legalization, repair and the tree,
   which moved single cells by up to 72 um on the first 2.0 placement.
 * On the 2.0 placement this gave 81 modules by the tile rule and 6 more for
-  reach, 87 modules of 1,566 cells for 22,824 logic cells. The farthest
-  logic cell is 146.9 um from a module at global placement, 147.0 um on
-  the placed layout and 179.7 um on the routed one (``runs/spares-first.rst``).
+  reach, 87 modules of 1,538 cells for 22,816 logic cells. The farthest
+  logic cell is 146.9 um from a module at global placement and 147.5 um on
+  the placed layout (``runs/spares-first.rst``).
+* Repair after the tree rebuilds logic and reuses the names of the cells it
+  replaces, so the routed layout's cells are not those that the rule
+  served. There the reach is reported, not held (two cells beyond 200 um,
+  the farthest an inverter 722.7 um away in the north-east corner).
 * Each module is placed on free sites of the two rows nearest its centre,
   legally and fixed, off the taps, the macro halos and the soft blockages
   of the cache channels. Tie cells and the flops (six signal pins) keep one
@@ -646,13 +650,22 @@ Ties, outputs and the flops:
   flop with its clock tied off would be an unclocked register, which the
   constraint check refuses, and would need a clock wire added later with
   no balance.
+* A module keeps its flops only where a logic flop of their clock stands
+  within 100 um, inside a leaf cluster that the tree builds anyway (its
+  clusters are 150 um across). Spare flops away from the registers, at the
+  die edges and among the west inputs, stretched the register tree over
+  the die as the SRAM pins once did: 3.34 to 4.09 ns at ss on the first
+  layout with every module flopped, against the 3.5 ns limit. The 14
+  modules without flops are at the die edges, beside the macros and
+  between the west inputs and the band's registers. A change there takes
+  its flop from the nearest module that has one.
 * A module's flops run on ``hclk`` where hclk flops are the majority among
   the cells it serves, and the three modules with the largest share of
   hclk flops are put on ``hclk`` in any case. The register file is small
   (520 hclk flops against 4,130 on ``clk``), and a change there, such as a
   status bit with a synchronizer, needs at least three hclk flops, two of
-  them side by side. On the 2.0 layout 168 spare flops run on ``clk`` and 6
-  on ``hclk``.
+  them side by side. On the 2.0 layout 140 spare flops run on ``clk`` and 6
+  on ``hclk``, in 73 modules.
 * Each flop's reset pin is on the reset of its domain, the net of the
   nearest logic flop of the same clock (the synchronized core reset, or
   ``hresetn``), so a resettable register can be made from it with no reset
@@ -679,11 +692,13 @@ Cost, on the 2.0 layout:
 ========================== ==========================================
 Item                       Value
 ========================== ==========================================
-cells                      1,566, 6.8% of the synthesized 22,940
-area                       87 x 173.9 = 15,130 um2, 0.23% of the core
+modules                    87, 73 of them with two flops
+cells                      1,538, 6.7% of the synthesized 22,940
+area                       73 x 173.9 + 14 x 111.3 = 14,250 um2, 0.22%
+                           of the core
 floorplan utilization      45.03%, the netlist alone
-placed utilization         47.12% with taps, scan, repair and spares
-clock sinks added          174 flops, 3.7% of the 4,650 registers
+placed utilization         47.1% with taps, scan, repair and spares
+clock sinks added          146 flops, 3.1% of the 4,650 registers
 ========================== ==========================================
 
 The synthesized netlist has 22,940 cells against 1.0's 23,227, although
@@ -700,7 +715,14 @@ The outline, macro places, pins, grid and reserved tracks are 1.x's, since
 the outline is frozen. The floorplan utilization, which the flow defines on
 the netlist alone, stays at 45% within one point, and the spares come on
 top of it after global placement. The spare flops join the register tree
-as sinks, and the tree targets of this note hold with them.
+as sinks where its leaves already stand, and the tree targets of this note
+hold with them. The SRAM runs, the builder's leaf settings and the trunk
+layers are 1.x's. On the first 2.0 layout ``make check-clock`` gave 2.231
+to 2.544 ns of insertion and 0.313 ns of skew at ss, against 1.1's 2.288 to
+2.595 ns and 0.307 ns.
+
+The revision tie cells are placed by the placer with the register file's
+read logic, and the flow keeps them from its tie repair.
 
 The release keeps the chains of 1.x in count and clock, eight chains, but
 their order follows the new placement, so 1.x's test patterns do not apply
