@@ -103,7 +103,8 @@ ci:
 	$(MAKE) equivalence-place
 	$(MAKE) early-place
 	$(MAKE) check-floorplan
-	@echo "ci: 7 passed, 0 failed"
+	$(MAKE) check-floorplan-self-test
+	@echo "ci: 8 passed, 0 failed"
 
 equivalence-place: place
 	$(call equivalence,$(PLACED_NETLIST),$(EQUIV_DIR)/place)
