@@ -620,10 +620,11 @@ Placement rule and count:
   reach, 87 modules of 1,538 cells for 22,816 logic cells. The farthest
   logic cell is 146.9 um from a module at global placement and 147.5 um on
   the placed layout (``runs/spares-first.rst``).
-* Repair after the tree rebuilds logic and reuses the names of the cells it
-  replaces, so the routed layout's cells are not those that the rule
-  served. There the reach is reported, not held (two cells beyond 200 um,
-  the farthest an inverter 722.7 um away in the north-east corner).
+* Repair after the tree rebuilds logic and moves cells with it, so a few
+  cells end far from where the rule served them. On the routed layout the
+  reach is therefore reported, not held (two cells beyond 200 um, the
+  farthest a cache address inverter 722.7 um away in the north-east
+  corner).
 * Each module is placed on free sites of the two rows nearest its centre,
   legally and fixed, off the taps, the macro halos and the soft blockages
   of the cache channels. Tie cells and the flops (six signal pins) keep one

@@ -724,9 +724,8 @@ def check_spares(layout, masters, tech, wiring, hold_reach=True):
         check(worst <= REACH, f"logic cell {farthest} is {worst:.2f} um from the nearest spare module")
     notes.append(f"farthest logic cell {farthest}, {worst:.2f} um from a spare module, {beyond} beyond {REACH:.0f} um")
     if not hold_reach:
-        # Repair after placement rebuilds logic and reuses the names of the
-        # cells it replaces, so the reach is held on the placed layout and
-        # only reported here.
+        # Repair after placement rebuilds logic and moves cells with it, so
+        # the reach is held on the placed layout and only reported here.
         notes.append("reach reported, not held, on this layout")
 
     # FLOPS WHERE THE TREE STANDS

@@ -126,6 +126,8 @@ That layout is superseded, and the sign-off of 445e3af's is recorded in
 ``runs/signoff-2.0-first.rst``.
 
 Left open: on the routed layout the reach is reported, not held. Repair
-after the tree rebuilds logic and reuses cell names, and two cells there
-lie beyond 200 um, the farthest an inverter 722.7 um from a module in the
-north-east corner channel.
+after the tree rebuilds logic and moves cells with it, and two cells there
+lie beyond 200 um. The farthest, ``u_row_cache._1037_``, is an inverter of
+a cache address that drove a repair buffer at placement, in the channel
+between the north macros, and after the repair drives the ``addr1[3]`` pin
+of the north-east macro, 722.7 um from a module in the corner channel.
