@@ -13,6 +13,12 @@ The database of 1.0 is frozen, so the change is made as an ECO on it. The
 RTL, model and testbench of 1.0 stay as they are, and the change to each is
 a patch in ``eco/`` that make applies to a copy under ``build/eco1``.
 
+This note describes release 1.1 as built at its release commit 4a400ed.
+Release 2.0 carries the change in its RTL, model and testbench, so ``eco/``
+and the ``c2d-eco1`` sign-off configuration stay at that commit, and
+``make release-1.1`` rebuilds and signs off 1.1 from there. The make
+targets named below are those of that commit.
+
 RTL change
 ----------
 
