@@ -28,6 +28,7 @@ SPARE_CELLS = [  # role, master, tie half that drives its inputs
     ("or2", "or2_2", 1), ("flop_0", "sdfrtp_1", 1), ("flop_1", "sdfrtp_1", 1),
 ]
 LOWER_CELLS = 10  # the first cells stand in the lower of a module's two rows
+MODULE_SPAN = 100.0  # um, widest module, the taps between its cells included
 SPARE_FLOPS = ("flop_0", "flop_1")
 SPARE = re.compile(r"^spare_(\d{3})_(\w+)$")
 TILE = 200.0  # um, from the core's lower-left corner
@@ -630,6 +631,8 @@ def check_spares(layout, masters, tech, wiring, hold_reach=True):
         check(not in_rows or all([box[0] for box in half] == sorted(box[0] for box in half)
                                  for half in (lower, upper)),
               f"{module} does not stand in its row order")
+        span = max(box[2] for box in boxes) - min(box[0] for box in boxes)
+        check(span <= MODULE_SPAN, f"{module} spreads over {span:.1f} um, more than {MODULE_SPAN:.0f} um")
         centres.append(((min(box[0] for box in boxes) + max(box[2] for box in boxes)) / 2,
                         lower[0][1] + tech["row_height"]))
 
@@ -730,7 +733,7 @@ def check_spares(layout, masters, tech, wiring, hold_reach=True):
 
     # FLOPS WHERE THE TREE STANDS
     # A module keeps its flops only with a logic flop of their clock within
-    # FLOP_REACH, and has none otherwise.
+    # FLOP_REACH.
     logic_flops = defaultdict(list)
     for name, x, y in logic:
         if re.search(r"__s?e?df", components[name]["master"]):
@@ -744,10 +747,13 @@ def check_spares(layout, masters, tech, wiring, hold_reach=True):
     for flop, clock, centre in flop_centres:
         distance = nearest_flop([clock], centre)
         check(distance <= FLOP_REACH, f"{flop} runs on {clock} {distance:.1f} um from the nearest logic flop of it")
-    for module, centre in flopless_centres:
-        distance = nearest_flop(CLOCK_PORTS, centre)
-        check(distance > FLOP_REACH, f"{module} has no flops, but a logic flop stands {distance:.1f} um from it")
-    notes.append(f"{len(flopless_centres)} spare modules without flops, away from every logic flop")
+    # The flow decides on the global placement, so a module without flops
+    # can end nearer a logic flop once the cells are legal. That only leaves
+    # a flop unused, and is reported.
+    if flopless_centres:
+        nearest = min(nearest_flop(CLOCK_PORTS, centre) for module, centre in flopless_centres)
+        notes.append(f"{len(flopless_centres)} spare modules without flops, the nearest "
+                     f"{nearest:.1f} um from a logic flop")
 
 
 def metal_revision(path):

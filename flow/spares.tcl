@@ -363,14 +363,14 @@ foreach row $rows {
 }
 set ::spare_row_height $row_height
 
-proc upper_row {row} {
-  lassign $row row_object x0 y0 x1 y1
-  set above [expr {$y0 + $::spare_row_height}]
+# The row segment directly above a stretch of a row, or an empty list.
+proc upper_row {row from to} {
+  set above [expr {[lindex $row 2] + $::spare_row_height}]
   if {![info exists ::spare_rows_at($above)]} {
     return {}
   }
   foreach candidate $::spare_rows_at($above) {
-    if {[lindex $candidate 1] < $x1 && [lindex $candidate 3] > $x0} {
+    if {[lindex $candidate 1] <= $from && [lindex $candidate 3] >= $to} {
       return $candidate
     }
   }
@@ -397,18 +397,20 @@ while {1} {
     set places {}
     foreach candidate [lsort -integer -index 0 $by_distance] {
       set row [lindex $candidate 1]
-      set upper [upper_row $row]
-      if {[llength $upper] == 0} {
-        continue
-      }
       lassign $row row_object x0 y0 x1 y1
       set from [expr {max($x0, min($start_x, $x1 - 2 * $half_width))}]
       set lower_places [fit_module $row $from [lrange $widths 0 $lower_cells-1] [lrange $pads 0 $lower_cells-1]]
       if {[llength $lower_places] == 0} {
         continue
       }
-      lassign $upper upper_object upper_x0 upper_y0 upper_x1
-      set from [expr {max($upper_x0, min($start_x, $upper_x1 - 2 * $half_width))}]
+
+      # The upper half starts above the lower one, in a segment that spans
+      # the module.
+      set from [lindex $lower_places 0]
+      set upper [upper_row $row $from [expr {$from + $half_width}]]
+      if {[llength $upper] == 0} {
+        continue
+      }
       set upper_places [fit_module $upper $from [lrange $widths $lower_cells end] [lrange $pads $lower_cells end]]
       if {[llength $upper_places] > 0} {
         set places [concat $lower_places $upper_places]
