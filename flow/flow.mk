@@ -22,7 +22,7 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	$(if $(LAYOUT_EXE),OPENROAD_EXE=$(LAYOUT_EXE))
 
 .PHONY: floorplan place cts grt route eco final gds check-floorplan check-floorplan-self-test \
-	flow-settings picture route-picture place-report FORCE
+	flow-settings picture route-picture spares-picture place-report FORCE
 FORCE:
 
 floorplan: $(flow_results)/2_floorplan.odb $(flow_results)/2_floorplan.sdc
@@ -274,6 +274,12 @@ picture: $(flow_results)/3_place.def $(flow_settings)
 # The routed layout's picture is the one that the records show, kept small.
 route-picture: $(flow_results)/6_final.def $(flow_settings)
 	$(call draw_layout,$<,runs/layout.png,5)
+
+# The spare modules and the revision tie cells over the macros and the logic.
+spares-picture: $(flow_results)/6_final.def $(flow_settings) flow/spares_picture.py
+	$(PYTHON) -B flow/spares_picture.py --def $< --png runs/spares.png \
+	    --lef $$(sed -n 's/^TECH_LEF: //p' $(flow_settings)) $$(sed -n 's/^SC_LEF: //p' $(flow_settings)) \
+	    $$(sed -n 's/^ADDITIONAL_LEFS: //p' $(flow_settings))
 
 # PLACEMENT REPORT
 # Timing at the slow corner on the placed design, then a global route trial
