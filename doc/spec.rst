@@ -616,15 +616,16 @@ Placement rule and count:
   to a module's centre) of one. The reach promised on the final layout is
   200 um. The 50 um between them is for legalization, repair and the tree,
   which moved single cells by up to 72 um on the first 2.0 placement.
-* On the 2.0 placement this gave 81 modules by the tile rule and 6 more for
-  reach, 87 modules of 1,538 cells for 22,816 logic cells. The farthest
-  logic cell is 146.9 um from a module at global placement and 147.5 um on
+* On the 2.0 placement this gave 81 modules by the tile rule and 4 more for
+  reach, 85 modules of 1,506 cells for 22,816 logic cells. The farthest
+  logic cell is 148.7 um from a module at global placement and 146.1 um on
   the placed layout (``runs/spares-first.rst``).
 * Repair after the tree rebuilds logic and moves cells with it, so a few
   cells end far from where the rule served them. On the routed layout the
-  reach is therefore reported, not held (two cells beyond 200 um, the
-  farthest a cache address inverter 722.7 um away in the north-east
-  corner).
+  reach is therefore reported, not held. It is 183.9 um on the 2.0 layout,
+  but an earlier layout of the same rule had two cells beyond 200 um, the
+  farthest a cache address inverter moved 722.7 um into the north-east
+  corner.
 * Each module is placed on free sites of the two rows nearest its centre,
   legally and fixed, off the taps, the macro halos and the soft blockages
   of the cache channels. Tie cells and the flops (six signal pins) keep one
@@ -656,10 +657,10 @@ Ties, outputs and the flops:
   clusters are 150 um across). Spare flops away from the registers, at the
   die edges and among the west inputs, stretched the register tree over
   the die as the SRAM pins once did: 3.34 to 4.09 ns at ss on the first
-  layout with every module flopped, against the 3.5 ns limit. The 14
-  modules without flops are at the die edges, beside the macros and
-  between the west inputs and the band's registers. A change there takes
-  its flop from the nearest module that has one.
+  layout with every module flopped, against the 3.5 ns limit. The 12
+  modules without flops stand at the band's edges beside the macros, in
+  the edge channels and between the west inputs and the band's registers.
+  A change there takes its flop from the nearest module that has one.
 * A module's flops run on ``hclk`` where hclk flops are the majority among
   the cells it serves, and the three modules with the largest share of
   hclk flops are put on ``hclk`` in any case. The register file is small
@@ -693,12 +694,12 @@ Cost, on the 2.0 layout:
 ========================== ==========================================
 Item                       Value
 ========================== ==========================================
-modules                    87, 73 of them with two flops
-cells                      1,538, 6.7% of the synthesized 22,940
-area                       73 x 173.9 + 14 x 111.3 = 14,250 um2, 0.22%
+modules                    85, 73 of them with two flops
+cells                      1,506, 6.6% of the synthesized 22,940
+area                       73 x 173.9 + 12 x 111.3 = 14,030 um2, 0.22%
                            of the core
 floorplan utilization      45.03%, the netlist alone
-placed utilization         47.1% with taps, scan, repair and spares
+placed utilization         47.10% with taps, scan, repair and spares
 clock sinks added          146 flops, 3.1% of the 4,650 registers
 ========================== ==========================================
 
@@ -718,9 +719,12 @@ the netlist alone, stays at 45% within one point, and the spares come on
 top of it after global placement. The spare flops join the register tree
 as sinks where its leaves already stand, and the tree targets of this note
 hold with them. The SRAM runs, the builder's leaf settings and the trunk
-layers are 1.x's. On the first 2.0 layout ``make check-clock`` gave 2.231
-to 2.544 ns of insertion and 0.313 ns of skew at ss, against 1.1's 2.288 to
-2.595 ns and 0.307 ns.
+layers are 1.x's. On the 2.0 layout ``make check-clock`` gave 2.133 to
+2.626 ns of insertion and 0.492 ns of skew at ss, against 1.1's 2.288 to
+2.595 ns and 0.307 ns. The skew is over this note's aim of 0.4 ns and
+inside the specification's 0.6 ns. Its earliest sink is a spare flop among
+the few input registers in the west, on a leaf of its own, and the latest
+an SRAM pin padded to the band's registers.
 
 The revision tie cells are placed by the placer with the register file's
 read logic, and the flow keeps them from its tie repair.
