@@ -4,8 +4,8 @@ Spare modules and revision ties, first 2.0 layouts
 Release 2.0 adds spare modules, placed after global placement by
 ``flow/spares.tcl``, and four tie cells that set the ID register's metal
 revision. These runs took the flow from synthesis to the routed block on
-commits 79124a3, 3c4bd54 and 445e3af, each in about three minutes on eight
-threads. Slacks are the ECO stage's own (``5_4_eco_slack.rpt``), and the
+commits 79124a3, 3c4bd54, 445e3af and 6e4f20c, each in about three
+minutes on eight threads. Slacks are the ECO stage's own (``5_4_eco_slack.rpt``), and the
 clock figures are those of ``make check-clock`` on the routed DEF and SPEF,
 without derates.
 
@@ -94,6 +94,24 @@ none outside the band, 166 flops    2.997-3.630   0.633         4,310
 within 100 um of a logic flop, 146  2.231-2.544   0.313         4,290
 =================================== ============= ============= =============
 
+Stacked rows
+------------
+
+The picture of the spares (``make spares-picture``) showed two modules of
+445e3af drawn as bars across half the die. Their upper rows had been put in
+the first row segment above the lower row's segment, wherever in that
+segment it stood, up to 2.1 mm away. The upper row now starts over the
+lower one, in a segment that spans the module, and the floorplan check
+fails a module wider than 100 um::
+
+    FAIL: spare_011 spreads over 1247.1 um, more than 100 um
+    FAIL: spare_082 spreads over 2106.8 um, more than 100 um
+
+On 6e4f20c every module is one stack of two rows, 85 modules, 12 of them
+without flops. The clock tree came out with more skew than on 445e3af
+(0.492 against 0.313 ns at ss), with a spare flop among the west input
+registers as its earliest sink. It stays inside the 0.6 ns limit.
+
 Scan shift
 ----------
 
@@ -106,28 +124,29 @@ bits.
 Results
 -------
 
-=============================== ============ ============ ============
-Figure                          79124a3      3c4bd54      445e3af
-=============================== ============ ============ ============
-modules, cells                  83, 1,245    87, 1,566    87, 1,538
-modules without flops           0            0            14
-farthest logic cell, placed     199.99 um    147.0 um     147.5 um
-setup at ss, ECO stage          +0.868 ns    +1.162 ns    +1.082 ns
-hold at ff, ECO stage           +0.121 ns    +0.094 ns    +0.128 ns
-clock at ss, check-clock        not run      3.343-4.091  2.231-2.544
-global route overflow           not read     not read     1 track
-detailed route DRC              0            0            0
-=============================== ============ ============ ============
+=============================== ============ ============ ============ ============
+Figure                          79124a3      3c4bd54      445e3af      6e4f20c
+=============================== ============ ============ ============ ============
+modules, cells                  83, 1,245    87, 1,566    87, 1,538    85, 1,506
+modules without flops           0            0            14           12
+farthest logic cell, placed     199.99 um    147.0 um     147.5 um     146.1 um
+setup at ss, ECO stage          +0.868 ns    +1.162 ns    +1.082 ns    +1.157 ns
+hold at ff, ECO stage           +0.121 ns    +0.094 ns    +0.128 ns    +0.117 ns
+clock at ss, check-clock        not run      3.343-4.091  2.231-2.544  2.133-2.626
+global route overflow           not read     not read     1 track      1 track
+detailed route DRC              0            0            0            0
+=============================== ============ ============ ============ ============
 
 The layout-only sign-off groups ran once on 79124a3's layout (timing,
 clocks, electrical, constraints, placement, routing, antennas, equivalence,
 structure and crossings) and passed, setup +0.918 ns and hold +0.117 ns.
-That layout is superseded, and the sign-off of 445e3af's is recorded in
+That layout is superseded, and the sign-off of 6e4f20c's is recorded in
 ``runs/signoff-2.0-first.rst``.
 
 Left open: on the routed layout the reach is reported, not held. Repair
-after the tree rebuilds logic and moves cells with it, and two cells there
-lie beyond 200 um. The farthest, ``u_row_cache._1037_``, is an inverter of
+after the tree rebuilds logic and moves cells with it. On 6e4f20c the
+farthest cell is 183.9 um from a module, but on 445e3af two cells lay
+beyond 200 um. The farthest, ``u_row_cache._1037_``, is an inverter of
 a cache address that drove a repair buffer at placement, in the channel
 between the north macros, and after the repair drives the ``addr1[3]`` pin
 of the north-east macro, 722.7 um from a module in the corner channel.
