@@ -133,7 +133,7 @@ farthest logic cell, placed     199.99 um    147.0 um     147.5 um     146.1 um
 setup at ss, ECO stage          +0.868 ns    +1.162 ns    +1.082 ns    +1.157 ns
 hold at ff, ECO stage           +0.121 ns    +0.094 ns    +0.128 ns    +0.117 ns
 clock at ss, check-clock        not run      3.343-4.091  2.231-2.544  2.133-2.626
-global route overflow           not read     not read     1 track      1 track
+global route overflow           not read     not read     1 track      0
 detailed route DRC              0            0            0            0
 =============================== ============ ============ ============ ============
 
