@@ -1,0 +1,69 @@
+Releases 1.0 and 1.1 rebuilt from their commits
+================================================
+
+``rtl/`` now holds release 2.0, so the earlier releases are rebuilt from
+their own release commits. ``make releases`` clones the repository under
+``build/releases``, checks out 3dc651f for 1.0 and 4a400ed for 1.1, runs
+each commit's own ``make signoff`` in an environment without this
+Makefile's settings, and then compares the routed DEF and netlist of every
+layout that the commit builds with the recorded ones
+(``release/layouts.sha256``, taken from the builds of the 1.0 and 1.1
+release runs).
+
+It ran once, with ``make -j2 releases``, on a clean clone of commit
+220c2f9, beside the 2.0 work on the same machine. Both releases came back
+byte for byte and signed off. It took 120 min, 56 of them for 1.0.
+
+Release 1.0, commit 3dc651f
+---------------------------
+
+::
+
+    Verdict: EQUIVALENT (exit 0)    (routed netlist against the RTL)
+    PASS  slack        72 of 72 items passed, 2146 s
+    PASS  drc          3 of 3 items passed, 2794 s
+    PASS  mutants      2 of 2 items passed, 3024 s
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS c2d: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    1.0/build/flow/results/sky130hd/c2d/base/6_final.def: OK
+    1.0/build/flow/results/sky130hd/c2d/base/6_final.v: OK
+
+The project checks of that commit passed on the rebuilt layout, with 1.0's
+figures: eight chains flushed, clock 2.288 to 2.595 ns and 0.307 ns of skew
+at ss, starting utilization 45.05%.
+
+Release 1.1, commit 4a400ed
+---------------------------
+
+The 1.1 commit builds 1.0's layout, makes the ECO on it, and signs off both
+configurations::
+
+    Verdict: EQUIVALENT (exit 0)    (1.0's routed netlist)
+    Verdict: EQUIVALENT (exit 0)    (the ECO's routed netlist, patched RTL)
+    PASS  frozen       6 of 6 items passed, 380 s
+    PASS  slack        72 of 72 items passed, 2482 s
+    PASS  drc          3 of 3 items passed, 3410 s
+    PASS  goals        7 of 7 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS c2d-eco1: 30 passed; not applicable: lock, rebuilt, levels, faults
+    SIGNOFF PASS c2d: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    1.1/build/flow/results/sky130hd/c2d/base/6_final.def: OK
+    1.1/build/flow/results/sky130hd/c2d/base/6_final.v: OK
+    1.1/build/eco1/flow/results/sky130hd/c2d/base/6_final.def: OK
+    1.1/build/eco1/flow/results/sky130hd/c2d/base/6_final.v: OK
+
+The record check held both configurations to their recorded figures: setup
++0.871 ns, hold +0.097 ns, power 108.5 mW.
+
+Notes
+-----
+
+* The lock check had nothing to compare in a clone under ``build/``, and
+  the command reports it as not applicable. The limits that each release
+  commit includes are those that passed the lock check at its release.
+  Every other check ran in full, and both configurations of 1.1 and the one
+  of 1.0 gave SIGNOFF PASS.
+* The GDS files are not compared, because the stream carries the time it
+  was written. The DEF and the netlist fix every cell, wire and via.
+* The hand-off views of 1.0 and 1.1 were not rebuilt here.
