@@ -172,38 +172,13 @@ Release 1.1 keeps every chain's length and order, but the capture response
 of ``out_data`` in the bilinear unit changes where the occluded flag is
 set, so test patterns made for 1.0 must be made again.
 
-Spare cells for a metal-only ECO
---------------------------------
+Spare cells
+-----------
 
-The block has no spare cells, so a functional change after release, such as
-release 1.1's, adds cells and uses every layer. A later release that must
-keep its base layers would need spare cells placed with the logic, their
-inputs tied and their outputs open, from which a change is made by
-rewiring on metal alone.
+The spare modules of release 2.0 are listed below, each at the lower-left
+corner of its lowest, leftmost cell, as placed in the final layout.
 
-We would place them as modules of eleven cells: two each of ``nand2_2``,
-``nor2_2`` and ``inv_2``, and one each of ``mux2_2``, ``or2_2``,
-``and2_2``, ``a21oi_2``, ``o21ai_2`` and ``sdfxtp_1``, with two tie
-cells. The flop is left free for the tree builder and gets its clock from
-the nearest leaf in the change itself. One module goes on each 200 x 200 um
-tile of the core that holds 20 or more logic cells in the 1.1 layout, 68
-tiles, so that every gate is within about 140 um of a module. With that
-reach a new net adds at most about 0.3 mm of met1 to met4 wire, which adds
-about 0.1 ns at ss to the paths that such a change touches.
-
-=========================== =========================================
-Item                        Cost
-=========================== =========================================
-cells                       68 x 13 = 884, 3.8% of the 23,237 cells
-area                        68 x 109 um2 = 7,400 um2, 0.11% of the
-                            core, utilization 45.05% to 45.16%
-leakage, tt                 68 x 0.051 nW, 3.5 nW
-=========================== =========================================
-
-The modules would be placed after global placement, ahead of the tree, and
-kept from optimization, and they need no entry in the sign-off
-configuration. Release 1.1's change would then have been an OR from the
-module nearest the bilinear unit's output register.
+.. include:: spare_modules.rst
 
 Physical view
 -------------

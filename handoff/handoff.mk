@@ -33,7 +33,7 @@ handoff_views := $(handoff_build)/$(TOP).gds $(handoff_build)/$(TOP).lef $(hando
 
 .PHONY: handoff handoff-self-test signoff-all
 handoff: $(handoff_views) $(handoff_build)/timing.txt $(handoff_build)/model_ports.txt \
-	$(handoff_build)/model_between.txt
+	$(handoff_build)/model_between.txt $(handoff_build)/spare_modules.rst
 
 # GDS
 $(handoff_build)/$(TOP).gds: $(HANDOFF_GDS)
@@ -59,6 +59,21 @@ $(handoff_build)/$(TOP).v: $(HANDOFF_DEF) handoff/netlist.tcl $(flow_settings)
 	    $(handoff_openroad) handoff/netlist.tcl > $(handoff_logs)/netlist.log 2>&1 \
 	    || { tail -5 $(handoff_logs)/netlist.log; exit 1; }
 	grep '^netlist:' $(handoff_logs)/netlist.log
+
+# SPARE MODULES
+# The integration notes carry the table of spare modules, generated from the
+# layout. make spare-modules writes it again, and make handoff fails while
+# the committed table differs from the layout's.
+.PHONY: spare-modules
+spare-modules:
+	$(PYTHON) -B handoff/spare_modules.py --def $(HANDOFF_DEF) --output doc/spare_modules.rst
+
+$(handoff_build)/spare_modules.rst: $(HANDOFF_DEF) handoff/spare_modules.py doc/spare_modules.rst
+	mkdir -p $(@D)
+	$(PYTHON) -B handoff/spare_modules.py --def $(HANDOFF_DEF) --output $@.tmp
+	diff -u doc/spare_modules.rst $@.tmp \
+	    || { echo "doc/spare_modules.rst differs from the layout, so run make spare-modules"; exit 1; }
+	mv $@.tmp $@
 
 # PARASITICS
 $(handoff_build)/spef/$(TOP)_%.spef: $(HANDOFF_DEF) handoff/extract.tcl $(flow_settings)
