@@ -58,8 +58,13 @@ proc signal_inputs {inst} {
   return $inputs
 }
 
+proc is_scan_flop {inst} {
+  regexp {^sky130_fd_sc_hd__s(e)?df} [[$inst getMaster] getName]
+}
+
 set chain 0
 set traced 0
+set chained [dict create]
 while {[set out_port [$block findBTerm "scan_out\[$chain\]"]] ne "NULL"} {
   set in_port "scan_in\[$chain\]"
   set net [$out_port getNet]
@@ -71,7 +76,14 @@ while {[set out_port [$block findBTerm "scan_out\[$chain\]"]] ne "NULL"} {
     }
     set inst [$driver getInst]
     set master [[$inst getMaster] getName]
-    if {[regexp {^sky130_fd_sc_hd__s(e)?df} $master]} {
+    if {[is_scan_flop $inst]} {
+      if {[dict exists $chained [$inst getName]]} {
+        error "netlist: chain $chain passes [$inst getName] a second time"
+      }
+      if {[string match spare_* [$inst getName]]} {
+        error "netlist: chain $chain passes the spare flop [$inst getName]"
+      }
+      dict set chained [$inst getName] $chain
       incr flops
       set net [[$inst findITerm SCD] getNet]
     } elseif {[llength [set inputs [signal_inputs $inst]]] == 1} {
@@ -91,3 +103,38 @@ if {$chain == 0} {
   error "netlist: the block has no scan_out port"
 }
 puts "netlist: $chain chains, $traced scan flops"
+
+# UNCHAINED FLOPS
+# The spare modules' flops are in no chain. SCE and SCD of each must be on a
+# low net of its own module, driven by that module's tie cell, so that it
+# never shifts. Any other scan flop outside a chain fails.
+set spares 0
+set strays {}
+foreach inst [$block getInsts] {
+  if {![is_scan_flop $inst] || [dict exists $chained [$inst getName]]} {
+    continue
+  }
+  set name [$inst getName]
+  set tied [regexp {^(spare_\d+)_} $name -> module]
+  foreach pin {SCE SCD} {
+    set net [[$inst findITerm $pin] getNet]
+    if {!$tied || $net eq "NULL" || ![regexp "^${module}_low_\\d+\$" [$net getName]]} {
+      set tied 0
+      continue
+    }
+    set driver [driver_of $net]
+    if {$driver eq "" || [$driver getMTerm] eq "NULL" || [[$driver getMTerm] getName] ne "LO"
+        || ![string match ${module}_tie_* [[$driver getInst] getName]]} {
+      set tied 0
+    }
+  }
+  if {$tied} {
+    incr spares
+  } else {
+    lappend strays $name
+  }
+}
+if {[llength $strays]} {
+  error "netlist: [llength $strays] scan flops in no chain and not tied as spares: [lrange [lsort $strays] 0 9]"
+}
+puts "netlist: $spares spare flops in no chain, each with SCE and SCD tied low in its own module"
