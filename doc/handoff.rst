@@ -18,7 +18,10 @@ LEF         ``c2d.lef``                                   ``handoff/abstract.tcl
 Liberty     ``lib/c2d_ss_100C_1v60.lib`` (late) and       ``handoff/timing_model.tcl``
             ``lib/c2d_ss_100C_1v60_early.lib`` (early),   and
             and the same for ``tt_025C_1v80`` and         ``handoff/timing_views.py``
-            ``ff_n40C_1v95``
+            ``ff_n40C_1v95``, in the functional mode,
+            and ``lib/c2d_shift_*`` and
+            ``lib/c2d_capture_*``, named the same way,
+            in scan shift and capture
 netlist     ``c2d.v``                                     ``handoff/netlist.tcl``
 SPEF        ``spef/c2d_ss_100C_1v60.spef``, and the same  ``handoff/extract.tcl``
             for ``tt_025C_1v80`` and ``ff_n40C_1v95``
@@ -26,8 +29,8 @@ SDC         ``sdc/c2d_func.sdc``, ``sdc/c2d_shift.sdc``,  ``handoff/constraints.
             ``sdc/c2d_capture.sdc``
 =========== ============================================= ==========================
 
-Release 1.1's views are written from the ECO's final layout, in
-``build/eco1``. The layout is read as that final DEF (``HANDOFF_DEF``) with the
+Release 2.0's views are written from the flow's final layout, in
+``build/flow``. The layout is read as that final DEF (``HANDOFF_DEF``) with the
 platform's technology and cell LEFs and the run-time SRAM LEF copies. The
 GDS (``HANDOFF_GDS``) is the flow's own, with the SRAMs merged and the pin
 shapes copied to the drawing datatype. The timing model writer gives the
@@ -72,9 +75,9 @@ technology LEF gives no resistance for the cut layers, so the extraction
 session takes it from the kit's nominal LEF.
 
 Each Liberty model is written in a session with one corner loaded, its SPEF,
-propagated clocks and the functional hand-off SDC without
+propagated clocks and one mode's hand-off SDC without
 ``set_driving_cell``, which would add the driver's delay to every arc from
-an input. The models leave out the SDC's derates and clock uncertainty:
+an input. Every mode gets its own late and early view at each corner. The models leave out the SDC's derates and clock uncertainty:
 their setup and hold arcs equal the block's own figures timed without them.
 They also hold one clock-to-output table per edge, from the late path, so
 an early change at an output (3.2 ns after ``hclk`` at ss on

@@ -203,20 +203,28 @@ Physical view
 Using the timing models
 -----------------------
 
-Each corner has two Liberty views of the cell ``c2d`` in ``build/handoff/lib``.
-They hold the same pins, pin capacitances, setup and hold arcs and clock
-insertion arcs, and differ in the clock-to-output arcs:
+Each mode has two Liberty views of the cell ``c2d`` at each corner, in
+``build/handoff/lib``. The two views of a mode hold the same pins, pin
+capacitances, setup and hold arcs and clock insertion arcs, and differ in
+the clock-to-output arcs:
 
-================================== ============================================
-View                               Clock-to-output arcs
-================================== ============================================
-``c2d_ss_100C_1v60.lib``           latest change of each output (late view)
-``c2d_ss_100C_1v60_early.lib``     earliest change of each output (early view)
-================================== ============================================
+====================================== ======= ==============================
+View                                   Mode    Clock-to-output arcs
+====================================== ======= ==============================
+``c2d_ss_100C_1v60.lib``               func    latest change of each output
+                                               (late view)
+``c2d_ss_100C_1v60_early.lib``         func    earliest change of each output
+                                               (early view)
+``c2d_shift_ss_100C_1v60.lib``         shift   late view
+``c2d_shift_ss_100C_1v60_early.lib``   shift   early view
+``c2d_capture_ss_100C_1v60.lib``       capture late view
+``c2d_capture_ss_100C_1v60_early.lib`` capture early view
+====================================== ======= ==============================
 
-The tt_025C_1v80 and ff_n40C_1v95 pairs are named the same way. The chip
-reads the late view for max paths and the early view for min paths. In
-OpenSTA, with one analysis corner for each of the block's:
+The tt_025C_1v80 and ff_n40C_1v95 pairs are named the same way. For each
+mode that it times, the chip reads that mode's late view for max paths and
+its early view for min paths. In OpenSTA, with one analysis corner for each
+of the block's:
 
 .. code-block:: tcl
 
@@ -249,17 +257,25 @@ Points to note:
 * The setup and hold arcs are the worst over those loads, because the
   output loads also slow some input paths (``out_ready`` gains 56 ps of
   setup at ss from 15 to 150 fF).
-* ``rst_n`` has a setup arc to ``clk`` only. The block bounds it by
-  ``set_max_delay`` in the functional mode, and the model takes the recovery
-  check at the reset synchronizer's flops instead.
-* The views model the functional mode. Scan shift and capture are timed
-  with the netlist, the SPEF and their own hand-off SDC.
+* In the functional views ``rst_n`` has a setup arc to ``clk`` only. The
+  block bounds it by ``set_max_delay`` in that mode, and the model takes the
+  recovery check at the reset synchronizer's flops instead.
+* Each mode's views come from that mode's hand-off SDC. The arcs do not
+  depend on the clock period, and the scan modes keep every port's
+  functional budget, so the three modes give the same arcs at every port
+  but ``rst_n``. In shift the tester holds ``rst_n`` high, and it has no
+  arc. In capture ``test_mode`` takes ``rst_n`` past the synchronizer to
+  every core flop, and its arcs are the recovery and removal checks there
+  against ``clk``.
+* ``scan_en`` and ``test_mode`` have no arc in any view, because every mode
+  holds them constant. The tester's 5 ns on them is not modelled.
 
 The model's insertion of ``clk`` from an ideal edge at the pin, with no
 driving cell, is 2.213, 1.224 and 0.816 ns at ss, tt and ff, and that of
-``hclk`` 1.329, 0.733 and 0.494 ns. Every arc of both views was compared
-with the block's own timing at the constraints' 15 fF and at the middle of
-every interval of the tables (run record "Early and late timing views").
+``hclk`` 1.329, 0.733 and 0.494 ns. Every arc of each mode's two views was
+compared with the block's own timing in the same mode, at the constraints'
+15 fF and at the middle of every interval of the tables (run records "Early
+and late timing views" and "Hand-off views of release 2.0").
 
 What rests on the SRAMs' typical view
 -------------------------------------
@@ -283,8 +299,8 @@ View               Content
 ================== =================================================================
 GDS                routed block with the SRAM macros merged
 LEF                abstract with the reserved met4 tracks open and met5 supply pins
-Liberty            late and early views at ss_100C_1v60, tt_025C_1v80 and
-                   ff_n40C_1v95
+Liberty            late and early views of each mode at ss_100C_1v60,
+                   tt_025C_1v80 and ff_n40C_1v95
 netlist            final routed netlist with the scan chains stitched
 SPEF               parasitics at the same three corners (max, nominal and min RC)
 SDC                one per mode: ``func``, ``shift`` and ``capture``, flat and

@@ -25,9 +25,14 @@ rc_ss_100C_1v60 := max
 rc_tt_025C_1v80 := nom
 rc_ff_n40C_1v95 := min
 
+# Timing views by mode and corner. The functional views keep the names that
+# releases 1.0 and 1.1 gave them.
+handoff_library = $(TOP)$(if $(filter-out func,$(1)),_$(1))_$(2)
+handoff_lib     = $(handoff_build)/lib/$(call handoff_library,$(1),$(2))
+
 handoff_views := $(handoff_build)/$(TOP).gds $(handoff_build)/$(TOP).lef $(handoff_build)/$(TOP).v \
-	$(handoff_corners:%=$(handoff_build)/lib/$(TOP)_%.lib) \
-	$(handoff_corners:%=$(handoff_build)/lib/$(TOP)_%_early.lib) \
+	$(foreach mode,$(handoff_modes),$(foreach corner,$(handoff_corners),\
+	    $(call handoff_lib,$(mode),$(corner)).lib $(call handoff_lib,$(mode),$(corner))_early.lib)) \
 	$(handoff_corners:%=$(handoff_build)/spef/$(TOP)_%.spef) \
 	$(handoff_modes:%=$(handoff_build)/sdc/$(TOP)_%.sdc)
 
@@ -84,10 +89,10 @@ $(handoff_build)/spef/$(TOP)_%.spef: $(HANDOFF_DEF) handoff/extract.tcl $(flow_s
 	    || { tail -5 $(handoff_logs)/extract_$*.log; exit 1; }
 
 # TIMING MODELS
-# Each corner is modelled in a session of its own, from the functional
-# hand-off constraints less set_driving_cell, which may run over several
-# lines. The model writer gives the cell, its pins and their capacitances,
-# and the clock insertion arcs.
+# Each mode is modelled at each corner in a session of its own, from the
+# mode's hand-off constraints less set_driving_cell, which may run over
+# several lines. The model writer gives the cell, its pins and their
+# capacitances, and the clock insertion arcs.
 handoff_timing_sdc := $(handoff_build)/timing_sdc
 handoff_writer     := $(handoff_build)/timing_model
 
@@ -97,18 +102,9 @@ $(handoff_timing_sdc)/%.sdc: $(handoff_build)/sdc/%.sdc
 	! grep -n set_driving_cell $@.tmp
 	mv $@.tmp $@
 
-$(handoff_writer)/$(TOP)_%.lib: $(handoff_build)/spef/$(TOP)_%.spef handoff/timing_model.tcl \
-		$(handoff_timing_sdc)/$(TOP)_func.sdc | $(SRAM_LIBS)
-	mkdir -p $(@D) $(handoff_logs)
-	$(handoff_lefs) DEF_FILE=$(HANDOFF_DEF) SPEF_FILE=$(abspath $<) \
-	    CELL_LIB=$(handoff_cell_libs)/sky130_fd_sc_hd__$*.lib MACRO_LIBS="$(abspath $(SRAM_LIBS))" \
-	    SDC_FILE=$(handoff_timing_sdc)/$(TOP)_func.sdc CORNER=$* LIB_FILE=$(abspath $@) \
-	    $(handoff_openroad) handoff/timing_model.tcl > $(handoff_logs)/timing_model_$*.log 2>&1 \
-	    || { tail -5 $(handoff_logs)/timing_model_$*.log; exit 1; }
-
 # The views carry neither the derates nor the clock uncertainty, so the block
 # is timed without them.
-$(handoff_timing_sdc)/$(TOP)_func_bare.sdc: $(handoff_timing_sdc)/$(TOP)_func.sdc
+$(handoff_timing_sdc)/$(TOP)_%_bare.sdc: $(handoff_timing_sdc)/$(TOP)_%.sdc
 	awk '/^(set_timing_derate|set_clock_uncertainty) / { skip = 1 } !skip { print } skip && !/\\$$/ { skip = 0 }' $< > $@.tmp
 	! grep -nE 'set_timing_derate|set_clock_uncertainty' $@.tmp
 	mv $@.tmp $@
@@ -126,33 +122,41 @@ handoff_view_loads := 0 0.005 0.015 0.03 0.05 0.1 0.15
 # views are also compared at the middle of every interval.
 handoff_view_guard    := 0.010
 handoff_between_loads := 0.0025 0.01 0.0225 0.04 0.075 0.125
-handoff_figures    := $(handoff_build)/figures
-handoff_at_load     = $(lastword $(subst _, ,$(1)))
-handoff_load_corner = $(patsubst %_$(call handoff_at_load,$(1)),%,$(1))
-
-$(handoff_figures)/%.log: handoff/timing_check.tcl $(handoff_build)/$(TOP).v \
-		$(handoff_corners:%=$(handoff_build)/spef/$(TOP)_%.spef) \
-		$(handoff_timing_sdc)/$(TOP)_func_bare.sdc | $(SRAM_LIBS)
-	mkdir -p $(@D)
-	$(call handoff_check,$(handoff_timing_sdc)/$(TOP)_func_bare.sdc,$(handoff_build)/$(TOP).v,$(call handoff_load_corner,$*),view,$@.tmp,PORT_FIGURES=1 OUTPUT_LOAD=$(call handoff_at_load,$*)) \
-	    || { grep -E '^check:|^Error|^Warning' $@.tmp; exit 1; }
-	mv $@.tmp $@
+handoff_figures       := $(handoff_build)/figures
 
 # VIEWS
 # The late view is read for max paths and the early view for min paths. Both
 # are the writer's model with every port arc replaced by the block's figures.
+# $(call handoff_views_rule,MODE,CORNER)
 define handoff_views_rule
-$(handoff_build)/lib/$(TOP)_$(1).lib $(handoff_build)/lib/$(TOP)_$(1)_early.lib &: $(handoff_writer)/$(TOP)_$(1).lib \
-		$(handoff_view_loads:%=$(handoff_figures)/$(1)_%.log) handoff/timing_views.py
+$(handoff_writer)/$(1)_$(2).lib: $(handoff_build)/spef/$(TOP)_$(2).spef handoff/timing_model.tcl \
+		$(handoff_timing_sdc)/$(TOP)_$(1).sdc | $(SRAM_LIBS)
+	mkdir -p $(handoff_writer) $(handoff_logs)
+	$$(handoff_lefs) DEF_FILE=$(HANDOFF_DEF) SPEF_FILE=$(abspath $(handoff_build)/spef/$(TOP)_$(2).spef) \
+	    CELL_LIB=$(handoff_cell_libs)/sky130_fd_sc_hd__$(2).lib MACRO_LIBS="$(abspath $(SRAM_LIBS))" \
+	    SDC_FILE=$(handoff_timing_sdc)/$(TOP)_$(1).sdc LIBRARY_NAME=$(call handoff_library,$(1),$(2)) \
+	    LIB_FILE=$(abspath $(handoff_writer)/$(1)_$(2).lib) \
+	    $(handoff_openroad) handoff/timing_model.tcl > $(handoff_logs)/timing_model_$(1)_$(2).log 2>&1 \
+	    || { tail -5 $(handoff_logs)/timing_model_$(1)_$(2).log; exit 1; }
+
+$(handoff_figures)/$(1)_$(2)_%.log: handoff/timing_check.tcl $(handoff_build)/$(TOP).v \
+		$(handoff_build)/spef/$(TOP)_$(2).spef $(handoff_timing_sdc)/$(TOP)_$(1)_bare.sdc | $(SRAM_LIBS)
+	mkdir -p $(handoff_figures)
+	$$(call handoff_check,$(handoff_timing_sdc)/$(TOP)_$(1)_bare.sdc,$(handoff_build)/$(TOP).v,$(2),$(1)_view,$$@.tmp,PORT_FIGURES=1 OUTPUT_LOAD=$$*) \
+	    || { grep -E '^check:|^Error|^Warning' $$@.tmp; exit 1; }
+	mv $$@.tmp $$@
+
+$(call handoff_lib,$(1),$(2)).lib $(call handoff_lib,$(1),$(2))_early.lib &: $(handoff_writer)/$(1)_$(2).lib \
+		$(handoff_view_loads:%=$(handoff_figures)/$(1)_$(2)_%.log) handoff/timing_views.py
 	mkdir -p $(handoff_build)/lib
-	$(PYTHON) -B handoff/timing_views.py --model $(handoff_writer)/$(TOP)_$(1).lib \
-	    --figures $(foreach load,$(handoff_view_loads),$(load)=$(handoff_figures)/$(1)_$(load).log) \
-	    --late $(handoff_build)/lib/$(TOP)_$(1).lib.tmp --early $(handoff_build)/lib/$(TOP)_$(1)_early.lib.tmp \
+	$(PYTHON) -B handoff/timing_views.py --model $(handoff_writer)/$(1)_$(2).lib \
+	    --figures $(foreach load,$(handoff_view_loads),$(load)=$(handoff_figures)/$(1)_$(2)_$(load).log) \
+	    --late $(call handoff_lib,$(1),$(2)).lib.tmp --early $(call handoff_lib,$(1),$(2))_early.lib.tmp \
 	    --guard $(handoff_view_guard)
-	mv $(handoff_build)/lib/$(TOP)_$(1)_early.lib.tmp $(handoff_build)/lib/$(TOP)_$(1)_early.lib
-	mv $(handoff_build)/lib/$(TOP)_$(1).lib.tmp $(handoff_build)/lib/$(TOP)_$(1).lib
+	mv $(call handoff_lib,$(1),$(2))_early.lib.tmp $(call handoff_lib,$(1),$(2))_early.lib
+	mv $(call handoff_lib,$(1),$(2)).lib.tmp $(call handoff_lib,$(1),$(2)).lib
 endef
-$(foreach corner,$(handoff_corners),$(eval $(call handoff_views_rule,$(corner))))
+$(foreach mode,$(handoff_modes),$(foreach corner,$(handoff_corners),$(eval $(call handoff_views_rule,$(mode),$(corner)))))
 
 # CONSTRAINTS
 # Each mode file is run in a session with the final layout and the
@@ -214,74 +218,74 @@ $(handoff_build)/timing.txt: $(handoff_check_logs)
 # VIEWS AGAINST THE BLOCK
 # Both views are read as the chip reads them, by a timer with one instance of
 # the model, and every arc is set beside the block's own figure at the
-# constraints' load. An arc that is optimistic, missing or unread fails.
-handoff_load := 0.015
+# constraints' load, in the same mode. An arc that is optimistic, missing or
+# unread fails. The same comparison is made at the middle of every interval
+# of the tables, where the block's figures come from a session at that load.
+handoff_load    := 0.015
+handoff_between := $(handoff_checks)/between
 
-$(handoff_checks)/bare_%.log: handoff/timing_check.tcl $(handoff_build)/$(TOP).v $(handoff_build)/spef/$(TOP)_%.spef \
-		$(handoff_timing_sdc)/$(TOP)_func_bare.sdc | $(SRAM_LIBS)
-	mkdir -p $(@D)
-	$(call handoff_check,$(handoff_timing_sdc)/$(TOP)_func_bare.sdc,$(handoff_build)/$(TOP).v,$*,bare,$@.tmp,PORT_FIGURES=1) \
-	    || { grep -E '^check:|^Error|^Warning' $@.tmp; exit 1; }
-	mv $@.tmp $@
-
-# $(call handoff_read,LATE,EARLY,CORNER,WRAPPER,LOG)
+# $(call handoff_read,LATE,EARLY,MODE,CORNER,LOAD,WRAPPER,LOG)
 define handoff_read
-LATE_LIB=$(1) EARLY_LIB=$(2) SDC_FILE=$(handoff_timing_sdc)/$(TOP)_func_bare.sdc LOAD=$(handoff_load) \
-    WRAPPER=$(abspath $(4)) CORNER=$(3) $(handoff_sta) handoff/model_read.tcl > $(5) 2>&1
+LATE_LIB=$(1) EARLY_LIB=$(2) SDC_FILE=$(handoff_timing_sdc)/$(TOP)_$(3)_bare.sdc MODE=$(3) CORNER=$(4) \
+    LOAD=$(5) WRAPPER=$(abspath $(6)) $(handoff_sta) handoff/model_read.tcl > $(7) 2>&1
 endef
 
-$(handoff_checks)/read_%.log: handoff/model_read.tcl $(handoff_build)/lib/$(TOP)_%.lib $(handoff_build)/lib/$(TOP)_%_early.lib \
-		$(handoff_timing_sdc)/$(TOP)_func_bare.sdc
-	mkdir -p $(@D)
-	$(call handoff_read,$(handoff_build)/lib/$(TOP)_$*.lib,$(handoff_build)/lib/$(TOP)_$*_early.lib,$*,$(@:.log=.v),$@.tmp) \
-	    || { grep -E '^model:|^Error|^Warning' $@.tmp; exit 1; }
-	! grep -E '^(Error|Warning)' $@.tmp
-	mv $@.tmp $@
+# $(call handoff_compare_rule,MODE,CORNER)
+define handoff_compare_rule
+$(handoff_checks)/bare_$(1)_$(2).log: handoff/timing_check.tcl $(handoff_build)/$(TOP).v \
+		$(handoff_build)/spef/$(TOP)_$(2).spef $(handoff_timing_sdc)/$(TOP)_$(1)_bare.sdc | $(SRAM_LIBS)
+	mkdir -p $(handoff_checks)
+	$$(call handoff_check,$(handoff_timing_sdc)/$(TOP)_$(1)_bare.sdc,$(handoff_build)/$(TOP).v,$(2),$(1)_bare,$$@.tmp,PORT_FIGURES=1) \
+	    || { grep -E '^check:|^Error|^Warning' $$@.tmp; exit 1; }
+	mv $$@.tmp $$@
 
-.SECONDARY: $(handoff_corners:%=$(handoff_checks)/bare_%.log) $(handoff_corners:%=$(handoff_checks)/read_%.log) \
-	$(foreach corner,$(handoff_corners),$(handoff_view_loads:%=$(handoff_figures)/$(corner)_%.log)) \
-	$(handoff_corners:%=$(handoff_writer)/$(TOP)_%.lib)
+$(handoff_checks)/read_$(1)_$(2).log: handoff/model_read.tcl $(call handoff_lib,$(1),$(2)).lib \
+		$(call handoff_lib,$(1),$(2))_early.lib $(handoff_timing_sdc)/$(TOP)_$(1)_bare.sdc
+	mkdir -p $(handoff_checks)
+	$$(call handoff_read,$(call handoff_lib,$(1),$(2)).lib,$(call handoff_lib,$(1),$(2))_early.lib,$(1),$(2),$(handoff_load),$$(@:.log=.v),$$@.tmp) \
+	    || { grep -E '^model:|^Error|^Warning' $$@.tmp; exit 1; }
+	! grep -E '^(Error|Warning)' $$@.tmp
+	mv $$@.tmp $$@
 
-$(handoff_build)/model_ports_%.txt: $(handoff_checks)/bare_%.log $(handoff_checks)/read_%.log handoff/model_ports.py
-	$(PYTHON) -B handoff/model_ports.py --block $(handoff_checks)/bare_$*.log --model $(handoff_checks)/read_$*.log \
-	    --late $(handoff_build)/lib/$(TOP)_$*.lib --early $(handoff_build)/lib/$(TOP)_$*_early.lib > $@.tmp \
-	    || { grep -A8 '^Worst margin' $@.tmp; grep '^model:' $@.tmp | head -20; exit 1; }
-	mv $@.tmp $@
+$(handoff_build)/model_ports_$(1)_$(2).txt: $(handoff_checks)/bare_$(1)_$(2).log $(handoff_checks)/read_$(1)_$(2).log \
+		handoff/model_ports.py
+	$(PYTHON) -B handoff/model_ports.py --block $(handoff_checks)/bare_$(1)_$(2).log \
+	    --model $(handoff_checks)/read_$(1)_$(2).log \
+	    --late $(call handoff_lib,$(1),$(2)).lib --early $(call handoff_lib,$(1),$(2))_early.lib > $$@.tmp \
+	    || { grep -A8 '^Worst margin' $$@.tmp; grep '^model:' $$@.tmp | head -20; exit 1; }
+	mv $$@.tmp $$@
 
-# BETWEEN THE LOADS
-# The same comparison at the middle of every interval of the tables, where
-# the block's figures come from a session at that load.
-handoff_between := $(handoff_checks)/between
-handoff_between_results := $(foreach corner,$(handoff_corners),$(handoff_between_loads:%=$(handoff_between)/ports_$(corner)_%.txt))
+$(handoff_between)/read_$(1)_$(2)_%.log: handoff/model_read.tcl $(call handoff_lib,$(1),$(2)).lib \
+		$(call handoff_lib,$(1),$(2))_early.lib $(handoff_timing_sdc)/$(TOP)_$(1)_bare.sdc
+	mkdir -p $(handoff_between)
+	$$(call handoff_read,$(call handoff_lib,$(1),$(2)).lib,$(call handoff_lib,$(1),$(2))_early.lib,$(1),$(2),$$*,$$(@:.log=.v),$$@.tmp) \
+	    || { grep -E '^model:|^Error|^Warning' $$@.tmp; exit 1; }
+	! grep -E '^(Error|Warning)' $$@.tmp
+	mv $$@.tmp $$@
 
-$(handoff_between)/read_%.log: handoff/model_read.tcl $(handoff_timing_sdc)/$(TOP)_func_bare.sdc \
-		$(foreach corner,$(handoff_corners),$(handoff_build)/lib/$(TOP)_$(corner).lib $(handoff_build)/lib/$(TOP)_$(corner)_early.lib)
-	mkdir -p $(@D)
-	LATE_LIB=$(handoff_build)/lib/$(TOP)_$(call handoff_load_corner,$*).lib \
-	EARLY_LIB=$(handoff_build)/lib/$(TOP)_$(call handoff_load_corner,$*)_early.lib \
-	SDC_FILE=$(handoff_timing_sdc)/$(TOP)_func_bare.sdc LOAD=$(call handoff_at_load,$*) \
-	WRAPPER=$(abspath $(@:.log=.v)) CORNER=$(call handoff_load_corner,$*) $(handoff_sta) handoff/model_read.tcl > $@.tmp 2>&1 \
-	    || { grep -E '^model:|^Error|^Warning' $@.tmp; exit 1; }
-	! grep -E '^(Error|Warning)' $@.tmp
-	mv $@.tmp $@
+$(handoff_between)/ports_$(1)_$(2)_%.txt: $(handoff_figures)/$(1)_$(2)_%.log $(handoff_between)/read_$(1)_$(2)_%.log \
+		handoff/model_ports.py
+	$(PYTHON) -B handoff/model_ports.py --block $$< --model $(handoff_between)/read_$(1)_$(2)_$$*.log \
+	    --late $(call handoff_lib,$(1),$(2)).lib --early $(call handoff_lib,$(1),$(2))_early.lib > $$@.tmp \
+	    || { grep -A8 '^Worst margin' $$@.tmp; grep '^model:' $$@.tmp | head -20; exit 1; }
+	mv $$@.tmp $$@
+endef
+$(foreach mode,$(handoff_modes),$(foreach corner,$(handoff_corners),$(eval $(call handoff_compare_rule,$(mode),$(corner)))))
 
-$(handoff_between)/ports_%.txt: $(handoff_figures)/%.log $(handoff_between)/read_%.log handoff/model_ports.py
-	$(PYTHON) -B handoff/model_ports.py --block $< --model $(handoff_between)/read_$*.log \
-	    --late $(handoff_build)/lib/$(TOP)_$(call handoff_load_corner,$*).lib \
-	    --early $(handoff_build)/lib/$(TOP)_$(call handoff_load_corner,$*)_early.lib > $@.tmp \
-	    || { grep -A8 '^Worst margin' $@.tmp; grep '^model:' $@.tmp | head -20; exit 1; }
-	mv $@.tmp $@
+handoff_pairs := $(foreach mode,$(handoff_modes),$(handoff_corners:%=$(mode)_%))
 
-.SECONDARY: $(foreach corner,$(handoff_corners),$(handoff_between_loads:%=$(handoff_figures)/$(corner)_%.log) \
-	$(handoff_between_loads:%=$(handoff_between)/read_$(corner)_%.log))
+.SECONDARY: $(handoff_pairs:%=$(handoff_checks)/bare_%.log) $(handoff_pairs:%=$(handoff_checks)/read_%.log) \
+	$(handoff_pairs:%=$(handoff_writer)/%.lib) \
+	$(foreach pair,$(handoff_pairs),$(handoff_view_loads:%=$(handoff_figures)/$(pair)_%.log) \
+	    $(handoff_between_loads:%=$(handoff_figures)/$(pair)_%.log) $(handoff_between_loads:%=$(handoff_between)/read_$(pair)_%.log))
 
-$(handoff_build)/model_between.txt: $(handoff_between_results)
+$(handoff_build)/model_ports.txt: $(handoff_pairs:%=$(handoff_build)/model_ports_%.txt)
+	for pair in $(handoff_pairs); do echo "$$pair"; cat $(handoff_build)/model_ports_$$pair.txt; done > $@
+	for pair in $(handoff_pairs); do echo "$$pair"; sed -n '/^Worst margin/,$$p' $(handoff_build)/model_ports_$$pair.txt; done
+
+$(handoff_build)/model_between.txt: $(foreach pair,$(handoff_pairs),$(handoff_between_loads:%=$(handoff_between)/ports_$(pair)_%.txt))
 	for result in $^; do echo "$$(basename $$result .txt): $$(grep '^model:' $$result)"; done > $@
 	cat $@
-
-$(handoff_build)/model_ports.txt: $(handoff_corners:%=$(handoff_build)/model_ports_%.txt)
-	for corner in $(handoff_corners); do echo "$$corner"; cat $(handoff_build)/model_ports_$$corner.txt; done > $@
-	for corner in $(handoff_corners); do echo "$$corner"; sed -n '/^Worst margin/,$$p' $(handoff_build)/model_ports_$$corner.txt; done
 
 # ABSTRACT CHECK ON A FAULT
 # A copy of the abstract gets one met4 obstruction across the block at half
@@ -328,42 +332,59 @@ handoff-sdc-self-test: $(handoff_build)/sdc/$(TOP)_func.sdc $(handoff_build)/$(T
 	fi
 
 # VIEW CHECK ON A FAULT
-# One copy of the slow late view has the rising clock-to-output of
-# ahb_hrdata[0] made 50 ps earlier. One copy of the slow early view has lost
-# the hold arc of out_ready. The comparison must fail on each.
+# In each mode, one copy of the slow late view has the rising clock-to-output
+# of one output made 50 ps earlier, and one copy of the slow early view has
+# lost the hold arc of one input. The comparison must fail on each.
 handoff_fault_corner := ss_100C_1v60
-handoff_fault_views  := $(handoff_build)/lib/$(TOP)_$(handoff_fault_corner).lib \
-	$(handoff_build)/lib/$(TOP)_$(handoff_fault_corner)_early.lib
+handoff_fault_output_func    := ahb_hrdata[0]
+handoff_fault_hold_func      := out_ready
+handoff_fault_output_shift   := scan_out[0]
+handoff_fault_hold_shift     := scan_in[0]
+handoff_fault_output_capture := ahb_hrdata[0]
+handoff_fault_hold_capture   := out_ready
+
+# $(call handoff_fast_output,PORT) and $(call handoff_no_hold,PORT) edit a view
+handoff_fast_output = awk -v port='$(1)' 'index($$0, "pin(\"" port "\")") { pin = 1 } pin && /cell_rise/ { table = 1 } \
+	table && /values\(/ { match($$0, /"[^"]*"/); count = split(substr($$0, RSTART + 1, RLENGTH - 2), values, ", "); \
+	    line = ""; for (i = 1; i <= count; i++) line = line (i > 1 ? ", " : "") sprintf("%.5f", values[i] - 0.05); \
+	    $$0 = substr($$0, 1, RSTART) line substr($$0, RSTART + RLENGTH - 1); pin = 0; table = 0; changed++ } \
+	{ print } END { exit changed != 1 }'
+handoff_no_hold = awk -v port='$(1)' 'index($$0, "pin(\"" port "\")") { pin = 1 } pin && /^      timing\(\)/ { group = ""; keep = 1 } \
+	pin && keep { group = group $$0 "\n"; if ($$0 ~ /^      \}/) { keep = 0; if (group ~ /hold_rising/) { pin = 0; dropped++ } else printf "%s", group }; next } \
+	{ print } END { exit dropped != 1 }'
+
+# $(call handoff_fault_rule,MODE)
+define handoff_fault_rule
+.PHONY: handoff-model-self-test-$(1)
+handoff-model-self-test-$(1): $(call handoff_lib,$(1),$(handoff_fault_corner)).lib \
+		$(call handoff_lib,$(1),$(handoff_fault_corner))_early.lib \
+		$(handoff_checks)/bare_$(1)_$(handoff_fault_corner).log $(handoff_timing_sdc)/$(TOP)_$(1)_bare.sdc
+	mkdir -p $(handoff_faults)
+	$$(call handoff_fast_output,$(handoff_fault_output_$(1))) $(call handoff_lib,$(1),$(handoff_fault_corner)).lib \
+	    > $(handoff_faults)/$(1)_fast_output.lib
+	$$(call handoff_read,$(handoff_faults)/$(1)_fast_output.lib,$(call handoff_lib,$(1),$(handoff_fault_corner))_early.lib,$(1),$(handoff_fault_corner),$(handoff_load),$(handoff_faults)/$(1)_fast_output.v,$(handoff_faults)/$(1)_fast_output_read.log)
+	if $(PYTHON) -B handoff/model_ports.py --block $(handoff_checks)/bare_$(1)_$(handoff_fault_corner).log \
+	        --model $(handoff_faults)/$(1)_fast_output_read.log --late $(handoff_faults)/$(1)_fast_output.lib \
+	        --early $(call handoff_lib,$(1),$(handoff_fault_corner))_early.lib > $(handoff_faults)/$(1)_fast_output.txt; then \
+	    echo "model_ports.py passed a $(1) late view with an optimistic arc"; exit 1; \
+	else \
+	    grep '^model: FAIL' $(handoff_faults)/$(1)_fast_output.txt; echo "model_ports.py failed on its $(1) fault"; \
+	fi
+	$$(call handoff_no_hold,$(handoff_fault_hold_$(1))) $(call handoff_lib,$(1),$(handoff_fault_corner))_early.lib \
+	    > $(handoff_faults)/$(1)_no_hold_early.lib
+	$$(call handoff_read,$(call handoff_lib,$(1),$(handoff_fault_corner)).lib,$(handoff_faults)/$(1)_no_hold_early.lib,$(1),$(handoff_fault_corner),$(handoff_load),$(handoff_faults)/$(1)_no_hold.v,$(handoff_faults)/$(1)_no_hold_read.log)
+	if $(PYTHON) -B handoff/model_ports.py --block $(handoff_checks)/bare_$(1)_$(handoff_fault_corner).log \
+	        --model $(handoff_faults)/$(1)_no_hold_read.log --late $(call handoff_lib,$(1),$(handoff_fault_corner)).lib \
+	        --early $(handoff_faults)/$(1)_no_hold_early.lib > $(handoff_faults)/$(1)_no_hold.txt; then \
+	    echo "model_ports.py passed a $(1) early view without a hold arc"; exit 1; \
+	else \
+	    grep '^model: FAIL' $(handoff_faults)/$(1)_no_hold.txt; echo "model_ports.py failed on its $(1) fault"; \
+	fi
+endef
+$(foreach mode,$(handoff_modes),$(eval $(call handoff_fault_rule,$(mode))))
 
 .PHONY: handoff-model-self-test
-handoff-model-self-test: $(handoff_fault_views) $(handoff_checks)/bare_$(handoff_fault_corner).log \
-		$(handoff_timing_sdc)/$(TOP)_func_bare.sdc
-	mkdir -p $(handoff_faults)
-	awk '/pin\("ahb_hrdata\[0\]"\)/ { pin = 1 } pin && /cell_rise/ { table = 1 } \
-	     table && /values\(/ { match($$0, /"[^"]*"/); count = split(substr($$0, RSTART + 1, RLENGTH - 2), values, ", "); \
-	         line = ""; for (i = 1; i <= count; i++) line = line (i > 1 ? ", " : "") sprintf("%.5f", values[i] - 0.05); \
-	         $$0 = substr($$0, 1, RSTART) line substr($$0, RSTART + RLENGTH - 1); pin = 0; table = 0; changed++ } \
-	     { print } END { exit changed != 1 }' $(word 1,$(handoff_fault_views)) > $(handoff_faults)/$(TOP)_fast_output.lib
-	! cmp -s $(word 1,$(handoff_fault_views)) $(handoff_faults)/$(TOP)_fast_output.lib
-	$(call handoff_read,$(handoff_faults)/$(TOP)_fast_output.lib,$(word 2,$(handoff_fault_views)),$(handoff_fault_corner),$(handoff_faults)/fast_output.v,$(handoff_faults)/fast_output_read.log)
-	if $(PYTHON) -B handoff/model_ports.py --block $(handoff_checks)/bare_$(handoff_fault_corner).log \
-	        --model $(handoff_faults)/fast_output_read.log --late $(handoff_faults)/$(TOP)_fast_output.lib \
-	        --early $(word 2,$(handoff_fault_views)) > $(handoff_faults)/fast_output.txt; then \
-	    echo "model_ports.py passed a late view with an optimistic arc"; exit 1; \
-	else \
-	    grep '^model: FAIL' $(handoff_faults)/fast_output.txt; echo "model_ports.py failed on its fault"; \
-	fi
-	awk '/pin\("out_ready"\)/ { pin = 1 } pin && /^      timing\(\)/ { group = ""; keep = 1 } \
-	     pin && keep { group = group $$0 "\n"; if ($$0 ~ /^      \}/) { keep = 0; if (group ~ /hold_rising/) { pin = 0; dropped++ } else printf "%s", group }; next } \
-	     { print } END { exit dropped != 1 }' $(word 2,$(handoff_fault_views)) > $(handoff_faults)/$(TOP)_no_hold_early.lib
-	$(call handoff_read,$(word 1,$(handoff_fault_views)),$(handoff_faults)/$(TOP)_no_hold_early.lib,$(handoff_fault_corner),$(handoff_faults)/no_hold.v,$(handoff_faults)/no_hold_read.log)
-	if $(PYTHON) -B handoff/model_ports.py --block $(handoff_checks)/bare_$(handoff_fault_corner).log \
-	        --model $(handoff_faults)/no_hold_read.log --late $(word 1,$(handoff_fault_views)) \
-	        --early $(handoff_faults)/$(TOP)_no_hold_early.lib > $(handoff_faults)/no_hold.txt; then \
-	    echo "model_ports.py passed an early view without a hold arc"; exit 1; \
-	else \
-	    grep '^model: FAIL' $(handoff_faults)/no_hold.txt; echo "model_ports.py failed on its fault"; \
-	fi
+handoff-model-self-test: $(handoff_modes:%=handoff-model-self-test-%)
 
 # SIGN-OFF FROM A CLEAN BUILD
 # The files that each sign-off configuration reads are built first, through

@@ -1,10 +1,10 @@
-foreach name {LATE_LIB EARLY_LIB SDC_FILE LOAD WRAPPER CORNER} {
+foreach name {LATE_LIB EARLY_LIB SDC_FILE LOAD WRAPPER MODE CORNER} {
   if {![info exists ::env($name)]} {
     puts "model: FAIL $name is not set"
     exit 1
   }
 }
-set label "model $::env(CORNER)"
+set label "model $::env(MODE) $::env(CORNER)"
 
 # VIEWS
 # The chip reads the late view for max paths and the early view for min

@@ -1,4 +1,4 @@
-foreach name {TECH_LEF SC_LEF ADDITIONAL_LEFS DEF_FILE CELL_LIB MACRO_LIBS SPEF_FILE SDC_FILE CORNER LIB_FILE} {
+foreach name {TECH_LEF SC_LEF ADDITIONAL_LEFS DEF_FILE CELL_LIB MACRO_LIBS SPEF_FILE SDC_FILE LIBRARY_NAME LIB_FILE} {
   if {![info exists ::env($name)]} {
     error "timing model: $name is not set"
   }
@@ -28,4 +28,4 @@ read_sdc $::env(SDC_FILE)
 # Nothing is timed before the model is written. The writer sets the output
 # loads aside, but a timer that has already reduced a net's parasitics keeps
 # them, and the clock-to-output arcs then came out up to 0.2 ns high.
-write_timing_model -library_name c2d_$::env(CORNER) -cell_name c2d $::env(LIB_FILE)
+write_timing_model -library_name $::env(LIBRARY_NAME) -cell_name c2d $::env(LIB_FILE)
