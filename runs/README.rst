@@ -50,9 +50,16 @@ The first synthesis record also gives the cell and flop count per unit,
 against the budget in ``doc/spec.rst``.
 
 The layout picture that the README shows is ``runs/layout.png``, taken from
-the latest routed run, release 1.1's ECO. ``runs/eco1-gate.png`` shows the
-ECO's one gate with its wires.
+the latest routed run, release 2.0's layout. ``runs/spares.png`` shows that
+layout's spare modules and revision tie cells (``make spares-picture``).
+``runs/eco1-gate.png`` shows release 1.1's ECO gate with its wires.
+
+``runs/signoff.csv`` keeps the ``c2d-eco1`` rows of release 1.1's record.
+That configuration stays at 1.1's release commit, and ``make release-1.1``
+judges it there against its own copy of the file.
 
 Release 1.1's rows take the ECO stage's own extraction for ``eco1`` and
-sign-off's for the others. Their overflow is left empty, because the ECO's
+sign-off's for the others. The ``spares-*`` rows of release 2.0 take the
+ECO stage's own extraction and have no area, since they were only read at
+that stage. Their overflow is left empty, because the ECO's
 incremental global route reports none for the block as a whole.

@@ -25,3 +25,10 @@ eco1,147cd9f,3,eco,0.836,0.0,0.102,,0,307594
 signoff-eco1,b505260,3,signoff,0.871,0.0,0.097,,0,307594
 make-signoff-1.1,4a400ed,3,signoff,0.871,0.0,0.097,,0,307594
 release-1.1,4a400ed,3,signoff,0.871,0.0,0.097,,0,307594
+spares-first,79124a3,3,eco,0.868,0.0,0.121,,0,
+spares-review,3c4bd54,3,eco,1.162,0.0,0.094,,0,
+spares-flops,445e3af,3,eco,1.082,0.0,0.128,1,0,
+spares-stacked,6e4f20c,3,eco,1.157,0.0,0.117,0,0,
+signoff-2.0-first,6e4f20c,3,signoff,1.137,0.0,0.125,0,0,323012
+releases-rebuilt-1.0,3dc651f,3,signoff,0.871,0.0,0.097,2,0,307585
+releases-rebuilt-1.1,4a400ed,3,signoff,0.871,0.0,0.097,,0,307594
