@@ -105,29 +105,30 @@ on an error, an unconstrained endpoint or a query that matches nothing.
 Manufacturability rules
 -----------------------
 
-The figures below come from the project's checks on release 1.1's routed
-DEF (``make eco1-checks``, the ECO on the layout of commit 53f3bf1), and
-from the abstract check of ``make handoff`` on the same DEF. They must be
-measured again whenever the layout changes. Release 1.0 measured the same,
-but for 14,730 met4 shapes in place of 14,733.
+The figures below come from the project's checks on release 2.0's routed
+DEF (``make checks`` on the layout of commit 6e4f20c), and from the
+abstract check of ``make handoff`` on the same DEF
+(``runs/handoff-2.0.rst``). They must be measured again whenever the
+layout changes. Release 1.1 measured 191 trunk nets with a longest run of
+2.21 um, 3,050 padded cells and 14,733 met4 shapes.
 
 =========================== ================================== ======================== =================================
 Rule                        Limit                              Measured                 Script
 =========================== ================================== ======================== =================================
-clock trunk layers          trunk of ``clk`` on met3 and met4  191 trunk nets, longest  ``checks/trunk_layers.py``
+clock trunk layers          trunk of ``clk`` on met3 and met4  246 trunk nets, longest  ``checks/trunk_layers.py``
                             only, jogs up to 2.72 um           run off met3 and met4
-                                                               2.21 um (pin access)
-cell padding                one free site (0.46 um) each side  3,050 cells, 0 sides     ``checks/padding.py``
+                                                               2.04 um (pin access)
+cell padding                one free site (0.46 um) each side  3,188 cells, 0 sides     ``checks/padding.py``
                             of every cell with six or more     closer than one site
                             signal pins
-reserved met4 tracks        no wire, via or pin on every       848 tracks, 0 of 14,733  ``checks/reserved_tracks.py``
+reserved met4 tracks        no wire, via or pin on every       848 tracks, 0 of 14,900  ``checks/reserved_tracks.py``
                             fourth met4 track over the cells   met4 shapes on them
 reserved tracks in the      no obstruction or pin within       848 tracks, 0 faults,    ``handoff/abstract_tracks.py``
 abstract                    0.45 um of a reserved track        74 open edge to edge
 =========================== ================================== ======================== =================================
 
-The trunk of ``clk`` carries 25,737 um of met3 and 25,079 um of met4, and
-25 um of met1 and 186 um of met2 in pin-access jogs. Signals are held to met1
+The trunk of ``clk`` carries 29,115 um of met3 and 27,891 um of met4, and
+24 um of met1 and 219 um of met2 in pin-access jogs. Signals are held to met1
 to met4 by the flow's settings, and the sign-off command's routing check
 judges the top signal and supply layers, so no script of ours measures that
 part of layer use.

@@ -8,11 +8,12 @@ output, and is programmed over AHB-Lite. These notes say what the chip must
 provide and what it gets. Ports, registers and behaviour are specified in
 ``doc/interface.rst``, and the design in ``doc/spec.rst``.
 
-This is release 1.1. Its layout is release 1.0's, the signed-off layout of
-commit 53f3bf1, with one gate added by an ECO (``doc/eco1.rst``), and its
-sign-off gave every timing, clock and power figure of 1.0 to the last digit
-(``runs/make-signoff-1.1.rst``). Measured figures come from 1.0's third
-whole sign-off (``runs/signoff-third.rst``) unless a line names another run.
+This is release 2.0, a respin of the base layers. Its ports, pins, outline,
+macro places, power grid and constraints are those of 1.x, and it behaves
+as 1.1 does. It adds a metal revision field to ``ID`` and 85 spare modules
+placed with the logic, so that the next change can be made on the metal
+layers alone. Measured figures come from 2.0's first whole sign-off
+(``runs/signoff-2.0-first.rst``) unless a line names another run.
 
 Clocks and resets
 -----------------
@@ -38,14 +39,15 @@ mean is the arrival at the registers that every port delay counts from.
 ======================= ========== ========== ==========
 Insertion from the pin  ss         tt         ff
 ======================= ========== ========== ==========
-``clk``, mean           2.583 ns   1.435 ns   0.960 ns
-``clk``, earliest       2.288 ns   1.307 ns   0.910 ns
-``clk``, latest         2.595 ns   1.470 ns   1.018 ns
-``hclk``, mean          1.436 ns   0.791 ns   0.531 ns
+``clk``, mean           2.511 ns   1.404 ns   0.946 ns
+``clk``, earliest       2.133 ns   1.224 ns   0.842 ns
+``clk``, latest         2.626 ns   1.511 ns   1.037 ns
+``hclk``, mean          1.450 ns   0.794 ns   0.534 ns
 ======================= ========== ========== ==========
 
 The earliest and latest arrivals are those of ``make check-clock`` over the
-registers and the 20 SRAM clock pins, without derates.
+registers, the spare flops and the 20 SRAM clock pins, without derates. The
+earliest is a spare flop among the input registers in the west.
 
 =========== ==================================================================
 Reset       Sequence
@@ -68,8 +70,9 @@ Port timing
 Every port is timed against the arrival of its clock at one of the block's
 registers, the one nearest the mean arrival at ss, tt and ff. The hand-off
 constraints name it with ``-reference_pin``
-(``u_distort.g_radius[3].r2_q[14]$_DFF_P_/CLK`` for ``clk``,
-``u_regs.g_wide[11].value[4]$_DFF_PN0_/CLK`` for ``hclk``). The external delays below are the specification's, the same in
+(``u_row_cache.l1_row[5]$_DFF_P_/CLK`` for ``clk``,
+``u_regs.g_wide[5].value[15]$_DFF_PN0_/CLK`` for ``hclk``). The external
+delays below are the specification's, the same in
 both directions, with a minimum of zero for hold. The time left inside is the
 period less the external delay and the setup uncertainty. The constraints
 assume each input is driven by a ``sky130_fd_sc_hd__buf_4`` and each output
@@ -78,14 +81,15 @@ loaded with 15 fF.
 ============= ===================== ====== ============== =========== ============
 Interface     Ports                 Clock  External delay Left inside Worst slack
 ============= ===================== ====== ============== =========== ============
-depth in      ``depth_in_*``        clk    5.3 ns         7.6 ns      +2.17 ns
-color in      ``color_in_*``        clk    6.7 ns         6.2 ns      +0.87 ns
-output        ``out_*``             clk    6.0 ns         6.9 ns      +1.75 ns
-AHB-Lite      ``ahb_*``             hclk   10.0 ns        9.4 ns      +3.24 ns
+depth in      ``depth_in_*``        clk    5.3 ns         7.6 ns      +1.93 ns
+color in      ``color_in_*``        clk    6.7 ns         6.2 ns      +1.24 ns
+output        ``out_*``             clk    6.0 ns         6.9 ns      +1.80 ns
+AHB-Lite      ``ahb_*``             hclk   10.0 ns        9.4 ns      +2.58 ns
 ============= ===================== ====== ============== =========== ============
 
 The worst slack is that of the interface's paths in either direction at ss.
-The color input is the path that limits the clock period.
+The color input comes within 10 ps of the block's worst functional path,
++1.23 ns in the bilinear unit's output stage.
 
 ``depth_in_ready``, ``color_in_ready``, ``out_valid``, ``out_data`` and
 ``out_sof`` come straight from registers. ``out_ready`` drives the output
@@ -124,13 +128,22 @@ alone, the registers still hold the last values, and writing 1 to COMMIT is
 enough to load them again. After a fabric reset every register must be
 written again.
 
-ID (0x000) reads ``0xC2D0010T``, where ``T`` is the block's
-``RADIAL_TERMS``. The lens coefficients above ``T`` are stored but unused.
+ID (0x000) tells the releases apart:
 
-Releases 1.0 and 1.1 read the same ID. They differ only at an occluded
-pixel whose color rows are resident, which 1.0 returns with the occluder's
-color and 1.1 with ``no_color`` set. Software that depends on the
-difference must take the release from the hand-off, not from the block.
+======= ============== ==================================================
+Release ID             Occluded pixel with both color rows resident
+======= ============== ==================================================
+1.0     0xC2D00103     the occluder's filtered color, ``no_color`` clear
+1.1     0xC2D00103     ``no_color`` set, Y, Cb and Cr zero
+2.0     0xC2D00203     as 1.1
+2.r     0xC2D002r3     as 1.1, unless the metal change says otherwise
+======= ============== ==================================================
+
+Bits [11:8] give the base release and bits [7:4] the metal revision, which
+a metal-only change raises. Bits [3:0] give ``RADIAL_TERMS`` (3), and the
+lens coefficients above it are stored but unused. Releases 1.0 and 1.1
+cannot be told apart by ID, so software that depends on their difference
+must take the release from the hand-off.
 
 What the block expects of its neighbours
 ----------------------------------------
@@ -168,15 +181,65 @@ capture it may be asserted and released between capture edges, 5 ns after
 both clocks. Capture runs at the functional periods. The SRAM macros are not
 scanned.
 
-Release 1.1 keeps every chain's length and order, but the capture response
-of ``out_data`` in the bilinear unit changes where the occluded flag is
-set, so test patterns made for 1.0 must be made again.
+Release 2.0 keeps the chains' count, clocks and lengths, but they follow
+its new placement, so their order differs from 1.x's, and test patterns
+made for 1.0 or 1.1 do not apply. Patterns must be made from 2.0's netlist.
+The spare modules' flops are in no chain. Their scan pins are tied low and
+their data pins tied, so they capture a constant and are not observed, and
+ATPG counts the faults of every spare cell as tied and untestable. A later
+metal change that uses a spare flop links it into the nearest chain on
+metal and needs new patterns again.
 
 Spare cells
 -----------
 
-The spare modules of release 2.0 are listed below, each at the lower-left
-corner of its lowest, leftmost cell, as placed in the final layout.
+Release 2.0 carries 85 spare modules for changes made on mcon and met1 to
+met4 alone. Each holds ``nand2_2``, ``nor2_2`` and ``inv_2`` twice,
+``and2_2``, ``or2_2``, ``xor2_2``, ``mux2_2``, ``a21oi_2``, ``o21ai_2``, a
+``dlygate4sd3_1`` and a ``diode_2`` once, and two ``sdfrtp_1`` flops, in
+two stacked rows with two tie cells. Every input is tied low, every output
+and the diode's pin are open, and each cell is placed and fixed. The flops
+run on the clock and reset of the registers around them (140 on ``clk``, 6
+on ``hclk`` by the register file), and are sinks of the clock tree like
+any register. The 12 modules that stand away from every register have no
+flops, since flops there would stretch the clock tree. Every logic cell of
+the placed block lies within 200 um (Manhattan) of a module centre. The
+rule, the mix and the budgets of a change are derived in the
+specification's "Release 2.0" section, and ``runs/spares.png`` shows the
+modules.
+
+======================== ================================================
+Item                     Value
+======================== ================================================
+modules                  85, 73 with two flops, 12 without
+cells                    1,506, 14,030 um2, 0.22% of the core
+utilization              45.03% of the netlist at the floorplan, 47.10%
+                         placed with the spares
+======================== ================================================
+
+A change uses a module as follows:
+
+* A spare input is cut from its module's tie net (``spare_NNN_low_0`` or
+  ``_1``) and joined to the new signal, and its open output is joined to
+  the load.
+* A new net from a module to the logic it serves is at most about 200 um,
+  about 0.1 ns of wire at ss on a ``_2`` drive. At ff a spare gate on a
+  short path between two leaves may break hold, and the delay cell gives
+  about 0.35 ns to mend it.
+* A rerouted net that breaks the antenna rule takes the module's diode.
+* The change inserts no cell, and its sign-off compares every layer below
+  mcon with 2.0's GDS.
+
+The revision's tie cells are ``u_regs.g_revision[b].u_tie.u_cell``, b = 0
+to 3, one ``conb_1`` for each bit of ``ID`` [7:4], placed with the
+register file's read logic. Each bit's net leaves its cell's LO output for
+0, as at 2.0. A metal change sets a bit to 1 by moving the net's met1
+contact from the LO pin to the HI pin of the same cell, which lies within
+1.38 um, and the RTL's ``METAL_REVISION`` is raised to match so that the
+equivalence proof holds.
+
+The modules are listed below, each at the lower-left corner of its lowest,
+leftmost cell, as placed in the final layout.
 
 .. include:: spare_modules.rst
 
@@ -196,7 +259,7 @@ Physical view
   grid must feed every strap, because the block's drop is measured with all
   of them held at the supply.
 * The block's static drop is 0.82 mV (0.046%) per rail, against 2% (36 mV),
-  with the workload's 108.6 mW and 5 mW per 512x32 macro and 2 mW per
+  with the workload's 110.0 mW and 5 mW per 512x32 macro and 2 mW per
   1024x8 macro. The chip's own drop to the straps adds to it and must be
   budgeted at the chip level.
 
@@ -233,7 +296,7 @@ of the block's:
 
 A timer that takes the early view as its min library reads them the same
 way. With the late view alone, hold at the chip is timed against the latest
-change, which at ``ahb_hresp`` comes 3.6 ns at ss (1.8 ns at tt, 1.1 ns at
+change, which at ``ahb_hresp`` comes 4.2 ns at ss (2.1 ns at tt, 1.3 ns at
 ff) after the earliest.
 
 Points to note:
@@ -243,20 +306,21 @@ Points to note:
 * Every arc counts from the clock edge at the block's clock pins, so the
   chip must propagate its clocks to them. With ideal clocks OpenSTA takes
   the clock insertion arcs off the clock-to-output arcs (6.630 ns became
-  5.248 ns at ``ahb_hrdata[0]``, ss).
+  5.248 ns at ``ahb_hrdata[0]``, ss, on 1.1's views).
 * The clock-to-output arcs are tables over the whole capacitance of the
   output net. That includes the pin's own capacitance, which is the block's
-  wire to the port (110.5 fF at ``ahb_hrdata[0]``, ss). OpenSTA adds it to
+  wire to the port (112.1 fF at ``ahb_hrdata[0]``, ss). OpenSTA adds it to
   the chip's load. A timer that leaves it out reads the late arc of
-  ``ahb_hrdata[0]`` 0.27 ns early at ss.
+  ``ahb_hrdata[0]`` early, by 0.27 ns at ss on 1.1's views.
 * The tables hold the block's own figures at chip loads of 0, 5, 15, 30,
   50, 100 and 150 fF on every output, with the late outputs 10 ps later and
   the early ones 10 ps earlier than the block, because interpolation
-  between two loads read up to 5.7 ps under the block. Beyond 150 fF they
+  between two loads read up to 5.7 ps under the block on 1.1's views. On
+  2.0's the least margin between two loads is +5.8 ps. Beyond 150 fF they
   are extrapolated.
 * The setup and hold arcs are the worst over those loads, because the
-  output loads also slow some input paths (``out_ready`` gains 56 ps of
-  setup at ss from 15 to 150 fF).
+  output loads also slow some input paths (``out_ready`` gained 56 ps of
+  setup at ss from 15 to 150 fF on 1.1's views).
 * In the functional views ``rst_n`` has a setup arc to ``clk`` only. The
   block bounds it by ``set_max_delay`` in that mode, and the model takes the
   recovery check at the reset synchronizer's flops instead.
@@ -270,9 +334,10 @@ Points to note:
 * ``scan_en`` and ``test_mode`` have no arc in any view, because every mode
   holds them constant. The tester's 5 ns on them is not modelled.
 
-The model's insertion of ``clk`` from an ideal edge at the pin, with no
-driving cell, is 2.213, 1.224 and 0.816 ns at ss, tt and ff, and that of
-``hclk`` 1.329, 0.733 and 0.494 ns. Every arc of each mode's two views was
+The functional views' clock insertion arcs of ``clk``, from an ideal edge
+at the pin with no driving cell, run from 1.909 to 2.389 ns at ss, 1.071 to
+1.348 ns at tt and 0.720 to 0.898 ns at ff, and those of ``hclk`` from
+1.331 to 1.412, 0.737 to 0.792 and 0.496 to 0.538 ns. Every arc of each mode's two views was
 compared with the block's own timing in the same mode, at the constraints'
 15 fF and at the middle of every interval of the tables (run records "Early
 and late timing views" and "Hand-off views of release 2.0").
