@@ -81,9 +81,11 @@ Abstract::
     abstract: 848 reserved met4 tracks, 74 of them open from edge to edge; band 0.90 um; 2635 met4 obstructions; 0 faults, limit 0
 
 Constraint check, worst slack of each mode's hand-off SDC with the netlist
-and SPEF (ns). The reference columns hold the sign-off figures in
-``handoff/handoff.mk``, which are still release 1.x's. The check prints
-the difference and does not fail on it.
+and SPEF (ns). The reference columns hold the sign-off figures that
+``handoff/handoff.mk`` held at the time, still release 1.x's. The check
+prints the difference and does not fail on it. The references were then set
+to 2.0's first whole sign-off (commit cb124db), which these slacks match
+within 1 ps.
 
 ======= ====== ======= ========= ======= =========
 Mode    Corner Setup   Reference Hold    Reference
