@@ -320,7 +320,8 @@ row. ``doc/spec.rst`` carries every fix.
    * - V2
      - The spare flops are in no chain. A later change that uses one as
        state leaves a register that ATPG can neither set nor observe, and
-       the 1,566 spare cells add faults that no pattern tests.
+       the 1,566 spare cells of the reviewed placement (1,506 in the final
+       layout) add faults that no pattern tests.
      - high
      - None in the layout. The release keeps spares out of every chain, so
        that 2.0's chains and patterns do not depend on them and a change
@@ -328,8 +329,8 @@ row. ``doc/spec.rst`` carries every fix.
        how a change that uses a spare flop links it into the nearest chain
        on metal (SCE, SCD and Q) and that patterns are then made again, and
        that the spares' own faults are tied and counted as untestable.
-     - floorplan check (174 spare flops in no chain), ``make check-scan``
-       (eight chains flush)
+     - floorplan check (146 spare flops in no chain on the final
+       layout), ``make check-scan`` (eight chains flush)
    * - V3
      - Spare flops followed the majority clock of each module, so only 2
        of 83 ran on ``hclk``. A status bit with a synchronizer into the
@@ -338,7 +339,8 @@ row. ``doc/spec.rst`` carries every fix.
      - Two flops per module, and the three modules with the largest share
        of hclk flops run on ``hclk`` whatever the majority: 6 hclk spare
        flops in three pairs by the register file.
-     - floorplan check (``spare flops on clk 168, hclk 6``)
+     - floorplan check (``spare flops on clk 140, hclk 6`` on the final
+       layout)
    * - V4
      - A metal-only change has no way to add hold delay. A spare gate
        between two flops on different leaves at ff gives about 0.21 ns of
