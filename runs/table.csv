@@ -33,3 +33,4 @@ signoff-2.0-first,6e4f20c,3,signoff,1.137,0.0,0.125,0,0,323012
 releases-rebuilt-1.0,3dc651f,3,signoff,0.871,0.0,0.097,2,0,307585
 releases-rebuilt-1.1,4a400ed,3,signoff,0.871,0.0,0.097,,0,307594
 make-signoff-2.0,169e24a,3,signoff,1.137,0.0,0.125,0,0,323012
+release-2.0,169e24a,3,signoff,1.137,0.0,0.125,0,0,323012

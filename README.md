@@ -48,7 +48,11 @@ where the spare modules and the revision tie cells stand
 
 Release 2.0 is signed off: its first whole sign-off gave SIGNOFF PASS on
 the layout of commit 6e4f20c (`runs/signoff-2.0-first.rst`), and the
-project's checks passed on it. Release 1.1's figures stand beside, from its
+project's checks passed on it. `make signoff` from a clean checkout of
+commit 169e24a rebuilt that layout byte for byte, gave SIGNOFF PASS with
+the record check and passed every project check
+(`runs/make-signoff-2.0.rst`), and the sign-off command's release run
+passed on the same build (`runs/release-2.0.rst`). Release 1.1's figures stand beside, from its
 sign-off (`runs/signoff-eco1.rst`). Timing, power and IR drop through the
 SRAMs rest on their typical-only Liberty view, derated by 10%, and are
 estimates.
@@ -73,11 +77,11 @@ estimates.
 | No control output unknown after reset | none | none | none | `make checks` | 6e4f20c |
 | Coverage, lines and branches | at least 90% | 98.8% and 97.9% | same | `signoff-2.0-first` | 6e4f20c |
 | Mutants caught, all modules and control | at least 85% and 70% | 90% and 100% | same | `signoff-2.0-first` | 6e4f20c |
-| Routed netlist equal to the RTL, scan held off, spares and ties in place | proved | proved | proved | `make equivalence-route`, sign-off `equiv` and `rtl` | 6e4f20c |
+| Routed netlist equal to the RTL, scan held off, spares and ties in place | proved | proved | proved | `make-signoff-2.0` (`make equivalence-route`), sign-off `equiv` and `rtl` | 169e24a, layout of 6e4f20c |
 | Spare modules: reach of every placed logic cell | at most 200 um | 146.1 um, 85 modules | no spares | `make check-floorplan` | 6e4f20c |
 | `ID` revision from four tie cells | value of `METAL_REVISION` | 0, from LO on all four | no field | `make check-floorplan`, `make checks` | 6e4f20c |
 | Hand-off views never optimistic | every arc, every corner, every mode | 803, 802 and 804 arcs per corner in func, shift and capture, 0 optimistic | 803 arcs, func only | `make handoff` (`runs/handoff-2.0.rst`) | 6e4f20c |
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | `signoff-2.0-first` | 6e4f20c |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | `signoff-2.0-first`; `make-signoff-2.0` and `release-2.0` from a clean checkout | 6e4f20c; 169e24a |
 
 The first plan budgeted about 38,000 cells. The first synthesis counted
 21,845 at two radial terms, so the block is built with three, the largest
@@ -122,14 +126,15 @@ Closed:
 - the floorplan check in CI holding the spares and the revision ties, seen
   to fail without them
 - the whole sign-off of release 2.0, SIGNOFF PASS, and the project's checks
+- `make signoff` of release 2.0 from a clean checkout, with the layout
+  rebuilt byte for byte, and the release run, both SIGNOFF PASS
 - the rebuild of releases 1.0 and 1.1 from their commits
 - the hand-off views of release 2.0 (`make handoff`), with timing views of
-  every mode compared at every arc
+  every mode compared at every arc, built again on the clean checkout
+  (`runs/release-2.0.rst`)
 
 Open:
 
-- `make signoff` from a clean checkout and the release run of 2.0 are not
-  recorded yet.
 - The SRAM figures are estimates on their typical-only view.
 - The `rtl` check of sign-off proves 13,904 of 14,570 compare points and
   rests the other 666, partial sums of the distortion unit, on random
