@@ -107,9 +107,8 @@ Equivalence and project checks
 ------------------------------
 
 The routed ECO netlist was proved equal to the patched RTL with
-``scan_en`` held low and the scan outputs left out, in about 90 s::
-
-    Verdict: EQUIVALENT (exit 0)
+``scan_en`` held low and the scan outputs left out, in about 90 s, with
+exit status 0, the only one that passes.
 
 ``make eco1-checks`` passed on the ECO's routed layout and patched RTL:
 

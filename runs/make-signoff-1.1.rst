@@ -14,14 +14,13 @@ Rebuilt layouts
 
 Both final DEFs are byte for byte the ones of the working build that the
 first sign-off of ``c2d-eco1`` and the ECO's record used, and 1.0's is the
-layout of commit 53f3bf1. The ECO placed its gate where it did before::
+layout of commit 53f3bf1. 1.0's routed netlist and then the ECO's were
+proved equal to their RTL (exit status 0 each), and the ECO placed its gate where it did before::
 
-    Verdict: EQUIVALENT (exit 0)    (1.0's routed netlist)
     eco1: u_row_cache.u_bilinear.eco1_blank placed at (1949.02, 840.48) um MX, 0.7 um from the centre of its pins
     eco1: fillers removed: FILLER_307_4225
     eco1: route clean, no DRC or antenna violations
     eco: nothing to repair, the routed block is written unchanged
-    Verdict: EQUIVALENT (exit 0)    (the ECO's routed netlist)
 
 Sign-off of release 1.1
 -----------------------

@@ -15,9 +15,9 @@ Rebuilt layout
 
 The final DEF is byte for byte the one of the working build that the first
 whole sign-off of 2.0 read (sha256 ``93dd5029da78...``), so the layout of
-commit 6e4f20c is rebuilt exactly from the committed files::
-
-    Verdict: EQUIVALENT (exit 0) ... assuming inputs held at constants: scan_en=0 ... boxes, compared at their pins alone: 10
+commit 6e4f20c is rebuilt exactly from the committed files. The routed
+netlist was proved equal to the RTL with ``scan_en`` held at 0 and the ten
+SRAMs compared at their pins (exit status 0).
 
 Sign-off
 --------

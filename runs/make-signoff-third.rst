@@ -7,9 +7,9 @@ the routed, repaired, filled and streamed block (the ECO stage found nothing
 to repair), the equivalence proof of the routed netlist, the whole sign-off
 and ``make checks``. It took 47 minutes, 41 of them in the DRC deck.
 
-::
+The routed netlist was proved equal to the RTL, the ten SRAMs compared
+at their pins (exit status 0). The sign-off ended::
 
-    Verdict: EQUIVALENT (exit 0) ... boxes, compared at their pins alone: 10
     PASS  goals        3 of 3 items passed, 0 s
     PASS  record       18 of 18 items passed, 0 s
     SIGNOFF PASS c2d: 30 passed; not applicable: frozen, rebuilt, levels, faults

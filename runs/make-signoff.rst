@@ -7,9 +7,9 @@ filled and streamed block, the equivalence proof of the routed netlist, the
 whole sign-off and ``make checks``. It took 51 minutes, 40 of them in the
 DRC deck.
 
-::
+The routed netlist was proved equal to the RTL, the ten SRAMs compared
+at their pins (exit status 0). The sign-off ended::
 
-    Verdict: EQUIVALENT (exit 0) ... boxes, compared at their pins alone: 10
     PASS  record       18 of 18 items passed, 0 s
     SIGNOFF PASS c2d: 30 passed; not applicable: frozen, rebuilt, levels, faults
 

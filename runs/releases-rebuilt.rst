@@ -17,9 +17,9 @@ byte for byte and signed off. It took 120 min, 56 of them for 1.0.
 Release 1.0, commit 3dc651f
 ---------------------------
 
-::
+The routed netlist was proved equal to the RTL (exit status 0), and the
+sign-off and the layout comparison gave::
 
-    Verdict: EQUIVALENT (exit 0)    (routed netlist against the RTL)
     PASS  slack        72 of 72 items passed, 2146 s
     PASS  drc          3 of 3 items passed, 2794 s
     PASS  mutants      2 of 2 items passed, 3024 s
@@ -37,10 +37,10 @@ Release 1.1, commit 4a400ed
 ---------------------------
 
 The 1.1 commit builds 1.0's layout, makes the ECO on it, and signs off both
-configurations::
+configurations. 1.0's routed netlist was proved equal to the RTL and the
+ECO's to the patched RTL (exit status 0 each), and the sign-off and the
+layout comparison gave::
 
-    Verdict: EQUIVALENT (exit 0)    (1.0's routed netlist)
-    Verdict: EQUIVALENT (exit 0)    (the ECO's routed netlist, patched RTL)
     PASS  frozen       6 of 6 items passed, 380 s
     PASS  slack        72 of 72 items passed, 2482 s
     PASS  drc          3 of 3 items passed, 3410 s
