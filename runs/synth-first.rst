@@ -55,10 +55,10 @@ Timing
 
 Synthesis aimed at a late derate of 1.10, 5% over the sign-off derate, to
 leave room for the scan multiplexers. By its estimate of the layout the clock
-of 13.333 ns is met with 0.07 ns to spare::
-
-    Note: [FLOW-040] 21855 cells, 4381 of them registers, area 2913186.4; the clock of 13.33 ns is met with 0.07 ns to spare, by an estimate of the layout (wires, clock tree, buffers at the ports)
-    Note: [FLOW-046] the latest path runs from u_distort/g_horner[0].g_term.poly_q[16]$_DFF_P_/Q to u_distort/g_horner[1].part_low[31]$_DFF_P_/D
+of 13.333 ns is met with 0.07 ns to spare. It counted 21,855 cells, 4,381
+of them registers, and its latest path runs from
+``u_distort/g_horner[0].g_term.poly_q[16]`` to
+``u_distort/g_horner[1].part_low[31]``.
 
 The synthesis trades spare time for area, so the thin margin is expected and
 says nothing about closure. Its own timing with ideal clocks and wires by
@@ -69,11 +69,11 @@ estimates.
 Checks
 ------
 
-* Equivalence of the netlist with the RTL (same wrapper copies): EQUIVALENT
-  in 20 s, with ``scan_en`` held low, ``scan_out`` left out and
-  ``control_rule: off``. The reference has an x (``rtl/c2d_out.sv`` line 98
-  reads past the end of a 7-entry array), so the job ran with
-  ``golden_x: dont_care``.
+* Equivalence of the netlist with the RTL (same wrapper copies): proved
+  in 20 s, with ``scan_en`` held low, ``scan_out`` left out and glitches on
+  clocks and resets not looked for. The reference has an x
+  (``rtl/c2d_out.sv`` line 98 reads past the end of a 7-entry array), so the
+  job let an x in the reference stand for any value.
 * Sign-off ``--early`` on the netlist: PARTIAL, with lock, sdc, constrained
   and exceptions passing in all three modes (12 exceptions, none without a
   reason, none unmatched, no blanket).
