@@ -52,8 +52,8 @@ project's checks passed on it. `make signoff` from a clean checkout of
 commit 169e24a rebuilt that layout byte for byte, gave SIGNOFF PASS with
 the record check and passed every project check
 (`runs/make-signoff-2.0.rst`), and the sign-off command's release run
-passed on the same build (`runs/release-2.0.rst`). Release 1.1's figures stand beside, from its
-sign-off (`runs/signoff-eco1.rst`). Timing, power and IR drop through the
+passed on the same build (`runs/release-2.0.rst`). Release 1.1's figures
+stand beside, from its sign-off (`runs/signoff-eco1.rst`). Timing, power and IR drop through the
 SRAMs rest on their typical-only Liberty view, derated by 10%, and are
 estimates.
 
