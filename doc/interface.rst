@@ -338,7 +338,8 @@ Address    Name         Access Reset        Description
 0x000      ID           RO     0xC2D002RT   Identification, below.
 0x004      CTRL         RW     0            Bit 0 ``ENABLE``. Part of the configuration.
 0x008      COMMIT       W      0            Writing 1 to bit 0 requests a commit. Reads 0.
-0x00C      STATUS       RO     0            Bit 0 commit pending, bit 1 configuration valid.
+0x00C      STATUS       RO     0            Bit 0 commit pending, bit 1 configuration valid,
+                                                bit 2 ``COLOR_LATE`` (release 2.1 on), below.
 0x010      RAY0_X       RW     0            Signed Q11.20.
 0x014      RAY0_Y       RW     0            Signed Q11.20.
 0x018      RAY0_Z       RW     0            Signed Q11.20.
@@ -388,11 +389,64 @@ Release ID             Note
 1.0     0xC2D00103     base release 1, no revision field
 1.1     0xC2D00103     the same as 1.0
 2.0     0xC2D00203     base release 2, metal revision 0
+2.1     0xC2D00213     metal revision 1: STATUS bit 2 ``COLOR_LATE``
 2.r     0xC2D002r3     metal revision ``r`` of release 2.0, 1 to 15
 ======= ============== ===============================================
 
+Release 2.1 differs from 2.0 in STATUS bit 2 and in ``ID`` alone. Ports,
+timing, latency, throughput and every other register are the same. In 2.0
+and earlier STATUS bit 2 reads 0.
+
 Releases 1.0 and 1.1 cannot be told apart by ID. Every release from 2.0 on
 reads a value of its own.
+
+Late color
+~~~~~~~~~~
+
+From release 2.1, STATUS bit 2 ``COLOR_LATE`` tells software that the color
+stream fell behind. It is set when a pixel is returned with ``no_color``
+because a needed color row had been evicted, the two rows of the output
+fields table that read "a needed row evicted", occluded or not. A pixel
+whose configuration is invalid or disabled, whose depth is invalid, or
+that lands outside the image never sets it, and neither does a pixel that
+has color.
+
+=============================== ===================================================
+Event                           Effect on ``COLOR_LATE``
+=============================== ===================================================
+late pixel                      Set on the core edge at which the pixel leaves the
+                                issue point, at least 6 core edges before its own
+                                output handshake.
+configuration load              Cleared on the core edge that loads a committed
+                                set, step 2 of the commit below.
+``rst_n``                       Cleared while ``rst_n`` is low.
+``hresetn``                     Kept. Only the fabric side of the synchronizer is
+                                reset.
+write to STATUS                 No effect.
+=============================== ===================================================
+
+The bit is held in the core domain and read through a two-flop
+synchronizer on ``hclk``, as bit 1 is. A set or a clear in the core is not
+seen by a read whose data phase starts on the first ``hclk`` rising edge
+after the core edge, may be seen from the data phase that starts on the
+second, and is always seen from the data phase that starts on the third.
+
+* A set and a clear never fall on one core edge, because the load waits
+  until no pixel is at the issue point. Were they to meet, the clear would
+  win, and reads would show 0 after the delay above.
+* Every pixel that leaves the issue point before a load belongs to the
+  frames of the old set, so after a commit the bit tells of the new set's
+  frames alone. Software that wants a fresh reading commits again.
+* After ``rst_n`` has been low for three ``hclk`` edges, every read shows
+  bit 2 clear, including a read in the first cycle after ``rst_n`` rises. The
+  bit stays clear until a late pixel of a later frame, which needs a new
+  commit first, because a core reset leaves the set invalid.
+* While ``hresetn`` is low the bus is in reset. A read in the first cycle
+  after ``hresetn`` rises, whose data phase starts on the first ``hclk``
+  edge, shows bits 1 and 2 clear, since the synchronizers restart from
+  zero. From the data phase that starts on the second edge they show the
+  core's values again, a ``COLOR_LATE`` that was set before the reset
+  included.
 
 AHB-Lite responses
 ~~~~~~~~~~~~~~~~~~
@@ -446,11 +500,13 @@ Event                Effect
                      until the occlusion store is cleared, 1,024 cycles after reset.
                      The register file keeps its values, and STATUS shows the set
                      invalid. A pending commit is loaded at the next depth start of
-                     frame as usual.
+                     frame as usual. From release 2.1, ``COLOR_LATE`` is cleared.
 ``hresetn`` alone    The registers return to their reset values and a pending commit is
                      cancelled. The core keeps running on its loaded set, unless the
                      reset falls inside a load, which leaves the set invalid.
                      The first transfer after ``hresetn`` rises is taken normally.
+                     From release 2.1, ``COLOR_LATE`` is kept in the core, and reads
+                     show it again from the second transfer after the reset.
 both                 As for each alone.
 ==================== ===================================================================
 

@@ -733,6 +733,194 @@ The release keeps the chains of 1.x in count and clock, eight chains, but
 their order follows the new placement, so 1.x's test patterns do not apply
 to 2.0.
 
+Release 2.1
+-----------
+
+Release 2.1 is the first metal-only change on 2.0. It adds STATUS bit 2
+``COLOR_LATE``, which software reads to tell pixels without color because
+the color stream fell behind from pixels outside the image, occluded or
+invalid, and raises the metal revision to 1, so ``ID`` reads 0xC2D00213.
+The interface specification gives the bit's behaviour and its delays.
+Every cell of 2.0 stays where it is, with its size and its base layers.
+The change is made on mcon and met1 to met4 with their vias, from 2.0's
+routed database, by connecting spare cells and one tie cell's other output.
+
+Logic
+~~~~~
+
+The RTL change is small and stays outside ``rtl/`` as a patch
+(``eco/rtl.patch``):
+
+* The row cache gives ``late_pixel = issue & l2_check & evicted``, a pixel
+  that needs color leaving the issue point with a row evicted.
+  ``l2_check`` is low for every pixel that the output fields table sends
+  without color for another reason.
+* ``c2d_cfg_sync`` holds ``color_late`` on ``clk``. It is cleared by the
+  core reset and by ``load``, the enable of the shadow registers' clock
+  gate, and set by ``late_pixel``. The clear wins, though the two never
+  meet, because ``load`` needs an empty issue point.
+* The register file passes ``color_late`` through a third ``c2d_sync``,
+  ``u_late_sync``, and reads it as STATUS bit 2 beside ``valid_sync``.
+* ``METAL_REVISION`` is 1.
+
+In the routed netlist ``issue``, ``read`` and ``l2_check`` exist as the
+D nets of ``read_valid`` and ``read_done`` and the Q net of ``l2_check``.
+Since ``read = issue & l2_check & !evicted``, the set needs no access to
+``evicted`` itself:
+
+::
+
+    not_late   = !(issue & l2_check) | read
+    color_late <= !(load | (!color_late & not_late))
+
+The STATUS select already exists, as the two inputs that ``valid_sync``
+meets in the read multiplexer's AND term. Bit 2 leaves the multiplexer
+through a NOR with the inverted read strobe, ``hrdata[2] = !A & read_ok``,
+so the change gates its data input ``A``:
+
+::
+
+    A_new = !((select & late_sync) | !A)
+
+Spares
+~~~~~~
+
+Three modules are used, the nearest with the cells needed to each group
+of nets, so that every new net stays near the 200 um reach.
+
+========== ==================== ============================== =========================
+Module     Place (um)           Cells used                     Role
+========== ==================== ============================== =========================
+spare_044  1657, 1133 (clk)     ``nand2_0``, ``or2``           ``not_late``, beside the
+                                                               issue logic
+spare_046  1664, 1291 (clk)     ``flop_0``, ``inv_0``,         ``color_late``, between
+                                ``a21oi``                      the issue logic and the
+                                                               load
+spare_048  1644, 1465 (hclk)    ``flop_0``, ``flop_1``,        ``u_late_sync`` and the
+                                ``and2``, ``inv_0``,           STATUS read, in the
+                                ``a21oi``                      register file
+========== ==================== ============================== =========================
+
+The two synchronizer flops of ``spare_048`` sit side by side on one clock
+leaf, which is why that module takes them. ``spare_046`` is the clk module
+from which both the load, in ``c2d_cfg_sync``, and the register file are
+under 200 um away. Logic next to the issue point is 160 um to 190 um from
+it, so the two gates of the set stand in ``spare_044``, near that logic,
+and one net carries ``not_late`` over. The ECO script finds the modules'
+cells by name and the logic by connectivity, and stops if either differs
+from what is written here.
+
+New nets
+~~~~~~~~
+
+Lengths are Manhattan estimates between cell centres, from the 2.0
+layout. The routed lengths and the slacks of the ECO run replace them in
+``runs/eco-rev1.rst``. The budgets use the figures of the spare modules
+above: about 0.1 ns for 200 um of wire and 0.3 ns for a spare gate at ss,
+and 0.06 ns for a gate and a short wire at ff.
+
+======================================== ======== ===================================
+Net                                      Length   Budget
+======================================== ======== ===================================
+``issue`` to ``spare_044_nand2_0``       165 um   setup: ``issue`` has 3.9 ns at its
+                                                  own ends, and the new path adds
+                                                  about 1.2 ns to ``color_late``
+``l2_check`` to ``spare_044_nand2_0``    175 um   as ``issue`` (4.6 ns at its ends)
+``read`` to ``spare_044_or2``            185 um   as ``issue`` (4.1 ns at its ends)
+``not_late``, ``spare_044`` to 046       165 um   included above
+``load`` to ``spare_046_a21oi``          160 um   setup: 5.7 ns at the clock gate,
+                                                  about 0.5 ns added
+``color_late`` to ``u_late_sync.meta``   195 um   crossing, under the 13.333 ns
+                                                  maximum delay of core to fabric
+``select`` inputs to ``spare_048_and2``  65 um    setup: ``ahb_hrdata[2]`` has 3.9 ns,
+                                                  about 0.6 ns added
+``A`` to ``spare_048_inv_0``             80 um    as ``select``
+``A_new`` to the read NOR                80 um    as ``select``
+local nets inside a module               < 40 um  hold: the loop of ``color_late``
+                                                  through its own two gates is one
+                                                  flop, so it has no skew
+======================================== ======== ===================================
+
+Hold at ff is not at risk on the functional nets. The paths into
+``color_late`` pass through two or three gates from flops of the issue
+stage. ``color_late`` to the synchronizer crosses clocks and has no hold
+check, and the synchronizer's two flops share a leaf. The scan links below
+are the only new paths between flops with one wire and no gate. Each is
+made between flops of one clock leaf, and the ECO times every mode at ff
+after the route. A link that failed hold there would be made through the
+module's delay cell (about 0.35 ns at ff), and a net that broke the antenna
+rule would get the module's diode.
+
+Scan
+~~~~
+
+Each used spare flop is linked into the chain of its clock, after the
+nearest chain flop on its own clock leaf whose successor is on the same
+leaf: the flop's SCE goes to that flop's scan enable net, its SCD to that
+flop's Q, and its Q to the successor's SCD. The synchronizer pair is linked
+in order, first stage then second, so the first stage's Q feeds only the
+second stage, and no chain ends on it. ``color_late`` joins one of chains 0
+to 6 and the synchronizer pair chain 7, so one clk chain grows by one flop
+and chain 7 by two. 2.0's test patterns no longer apply, and patterns are
+made again for 2.1.
+
+Revision bit
+~~~~~~~~~~~~
+
+Bit 0's net moves from LO to HI of ``u_regs.g_revision[0].u_tie.u_cell``.
+The cell stays, the HI pin's mcon and met1 join the net, and the LO pin is
+left open.
+
+Nets rerouted
+~~~~~~~~~~~~~
+
+A net is rerouted when its pins change. The count is the target of the
+ECO's sign-off:
+
+=================================================================== =====
+Nets                                                                Count
+=================================================================== =====
+core nets that gain a load: ``issue``, ``l2_check``, ``read``,      4
+``load``
+new core nets: the NAND's output, ``not_late``, the AOI's output,   5
+``color_late`` and its inverse
+register file nets that change: ``A`` and the two select nets       3
+new register file nets: ``select``, the inverse of ``A``,           5
+``A_new``, ``meta``, ``late_sync``
+chain nets that give up a successor, scan enable nets that gain     4
+an SCE, one of each for each clock
+revision bit 0                                                      1
+tie nets of the six module rows that give up an input               6
+**total**                                                           **28**
+=================================================================== =====
+
+No other net may change. The router's incremental mode leaves nets with
+unchanged pins alone, which the sign-off's frozen check holds.
+
+Flow and checks
+~~~~~~~~~~~~~~~
+
+``eco/metal.tcl`` runs on 2.0's final routed database: it makes the
+connections, takes out the wires of the changed nets, routes them again
+incrementally on met1 to met4 and checks the route. It adds, removes,
+moves and resizes no cell, and runs no placement, repair or fill. A step
+that would need a base layer stops with an error. The flow's final report
+and GDS steps then run on the result.
+
+* The routed netlist is proved equal to the patched RTL, with scan held
+  off (``make rev1-equivalence``).
+* Sign-off configuration ``c2d-rev1`` includes the same locked limits and
+  starts its ``[frozen]`` table from 2.0's final layout. Ports, pins, pin
+  order, outline, placement, clock tree and base layers are kept, and so
+  are the wires of met5 and via4. Cells added, removed, moved and resized
+  must be 0, and nets rerouted at most 28.
+* The project's own checks run on 2.1: scan shift through every chain
+  with the new lengths, the four-state run, the clock tree, the routed
+  rules and the utilization.
+* A mask comparison of 2.1's GDS with 2.0's lists every GDS layer that
+  differs, and fails unless they are among mcon, met1 to met4 and via to
+  via3.
+
 Known risks
 -----------
 
