@@ -16,7 +16,11 @@ changed interface specification and the ECO plan alone, before the change
 was applied to the layout. Rows V1 to V5 come from a review of the release
 2.0 plan (the spare modules, the revision field and 1.1's rule in the RTL),
 made from the requirements, the interface specification and the design
-note alone, after the first 2.0 placement and before sign-off.
+note alone, after the first 2.0 placement and before sign-off. Rows M1 to
+M5 come from a review of the release 2.1 plan (``COLOR_LATE`` and metal
+revision 1 on 2.0's spares), made from the requirements, the
+specification and the interface specification alone, before the change
+was made on the layout.
 
 The last column names the testbench run, or the layout run, that covers the
 row. ``doc/spec.rst`` carries every fix.
@@ -363,6 +367,61 @@ row. ``doc/spec.rst`` carries every fix.
        sign-off.
      - floorplan check (diode present and open); the layer comparison
        belongs to the change's sign-off and has not been run
+
+   * - M1
+     - An occluded pixel waits at the issue point while the output queue is
+       full, and the first word of the row that evicts its upper row is
+       accepted meanwhile. Its output is the same either way, and the plan
+       stated the set against the issue edge alone, which the ports do not
+       show, so a testbench could not tell a right bit from a wrong one.
+     - medium
+     - The interface specification now states the bit in port terms: it
+       must be set once a pixel is output whose row was evicted when its
+       beat was accepted, must stay clear while every pixel had its rows
+       resident with more than three words to spare when output, and may
+       read either way otherwise.
+     - the 2.1 testbench patch (``eco/tb.patch``)
+   * - M2
+     - A scan link that failed hold at ff would go through the module's
+       delay cell, one more net than the 28 that the sign-off goal allows.
+       The plan's reason for taking the set's gates from ``spare_044``
+       read as if ``spare_046`` were as near the issue logic.
+     - medium
+     - The goal stays the count of the nets that the change touches, and
+       a hold fix would be a change of the plan with its own count. The
+       reason is corrected: the issue logic is about 315 um from
+       ``spare_046`` and 165 um to 185 um from ``spare_044``.
+     - ``make rev1-timing`` (hold of each new scan path at ff), sign-off
+       ``frozen``
+   * - M3
+     - The new crossing had no row in the crossing table, the bound that
+       the plan relied on for it stood nowhere else in the plan, and in
+       the routed netlist the synchronizer is two spare flops, which a
+       check that looks for ``c2d_sync`` by name would not find.
+     - medium
+     - The crossing table has the row. The plan says that the constraints
+       bound every ``clk`` to ``hclk`` path by one core period, and the
+       ECO names the new registers' output nets as the RTL's registers.
+       Sign-off's crossing check lists ``u_cfg_sync.color_late``.
+     - sign-off ``crossings`` and ``equiv`` on ``c2d-rev1``
+   * - M4
+     - The resets table said that reads show ``COLOR_LATE`` again from the
+       second transfer after a fabric reset, where the late color section
+       counts ``hclk`` edges, and an idle bus makes the two differ. It also
+       said that a set needs a new commit after a core reset, though a
+       commit pending at the reset is loaded at the next start of frame.
+     - low
+     - Both now count from ``hclk`` edges and from a load.
+     - ``fabric_reset`` and ``core_reset`` runs of the 2.1 testbench
+   * - M5
+     - The rule for linking spare flops into a chain could take an
+       existing synchronizer's first stage, such as ``u_valid_sync``'s
+       beside the STATUS read, as the flop that leads the link, which adds
+       a scan fanout to that stage.
+     - low
+     - The ECO script never takes a synchronizer's flop as the one that
+       leads a link.
+     - ``eco/metal.tcl`` chain links in ``runs/eco-rev1.rst``
 
 The review also recomputed figures and found them sound: the ray and
 projection algebra with the focal lengths folded in, the bilinear neighbours

@@ -425,6 +425,14 @@ configuration load              Cleared on the core edge that loads a committed
 write to STATUS                 No effect.
 =============================== ===================================================
 
+At the ports, the bit must read set once a pixel has been output whose
+needed row was already evicted when its depth beat was accepted, and must
+read clear while every pixel output since the last load or core reset
+either needed no color or had both rows resident and more than three words
+from eviction when its output appeared. For other pixels the engine's
+decision at the issue point cannot be seen at the ports, and either value
+is allowed.
+
 The bit is held in the core domain and read through a two-flop
 synchronizer on ``hclk``, as bit 1 is. A set or a clear in the core is not
 seen by a read whose data phase starts on the first ``hclk`` rising edge
@@ -439,8 +447,8 @@ second, and is always seen from the data phase that starts on the third.
   frames alone. Software that wants a fresh reading commits again.
 * After ``rst_n`` has been low for three ``hclk`` edges, every read shows
   bit 2 clear, including a read in the first cycle after ``rst_n`` rises. The
-  bit stays clear until a late pixel of a later frame, which needs a new
-  commit first, because a core reset leaves the set invalid.
+  bit stays clear until a late pixel of a later frame, which needs a load
+  first, because a core reset leaves the set invalid.
 * While ``hresetn`` is low the bus is in reset. A read in the first cycle
   after ``hresetn`` rises, whose data phase starts on the first ``hclk``
   edge, shows bits 1 and 2 clear, since the synchronizers restart from
@@ -506,7 +514,8 @@ Event                Effect
                      reset falls inside a load, which leaves the set invalid.
                      The first transfer after ``hresetn`` rises is taken normally.
                      From release 2.1, ``COLOR_LATE`` is kept in the core, and reads
-                     show it again from the second transfer after the reset.
+                     show it again from the data phase that starts on the second
+                     ``hclk`` edge after ``hresetn`` rises.
 both                 As for each alone.
 ==================== ===================================================================
 

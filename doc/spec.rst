@@ -290,6 +290,7 @@ Signal                      Direction      Crossing
 commit request              hclk to clk    ``c2d_sync``, two flops
 commit acknowledge          clk to hclk    ``c2d_sync``
 configuration valid         clk to hclk    ``c2d_sync``, read as STATUS bit 1
+late color (2.1)            clk to hclk    ``c2d_sync``, read as STATUS bit 2
 held configuration          hclk to clk    sampled by the load without a synchronizer
 =========================== ============== ==============================================
 
@@ -763,6 +764,13 @@ The RTL change is small and stays outside ``rtl/`` as a patch
   ``u_late_sync``, and reads it as STATUS bit 2 beside ``valid_sync``.
 * ``METAL_REVISION`` is 1.
 
+The constraints already bound every path from ``clk`` to ``hclk`` by one
+core period with clock latency ignored, which covers ``color_late`` into
+the synchronizer, so the change needs no new timing exception. In the
+routed netlist the three registers are spare flops, so the new nets on
+their outputs take the RTL's register names (``u_cfg_sync.color_late``,
+``u_regs.u_late_sync.meta``, ``u_regs.u_late_sync.q``), by which the
+equivalence proof and the crossing check find them.
 In the routed netlist ``issue``, ``read`` and ``l2_check`` exist as the
 D nets of ``read_valid`` and ``read_done`` and the Q net of ``l2_check``.
 Since ``read = issue & l2_check & !evicted``, the set needs no access to
@@ -804,9 +812,9 @@ spare_048  1644, 1465 (hclk)    ``flop_0``, ``flop_1``,        ``u_late_sync`` a
 The two synchronizer flops of ``spare_048`` sit side by side on one clock
 leaf, which is why that module takes them. ``spare_046`` is the clk module
 from which both the load, in ``c2d_cfg_sync``, and the register file are
-under 200 um away. Logic next to the issue point is 160 um to 190 um from
-it, so the two gates of the set stand in ``spare_044``, near that logic,
-and one net carries ``not_late`` over. The ECO script finds the modules'
+under 200 um away. The issue logic is about 315 um from ``spare_046`` but
+165 um to 185 um from ``spare_044``, so the two gates of the set stand in
+``spare_044`` and one net carries ``not_late`` over. The ECO script finds the modules'
 cells by name and the logic by connectivity, and stops if either differs
 from what is written here.
 
@@ -854,10 +862,11 @@ rule would get the module's diode.
 Scan
 ~~~~
 
-Each used spare flop is linked into the chain of its clock, after the
-nearest chain flop on its own clock leaf whose successor is on the same
-leaf: the flop's SCE goes to that flop's scan enable net, its SCD to that
-flop's Q, and its Q to the successor's SCD. The synchronizer pair is linked
+Each used spare flop is linked into the chain of its clock after a nearby
+chain flop, preferably one on its own clock leaf whose successor is on the
+same leaf: the flop's SCE goes to that flop's scan enable net, its SCD to
+that flop's Q, and its Q to the successor's SCD. No synchronizer flop is
+taken as the one that leads the link. The synchronizer pair is linked
 in order, first stage then second, so the first stage's Q feeds only the
 second stage, and no chain ends on it. ``color_late`` joins one of chains 0
 to 6 and the synchronizer pair chain 7, so one clk chain grows by one flop
