@@ -33,6 +33,29 @@ def strip_ports(text, ports):
     return text
 
 
+def rename_cells(text, path, synthesized):
+    """Gives cells of the netlist the names that synthesis gave the registers
+    they stand for, from lines 'CELL REGISTER'. A spare flop that a metal
+    change made into a register is otherwise paired by search alone."""
+    with open(synthesized) as source:
+        cells = set(re.findall(r"^\s*\S+\s+\\?(\S+)\s*\(", source.read(), re.M))
+    with open(path) as source:
+        pairs = [line.split() for line in source if line.strip()]
+    for pair in pairs:
+        if len(pair) != 2:
+            fail(f"{path}: a line is not 'CELL REGISTER': {' '.join(pair)}")
+        cell, register = pair
+        names = [name for name in cells if name.startswith(register + "$")]
+        if len(names) != 1:
+            fail(f"register {register} matches {len(names)} cells of {synthesized}, not one")
+        pattern = re.compile(r"(?<![\w$\\.])" + re.escape(cell) + r"(?=\s*\()")
+        text, count = pattern.subn(lambda match: "\\" + names[0] + " ", text)
+        if count != 1:
+            fail(f"cell {cell} stands {count} times in the netlist, not once")
+        print(f"equivalence_job: {cell} is named {names[0]}")
+    return text
+
+
 def quoted(items):
     return "[" + ", ".join(f"'{item}'" for item in items) + "]"
 
@@ -46,6 +69,8 @@ def main():
     parser.add_argument("--clock", action="append", default=[], help="clock input, repeated")
     parser.add_argument("--hold", action="append", default=[], help="INPUT=VALUE held during the proof")
     parser.add_argument("--remove", action="append", default=[], help="output port left out of the comparison")
+    parser.add_argument("--rename", help="file of 'CELL REGISTER' lines: cells that stand for a register of the RTL")
+    parser.add_argument("--synth", help="synthesized netlist, whose register names --rename gives")
     parser.add_argument("--stages", help="folder of synthesis stages, as hints")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--wall", type=int, default=3600, help="time budget in seconds")
@@ -63,6 +88,10 @@ def main():
         netlist = source.read()
     if args.remove:
         netlist = strip_ports(netlist, args.remove)
+    if args.rename:
+        if not args.synth:
+            fail("--rename needs --synth")
+        netlist = rename_cells(netlist, args.rename, args.synth)
     with open(os.path.join(inputs, "net.v"), "w") as target:
         target.write(netlist)
 

@@ -47,7 +47,9 @@ endef
 # $(1) is the netlist and $(2) the job folder. The scan outputs come off both
 # sides, since the RTL ties them low and the flow stitches them; scan_en is
 # held low, so the scan multiplexers pass functional data. The checker runs
-# in the folder's real path, with its inputs one level below.
+# in the folder's real path, with its inputs one level below. $(3) may name
+# a file of cells that stand for registers of the RTL under other names,
+# such as spare flops, which the copy of the netlist then takes.
 define equivalence
 rm -rf $(2)
 mkdir -p $(2)/in
@@ -57,7 +59,8 @@ gatesyn ref --top $(TOP) $(foreach lib,$(CELL_LIB) $(SRAM_LIBS),--lib $(lib)) \
 python3 tools/equivalence_job.py --folder $(2) --netlist $(1) --top $(TOP) \
     $(foreach lib,$(CELL_LIB) $(SRAM_LIBS),--lib $(lib)) \
     --clock clk --clock hclk --hold scan_en=0 --remove scan_out \
-    --stages $(SYNTH_DIR)/stages --threads $(THREADS)
+    --stages $(SYNTH_DIR)/stages --threads $(THREADS) \
+    $(if $(3),--rename $(3) --synth $(SYNTH_DIR)/c2d.v)
 cd $$(realpath $(2)) && { eqcheck --config job.yaml > run.log 2>&1 && status=0 || status=$$?; }; \
     grep -h 'Verdict' run.log || tail -20 run.log; exit $$status
 endef
