@@ -14,6 +14,7 @@ openroad_run   = openroad -exit -no_splash -threads $(CHECK_THREADS)
 check_python   = $(PYTHON) -B
 
 SCAN_DEF   ?= $(flow_results)/3_place.def
+SCAN_EXTRA ?=
 SCAN_EDIT  ?=
 CLOCK_DEF  ?= $(flow_results)/6_final.def
 CLOCK_SPEF ?= $(flow_results)/6_final.spef
@@ -27,7 +28,7 @@ checks: check-scan check-xprop check-clock check-rules check-util check-spares
 define scan_shift
 mkdir -p $(2)
 $(checks_lefs) LIB_FILES="$(kit_lib_dir)/sky130_fd_sc_hd__tt_025C_1v80.lib $(SRAM_LIBS)" \
-    DEF_FILE=$(1) OUT_DIR=$(2) $(openroad_run) checks/scan_netlist.tcl > $(2)/netlist.log 2>&1 \
+    DEF_FILE=$(1) OUT_DIR=$(2) SCAN_EXTRA="$(SCAN_EXTRA)" $(openroad_run) checks/scan_netlist.tcl > $(2)/netlist.log 2>&1 \
     || { tail -5 $(2)/netlist.log; exit 1; }
 $(SCAN_EDIT)
 $(call simulate_netlist,scan_tb,$(2)/netlist.v checks/scan_tb.sv,$(2)/lengths.f,$(2)/sim.log) \
@@ -92,10 +93,13 @@ check-util: $(ROUTED_DEF) $(flow_settings)
 	    | tee $(checks_build)/rules/utilization.txt; exit $${PIPESTATUS[0]}
 
 # SPARE CELLS AND REVISION TIES
+# A metal change passes the spares it uses and its own RTL in SPARES_ARGS.
+SPARES_ARGS ?=
+
 check-spares: $(ROUTED_DEF) $(flow_settings)
 	mkdir -p $(checks_build)/rules
 	$(check_python) flow/check_floorplan.py --spares-only --def $(ROUTED_DEF) --settings $(flow_settings) \
-	    | tee $(checks_build)/rules/spares.txt; exit $${PIPESTATUS[0]}
+	    $(SPARES_ARGS) | tee $(checks_build)/rules/spares.txt; exit $${PIPESTATUS[0]}
 
 # FAULTS
 # Each check runs once on a copy with one fault in it and must fail there.
@@ -121,3 +125,52 @@ checks-self-test: $(flow_settings) | $(SRAM_LIBS)
 	$(call expect_failure,$(check_python) checks/utilization.py --def $(faults)/core.def --settings $(flow_settings),$(faults)/core.log,utilization.py)
 	$(check_python) checks/spoil.py untied $(ROUTED_DEF) $(faults)/untied.def
 	$(call expect_failure,$(check_python) flow/check_floorplan.py --spares-only --def $(faults)/untied.def --settings $(flow_settings),$(faults)/spares.log,check_floorplan.py --spares-only)
+
+# MASK COMPARISON
+# Release 2.0's GDS against the GDS of a metal-only change. MASKS_AFTER has no
+# default, since each release names its own layout.
+MASKS_BEFORE ?= $(flow_results)/6_final.gds
+MASKS_AFTER  ?=
+MASKS_TOP    ?= $(TOP)
+masks_build  := $(checks_build)/masks
+masks_python  = $(PYTHON_EXE) -B
+
+.PHONY: check-masks check-masks-self-test
+
+check-masks: $(MASKS_BEFORE) $(MASKS_AFTER)
+	@test -n "$(MASKS_AFTER)" || { echo "masks: cannot compare, MASKS_AFTER names no GDS"; exit 2; }
+	mkdir -p $(masks_build)
+	$(masks_python) checks/masks.py --before $(MASKS_BEFORE) --after $(MASKS_AFTER) --top $(MASKS_TOP) \
+	    --report $(masks_build)/masks.txt
+
+# Each case runs the check on a copy of MASKS_BEFORE and must end with the
+# given exit status and print a line that matches the pattern. Status 1 is a
+# FAIL verdict and 2 a comparison that could not run, so a crash on a faulty
+# copy does not count as a pass of the self-test.
+# $(call masks_case,NAME,AFTER,STATUS,PATTERN)
+define masks_case
+status=0; $(masks_python) checks/masks.py --before $(MASKS_BEFORE) --after $(2) --top $(MASKS_TOP) \
+    > $(masks_faults)/$(1).txt 2>&1 || status=$$?; \
+tail -1 $(masks_faults)/$(1).txt; \
+if [ $$status -ne $(3) ] || ! grep -qE '$(4)' $(masks_faults)/$(1).txt; then \
+    echo "check-masks self-test: $(1) ended with status $$status, expected $(3)"; exit 1; fi
+endef
+
+masks_faults := $(masks_build)/faults
+
+check-masks-self-test: $(MASKS_BEFORE)
+	mkdir -p $(masks_faults)
+	$(call masks_case,same,$(MASKS_BEFORE),0,^masks: 0 layers differ)
+	$(masks_python) checks/spoil.py met2 $(MASKS_BEFORE) $(masks_faults)/met2.gds
+	$(call masks_case,met2,$(masks_faults)/met2.gds,0,^masks: 69/20 met2.drawing +differs. allowed)
+	grep -q '^masks: 1 layer differs' $(masks_faults)/met2.txt
+	$(masks_python) checks/spoil.py via $(MASKS_BEFORE) $(masks_faults)/via.gds
+	$(call masks_case,via,$(masks_faults)/via.gds,0,^masks: 67/20 li1.drawing +shapes differ. merged geometry equal)
+	$(masks_python) checks/spoil.py poly $(MASKS_BEFORE) $(masks_faults)/poly.gds
+	$(call masks_case,poly,$(masks_faults)/poly.gds,1,^masks: FAIL. 66/20 poly.drawing differs .1 of 1 )
+	$(masks_python) checks/spoil.py shift $(MASKS_BEFORE) $(masks_faults)/shift.gds
+	$(call masks_case,shift,$(masks_faults)/shift.gds,1,^masks: FAIL. .*66/20 poly.drawing)
+	$(masks_python) checks/spoil.py cell $(MASKS_BEFORE) $(masks_faults)/cell.gds
+	$(call masks_case,cell,$(masks_faults)/cell.gds,1,^masks: FAIL. .*67/20 li1.drawing)
+	$(call masks_case,missing,$(masks_faults)/missing.gds,2,^masks: cannot compare. no file)
+	rm -f $(masks_faults)/*.gds

@@ -65,15 +65,31 @@ if {$core_flops + $fabric_flops != $all_flops} {
 }
 
 # EXPECTED LENGTHS
-set lengths [open [file join $::env(OUT_DIR) lengths.f] w]
-for {set chain 0} {$chain < $core_chains} {incr chain} {
-  set first [expr {$chain * $core_flops / $core_chains}]
-  set next [expr {($chain + 1) * $core_flops / $core_chains}]
-  puts $lengths "+length$chain=[expr {$next - $first}]"
+# A metal change that links spare flops into chains names, in SCAN_EXTRA,
+# how many each chain gained (chain:count).
+set extra {}
+if {[info exists ::env(SCAN_EXTRA)]} {
+  foreach item $::env(SCAN_EXTRA) {
+    if {![regexp {^(\d+):(\d+)$} $item -> chain count] || $chain >= $chains} {
+      error "scan: SCAN_EXTRA item $item is not chain:count"
+    }
+    dict incr extra $chain $count
+  }
 }
-puts $lengths "+length$core_chains=$fabric_flops"
+set lengths [open [file join $::env(OUT_DIR) lengths.f] w]
+for {set chain 0} {$chain < $chains} {incr chain} {
+  if {$chain < $core_chains} {
+    set length [expr {($chain + 1) * $core_flops / $core_chains - $chain * $core_flops / $core_chains}]
+  } else {
+    set length $fabric_flops
+  }
+  if {[dict exists $extra $chain]} {
+    incr length [dict get $extra $chain]
+  }
+  puts $lengths "+length$chain=$length"
+}
 close $lengths
-puts "scan: $core_flops flops on clk, $fabric_flops on hclk"
+puts "scan: $core_flops flops on clk, $fabric_flops on hclk, spare flops linked [dict values $extra] in chains [dict keys $extra]"
 
 # NETLIST
 # Taps, fill and decap cells have no signal pins and only slow the simulation.

@@ -171,14 +171,80 @@ def untie_input(text):
     return spoiled
 
 
+# GDS
+SITE_DBU = 460
+GDS_FAULTS = ("poly", "shift", "cell", "met2", "via")
+
+
+def free_corner(db, layout, top, layer, datatype):
+    """A 1 um square inside the die corner that holds no shape on the layer."""
+    corner = top.bbox().p1
+    box = db.Box(corner.x + 1000, corner.y + 1000, corner.x + 2000, corner.y + 2000)
+    index = layout.layer(layer, datatype)
+    if not db.Region(db.RecursiveShapeIterator(layout, top, index, box, True)).is_empty():
+        raise lay.LayoutError(f"the die corner already holds {layer}/{datatype}")
+    return index, box
+
+
+def logic_instance(layout, top):
+    """The middle standard cell instance of the top cell, without taps, fill and decap."""
+    found = [inst for inst in top.each_inst()
+             if re.match(r"sky130_fd_sc_hd__(?!fill|decap|tap|diode)", inst.cell.name)]
+    if not found:
+        raise lay.LayoutError("the top cell has no standard cell instances")
+    return found[len(found) // 2]
+
+
+def spoil_gds(fault, source, copy):
+    import klayout.db as db
+
+    layout = db.Layout()
+    layout.read(source)
+    top = layout.top_cell()
+
+    if fault in ("poly", "met2"):
+        layer = 66 if fault == "poly" else 69
+        index, box = free_corner(db, layout, top, layer, 20)
+        top.shapes(index).insert(box)
+        print(f"spoil: rectangle {box} added on {layer}/20 in {top.name}")
+    elif fault == "shift":
+        inst = logic_instance(layout, top)
+        before = inst.trans
+        inst.transform(db.Trans(db.Vector(SITE_DBU, 0)))
+        print(f"spoil: {inst.cell.name} moved by one site from {before} to {inst.trans}")
+    elif fault == "cell":
+        cell = logic_instance(layout, top).cell
+        index = layout.find_layer(67, 20)
+        shape = next(iter(cell.shapes(index).each()))
+        before = str(shape)
+        shape.transform(db.Trans(db.Vector(0, 10)))
+        print(f"spoil: in every {cell.name}, li1 shape {before} moved up by 10 nm")
+    else:
+        # A rotated copy of the li1 to met1 via, placed over an existing one,
+        # leaves li1 and mcon as they are and turns the met1 pad.
+        via = layout.cell("VIA_L1M1_PR")
+        turned = layout.create_cell("VIA_L1M1_PR_R")
+        for index in layout.layer_indexes():
+            for shape in via.shapes(index).each():
+                turned.shapes(index).insert(shape).transform(db.Trans(db.Trans.R90))
+        inst = next(inst for inst in top.each_inst() if inst.cell_index == via.cell_index())
+        top.insert(db.CellInstArray(turned.cell_index(), inst.trans))
+        print(f"spoil: {turned.name} placed over the VIA_L1M1_PR at {inst.trans}")
+    layout.write(copy)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("fault", choices=["chain", "unknown", "leaf", "core", "padding", "track", "trunk",
-                                          "spares", "revision", "untied"])
+                                          "spares", "revision", "untied"] + list(GDS_FAULTS))
     parser.add_argument("source")
     parser.add_argument("copy")
     parser.add_argument("--settings")
     arguments = parser.parse_args()
+
+    if arguments.fault in GDS_FAULTS:
+        spoil_gds(arguments.fault, arguments.source, arguments.copy)
+        return 0
 
     text = open(arguments.source).read()
     if arguments.fault == "chain":

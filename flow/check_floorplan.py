@@ -580,7 +580,7 @@ def check_chains(layout, wiring):
                   f"chain {chain} has {length} flops, against a mean of {mean:.0f}")
 
 
-def check_spares(layout, masters, tech, wiring, hold_reach=True):
+def check_spares(layout, masters, tech, wiring, hold_reach=True, used=frozenset()):
     components = layout["components"]
     net_of, nets = wiring["net_of"], layout["nets"]
     modules = defaultdict(dict)
@@ -642,7 +642,7 @@ def check_spares(layout, masters, tech, wiring, hold_reach=True):
             driver = (cells[f"tie_{half}"], "LO")
             wanted = {driver}
             for role, master, tie in module_cells:
-                if tie != half:
+                if tie != half or cells[role] in used:
                     continue
                 for pin, shape in masters[f"sky130_fd_sc_hd__{master}"]["pins"].items():
                     if (shape["direction"] == "INPUT" and shape["use"] not in ("POWER", "GROUND", "CLOCK")
@@ -657,6 +657,8 @@ def check_spares(layout, masters, tech, wiring, hold_reach=True):
 
         # OPEN OUTPUTS
         for role, master, tie in module_cells:
+            if cells[role] in used:
+                continue
             for pin, shape in masters[f"sky130_fd_sc_hd__{master}"]["pins"].items():
                 if shape["direction"] != "OUTPUT" or (tie is None and pin == "LO"):
                     continue
@@ -804,6 +806,7 @@ def main():
     parser.add_argument("--settings", required=True)
     parser.add_argument("--registers", default=str(REGISTERS_RTL))
     parser.add_argument("--spares-only", action="store_true")
+    parser.add_argument("--used", help="file that names the spare cells a metal change uses, one a line")
     arguments = parser.parse_args()
 
     settings = read_settings(arguments.settings)
@@ -824,7 +827,13 @@ def main():
         check_layers(layout)
         check_padding(layout, masters, tech["site"])
         check_chains(layout, wiring)
-    check_spares(layout, masters, tech, wiring, hold_reach=not arguments.spares_only)
+    used = frozenset()
+    if arguments.used:
+        used = frozenset(Path(arguments.used).read_text().split())
+        unknown = sorted(name for name in used if not SPARE.match(name) or name not in layout["components"])
+        check(not unknown, f"cells named as used spares are no spare cells of the layout: {unknown[:3]}")
+        notes.append(f"{len(used)} spare cells in use, their inputs and outputs not held: {' '.join(sorted(used))}")
+    check_spares(layout, masters, tech, wiring, hold_reach=not arguments.spares_only, used=used)
     check_revision(layout, wiring, arguments.registers)
 
     for note in notes:
