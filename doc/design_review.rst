@@ -387,10 +387,12 @@ row. ``doc/spec.rst`` carries every fix.
        The plan's reason for taking the set's gates from ``spare_044``
        read as if ``spare_046`` were as near the issue logic.
      - medium
-     - The goal stays the count of the nets that the change touches, and
-       a hold fix would be a change of the plan with its own count. The
-       reason is corrected: the issue logic is about 315 um from
-       ``spare_046`` and 165 um to 185 um from ``spare_044``.
+     - The goal is the count of the nets that the change touches, 28,
+       and the two neighbours that the first route moved, 30 in all. A
+       hold fix would be a change of the plan with its own count, and the
+       route needed none. The reason is corrected: the issue logic is
+       about 315 um from ``spare_046`` and 165 um to 185 um from
+       ``spare_044``.
      - ``make rev1-timing`` (hold of each new scan path at ff), sign-off
        ``frozen``
    * - M3

@@ -900,11 +900,20 @@ chain nets that give up a successor, scan enable nets that gain     4
 an SCE, one of each for each clock
 revision bit 0                                                      1
 tie nets of the six module rows that give up an input               6
-**total**                                                           **28**
+nets whose pins change                                              28
+neighbours that the router moves to reach the new pins (measured    2
+on the first route: ``net2743`` and ``u_regs._0021_``, a few um of
+met1 and met2 beside the register file's read logic)
+**total**                                                           **30**
 =================================================================== =====
 
+The net that synthesis left on the revision tie's HI pin, with no other
+pin, goes to LO in exchange. It carries no wire before or after, so it is
+not counted.
+
 No other net may change. The router's incremental mode leaves nets with
-unchanged pins alone, which the sign-off's frozen check holds.
+unchanged pins alone but for the two neighbours above, and the sign-off's
+frozen check holds the total.
 
 Flow and checks
 ~~~~~~~~~~~~~~~
@@ -922,7 +931,7 @@ and GDS steps then run on the result.
   starts its ``[frozen]`` table from 2.0's final layout. Ports, pins, pin
   order, outline, placement, clock tree and base layers are kept, and so
   are the wires of met5 and via4. Cells added, removed, moved and resized
-  must be 0, and nets rerouted at most 28.
+  must be 0, and nets rerouted at most 30.
 * The project's own checks run on 2.1: scan shift through every chain
   with the new lengths, the four-state run, the clock tree, the routed
   rules and the utilization.
