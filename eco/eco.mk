@@ -166,3 +166,17 @@ rev1-checks: $(REV1_RESULTS)/6_final.def $(REV1_RESULTS)/6_final.spef $(REV1_RES
 	    MASKS_BEFORE=$(flow_results)/6_final.gds MASKS_AFTER=$(REV1_RESULTS)/6_final.gds || status=1; \
 	$(MAKE) --no-print-directory rev1-timing || status=1; \
 	exit $$status
+
+# HAND-OFF
+# 2.1's views come from its own final layout into build/rev1/handoff, with
+# the spare table that marks the cells in use.
+.PHONY: rev1-handoff rev1-spare-modules
+rev1_handoff = $(MAKE) --no-print-directory HANDOFF_DEF=$(REV1_RESULTS)/6_final.def \
+	HANDOFF_GDS=$(REV1_RESULTS)/6_final.gds handoff_build=$(REV1_BUILD)/handoff \
+	SPARE_TABLE=doc/spare_modules_2.1.rst
+
+rev1-handoff: $(REV1_RESULTS)/6_final.def $(REV1_RESULTS)/6_final.gds
+	$(rev1_handoff) handoff
+
+rev1-spare-modules: $(REV1_RESULTS)/6_final.def
+	$(rev1_handoff) spare-modules

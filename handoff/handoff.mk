@@ -6,6 +6,7 @@
 HANDOFF_DEF     ?= $(flow_results)/6_final.def
 HANDOFF_GDS     ?= $(flow_results)/6_final.gds
 HANDOFF_THREADS ?= 2
+SPARE_TABLE     ?= doc/spare_modules.rst
 
 handoff_build    := $(BUILD)/handoff
 handoff_logs     := $(handoff_build)/logs
@@ -71,13 +72,13 @@ $(handoff_build)/$(TOP).v: $(HANDOFF_DEF) handoff/netlist.tcl $(flow_settings)
 # the committed table differs from the layout's.
 .PHONY: spare-modules
 spare-modules:
-	$(PYTHON) -B handoff/spare_modules.py --def $(HANDOFF_DEF) --output doc/spare_modules.rst
+	$(PYTHON) -B handoff/spare_modules.py --def $(HANDOFF_DEF) --output $(SPARE_TABLE)
 
-$(handoff_build)/spare_modules.rst: $(HANDOFF_DEF) handoff/spare_modules.py doc/spare_modules.rst
+$(handoff_build)/spare_modules.rst: $(HANDOFF_DEF) handoff/spare_modules.py $(SPARE_TABLE)
 	mkdir -p $(@D)
 	$(PYTHON) -B handoff/spare_modules.py --def $(HANDOFF_DEF) --output $@.tmp
-	diff -u doc/spare_modules.rst $@.tmp \
-	    || { echo "doc/spare_modules.rst differs from the layout, so run make spare-modules"; exit 1; }
+	diff -u $(SPARE_TABLE) $@.tmp \
+	    || { echo "$(SPARE_TABLE) differs from the layout, so run make spare-modules"; exit 1; }
 	mv $@.tmp $@
 
 # PARASITICS

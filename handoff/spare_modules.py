@@ -52,6 +52,27 @@ def read_spares(path):
     return units, modules
 
 
+def read_uses(path):
+    """{spare cell: roles} of the spare cells with a pin on a net other than
+    their module's tie nets, the clock and reset aside."""
+    text = open(path).read()
+    start, end = text.find("\nNETS "), text.find("\nEND NETS")
+    if start < 0 or end < 0:
+        raise SystemExit(f"spare_modules: {path} has no NETS section")
+    used = set()
+    for statement in text[start:end].split(";")[1:]:
+        name = re.match(r"\s*-\s+(\S+)", statement)
+        if not name:
+            continue
+        for inst, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", statement):
+            spare = SPARE.match(inst)
+            if not spare or pin in ("CLK", "RESET_B"):
+                continue
+            if not re.fullmatch(re.escape(spare.group(1)) + r"_low_[01]", name.group(1)):
+                used.add(inst)
+    return used
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
@@ -59,12 +80,18 @@ def main():
     arguments = parser.parse_args()
 
     units, modules = read_spares(arguments.def_file)
+    used = read_uses(arguments.def_file)
 
+    # A layout with spare cells in use gets a column that names them.
     rows = []
     for module in sorted(modules):
         y, x, _ = min(modules[module])
-        rows.append((f"``{module}``", f"{x / units:.2f}", f"{y / units:.2f}", str(len(modules[module]))))
-    header = ("Module", "x (um)", "y (um)", "Cells")
+        row = (f"``{module}``", f"{x / units:.2f}", f"{y / units:.2f}", str(len(modules[module])))
+        if used:
+            roles = sorted(name[len(module) + 1:] for _, _, name in modules[module] if name in used)
+            row += (", ".join(f"``{role}``" for role in roles) or "none",)
+        rows.append(row)
+    header = ("Module", "x (um)", "y (um)", "Cells") + (("In use",) if used else ())
     widths = [max(len(row[column]) for row in rows + [header]) for column in range(len(header))]
     rule = " ".join("=" * width for width in widths)
 
@@ -80,7 +107,7 @@ def main():
     with open(arguments.output, "w") as stream:
         stream.write("\n".join(lines) + "\n")
     cells = sum(len(cells) for cells in modules.values())
-    print(f"spare_modules: {len(modules)} modules, {cells} cells")
+    print(f"spare_modules: {len(modules)} modules, {cells} cells, {len(used)} in use")
     return 0
 
 
