@@ -8,12 +8,40 @@ output, and is programmed over AHB-Lite. These notes say what the chip must
 provide and what it gets. Ports, registers and behaviour are specified in
 ``doc/interface.rst``, and the design in ``doc/spec.rst``.
 
-This is release 2.0, a respin of the base layers. Its ports, pins, outline,
+These notes cover release 2.0, a respin of the base layers, and release
+2.1, a change of 2.0 on the metal layers alone. 2.0's ports, pins, outline,
 macro places, power grid and constraints are those of 1.x, and it behaves
 as 1.1 does. It adds a metal revision field to ``ID`` and 85 spare modules
-placed with the logic, so that the next change can be made on the metal
-layers alone. Measured figures come from 2.0's first whole sign-off
-(``runs/signoff-2.0-first.rst``) unless a line names another run.
+placed with the logic. 2.1 keeps every cell of 2.0 and differs from it as
+the next section says. Measured figures come from 2.0's first whole
+sign-off (``runs/signoff-2.0-first.rst``) unless a line names another run,
+and they hold for 2.1 too, where its own sign-off gave the same within a
+few picoseconds.
+
+Release 2.1
+-----------
+
+2.1 adds STATUS bit 2 ``COLOR_LATE``, set when a pixel came out without
+color because the color stream fell behind, and reads ``ID`` 0xC2D00213
+(metal revision 1). The interface specification gives the bit, its delays
+through the fabric synchronizer and its behaviour at each reset. Nothing
+else changes at the ports: pins, timing budgets, latency, throughput and
+every other register are 2.0's.
+
+* Masks: mcon, met1, via, met2, via2, met3, via3 and met4 differ from 2.0.
+  Every layer at or below li1, via4 and met5 is 2.0's (``make rev1-checks``,
+  mask comparison). li1 shapes of the new contacts fall inside the cells'
+  own li1, so the li1 mask is unchanged.
+* Cells: none added, removed, moved or resized. Ten spare cells of three
+  modules and the revision tie of ``ID`` bit 0 are connected. The table at
+  the end of these notes marks them.
+* Scan: three spare flops join the chains. Chain 3 has 591 flops and chain 7
+  522, where 2.0 had 590 and 520; the other chains keep 590. Test patterns
+  must be generated again for 2.1, since 2.0's do not shift through the new
+  lengths.
+* Views: ``make rev1-handoff`` builds 2.1's GDS, abstract, netlist, SPEF,
+  Liberty and SDC into ``build/rev1/handoff``, with the same names as 2.0's.
+  The abstract, the pins and the supply straps are unchanged.
 
 Clocks and resets
 -----------------
@@ -242,6 +270,10 @@ The modules are listed below, each at the lower-left corner of its lowest,
 leftmost cell, as placed in the final layout.
 
 .. include:: spare_modules.rst
+
+In release 2.1 the modules are the same, and the cells in use are these:
+
+.. include:: spare_modules_2.1.rst
 
 Physical view
 -------------

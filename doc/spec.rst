@@ -853,11 +853,11 @@ Hold at ff is not at risk on the functional nets. The paths into
 ``color_late`` pass through two or three gates from flops of the issue
 stage. ``color_late`` to the synchronizer crosses clocks and has no hold
 check, and the synchronizer's two flops share a leaf. The scan links below
-are the only new paths between flops with one wire and no gate. Each is
-made between flops of one clock leaf, and the ECO times every mode at ff
-after the route. A link that failed hold there would be made through the
-module's delay cell (about 0.35 ns at ff), and a net that broke the antenna
-rule would get the module's diode.
+are the only new paths between flops with one wire and no gate, and the
+ECO times every mode at ff after the route. A link that failed hold there
+would be made through the module's delay cell (about 0.35 ns at ff), and a
+net that broke the antenna rule would get the module's diode. Neither was
+needed (``runs/eco-rev1.rst``).
 
 Scan
 ~~~~
@@ -868,10 +868,17 @@ same leaf: the flop's SCE goes to that flop's scan enable net, its SCD to
 that flop's Q, and its Q to the successor's SCD. No synchronizer flop is
 taken as the one that leads the link. The synchronizer pair is linked
 in order, first stage then second, so the first stage's Q feeds only the
-second stage, and no chain ends on it. ``color_late`` joins one of chains 0
-to 6 and the synchronizer pair chain 7, so one clk chain grows by one flop
-and chain 7 by two. 2.0's test patterns no longer apply, and patterns are
-made again for 2.1.
+second stage, and no chain ends on it.
+
+* ``color_late`` follows ``u_row_cache.paired_row[2]`` and leads
+  ``paired_row[6]``, all three on one leaf of ``clk``, in chain 3.
+* The hclk spare flops stand on a leaf that drives the spares alone, so no
+  chain flop shares it. The pair follows ``u_regs.reg_k2[1]`` and leads
+  ``u_regs.g_wide[3].value[6]``, both on gated leaves of the register file,
+  in chain 7.
+* Chain 3 grows from 590 to 591 flops and chain 7 from 520 to 522. The
+  other six chains keep 590. 2.0's test patterns no longer apply, and
+  patterns are made again for 2.1.
 
 Revision bit
 ~~~~~~~~~~~~

@@ -127,7 +127,9 @@ REV1_MODES := func shift capture
 
 rev1-timing: $(REV1_RESULTS)/6_final.odb eco/extract.tcl eco/through.tcl flow/eco_timing.tcl
 	$(rev1_orfs) run RUN_SCRIPT=$(CURDIR)/eco/extract.tcl RUN_LOG_NAME_STEM=6_rev1_extract \
-	    ODB_FILE=$(abspath $(REV1_RESULTS))/6_final.odb SPEF_STEM=$(abspath $(REV1_RESULTS))/6_rev1 > /dev/null
+	    ODB_FILE=$(abspath $(REV1_RESULTS))/6_final.odb SPEF_STEM=$(abspath $(REV1_RESULTS))/6_rev1 \
+	    NETS_FILE=$(abspath $(REV1_RESULTS))/6_rev1_nets.txt \
+	    LENGTH_FILE=$(abspath $(REV1_REPORTS))/6_rev1_lengths.rpt > /dev/null
 	rm -f $(REV1_REPORTS)/6_rev1_*.txt
 	for mode in $(REV1_MODES); do \
 	    $(rev1_orfs) run RUN_SCRIPT=$(CURDIR)/flow/eco_timing.tcl RUN_LOG_NAME_STEM=6_rev1_$${mode} \
@@ -144,6 +146,7 @@ rev1-timing: $(REV1_RESULTS)/6_final.odb eco/extract.tcl eco/through.tcl flow/ec
 	cat $(REV1_MODES:%=$(REV1_REPORTS)/6_rev1_slack_%.txt)
 	printf '%-8s %-44s %9s %9s\n' mode net "setup ss" "hold ff"
 	cat $(REV1_MODES:%=$(REV1_REPORTS)/6_rev1_nets_%.txt)
+	cat $(REV1_REPORTS)/6_rev1_lengths.rpt
 	! grep -qE ' -[0-9]' $(REV1_MODES:%=$(REV1_REPORTS)/6_rev1_slack_%.txt) $(REV1_MODES:%=$(REV1_REPORTS)/6_rev1_nets_%.txt)
 
 # PROJECT CHECKS

@@ -1,4 +1,4 @@
-foreach name {ODB_FILE SPEF_STEM} {
+foreach name {ODB_FILE SPEF_STEM NETS_FILE LENGTH_FILE} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     error "rev1: $name is not set"
   }
@@ -36,3 +36,20 @@ dict for {corner rules} $::env(ECO_RC_RULES) {
   }
   puts "rev1: extracted $corner with [file tail $rules]"
 }
+
+# ROUTED LENGTHS OF THE CHANGED NETS
+set block [ord::get_db_block]
+set names [open $::env(NETS_FILE)]
+set nets [split [string trim [read $names]] "\n"]
+close $names
+set stream [open $::env(LENGTH_FILE) w]
+foreach name $nets {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+    error "rev1: net $name has no routed wire"
+  }
+  set line [format "%-44s %8.1f um" $name [expr {[[$net getWire] getLength] / double([$block getDbUnitsPerMicron])}]]
+  puts $stream $line
+  puts "rev1: $line"
+}
+close $stream
