@@ -176,7 +176,7 @@ rev1-checks: $(REV1_RESULTS)/6_final.def $(REV1_RESULTS)/6_final.spef $(REV1_RES
 .PHONY: rev1-handoff rev1-spare-modules
 rev1_handoff = $(MAKE) --no-print-directory HANDOFF_DEF=$(REV1_RESULTS)/6_final.def \
 	HANDOFF_GDS=$(REV1_RESULTS)/6_final.gds handoff_build=$(REV1_BUILD)/handoff \
-	SPARE_TABLE=doc/spare_modules_2.1.rst
+	SPARE_TABLE=doc/spare_modules_2.1.rst USED_SPARES=$(REV1_RESULTS)/6_rev1_spares.txt
 
 rev1-handoff: $(REV1_RESULTS)/6_final.def $(REV1_RESULTS)/6_final.gds
 	$(rev1_handoff) handoff

@@ -7,6 +7,7 @@ HANDOFF_DEF     ?= $(flow_results)/6_final.def
 HANDOFF_GDS     ?= $(flow_results)/6_final.gds
 HANDOFF_THREADS ?= 2
 SPARE_TABLE     ?= doc/spare_modules.rst
+USED_SPARES     ?=
 
 handoff_build    := $(BUILD)/handoff
 handoff_logs     := $(handoff_build)/logs
@@ -61,7 +62,7 @@ $(handoff_build)/$(TOP).lef: $(HANDOFF_DEF) handoff/abstract.tcl handoff/abstrac
 # NETLIST
 $(handoff_build)/$(TOP).v: $(HANDOFF_DEF) handoff/netlist.tcl $(flow_settings)
 	mkdir -p $(@D) $(handoff_logs)
-	$(handoff_lefs) DEF_FILE=$(HANDOFF_DEF) VERILOG_FILE=$(abspath $@) \
+	$(handoff_lefs) DEF_FILE=$(HANDOFF_DEF) VERILOG_FILE=$(abspath $@) USED_SPARES=$(USED_SPARES) \
 	    $(handoff_openroad) handoff/netlist.tcl > $(handoff_logs)/netlist.log 2>&1 \
 	    || { tail -5 $(handoff_logs)/netlist.log; exit 1; }
 	grep '^netlist:' $(handoff_logs)/netlist.log

@@ -62,6 +62,14 @@ proc is_scan_flop {inst} {
   regexp {^sky130_fd_sc_hd__s(e)?df} [[$inst getMaster] getName]
 }
 
+# A metal change names the spare cells it uses, whose flops may be chained.
+set used_spares {}
+if {[info exists ::env(USED_SPARES)] && $::env(USED_SPARES) ne ""} {
+  set stream [open $::env(USED_SPARES)]
+  set used_spares [split [string trim [read $stream]]]
+  close $stream
+}
+
 set chain 0
 set traced 0
 set chained [dict create]
@@ -80,7 +88,7 @@ while {[set out_port [$block findBTerm "scan_out\[$chain\]"]] ne "NULL"} {
       if {[dict exists $chained [$inst getName]]} {
         error "netlist: chain $chain passes [$inst getName] a second time"
       }
-      if {[string match spare_* [$inst getName]]} {
+      if {[string match spare_* [$inst getName]] && [$inst getName] ni $used_spares} {
         error "netlist: chain $chain passes the spare flop [$inst getName]"
       }
       dict set chained [$inst getName] $chain
