@@ -14,9 +14,9 @@ macro places, power grid and constraints are those of 1.x, and it behaves
 as 1.1 does. It adds a metal revision field to ``ID`` and 85 spare modules
 placed with the logic. 2.1 keeps every cell of 2.0 and differs from it as
 the next section says. Measured figures come from 2.0's first whole
-sign-off (``runs/signoff-2.0-first.rst``) unless a line names another run,
-and they hold for 2.1 too, where its own sign-off gave the same within a
-few picoseconds.
+sign-off (``runs/signoff-2.0-first.rst``) unless a line names another run.
+2.1's own sign-off gave the block's slacks, clock and area within 1 ps of
+them, and its port timing is given in the next section.
 
 Release 2.1
 -----------
@@ -42,6 +42,12 @@ every other register are 2.0's.
 * Views: ``make rev1-handoff`` builds 2.1's GDS, abstract, netlist, SPEF,
   Liberty and SDC into ``build/rev1/handoff``, with the same names as 2.0's.
   The abstract, the pins and the supply straps are unchanged.
+* Timing at the AHB port: the late clock-to-output arcs at ss of 33 AHB
+  outputs are later than 2.0's, ``ahb_hrdata[2]`` by 1.05 ns,
+  ``ahb_hrdata[4]`` by 0.84 ns and the others by up to 0.37 ns, and the
+  earliest change of ``ahb_hrdata[2]`` is 0.48 ns earlier
+  (``runs/handoff-2.1.rst``). The outputs still meet their 10 ns budget,
+  but the chip must be timed with 2.1's views, not 2.0's.
 
 Clocks and resets
 -----------------

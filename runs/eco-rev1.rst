@@ -116,6 +116,13 @@ chain 3. Its setup figure is the crossing's 13.333 ns maximum delay into
 ``u_late_sync.meta``. The hold slack of the pair's scan link out
 (``u_late_sync.q`` to ``g_wide[3].value[6]``) is the 0.291 ns above.
 
+Against the plan's budgets, the set path into ``color_late`` came out
+with 3.9 ns to spare where the plan expected about 2.7 ns, and the load
+with 5.5 ns where it expected about 5 ns. ``ahb_hrdata[2]`` lost more than
+planned: its data path went from 3.926 ns on 2.0 to 2.843 ns, 1.08 ns
+through the spare inverter, the AOI and 82 um of wire, where the plan
+budgeted about 0.6 ns. It keeps 2.8 ns at ss, and the port budget holds.
+
 Worst slack of each mode, 2.1 against 2.0, both on the flow's own
 extraction (``make rev1-timing``, and 2.0's ECO stage after repair):
 
