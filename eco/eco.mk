@@ -183,3 +183,12 @@ rev1-handoff: $(REV1_RESULTS)/6_final.def $(REV1_RESULTS)/6_final.gds
 
 rev1-spare-modules: $(REV1_RESULTS)/6_final.def
 	$(rev1_handoff) spare-modules
+
+# PICTURE
+# The metal that 2.1 adds and takes out, over the spare modules and the
+# logic they join, for the run record.
+.PHONY: rev1-picture
+rev1-picture: $(REV1_RESULTS)/6_final.gds $(flow_results)/6_final.gds eco/change_picture.py
+	$(PYTHON_EXE) -B eco/change_picture.py --before $(flow_results)/6_final.gds \
+	    --after $(REV1_RESULTS)/6_final.gds --def $(REV1_RESULTS)/6_final.def \
+	    --cells $(REV1_RESULTS)/6_rev1_spares.txt --window 1500 1045 2050 1590 --png runs/rev1-change.png

@@ -39,6 +39,16 @@ under 2 s, with no DRC or antenna violation, so no module's diode or delay
 cell was needed. The script compares every cell, fill included, before and
 after, and no cell was added, removed, moved or resized.
 
+.. image:: rev1-change.png
+
+The metal that 2.1 adds, by layer, and takes out (dotted), over 550 x
+545 um around the three modules (``make rev1-picture``). The spare cells
+are hatched in cyan: ``spare_048`` by the register file at the top,
+``spare_046`` in the middle and ``spare_044`` below it. The long vertical
+runs are ``color_late`` to the synchronizer and ``not_late`` between the
+modules, and the wires to the east are ``issue`` and ``read`` routed again
+whole.
+
 Two runs showed that the script stops rather than work round a fault:
 
 * Run again on its own result, it stops before any edit, because the
