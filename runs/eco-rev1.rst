@@ -44,10 +44,12 @@ after, and no cell was added, removed, moved or resized.
 The metal that 2.1 adds, by layer, and takes out (dotted), over 550 x
 545 um around the three modules (``make rev1-picture``). The spare cells
 are hatched in cyan: ``spare_048`` by the register file at the top,
-``spare_046`` in the middle and ``spare_044`` below it. The long vertical
-runs are ``color_late`` to the synchronizer and ``not_late`` between the
-modules, and the wires to the east are ``issue`` and ``read`` routed again
-whole.
+``spare_046`` in the middle and ``spare_044`` below it. Beside them run
+``color_late`` up to the synchronizer and ``not_late`` between the lower
+two modules. The longest vertical run, further east, is ``read``, routed
+again whole up to the SRAM read enables, and the wires at the lower right
+are ``issue`` on its way to the read stage and the occlusion unit. ``load``
+comes in from the west.
 
 Two runs showed that the script stops rather than work round a fault:
 
