@@ -141,7 +141,7 @@ reason = "The flow swaps the flops for scan flops and stitches the chains after 
 
 # POWER
 [power]
-workload = "test=workload"
+workload = "test=workload,cases=cases"
 
 # ECO TARGETS
 # No cell comes, goes, moves or changes size. The specification's plan of
