@@ -30,7 +30,9 @@ SDC         ``sdc/c2d_func.sdc``, ``sdc/c2d_shift.sdc``,  ``handoff/constraints.
 =========== ============================================= ==========================
 
 Release 2.0's views are written from the flow's final layout, in
-``build/flow``. The layout is read as that final DEF (``HANDOFF_DEF``) with the
+``build/flow``. Release 2.1's are written the same way from the ECO's final
+layout into ``build/rev1/handoff`` by ``make rev1-handoff``, with the same
+file names. The layout is read as that final DEF (``HANDOFF_DEF``) with the
 platform's technology and cell LEFs and the run-time SRAM LEF copies. The
 GDS (``HANDOFF_GDS``) is the flow's own, with the SRAMs merged and the pin
 shapes copied to the drawing datatype. The timing model writer gives the
@@ -110,7 +112,10 @@ DEF (``make checks`` on the layout of commit 6e4f20c), and from the
 abstract check of ``make handoff`` on the same DEF
 (``runs/handoff-2.0.rst``). They must be measured again whenever the
 layout changes. Release 1.1 measured 191 trunk nets with a longest run of
-2.21 um, 3,050 padded cells and 14,733 met4 shapes.
+2.21 um, 3,050 padded cells and 14,733 met4 shapes. Release 2.1, measured
+by ``make rev1-checks`` and ``make rev1-handoff`` on its own routed DEF,
+gives the same figures as 2.0 but 14,921 met4 shapes, 0 of them on a
+reserved track (``runs/eco-rev1.rst``, ``runs/handoff-2.1.rst``).
 
 =========================== ================================== ======================== =================================
 Rule                        Limit                              Measured                 Script
