@@ -1,6 +1,6 @@
 diff -ruN a/tb/README.rst b/tb/README.rst
---- a/tb/README.rst	2026-12-21 13:57:31.655072879 +0000
-+++ b/tb/README.rst	2026-12-21 13:57:31.659531078 +0000
+--- a/tb/README.rst	2026-12-21 15:10:22.297445329 +0000
++++ b/tb/README.rst	2026-12-21 16:01:29.703383472 +0000
 @@ -92,13 +92,13 @@
  ~~~~~~~~~~~~~~
  
@@ -158,9 +158,69 @@ diff -ruN a/tb/README.rst b/tb/README.rst
       - R8
     * - ``test=edges``
       - The edges case: 480 color rows through every slot, the right image
+@@ -252,8 +335,11 @@
+ Coverage and mutants
+ --------------------
+ 
+-For release 2.0 we ran the sign-off command's function checks on commit
+-b512ad0, which holds the 2.0 RTL and this bench. ``--only lock,design,bench``
++Release 2.1's figures come from the first whole sign-off of ``c2d-rev1``
++on the patched RTL and this bench, which passed coverage and mutants with
++the same three survivors as before (``runs/signoff-2.1-first.rst``). For
++release 2.0 we ran the sign-off command's function checks on commit
++b512ad0, which holds the 2.0 RTL and the 2.0 bench. ``--only lock,design,bench``
+ passed every check (SIGNOFF PARTIAL), with 999 pixels per 1,000 cycles on the
+ workload and a latency of 28 cycles, and ``--only coverage,mutants`` then
+ passed both checks. The twelve runs took 14.9 s together on a shared machine.
+@@ -263,16 +349,19 @@
+ 
+    * - Figure
+      - Bar
++     - 2.1
+      - 2.0, b512ad0
+      - 1.1
+      - 1.0, 543a9fd
+    * - lines covered
+      - 90%
++     - 98.8% (682 of 690)
+      - 98.8% (675 of 683)
+      - 98.8%
+      - 98.8%
+    * - branches covered
+      - 90%
++     - 97.9% (233 of 238)
+      - 97.9% (229 of 234)
+      - 97.9%
+      - 97.9%
+@@ -281,13 +370,16 @@
+      - 27 of 30
+      - 27 of 30
+      - 27 of 30
++     - 27 of 30
+    * - mutants caught in control logic
+      - 14 of 20
+      - 20 of 20
+      - 20 of 20
+      - 20 of 20
++     - 20 of 20
+    * - time of the twelve runs
+      - under 40 s
++     - 11.0 s
+      - 14.9 s
+      - 12 to 16 s
+      - 14.0 s
+@@ -296,7 +388,7 @@
+ commit 543a9fd, and the 1.1 figures from ``--only coverage,mutants`` on the
+ 1.1 configuration (``c2d-eco1``) with the ECO's patches applied.
+ 
+-The same three mutants survive every run in all three releases. Each is
++The same three mutants survive every run in all four releases. Each is
+ listed with what we found when we worked it through:
+ 
+ * ``c2d_regs`` ``data_write`` inverted, and ``data_word`` stuck at 1, while
 diff -ruN a/tb/c2d_tb.sv b/tb/c2d_tb.sv
---- a/tb/c2d_tb.sv	2026-12-21 13:57:31.655631034 +0000
-+++ b/tb/c2d_tb.sv	2026-12-21 13:57:31.659638839 +0000
+--- a/tb/c2d_tb.sv	2026-12-21 15:10:22.297982656 +0000
++++ b/tb/c2d_tb.sv	2026-12-21 15:10:22.307221146 +0000
 @@ -7,7 +7,7 @@
    localparam int ROW_WORDS = 320;
    localparam int CACHE_ROWS = 12;

@@ -31,3 +31,19 @@ c2d-eco1,setup_slack_ns,0.870569
 c2d-eco1,synth_cells,23648
 c2d-eco1,timed_endpoints,32769
 c2d-eco1,wire_length_um,1.88549e+06
+c2d-rev1,bench_cycles,50935
+c2d-rev1,bench_latency_cycles,28
+c2d-rev1,bench_throughput_permille,999
+c2d-rev1,cell_area_um2,323012
+c2d-rev1,core_area_um2,6.49917e+06
+c2d-rev1,die_area_um2,6.55839e+06
+c2d-rev1,excepted_endpoints,3036
+c2d-rev1,exceptions,13
+c2d-rev1,hold_slack_ns,0.125162
+c2d-rev1,max_delays_ns,13.333
+c2d-rev1,period_ns,13.333
+c2d-rev1,power_mw,109.995
+c2d-rev1,setup_slack_ns,1.13786
+c2d-rev1,synth_cells,23013
+c2d-rev1,timed_endpoints,33085
+c2d-rev1,wire_length_um,1.91586e+06
