@@ -181,6 +181,12 @@ rev1_handoff = $(MAKE) --no-print-directory HANDOFF_DEF=$(REV1_RESULTS)/6_final.
 rev1-handoff: $(REV1_RESULTS)/6_final.def $(REV1_RESULTS)/6_final.gds
 	$(rev1_handoff) handoff
 
+# make handoff builds the views of both releases. The call above builds
+# 2.1's with handoff_build set to its own folder, where this does not apply.
+ifeq ($(handoff_build),$(BUILD)/handoff)
+handoff: rev1-handoff
+endif
+
 rev1-spare-modules: $(REV1_RESULTS)/6_final.def
 	$(rev1_handoff) spare-modules
 

@@ -196,7 +196,9 @@ differ where contacts moved (70 places), but the merged li1 geometry is
 the same at each, because every contact's li1 lies inside the cell's own
 li1, so li1 is not a changed mask. On copies of 2.0's GDS it fails on a
 poly square, on one cell moved by one site and on an edited cell, and
-passes a met2 change (``make check-masks-self-test``).
+passes a met2 change (``make check-masks-self-test``, 1 min 41 s)::
+
+    masks: FAIL, 66/20 poly.drawing differs (1 of 1 differing layers outside the allowed set, 9.2 s)
 
 What was not run
 ----------------
