@@ -52,7 +52,14 @@ against the budget in ``doc/spec.rst``.
 The layout picture that the README shows is ``runs/layout.png``, taken from
 the latest routed run, release 2.0's layout. ``runs/spares.png`` shows that
 layout's spare modules and revision tie cells (``make spares-picture``).
-``runs/eco1-gate.png`` shows release 1.1's ECO gate with its wires.
+``runs/eco1-gate.png`` shows release 1.1's ECO gate with its wires, and
+``runs/rev1-change.png`` the metal that release 2.1 adds and removes
+(``make rev1-picture``). 2.1 shares 2.0's cells, so the README's picture
+stands for both.
+
+``runs/signoff.csv`` also keeps the ``c2d-rev1`` rows of release 2.1, which
+main signs off beside ``c2d``. The ``eco-rev1`` row of the table takes the
+ECO's own extraction at the three corners (``make rev1-timing``).
 
 ``runs/signoff.csv`` keeps the ``c2d-eco1`` rows of release 1.1's record.
 That configuration stays at 1.1's release commit, and ``make release-1.1``
