@@ -52,7 +52,10 @@ modules and the revision tie cells stand.
 Release 2.1 is signed off: its first whole sign-off gave SIGNOFF PASS for
 `c2d-rev1` on the ECO layout of commit b2f963c (`runs/signoff-2.1-first.rst`),
 with no cell added, removed, moved or resized, and the project's checks
-passed on it (`runs/eco-rev1.rst`). 2.0's figures stand beside, from its
+passed on it (`runs/eco-rev1.rst`). `make signoff` from a clean checkout
+of commit a0c1ca5 rebuilt both 2.0 and 2.1 byte for byte, gave SIGNOFF
+PASS for `c2d` and `c2d-rev1` with the record check, and passed every
+project check on both (`runs/make-signoff-2.1.rst`). 2.0's figures stand beside, from its
 own first sign-off (`runs/signoff-2.0-first.rst`). Timing, power and IR
 drop through the SRAMs rest on their typical-only Liberty view, derated by
 10%, and are estimates.
@@ -85,7 +88,7 @@ drop through the SRAMs rest on their typical-only Liberty view, derated by
 | `ID` revision from four tie cells | value of `METAL_REVISION` | 1, from HI on bit 0 | 0 | `make rev1-checks` | b2f963c |
 | Spare modules: reach of every logic cell | at most 200 um placed, reported routed | 183.9 um routed, 10 cells in use | 146.1 um placed, 183.9 um routed | `make rev1-checks` | b2f963c |
 | Hand-off views never optimistic | every arc, every corner, every mode | 803, 802 and 804 arcs per corner in func, shift and capture, 0 optimistic | same | `make rev1-handoff` (`runs/handoff-2.1.rst`) | d7a6f11 |
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | `signoff-2.1-first` | 4ddf755 |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | `signoff-2.1-first`; `make-signoff-2.1` from a clean checkout | 4ddf755; a0c1ca5 |
 
 The first plan budgeted about 38,000 cells. The first synthesis counted
 21,845 at two radial terms, so the block is built with three, the largest
@@ -131,6 +134,9 @@ Closed:
   the patched RTL, and the masks compared with 2.0's (`runs/eco-rev1.rst`)
 - the first whole sign-off of 2.1, SIGNOFF PASS, and the project's checks
   on 2.1 (`runs/signoff-2.1-first.rst`)
+- `make signoff` of 2.0 and 2.1 from a clean checkout, both layouts
+  rebuilt byte for byte, SIGNOFF PASS at both levels and every project
+  check passed, in 118 min (`runs/make-signoff-2.1.rst`)
 - the hand-off views of 2.1 (`make rev1-handoff`), with every arc
   compared, and the integration notes of 2.1 (`runs/handoff-2.1.rst`)
 - release 2.0 as before: its sign-off, its clean-checkout rebuild and
@@ -139,8 +145,8 @@ Closed:
 
 Open:
 
-- `make signoff` from a clean checkout with both levels, and the sign-off
-  command's release run of 2.1, are under way and not yet recorded.
+- The sign-off command's release run of 2.1 is under way on the clean
+  checkout's build and not yet recorded.
 - The SRAM figures are estimates on their typical-only view.
 - The `rtl` check of sign-off rests 666 of its compare points, partial
   sums of the distortion unit, on random cycles, as in 2.0.
