@@ -145,8 +145,9 @@ Closed:
 
 Open:
 
-- The sign-off command's release run of 2.1 is under way on the clean
-  checkout's build and not yet recorded.
+- The sign-off command's release run of 2.1 has no verdict yet. It was
+  stopped after 57 min at the session's time limit, with 11 checks passed
+  and none failed, and must be run again whole (`runs/release-2.1.rst`).
 - The SRAM figures are estimates on their typical-only view.
 - The `rtl` check of sign-off rests 666 of its compare points, partial
   sums of the distortion unit, on random cycles, as in 2.0.
