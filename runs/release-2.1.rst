@@ -12,7 +12,8 @@ The sign-off command's release run,
 ``signoff run signoff/c2d-rev1.toml --release -j 4``, was started on that
 clone's build with an empty home folder and stopped after 57 min, before
 it ended, at the session's time limit. Every check that had finished by
-then passed, and none had failed::
+then passed, 15 with lock, design, size and structure, and none had
+failed::
 
     PASS  frozen       9 of 9 items passed, 600 s
     PASS  equiv        6 of 6 items passed, 1110 s

@@ -146,7 +146,7 @@ Closed:
 Open:
 
 - The sign-off command's release run of 2.1 has no verdict yet. It was
-  stopped after 57 min at the session's time limit, with 11 checks passed
+  stopped after 57 min at the session's time limit, with 15 checks passed
   and none failed, and must be run again whole (`runs/release-2.1.rst`).
 - The SRAM figures are estimates on their typical-only view.
 - The `rtl` check of sign-off rests 666 of its compare points, partial
