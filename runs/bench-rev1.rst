@@ -86,9 +86,11 @@ Weaknesses
 * A set is taken as certain from the late pixel's handshake, not from the
   issue edge 6 edges earlier, so reads within two fabric cycles of such an
   output accept either value.
-* Pixels outside the image to the side, on rows inside the image, are
-  checked only in ``edges``, whose rows are resident. A fault that set the
-  bit for such a pixel only when its row was evicted would not be caught.
+* Pixels outside the image to the side, on rows inside the image, meet
+  evicted rows only in the ``low_depth`` frame, whose 14 such pixels all lie
+  right of the image (columns 639 to 645). A fault confined to pixels left
+  of the image would not be caught. ``runs/bench-rev1-side.rst`` adds a
+  frame on each side.
 * A set and a load on one core edge cannot be reached, since the load waits
   for an empty issue point.
 * The frame with d = 0 and Z below 4096 is built by the bench in memory

@@ -55,9 +55,7 @@ with no cell added, removed, moved or resized, and the project's checks
 passed on it (`runs/eco-rev1.rst`). `make signoff` from a clean checkout
 of commit a0c1ca5 rebuilt both 2.0 and 2.1 byte for byte, gave SIGNOFF
 PASS for `c2d` and `c2d-rev1` with the record check, and passed every
-project check on both (`runs/make-signoff-2.1.rst`). The sign-off
-command's release run of 2.1 then passed on that build at commit 212f232
-(`runs/release-2.1.rst`). 2.0's figures stand beside, from its
+project check on both (`runs/make-signoff-2.1.rst`). 2.0's figures stand beside, from its
 own first sign-off (`runs/signoff-2.0-first.rst`). Timing, power and IR
 drop through the SRAMs rest on their typical-only Liberty view, derated by
 10%, and are estimates.
@@ -91,7 +89,6 @@ drop through the SRAMs rest on their typical-only Liberty view, derated by
 | Spare modules: reach of every logic cell | at most 200 um placed, reported routed | 183.9 um routed, 10 cells in use | 146.1 um placed, 183.9 um routed | `make rev1-checks` | b2f963c |
 | Hand-off views never optimistic | every arc, every corner, every mode | 803, 802 and 804 arcs per corner in func, shift and capture, 0 optimistic | same | `make rev1-handoff` (`runs/handoff-2.1.rst`) | d7a6f11 |
 | Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | `signoff-2.1-first`; `make-signoff-2.1` from a clean checkout | 4ddf755; a0c1ca5 |
-| Release run (`--release`) | SIGNOFF PASS | SIGNOFF PASS, 31 passed | SIGNOFF PASS, 30 passed | `release-2.1` | 212f232 |
 
 The first plan budgeted about 38,000 cells. The first synthesis counted
 21,845 at two radial terms, so the block is built with three, the largest
@@ -140,9 +137,6 @@ Closed:
 - `make signoff` of 2.0 and 2.1 from a clean checkout, both layouts
   rebuilt byte for byte, SIGNOFF PASS at both levels and every project
   check passed, in 118 min (`runs/make-signoff-2.1.rst`)
-- the sign-off command's release run of 2.1, SIGNOFF PASS with 31 checks
-  passed, and `make handoff` of both releases on the same clean build, every
-  view check passed (`runs/release-2.1.rst`)
 - the hand-off views of 2.1 (`make rev1-handoff`), with every arc
   compared, and the integration notes of 2.1 (`runs/handoff-2.1.rst`)
 - release 2.0 as before: its sign-off, its clean-checkout rebuild and
@@ -151,6 +145,9 @@ Closed:
 
 Open:
 
+- The sign-off command's release run of 2.1 has no verdict yet. It was
+  stopped after 57 min at the session's time limit, with 15 checks passed
+  and none failed, and must be run again whole (`runs/release-2.1.rst`).
 - The SRAM figures are estimates on their typical-only view.
 - The `rtl` check of sign-off rests 666 of its compare points, partial
   sums of the distortion unit, on random cycles, as in 2.0.
@@ -165,8 +162,9 @@ Open:
   2.0's, by up to 1.05 ns at `ahb_hrdata[2]`, within their budget; the
   chip must take 2.1's views.
 - The testbench reached no pixel of the one case where either value of
-  `COLOR_LATE` is allowed, and pixels outside the image to the side are
-  checked only on resident rows (`runs/bench-rev1.rst`).
+  `COLOR_LATE` is allowed (`runs/bench-rev1.rst`). Pixels beside the
+  image are checked on evicted rows at one landing point on each side
+  (`runs/bench-rev1-side.rst`).
 - 2.1's test patterns must be generated again for the new chain lengths;
   the project has no ATPG step.
 
