@@ -99,3 +99,36 @@ timing of 2.1      not applicable                 every mode and every changed
                                                   net met, worst 1.072 ns setup
                                                   and 0.117 ns hold
 ================== ============================== ==============================
+
+Again after the testbench change
+--------------------------------
+
+Commit 6819e22 added frames beside the image on evicted rows to 2.1's
+testbench (``runs/bench-rev1-side.rst``), which changes what the ``bench``,
+``coverage``, ``mutants`` and ``gatesim`` checks of ``c2d-rev1`` run.
+``make signoff`` was therefore run again on a fresh clone of 6819e22, with
+no build folder and an empty home folder. It took 87 min and ended with
+exit status 0::
+
+    SIGNOFF PASS c2d-rev1: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS c2d: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Both DEFs came back byte for byte (``93dd5029...`` and ``1d4278b6...``),
+2.1's routed netlist too (``fd08f45a...``), both routed netlists were proved
+equal to their RTL, and every project check passed on both releases with
+the figures of the table above. 2.1's timing reports are the same files as
+those of the run on a0c1ca5.
+
+================================= ================= =================
+``c2d-rev1``                      a0c1ca5           6819e22
+================================= ================= =================
+bench, coverage, mutants, gatesim passed            passed
+lines, branches                   98.8%, 97.9%      98.8%, 97.9%
+mutants, all and control          27 of 30, 20/20   27 of 30, 20/20
+setup, hold slack                 1.1379, 0.12516   1.1379, 0.12516
+record                            18 of 18 passed   18 of 18 passed
+================================= ================= =================
+
+The new frames change no figure that sign-off records. The workload run,
+whose cycles and power the record holds, is unchanged, and the RTL's line
+and branch coverage did not move.

@@ -90,6 +90,28 @@ byte for byte. The three SPEF files differ in their ``*DATE`` line alone,
 and the GDS in the dates of its library and structure records alone (518
 records, every other record equal).
 
+Release run after the testbench change
+--------------------------------------
+
+Commit 6819e22 changed 2.1's testbench (``runs/bench-rev1-side.rst``), so
+the release run was made again, at -j 8 with an empty home folder, on the
+build of the fresh clone of 6819e22 that ``make signoff`` had just built
+and signed off (``runs/make-signoff-2.1.rst``). It took 30 min and ended
+in SIGNOFF PASS, exit 0, with the same figures::
+
+    PASS  frozen       9 of 9 items passed, 964 s
+    PASS  equiv        6 of 6 items passed, 1160 s
+    PASS  lvs          11 of 11 items passed, 1207 s
+    PASS  slack        72 of 72 items passed, 1389 s
+    PASS  coverage     3 of 3 items passed, 1403 s
+    PASS  bench        16 of 16 items passed, 1436 s
+    PASS  gatesim      24 of 24 items passed, 1676 s
+    PASS  mutants      2 of 2 items passed, 1743 s
+    PASS  drc          3 of 3 items passed, 1803 s
+    PASS  goals        8 of 8 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS c2d-rev1: 31 passed; not applicable: rebuilt, levels, faults
+
 The repository keeps no tags, so the release is named by its commits here
 and in the README. What stays open and what rests on the SRAMs'
 typical-only view is listed in the README's Status.

@@ -38,3 +38,5 @@ signoff-2.1-first,4ddf755,3,signoff,1.138,0.0,0.125,0,0,323012
 eco-rev1,b2f963c,3,eco,1.072,0.0,0.117,0,0,323012
 make-signoff-2.1,a0c1ca5,3,signoff,1.138,0.0,0.125,0,0,323012
 release-2.1,212f232,3,signoff,1.138,0.0,0.125,0,0,323012
+make-signoff-2.1-bench,6819e22,3,signoff,1.138,0.0,0.125,0,0,323012
+release-2.1-bench,6819e22,3,signoff,1.138,0.0,0.125,0,0,323012

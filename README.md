@@ -55,7 +55,11 @@ with no cell added, removed, moved or resized, and the project's checks
 passed on it (`runs/eco-rev1.rst`). `make signoff` from a clean checkout
 of commit a0c1ca5 rebuilt both 2.0 and 2.1 byte for byte, gave SIGNOFF
 PASS for `c2d` and `c2d-rev1` with the record check, and passed every
-project check on both (`runs/make-signoff-2.1.rst`). 2.0's figures stand beside, from its
+project check on both (`runs/make-signoff-2.1.rst`). The sign-off
+command's release run of 2.1 then passed on that build at commit 212f232
+(`runs/release-2.1.rst`). After commit 6819e22 added frames to 2.1's
+testbench, `make signoff` and the release run were both made again on a
+fresh clone of it and passed with the same figures. 2.0's figures stand beside, from its
 own first sign-off (`runs/signoff-2.0-first.rst`). Timing, power and IR
 drop through the SRAMs rest on their typical-only Liberty view, derated by
 10%, and are estimates.
@@ -88,7 +92,8 @@ drop through the SRAMs rest on their typical-only Liberty view, derated by
 | `ID` revision from four tie cells | value of `METAL_REVISION` | 1, from HI on bit 0 | 0 | `make rev1-checks` | b2f963c |
 | Spare modules: reach of every logic cell | at most 200 um placed, reported routed | 183.9 um routed, 10 cells in use | 146.1 um placed, 183.9 um routed | `make rev1-checks` | b2f963c |
 | Hand-off views never optimistic | every arc, every corner, every mode | 803, 802 and 804 arcs per corner in func, shift and capture, 0 optimistic | same | `make rev1-handoff` (`runs/handoff-2.1.rst`) | d7a6f11 |
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | `signoff-2.1-first`; `make-signoff-2.1` from a clean checkout | 4ddf755; a0c1ca5 |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | `signoff-2.1-first`; `make-signoff-2.1` from a clean checkout | 4ddf755; a0c1ca5 and 6819e22 |
+| Release run (`--release`) | SIGNOFF PASS | SIGNOFF PASS, 31 passed | SIGNOFF PASS, 30 passed | `release-2.1` | 212f232; 6819e22 |
 
 The first plan budgeted about 38,000 cells. The first synthesis counted
 21,845 at two radial terms, so the block is built with three, the largest
@@ -137,6 +142,13 @@ Closed:
 - `make signoff` of 2.0 and 2.1 from a clean checkout, both layouts
   rebuilt byte for byte, SIGNOFF PASS at both levels and every project
   check passed, in 118 min (`runs/make-signoff-2.1.rst`)
+- the sign-off command's release run of 2.1, SIGNOFF PASS with 31 checks
+  passed, and `make handoff` of both releases on the same clean build, every
+  view check passed (`runs/release-2.1.rst`)
+- frames beside the image on evicted rows in 2.1's testbench, which catch
+  a fault confined to pixels left of the image that the earlier bench
+  passed (`runs/bench-rev1-side.rst`), with `make signoff` (87 min) and the
+  release run passed again on commit 6819e22
 - the hand-off views of 2.1 (`make rev1-handoff`), with every arc
   compared, and the integration notes of 2.1 (`runs/handoff-2.1.rst`)
 - release 2.0 as before: its sign-off, its clean-checkout rebuild and
@@ -145,9 +157,6 @@ Closed:
 
 Open:
 
-- The sign-off command's release run of 2.1 has no verdict yet. It was
-  stopped after 57 min at the session's time limit, with 15 checks passed
-  and none failed, and must be run again whole (`runs/release-2.1.rst`).
 - The SRAM figures are estimates on their typical-only view.
 - The `rtl` check of sign-off rests 666 of its compare points, partial
   sums of the distortion unit, on random cycles, as in 2.0.
