@@ -6,7 +6,7 @@ SHELL := bash
 TOP := c2d
 BUILD := build
 THREADS := 4
-SIGNOFF := signoff run signoff/c2d.toml -j $(THREADS)
+SIGNOFF := signoff run signoff/c2d-90.toml -j $(THREADS)
 
 # SOURCES
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
@@ -84,37 +84,30 @@ early: $(SYNTH_NETLIST)
 -include checks/checks.mk
 include handoff/handoff.mk
 include release/release.mk
-include eco/eco.mk
 PLACED_DEF ?= build/flow/results/sky130hd/c2d/base/3_place.def
 PLACED_NETLIST ?= build/flow/results/sky130hd/c2d/base/3_place.v
 
 # CI
 # The flow's placement leaves PLACED_DEF and PLACED_NETLIST.
 .PHONY: signoff
-# Release 2.0 and its metal change 2.1 are both built, proved and signed
-# off, and the project's checks run on each whatever the verdicts.
+# The 90 MHz grade is built, proved and signed off, and the project's checks
+# run on it whatever the verdict. Releases 2.0 and 2.1 are rebuilt from their
+# own commits by make releases.
 signoff:
 	$(MAKE) equivalence-route
-	$(MAKE) rev1-sources
-	$(MAKE) rev1-equivalence
-	status=0; \
-	$(MAKE) signoff-all || status=1; \
-	$(MAKE) rev1-checks || status=1; \
-	exit $$status
+	$(MAKE) signoff-all
 
 .PHONY: ci equivalence-place early-place
 ci:
 	$(MAKE) tools-check
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci
-	$(MAKE) rev1-sources
-	signoff run signoff/c2d-rev1.toml -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff-ci-rev1
 	$(MAKE) synth
 	$(MAKE) place
 	$(MAKE) equivalence-place
 	$(MAKE) early-place
 	$(MAKE) check-floorplan
 	$(MAKE) check-floorplan-self-test
-	@echo "ci: 9 passed, 0 failed"
+	@echo "ci: 8 passed, 0 failed"
 
 equivalence-place: place
 	$(call equivalence,$(PLACED_NETLIST),$(EQUIV_DIR)/place)

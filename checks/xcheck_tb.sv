@@ -33,7 +33,7 @@ module xcheck_tb;
   logic rst_n = 1'b0;
   logic hresetn = 1'b0;
 
-  always #(13.333 / 2.0) clk = ~clk;
+  always #(11.111 / 2.0) clk = ~clk;
 
   initial begin
     #3.7;

@@ -9,11 +9,13 @@ if {![info exists sdc_mode]} {
 }
 
 # CLOCKS
+# The 90 MHz grade runs clk at 11.111 ns in func and capture.
+set core_period 11.111
 if {$sdc_mode eq "shift"} {
     set clk_period 40.0
     set hclk_period 40.0
 } else {
-    set clk_period 13.333
+    set clk_period $core_period
     set hclk_period 20.0
 }
 
@@ -111,7 +113,7 @@ switch $sdc_mode {
         # rst_n is asynchronous in functional operation and reaches only the
         # reset synchronizer, so one core period bounds it in place of a
         # recovery check.
-        set_max_delay 13.333 -ignore_clock_latency -from [get_ports rst_n]
+        set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
         # No removal check from rst_n, which has no launching edge here.
         set_false_path -hold -from [get_ports rst_n]
     }
@@ -133,11 +135,11 @@ switch $sdc_mode {
 # clk and hclk are asynchronous. Core to fabric carries the commit
 # acknowledge and the valid flag into c2d_sync, so one core period bounds it
 # in place of a setup check.
-set_max_delay 13.333 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
 # Fabric to core carries the commit request into c2d_sync and the held
 # configuration, which is stable while the request is high, into the shadow
 # registers. One core period bounds both.
-set_max_delay 13.333 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
 # No hold check from clk to hclk, which share no edge.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
 # No hold check from hclk to clk, which share no edge.

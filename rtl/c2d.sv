@@ -65,6 +65,7 @@ module c2d #(
   logic        commit_req;
   logic        commit_ack;
   logic        cfg_valid;
+  logic        color_late;
   logic        reg_enable;
   logic [31:0] reg_ray0_x;
   logic [31:0] reg_ray0_y;
@@ -106,6 +107,7 @@ module c2d #(
       .commit_req    (commit_req),
       .commit_ack    (commit_ack),
       .cfg_valid     (cfg_valid),
+      .color_late    (color_late),
       .reg_enable    (reg_enable),
       .reg_ray0_x    (reg_ray0_x),
       .reg_ray0_y    (reg_ray0_y),
@@ -136,6 +138,7 @@ module c2d #(
   logic        load_pending;
   logic        entry_block;
   logic        cfg_ok;
+  logic        late_pixel;
   logic [31:0] ray0_x;
   logic [31:0] ray0_y;
   logic [31:0] ray0_z;
@@ -170,6 +173,8 @@ module c2d #(
       .load_pending  (load_pending),
       .entry_block   (entry_block),
       .cfg_ok        (cfg_ok),
+      .late_pixel    (late_pixel),
+      .color_late    (color_late),
       .reg_enable    (reg_enable),
       .reg_ray0_x    (reg_ray0_x),
       .reg_ray0_y    (reg_ray0_y),
@@ -369,6 +374,7 @@ module c2d #(
       .adv           (adv),
       .init_done     (init_done),
       .row_cache_busy(row_cache_busy),
+      .late_pixel    (late_pixel),
       .out_valid     (out_valid),
       .out_ready     (out_ready),
       .out_data      (out_data),

@@ -17,6 +17,10 @@ module c2d_cfg_sync (
     output logic        entry_block,
     output logic        cfg_ok,
 
+    // LATE COLOR
+    input  logic        late_pixel,
+    output logic        color_late,
+
     // HELD CONFIGURATION (hclk domain, static while a commit is pending)
     input  logic        reg_enable,
     input  logic [31:0] reg_ray0_x,
@@ -143,6 +147,18 @@ module c2d_cfg_sync (
         end
       endcase
     end
+  end
+
+  // LATE COLOR
+  // A load and a late pixel never meet, since the load waits for an empty
+  // issue point. The clear is given priority all the same.
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n)
+      color_late <= 1'b0;
+    else if (load)
+      color_late <= 1'b0;
+    else if (late_pixel)
+      color_late <= 1'b1;
   end
 
   assign load_pending = (state == IDLE) & req_sync;

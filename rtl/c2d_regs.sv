@@ -22,6 +22,7 @@ module c2d_regs #(
     output logic        commit_req,
     input  logic        commit_ack,  // clk domain
     input  logic        cfg_valid,   // clk domain
+    input  logic        color_late,  // clk domain
 
     // HELD CONFIGURATION
     output logic        reg_enable,
@@ -66,7 +67,7 @@ module c2d_regs #(
   // IDENTIFICATION
   localparam logic [15:0] ID_PART         = 16'hC2D0;
   localparam logic [3:0]  ID_BASE_RELEASE = 4'd2;
-  localparam logic [3:0]  METAL_REVISION  = 4'd0;
+  localparam logic [3:0]  METAL_REVISION  = 4'd1;
 
   // Each revision bit has a tie cell of its own, kept through synthesis and
   // layout, so that a change on the metal layers alone can set any value.
@@ -103,6 +104,16 @@ module c2d_regs #(
   );
 
   assign pending = commit_req | ack_sync;
+
+  // LATE COLOR CROSSING
+  logic late_sync;
+
+  c2d_sync u_late_sync (
+      .clk  (hclk),
+      .rst_n(hresetn),
+      .d    (color_late),
+      .q    (late_sync)
+  );
 
   // ADDRESS PHASE
   logic       data_phase;
@@ -351,7 +362,7 @@ module c2d_regs #(
     case (data_index)
       INDEX_ID:         read_word = id_value;
       INDEX_CTRL:       read_word = {31'b0, reg_enable};
-      INDEX_STATUS:     read_word = {30'b0, valid_sync, pending};
+      INDEX_STATUS:     read_word = {29'b0, late_sync, valid_sync, pending};
       INDEX_CENTER_X:   read_word = {12'b0, reg_center_x};
       INDEX_CENTER_Y:   read_word = {12'b0, reg_center_y};
       INDEX_K1:         read_word = {{14{reg_k1[17]}}, reg_k1};

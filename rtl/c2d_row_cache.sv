@@ -29,6 +29,7 @@ module c2d_row_cache (
     output logic        adv,
     output logic        init_done,
     output logic        row_cache_busy,
+    output logic        late_pixel,
 
     // OUTPUT STREAM
     output logic        out_valid,
@@ -322,6 +323,9 @@ module c2d_row_cache (
   assign adv       = !l2_valid || can_issue;
   assign issue     = l2_valid && can_issue;
   assign read      = issue && l2_check && !evicted;
+
+  // A pixel that needs color leaves the issue point with a row evicted.
+  assign late_pixel = issue && l2_check && evicted;
 
   // BANK ADDRESSES
   // Bank b holds rows of parity b[1] and words of parity b[0]. Slot s of a

@@ -1,4 +1,4 @@
-include = "signoff/c2d.limits.toml"
+include = "signoff/c2d-90.limits.toml"
 design = "design.json"
 
 [files]
@@ -94,6 +94,11 @@ reason = "The commit request enters the core through c2d_sync in c2d_cfg_sync."
 scheme = "synchroniser"
 from = ["u_cfg_sync.commit_ack", "u_cfg_sync.cfg_valid"]
 reason = "The commit acknowledge and the valid flag enter the register file through c2d_sync."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_sync.color_late"]
+reason = "The late color flag enters the register file through c2d_sync."
 
 [[crossing]]
 scheme = "qualified"
