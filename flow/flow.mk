@@ -286,3 +286,20 @@ spares-picture: $(flow_results)/6_final.def $(flow_settings) flow/spares_picture
 # for congestion. The trial's wires are not kept.
 place-report: $(flow_results)/3_place.odb
 	$(orfs) run RUN_SCRIPT=$(CURDIR)/flow/place_report.tcl RUN_LOG_NAME_STEM=3_place_report
+
+# FAILING ENDPOINTS BY CLASS
+# Setup at the slow corner in func and capture, by class of the failing
+# endpoints. CLASS_SPEF names the slow extraction of a routed database;
+# without it the placed wires are estimated.
+CLASS_ODB  ?= $(abspath $(flow_results))/3_place.odb
+CLASS_SPEF ?=
+CLASS_DIR  ?= $(abspath $(eco_reports))
+
+.PHONY: classes
+classes:
+	for mode in func capture; do \
+	  $(orfs) run RUN_SCRIPT=$(CURDIR)/flow/endpoint_classes.tcl RUN_LOG_NAME_STEM=classes_$$mode \
+	    ODB_FILE=$(CLASS_ODB) SPEF_FILE=$(CLASS_SPEF) MODE=$$mode MODE_SDC=$(CURDIR)/constraints/c2d_$$mode.sdc \
+	    REPORT_FILE=$(CLASS_DIR)/classes_$$mode.txt > /dev/null; \
+	  cat $(CLASS_DIR)/classes_$$mode.txt; \
+	done
