@@ -65,7 +65,18 @@ export PRE_DETAIL_PLACE_TCL        = $(FLOW_SCRIPTS)/padding.tcl
 # clk before it runs and get runs of their own through the channels after it
 # (clock_macros.tcl, from the post-tree hook). CTS_TOOL_ARGS carries options
 # of the router's own, set in the tools include.
-export CTS_ARGS = -sink_clustering_size 40 -sink_clustering_max_diameter 150 $(CTS_TOOL_ARGS)
+#
+# Given no list, the builder keeps to the buf_1 family at 11.111 ns, so
+# that every path from the port to a register is built alike, and reports
+# that this adds 35% to the tree's latency. That tree put 3.90 ns of
+# insertion and 0.69 ns of skew at ss. The list names every buffer and
+# inverter size, as the builder chose from at 13.333 ns.
+export CTS_BUF_LIST = $(foreach size,1 2 4 6 8 12 16,sky130_fd_sc_hd__inv_$(size)) \
+	$(foreach size,1 2 4 8 16,sky130_fd_sc_hd__clkinv_$(size)) \
+	$(foreach size,1 2 4 6 8 12 16,sky130_fd_sc_hd__buf_$(size)) \
+	$(foreach size,1 2 4 8 16,sky130_fd_sc_hd__clkbuf_$(size))
+export CTS_ARGS = -sink_clustering_size 40 -sink_clustering_max_diameter 150 \
+	-buf_list {$(CTS_BUF_LIST)} $(CTS_TOOL_ARGS)
 export HOLD_SLACK_MARGIN      = 0.15
 export SKIP_CTS_REPAIR_TIMING = 1
 export CONSTRAINTS_SDC        = $(BLOCK_ROOT)/constraints/c2d.sdc

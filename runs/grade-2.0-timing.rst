@@ -63,8 +63,9 @@ Path                                                      Slack ns Cells Data ns
 Data is the delay from the launching clock pin to the D pin, and wire the
 part of it spent on the nets themselves. Every failing register path is
 bound by its cells. The configuration registers of ``u_cfg_sync`` start
-three of the classes. They are static through a frame, but we give them no
-exception, since a frame's first pixels enter a few cycles after the load.
+three of the classes. They hold still through a frame, but we give them no
+exception: that would need a proof of how soon after the load a pixel first
+uses them, and the repair at the new period closes them without one.
 
 Three figures had been expected from 2.0's sign-off at 13.333 ns. The
 bilinear unit's path (+1.229 ns there) comes out -1.065 ns and the reset in
