@@ -21,7 +21,7 @@ def cut_chain(text):
 def force_unknown(text):
     """Make the harness see out_sof unknown for one cycle after the traffic starts."""
     fault = ("  initial begin\n    #20_000;\n    force out_sof = 1'bx;\n"
-             "    #13.333;\n    release out_sof;\n  end\n\nendmodule")
+             "    #11.111;\n    release out_sof;\n  end\n\nendmodule")
     print("spoil: out_sof forced unknown at 20 us")
     return text[:text.rindex("endmodule")] + fault + text[text.rindex("endmodule") + len("endmodule"):]
 
@@ -171,6 +171,16 @@ def untie_input(text):
     return spoiled
 
 
+def move_pin(text):
+    """Move the first signal pin by 0.46 um."""
+    match = re.search(r"^(\s*- (?!VDD|VSS)(\S+) \+ NET .*?\+ (?:PLACED|FIXED) \( )(-?\d+) (-?\d+)( \) \w+ ;)", text, re.M | re.S)
+    if not match:
+        raise lay.LayoutError("the layout has no placed signal pin")
+    x, y = int(match.group(3)), int(match.group(4))
+    print(f"spoil: pin {match.group(2)} moved from ( {x} {y} ) to ( {x} {y + 460} )")
+    return text[:match.start(3)] + f"{x} {y + 460}" + text[match.end(4):]
+
+
 # GDS
 SITE_DBU = 460
 GDS_FAULTS = ("poly", "shift", "cell", "met2", "via")
@@ -236,7 +246,7 @@ def spoil_gds(fault, source, copy):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("fault", choices=["chain", "unknown", "leaf", "core", "padding", "track", "trunk",
-                                          "spares", "revision", "untied"] + list(GDS_FAULTS))
+                                          "spares", "revision", "untied", "pin"] + list(GDS_FAULTS))
     parser.add_argument("source")
     parser.add_argument("copy")
     parser.add_argument("--settings")
@@ -261,6 +271,8 @@ def main():
         text = drop_cells(text, re.compile(r"u_regs\.g_revision\[\d+\]\.u_tie\.u_cell$"))
     elif arguments.fault == "untied":
         text = untie_input(text)
+    elif arguments.fault == "pin":
+        text = move_pin(text)
     else:
         settings = lay.read_settings(arguments.settings)
         settings["DEF"] = arguments.source
