@@ -7,7 +7,9 @@
 # release's recorded build (release/layouts.sha256).
 release_commit.1.0 := 3dc651f
 release_commit.1.1 := 4a400ed
-releases           := 1.0 1.1
+release_commit.2.0 := 8b47a0d
+release_commit.2.1 := 6819e22
+releases           := 1.0 1.1 2.0 2.1
 release_build      := $(BUILD)/releases
 release_env         = env -i PATH="$$PATH" HOME="$$HOME" LANG="$${LANG:-C.UTF-8}" TERM="$${TERM:-xterm}" \
 	TMPDIR=/tmp PDK="$${PDK:-sky130A}" PDK_ROOT="$(PDK_ROOT)" FLOW_HOME="$(FLOW_HOME)" \
