@@ -20,8 +20,9 @@ CLOCK_DEF  ?= $(flow_results)/6_final.def
 CLOCK_SPEF ?= $(flow_results)/6_final.spef
 ROUTED_DEF ?= $(flow_results)/6_final.def
 
-.PHONY: checks check-scan check-xprop check-clock check-rules check-util check-spares check-pins checks-self-test
-checks: check-scan check-xprop check-clock check-rules check-util check-spares check-pins
+.PHONY: checks check-scan check-xprop check-clock check-enable check-rules check-util check-spares check-pins \
+	checks-self-test
+checks: check-scan check-xprop check-clock check-enable check-rules check-util check-spares check-pins
 
 # SCAN SHIFT
 # $(call scan_shift,DEF,FOLDER)
@@ -72,6 +73,29 @@ endef
 
 check-clock: $(CLOCK_DEF) $(flow_settings) | $(SRAM_LIBS)
 	$(call clock_corners,$(CLOCK_DEF),$(CLOCK_SPEF),$(checks_build)/clock)
+
+# SCAN ENABLE
+# The switch of scan_en, timed at ss for setup and at ff for hold on the
+# routed layout, with the extraction of each corner.
+ENABLE_DEF ?= $(ROUTED_DEF)
+enable_corners := ss_100C_1v60:slow ff_n40C_1v95:fast
+
+define scan_enable
+mkdir -p $(2)
+status=0; \
+for pair in $(enable_corners); do \
+    corner=$${pair%%:*}; rc=$${pair#*:}; \
+    $(checks_lefs) CELL_LIB=$(kit_lib_dir)/sky130_fd_sc_hd__$$corner.lib MACRO_LIBS="$(SRAM_LIBS)" \
+        SDC_FILE=constraints/c2d.sdc CORNER=$$corner DEF_FILE=$(1) \
+        SPEF_FILE=$(flow_results)/5_4_eco_after_$$rc.spef \
+        $(openroad_run) checks/scan_enable.tcl > $(2)/$$corner.log 2>&1 || status=1; \
+    grep -E '^enable:|^Error' $(2)/$$corner.log || status=1; \
+done; \
+exit $$status
+endef
+
+check-enable: $(ENABLE_DEF) $(flow_settings) | $(SRAM_LIBS)
+	$(call scan_enable,$(ENABLE_DEF),$(checks_build)/enable)
 
 # ROUTED RULES
 define routed_rules
@@ -126,6 +150,8 @@ checks-self-test: $(flow_settings) | $(SRAM_LIBS)
 	$(call expect_failure,$(submake) check-xprop XCHECK_HARNESS=$(faults)/xcheck_tb.sv,$(faults)/xcheck.log,check-xprop)
 	$(check_python) checks/spoil.py leaf $(CLOCK_DEF) $(faults)/leaf.def
 	$(call expect_failure,$(submake) check-clock CLOCK_DEF=$(faults)/leaf.def,$(faults)/clock.log,check-clock)
+	$(check_python) checks/spoil.py enable $(ROUTED_DEF) $(faults)/enable.def
+	$(call expect_failure,$(submake) check-enable ENABLE_DEF=$(faults)/enable.def,$(faults)/enable.log,check-enable)
 	$(check_python) checks/spoil.py trunk $(CLOCK_DEF) $(faults)/trunk.def --settings $(flow_settings)
 	$(call expect_failure,$(check_python) checks/trunk_layers.py --def $(faults)/trunk.def --settings $(flow_settings),$(faults)/trunk.log,trunk_layers.py)
 	$(check_python) checks/spoil.py padding $(SCAN_DEF) $(faults)/padding.def --settings $(flow_settings)

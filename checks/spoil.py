@@ -171,6 +171,29 @@ def untie_input(text):
     return spoiled
 
 
+def delay_enable(text):
+    """Put four delay cells between the scan_en port and its loads."""
+    net = re.search(r"^(\s*- scan_en )(\( .*?)(\+ USE|;)", text, re.M | re.S)
+    if not net:
+        raise lay.LayoutError("the layout has no scan_en net")
+    loads = [c for c in re.findall(r"\( (\S+) (\S+) \)", net.group(2)) if c[0] != "PIN"]
+    if not loads:
+        raise lay.LayoutError("scan_en drives nothing")
+    first = re.search(rf"^\s*- {re.escape(loads[0][0])} \S+ .*?\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\w+) ;",
+                      text, re.M)
+    x, y, orient = first.groups()
+    components = [f"- spoil_enable_{k} sky130_fd_sc_hd__dlygate4sd3_1 + PLACED ( {x} {y} ) {orient} ;"
+                  for k in range(4)]
+    loads_text = " ".join(f"( {inst} {pin} )" for inst, pin in loads)
+    nets = [f"- spoil_enable_net_{k} ( spoil_enable_{k} X ) ( spoil_enable_{k + 1} A ) ;" for k in range(3)]
+    nets.append(f"- spoil_enable_net_3 ( spoil_enable_3 X ) {loads_text} ;")
+    start, end = net.span(2)
+    text = text[:start] + "( PIN scan_en ) ( spoil_enable_0 A ) " + text[end:]
+    print(f"spoil: four delay cells between scan_en and its {len(loads)} loads")
+    text = rewrite_section(text, "COMPONENTS", components)
+    return rewrite_section(text, "NETS", nets)
+
+
 def move_pin(text):
     """Move the first signal pin by 0.46 um."""
     match = re.search(r"^(\s*- (?!VDD|VSS)(\S+) \+ NET .*?\+ (?:PLACED|FIXED) \( )(-?\d+) (-?\d+)( \) \w+ ;)", text, re.M | re.S)
@@ -246,7 +269,7 @@ def spoil_gds(fault, source, copy):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("fault", choices=["chain", "unknown", "leaf", "core", "padding", "track", "trunk",
-                                          "spares", "revision", "untied", "pin"] + list(GDS_FAULTS))
+                                          "spares", "revision", "untied", "pin", "enable"] + list(GDS_FAULTS))
     parser.add_argument("source")
     parser.add_argument("copy")
     parser.add_argument("--settings")
@@ -273,6 +296,8 @@ def main():
         text = untie_input(text)
     elif arguments.fault == "pin":
         text = move_pin(text)
+    elif arguments.fault == "enable":
+        text = delay_enable(text)
     else:
         settings = lay.read_settings(arguments.settings)
         settings["DEF"] = arguments.source
