@@ -20,7 +20,11 @@ note alone, after the first 2.0 placement and before sign-off. Rows M1 to
 M5 come from a review of the release 2.1 plan (``COLOR_LATE`` and metal
 revision 1 on 2.0's spares), made from the requirements, the
 specification and the interface specification alone, before the change
-was made on the layout.
+was made on the layout. Rows G1 to G5 come from a review of the 90 MHz
+grade's plan, made from the requirements, the specification with the
+grade's section, the grade's limits, its constraints and the timing of
+2.0's layout at 11.111 ns. That review came after the grade's first two
+layouts, not before them, and it stopped at five faults.
 
 The last column names the testbench run, or the layout run, that covers the
 row. ``doc/spec.rst`` carries every fix.
@@ -425,6 +429,70 @@ row. ``doc/spec.rst`` carries every fix.
        leads a link.
      - ``eco/metal.tcl`` chain links in ``runs/eco-rev1.rst``
 
+   * - G1
+     - The clock plan read as if the cell list were the setting that had
+       built the 3.90 ns tree with 0.69 ns of skew, and it named nothing
+       that differed from that build. Applied to 2.0's latest sink of
+       2.63 ns, the builder's reported 35% alone gives 3.55 ns.
+     - high
+     - The plan now says that the failing tree had no cell list, and gives
+       the routed result with it: 2.49 ns to 2.94 ns at ss with 0.45 ns of
+       skew. The skew stays over the 0.4 ns aim, as 2.0's 0.49 ns did, and
+       is listed as open.
+     - ``make check-clock`` (``runs/grade-layout-first.rst``), sign-off
+       ``clocks``
+   * - G2
+     - The budget table counted 0.15 ns of setup, where the scan flops need
+       up to about 0.7 ns at ss, so each register budget was about 0.5 ns
+       too generous (9.8 ns against about 9.3 ns), and the port and SRAM
+       lines 0.3 ns to 0.9 ns too generous. With every unit pair short by
+       0.8 ns to 1.1 ns on 2.0's layout, moving logic between stages had
+       no room either.
+     - high
+     - The table now gives each class's budget as the grade's routed
+       layout leaves it, from 2.0 ns at the color inputs to 9.5 ns between
+       registers, with setup, derate and arrival differences taken out.
+       Every class meets it after mapping and repair at 11.111 ns, so no
+       stage is moved.
+     - sign-off ``slack`` on ``c2d-90``, ``make classes``
+   * - G3
+     - The SRAM reads have half a period and kept about 0.5 ns on 2.0's
+       layout at 11.111 ns. A 45/55 duty cycle costs 0.56 ns, and an SRAM
+       read arc slowed from tt to ss as the kit's flops are would cost
+       0.29 ns to 0.41 ns more. Neither is constrained, and the known risks
+       still gave about 5 ns to spare.
+     - medium
+     - On the grade's layout the worst read path keeps +1.00 ns and the
+       occlusion read-modify-write +1.05 ns. The plan and the integration
+       notes require a ``clk`` duty cycle within 45% to 55%, and the known
+       risks give the 90 MHz margin. The SRAM figures stay estimates until
+       the kit has a slow view.
+     - sign-off ``slack`` (estimate on the typical SRAM view)
+   * - G4
+     - The plan did not say which RTL the grade is built from. 2.1's
+       function stood only in 2.1's patch, so synthesizing ``rtl/`` as
+       2.0 left it would give ``ID`` 0xC2D00203 and no STATUS bit 2, and
+       its equivalence proof would still pass.
+     - medium
+     - The plan says that ``rtl/`` holds 2.1's function with its patch
+       applied and that 2.0 and 2.1 are rebuilt from their own commits.
+       The 2.1 testbench reads ``ID`` 0xC2D00213 and STATUS bit 2 on the
+       RTL and on both netlists.
+     - sign-off ``bench`` and ``gatesim`` on ``c2d-90``, ``make releases``
+   * - G5
+     - ``scan_en`` is held constant in every sign-off mode, so its switch
+       before and after capture was never timed on the routed layout,
+       though at 11.111 ns it has about 5 ns to reach every scan flop and
+       clock gate, and the reset, with a like fanout, took about 6.5 ns on
+       2.0's layout.
+     - medium
+     - ``checks/scan_enable.tcl`` times the switch on the routed layout
+       with the flow's constraints, in which ``scan_en`` is free: +1.29 ns
+       of setup to ``clk`` at ss and +0.31 ns of hold at ff. It fails on a
+       copy with four delay cells behind the port. The plan gives the
+       tester's rule.
+     - ``make check-enable``, ``make checks-self-test``
+
 The review also recomputed figures and found them sound: the ray and
 projection algebra with the focal lengths folded in, the bilinear neighbours
 for interior even and odd x, the latency of 24, 26 and 28 cycles for one,
@@ -439,3 +507,5 @@ placement log and the revision field's sixteen values, and found them
 sound. It also found two figures that did not reconcile: 2.0's smaller
 cell count (synthesis is not incremental, so the plan now says so), and
 the clock table's register count, which is the first plan's estimate.
+The grade's review found the crossings, hold at ff, the latency of 28
+cycles (311 ns at 90 MHz) and the power and IR drop estimate sound.

@@ -946,6 +946,185 @@ and GDS steps then run on the result.
   differs, and fails unless they are among mcon, met1 to met4 and via to
   via3.
 
+Release 2.1-90, the 90 MHz grade
+--------------------------------
+
+The grade is release 2.1's function on a new layout with ``clk`` at
+11.111 ns in func and capture. ``hclk`` stays at 20 ns and shift at 40 ns.
+Registers, ``ID`` (0xC2D00213, metal revision 1) and the interface are 2.1's,
+so software cannot tell the grades apart. ``rtl/`` holds 2.1's function,
+with 2.1's RTL patch applied, and is synthesized whole at the new period.
+Releases 2.0 and 2.1 are rebuilt from their own release commits, where 2.0's
+RTL and 2.1's patch stay as they were. The chip tells them by its part
+number. The outline, die area, pins, macro places, grid and reserved tracks
+are 2.0's, so the grade drops into the same place in the chip. Every other
+target holds as the requirements state it, and so do the 28 cycles from
+accept to output (311 ns at 90 MHz) and the 0.95 pixels per cycle.
+
+2.0's layout at 11.111 ns
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+2.0's routed database was timed at 11.111 ns with its own extraction at the
+slow corner, and no change to the layout (``runs/grade-2.0-timing.rst``).
+The failing endpoints fall into these classes:
+
+=================================== ======== ========= ========================
+Class                               Failing  Worst ns  Cells on the worst path
+=================================== ======== ========= ========================
+``u_distort`` to ``u_distort``      131      -1.034    27
+``u_cfg_sync`` to ``u_raygen``      114      -0.858    31
+``u_project`` to ``u_project``      79       -1.028    27, the reciprocal
+``u_raygen`` to ``u_project``       62       -0.774    30
+``u_cfg_sync`` to ``u_distort``     43       -1.019    25
+``u_cfg_sync`` to ``u_project``     23       -1.018    32
+``u_row_cache`` to ``u_row_cache``  19       -1.065    17, the bilinear unit
+``u_project`` to ``u_distort``      16       -0.969    20
+``out_ready`` input                 19       -0.509
+depth stream inputs                 14       -0.380
+color stream inputs                 10       -1.024
+core reset in capture               44       -1.150    24, rst_n to a spare flop
+=================================== ======== ========= ========================
+
+Func has 530 failing endpoints and capture 574. No path into or out of
+an SRAM fails. The worst into the 512x32 macros has +0.252 ns, and the worst
+out of the 1024x8 macros +0.488 ns. The occlusion read-modify-write from
+``dout1`` to ``din0`` keeps +0.663 ns, because it starts at the falling edge
+and so loses only half of the 2.222 ns. No crossing comes near its bound,
+and no output port fails.
+
+Causes and fixes
+~~~~~~~~~~~~~~~~
+
+The failing register paths are bound by their cells, not their wires. Each
+worst path holds 10.1 to 10.5 ns of data delay from the clock pin, of which
+the wires' own delay is under 0.03 ns. 2.0's
+netlist was mapped and sized for 13.333 ns, and its repair stopped once
+every path met that period, so each stage holds as much logic as the old
+period allowed. The fix for all of them is the same: synthesis maps and
+the layout repairs at 11.111 ns. The mapping's own estimate meets 11.111 ns
+with the same stages, so no RTL change is planned. A stage would be split
+only if placed timing showed it over budget after the repair, and then by
+moving logic between existing stages, keeping every cycle's behaviour and
+the 28-cycle latency.
+
+The port classes share that cause. Their first registers and output
+drivers were sized against the longer period. The synthesis and repair at
+11.111 ns cover them. The reset in capture runs through 24 cells,
+laid out by a repair that had 13.333 ns to work with. The flow's
+constraints time ``rst_n`` in capture, so the repair at 11.111 ns rebuilds
+that tree to the new budget.
+
+No macro moves. No failing class runs into or out of an SRAM, so the
+macro places, pins and channels of 2.0 stay. No unit region is needed,
+because the paths that fail are not wire-bound.
+
+Budgets at 11.111 ns
+~~~~~~~~~~~~~~~~~~~~
+
+A stage's budget is the period less the setup uncertainty, the capturing
+pin's setup time, the clock derate past the common part of the tree, and
+the difference between the launching and capturing clock arrivals. The
+setup time is not small. The scan flops need 0.24 ns to 0.7 ns at ss
+through their scan multiplexer, and the clock gates about 0.45 ns on
+``GATE``. The table gives what the grade's routed layout leaves to each
+class at ss, from the clock pin (or the port's external delay) to the
+endpoint, as data delay plus slack on its worst endpoint. The data delay
+carries the 5% late derate.
+
+=================================== ============ ==============================
+Class                               Budget ns    Worst endpoint
+=================================== ============ ==============================
+register to register                9.0 to 9.5   ``u_distort.cross_sum[20]``
+into the SRAMs                      9.4          ``addr1`` of a 512x32 macro
+out of the SRAMs, from the          4.2 to 4.3   ``u_occlusion.last_written``
+falling edge, estimate
+depth inputs                        3.9          a clock gate's ``GATE``
+color inputs                        2.0          a clock gate's ``GATE``
+``out_ready``                       3.7          ``u_out.room``
+outputs                             3.0 to 3.6   ``color_in_ready``
+AHB-Lite, on ``hclk``               8.5          ``ahb_hrdata[19]``
+core reset in capture               5.7          a spare flop's ``RESET_B``
+crossings                           11.111       any, clock latency ignored
+=================================== ============ ==============================
+
+The inputs that end on a clock gate have the least, because the gates sit
+higher in the tree than the flops and capture earlier.
+
+Core reset in capture
+~~~~~~~~~~~~~~~~~~~~~
+
+The tester's rule does not change with the period. In capture, ``rst_n``
+may be asserted or released 5 ns after a ``clk`` edge at the port, as
+``scan_en``, and must then reach every core flop before the next capture
+edge. At 11.111 ns that leaves 6.1 ns at the port, less 0.4 ns of
+uncertainty and about 0.33 ns of recovery time. A tester that drives the
+ports at 75 MHz timing can therefore keep its reset strobe and move only
+the capture period.
+
+Clock plan
+~~~~~~~~~~
+
+The plan is 2.0's: the builder's register tree with leaves of up to 40
+sinks within 150 um, and the three SRAM runs from the port. The aim stays
+3.0 ns of insertion and 0.4 ns of skew at ss, inside the limits of 3.5 ns
+and 0.6 ns. No skew is spent on purpose. Port registers must arrive within
+0.5 ns of the mean for the stream budgets, and the register paths meet the
+period without it.
+
+The builder is given every size of ``inv``, ``clkinv``, ``buf`` and
+``clkbuf`` to choose from (``CTS_BUF_LIST``). The first layout gave it no
+list. At 11.111 ns it then kept to the ``buf`` family alone, so that every
+path from the port to a register is built alike, which by its own report
+adds 35% to the tree's latency, and the tree reached 3.90 ns of insertion
+and 0.69 ns of skew at ss, over both limits. At 13.333 ns the builder had
+mixed inverters and buffers without being told. With the list, the routed
+tree spans 2.49 ns to 2.94 ns at ss with 0.45 ns of skew, against 2.0's
+2.13 ns to 2.63 ns and 0.49 ns (``runs/grade-layout-first.rst``). The skew
+is over the 0.4 ns aim, as 2.0's was, and inside the limit.
+
+Power at 90 MHz
+~~~~~~~~~~~~~~~
+
+Switching power scales with the clock, and leakage is small. 2.1's 110.0 mW
+at 75 MHz becomes about 132 mW at 90 MHz, and a few percent more with the
+larger cells of the faster mapping, so we expect 130 to 140 mW. That is an
+estimate, since the SRAM view is typical only. The static drop grows in
+step, from 0.82 mV to about 1 mV, far inside 36 mV.
+
+SRAM reads and the clock's duty cycle
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The SRAMs give read data after the falling edge, so the paths out of them
+have half a period, 5.556 ns, and lose 0.111 ns for every point by which
+the high phase of ``clk`` falls short of 50%. On the grade's layout the
+worst of them keeps +1.00 ns at ss (out of the 1024x8 macros into
+``u_occlusion.last_written``), and the occlusion read-modify-write from
+``dout1`` to ``din0`` +1.05 ns, on the SRAMs' typical view with a 10%
+derate. The chip must therefore give ``clk`` a duty cycle within 45% to
+55%, which costs at most 0.56 ns and leaves about 0.45 ns for an SRAM
+slower at ss than its derated typical view. Scaling the read arcs as much
+as the kit's own flops slow from tt to ss (about 1.9 times) would cost
+0.29 ns to 0.41 ns. These figures are estimates until the kit gives the
+SRAMs a slow view.
+
+Scan enable
+~~~~~~~~~~~
+
+The tester switches ``scan_en`` 5 ns after a ``clk`` edge, low before the
+capture edges and high after them, and the next edge may come one capture
+period later. Sign-off holds ``scan_en`` constant in every mode, so its
+switch is timed by a project check on the routed layout
+(``checks/scan_enable.tcl``, ``make check-enable``), with the flow's
+constraints, in which ``scan_en`` is free, at ss for setup and ff for hold.
+
+Spares, revision and test
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade keeps 2.0's spare modules, with the same mix and the same
+placement rule, and its four revision tie cells with metal revision 1, so a
+metal-only change stays possible on the grade. Scan keeps eight chains,
+seven on ``clk`` and one on ``hclk``, and capture runs at 11.111 ns.
+
 Known risks
 -----------
 
@@ -963,13 +1142,15 @@ Known risks
   3.5 ns of insertion with the plan's estimate of about 3 ns is the main
   clock risk.
 * The SRAM read data arrives after the falling edge and is captured half a
-  cycle later. The plan gives about 5 ns to spare at the slow corner, but the
-  kit has a typical Liberty view only, so every SRAM timing figure is an
-  estimate and carries the 10% derate.
+  cycle later. At 75 MHz the plan gave about 5 ns to spare at the slow
+  corner. At 90 MHz the grade keeps about 1 ns, which the clock's duty cycle
+  shares. The kit has a typical Liberty view only, so every SRAM timing
+  figure is an estimate and carries the 10% derate.
 * About 95 pins on the north edge need roughly 90 um at one pin per two
   met2 tracks, nearly the whole middle channel. Spread any wider, their nets
   share the north edge channel with the write bus.
 * The occlusion macros sit at mid-height of the east end, between the
   output queue and the ``out_*`` pins. The output nets either pass through
   the 78.2 um channel east of them or go round them, so the output budget
-  of 6.9 ns inside the block must be checked on the first placement.
+  inside the block (6.9 ns at 75 MHz, 4.7 ns at 90 MHz before the clock's
+  own delay) must be checked on the first placement.

@@ -8,8 +8,9 @@ database was read with the flow's own extraction at the slow corner
 (``5_4_eco_after_slow.spef``, max rules), the mode constraints of the grade,
 propagated clocks, 5% OCV and the 0.4 ns uncertainty. ``flow/endpoint_classes.tcl``
 (``make classes``) sorted every endpoint within 2.3 ns of failing by class.
-Sign-off's own extraction reads endpoints of this block up to 26 ps
-differently, so the figures are close to, not equal to, sign-off's.
+Sign-off extracts the layout itself, so the figures are close to
+sign-off's, not equal to them. On the grade's first layout the flow read
++0.152 ns where sign-off read +0.268 ns.
 
 Func and capture share every class but the reset::
 

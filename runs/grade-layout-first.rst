@@ -92,17 +92,17 @@ from the registers and setup only 0.064 ns.
 The second layout, with that list, is the same as its trial byte for byte
 (DEF sha256 ``0c659301ed6d...``). Its figures:
 
-=============================== ============= =============
-Figure                          First         Second
-=============================== ============= =============
-insertion at ss, own check      3.215 to 3.902 2.490 to 2.940
-skew at ss, own check           0.686         0.450
-skew at tt, own check           0.402         0.264
-setup, flow, slow               +0.152        +0.324
-hold, flow, fast                +0.097        +0.115
-setup, sign-off                 +0.268        +0.399
-hold, sign-off                  +0.065        +0.111
-=============================== ============= =============
+=============================== =============== ===============
+Figure                          First           Second
+=============================== =============== ===============
+insertion at ss, own check      3.215 to 3.902  2.490 to 2.940
+skew at ss, own check           0.686           0.450
+skew at tt, own check           0.402           0.264
+setup, flow, slow               +0.152          +0.324
+hold, flow, fast                +0.097          +0.115
+setup, sign-off                 +0.268          +0.399
+hold, sign-off                  +0.065          +0.111
+=============================== =============== ===============
 
 Every other project check passed on the second layout: scan through all
 eight chains (590 x 6, 591 and 522 flops), the four-state run, trunk
