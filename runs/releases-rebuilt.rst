@@ -56,6 +56,60 @@ layout comparison gave::
 The record check held both configurations to their recorded figures: setup
 +0.871 ns, hold +0.097 ns, power 108.5 mW.
 
+Releases 2.0 and 2.1
+--------------------
+
+Once main became the 90 MHz grade, 2.0 and 2.1 joined ``make releases``:
+2.0 at 8b47a0d, and 2.1 at 6819e22, the commit whose ``make signoff`` and
+release run are recorded (``runs/make-signoff-2.1.rst``,
+``runs/release-2.1.rst``). Their routed DEFs and netlists were added to
+``release/layouts.sha256`` from the clean build of 6819e22, which had
+already reproduced 2.0's DEF of 8b47a0d byte for byte. ``make release-2.0``
+and then ``make release-2.1`` ran from main at 0036e42 on the working
+machine, one at a time, beside the grade's own layout runs.
+
+Release 2.0, commit 8b47a0d, in 29 min. The routed netlist was proved equal
+to the RTL (exit status 0), and::
+
+    PASS  lvs          11 of 11 items passed, 969 s
+    PASS  slack        72 of 72 items passed, 1113 s
+    PASS  drc          3 of 3 items passed, 1552 s
+    PASS  mutants      2 of 2 items passed, 1576 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS c2d: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    2.0/build/flow/results/sky130hd/c2d/base/6_final.def: OK
+    2.0/build/flow/results/sky130hd/c2d/base/6_final.v: OK
+
+2.0's own project checks passed with its figures: eight chains flushed
+(590 x 7 and 520), clock 2.133 to 2.626 ns with 0.492 ns of skew at ss,
+starting utilization 45.03%, 85 spare modules with a reach of 183.85 um
+and metal revision 0.
+
+Release 2.1, commit 6819e22, in 89 min. The commit builds 2.0's layout,
+makes the metal change on it and signs off both configurations. Both routed
+netlists were proved equal to their RTL (2.1's to the patched RTL), and::
+
+    PASS  frozen       9 of 9 items passed, 516 s
+    PASS  slack        72 of 72 items passed, 2766 s
+    PASS  drc          3 of 3 items passed, 3545 s
+    PASS  goals        8 of 8 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS c2d-rev1: 30 passed; not applicable: lock, rebuilt, levels, faults
+    SIGNOFF PASS c2d: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    2.1/build/flow/results/sky130hd/c2d/base/6_final.def: OK
+    2.1/build/flow/results/sky130hd/c2d/base/6_final.v: OK
+    2.1/build/rev1/flow/results/sky130hd/c2d/base/6_final.def: OK
+    2.1/build/rev1/flow/results/sky130hd/c2d/base/6_final.v: OK
+
+The project checks of that commit passed on both layouts: chains 3 and 7
+of 591 and 522 flops on 2.1, clock 2.134 to 2.626 ns and 0.492 ns of skew
+at ss, metal revision 1, eight mask layers that differ from 2.0's, all on
+mcon and met1 to met4 and their vias, and every changed net timed (+1.157
+ns setup in func at the slow corner, +0.117 ns hold at the fast one).
+
+1.0 and 1.1 were not rebuilt again here. Their last rebuild is recorded
+above, and their commits and recorded layouts are unchanged.
+
 Notes
 -----
 
