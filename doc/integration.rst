@@ -8,46 +8,44 @@ output, and is programmed over AHB-Lite. These notes say what the chip must
 provide and what it gets. Ports, registers and behaviour are specified in
 ``doc/interface.rst``, and the design in ``doc/spec.rst``.
 
-These notes cover release 2.0, a respin of the base layers, and release
-2.1, a change of 2.0 on the metal layers alone. 2.0's ports, pins, outline,
-macro places, power grid and constraints are those of 1.x, and it behaves
-as 1.1 does. It adds a metal revision field to ``ID`` and 85 spare modules
-placed with the logic. 2.1 keeps every cell of 2.0 and differs from it as
-the next section says. Measured figures come from 2.0's first whole
-sign-off (``runs/signoff-2.0-first.rst``) unless a line names another run.
-2.1's own sign-off gave the block's slacks, clock and area within 1 ps of
-them, and its port timing is given in the next section.
+These notes cover release 2.1-90, the 90 MHz grade of release 2.1. Its
+function, registers, ports and ``ID`` (0xC2D00213) are 2.1's, and its
+outline, die area, pins, macro places, power grid and reserved tracks are
+2.0's, so it takes the same place in the chip. The layout is new, made at
+11.111 ns. Measured figures come from the grade's first whole sign-off
+(``runs/signoff-90-first.rst``) unless a line names another run. Where a
+figure of 2.1 stands beside it, it comes from 2.1's notes at its release
+commit.
 
-Release 2.1
------------
+The 90 MHz grade
+----------------
 
-2.1 adds STATUS bit 2 ``COLOR_LATE``, set when a pixel came out without
-color because the color stream fell behind, and reads ``ID`` 0xC2D00213
-(metal revision 1). The interface specification gives the bit, its delays
-through the fabric synchronizer and its behaviour at each reset. Nothing
-else changes at the ports: pins, timing budgets, latency, throughput and
-every other register are 2.0's.
+=============================== ========================== ==========================
+Item                            2.1-90                     2.1
+=============================== ========================== ==========================
+``clk`` in func and capture     11.111 ns (90 MHz)         13.333 ns (75 MHz)
+``hclk``, scan shift            20 ns, 40 ns               20 ns, 40 ns
+``clk`` duty cycle              45% to 55%                 not stated
+latency, accept to output       28 cycles, 311 ns          28 cycles, 373 ns
+``ID``                          0xC2D00213                 0xC2D00213
+outline, die area, pins         2.0's                      2.0's
+scan chains, flops              590 x 6, 591, 522          590 x 3, 591, 590 x 3, 522
+power, workload                 124.1 mW, estimate         110.0 mW, estimate
+=============================== ========================== ==========================
 
-* Masks: mcon, met1, via, met2, via2, met3, via3 and met4 differ from 2.0.
-  Every layer at or below li1, via4 and met5 is 2.0's (``make rev1-checks``,
-  mask comparison). li1 shapes of the new contacts fall inside the cells'
-  own li1, so the li1 mask is unchanged.
-* Cells: none added, removed, moved or resized. Ten spare cells of three
-  modules and the revision tie of ``ID`` bit 0 are connected. The table at
-  the end of these notes marks them.
-* Scan: three spare flops join the chains. Chain 3 has 591 flops and chain 7
-  522, where 2.0 had 590 and 520; the other chains keep 590. Test patterns
-  must be generated again for 2.1, since 2.0's do not shift through the new
-  lengths.
-* Views: ``make rev1-handoff`` builds 2.1's GDS, abstract, netlist, SPEF,
-  Liberty and SDC into ``build/rev1/handoff``, with the same names as 2.0's.
-  The abstract, the pins and the supply straps are unchanged.
-* Timing at the AHB port: the late clock-to-output arcs at ss of 33 AHB
-  outputs are later than 2.0's, ``ahb_hrdata[2]`` by 1.05 ns,
-  ``ahb_hrdata[4]`` by 0.84 ns and the others by up to 0.37 ns, and the
-  earliest change of ``ahb_hrdata[2]`` is 0.48 ns earlier
-  (``runs/handoff-2.1.rst``). The outputs still meet their 10 ns budget,
-  but the chip must be timed with 2.1's views, not 2.0's.
+* Software cannot tell the grades apart. The chip's part number does.
+* The SRAMs give read data after the falling edge of ``clk``, so the paths
+  out of them have half a period. The grade keeps about 1 ns on them at ss,
+  and each point by which the high phase falls short of 50% costs
+  0.111 ns. The chip must hold ``clk`` within 45% to 55%.
+* The chains are new, since the layout is. Test patterns must be made from
+  the grade's netlist, and neither 2.0's nor 2.1's apply.
+* Every view in ``build/handoff`` is the grade's own. The abstract, the pins
+  and the supply straps are 2.0's, and the pins are held to 2.0's DEF by
+  ``make check-pins``.
+* The grade keeps spare modules and the four revision tie cells, at metal
+  revision 1, so a metal-only change can follow. The modules stand where
+  the grade's placement put them, so the table below replaces 2.0's.
 
 Clocks and resets
 -----------------
@@ -70,18 +68,19 @@ the ISP scaler and the DMA writer against the measured insertion below, so
 that their flops see the same clock edge as the block's port registers. The
 mean is the arrival at the registers that every port delay counts from.
 
-======================= ========== ========== ==========
-Insertion from the pin  ss         tt         ff
-======================= ========== ========== ==========
-``clk``, mean           2.511 ns   1.404 ns   0.946 ns
-``clk``, earliest       2.133 ns   1.224 ns   0.842 ns
-``clk``, latest         2.626 ns   1.511 ns   1.037 ns
-``hclk``, mean          1.450 ns   0.794 ns   0.534 ns
-======================= ========== ========== ==========
+======================= ========== ========== ========== ===============
+Insertion from the pin  ss         tt         ff         2.1, ss
+======================= ========== ========== ========== ===============
+``clk``, mean           2.969 ns   1.627 ns   1.082 ns   2.511 ns
+``clk``, earliest       2.490 ns   1.416 ns   0.966 ns   2.133 ns
+``clk``, latest         2.940 ns   1.681 ns   1.150 ns   2.626 ns
+``hclk``, mean          1.561 ns   0.867 ns   0.582 ns   1.450 ns
+======================= ========== ========== ========== ===============
 
-The earliest and latest arrivals are those of ``make check-clock`` over the
-registers, the spare flops and the 20 SRAM clock pins, without derates. The
-earliest is a spare flop among the input registers in the west.
+The mean is sign-off's, with the late derate of 5% in it. The earliest and
+latest arrivals are those of ``make check-clock`` over the registers, the
+spare flops and the 20 SRAM clock pins, without derates. The earliest is a
+spare flop at the west edge, the latest the ``clk0`` pin of a cache macro.
 
 =========== ==================================================================
 Reset       Sequence
@@ -112,18 +111,22 @@ period less the external delay and the setup uncertainty. The constraints
 assume each input is driven by a ``sky130_fd_sc_hd__buf_4`` and each output
 loaded with 15 fF.
 
-============= ===================== ====== ============== =========== ============
-Interface     Ports                 Clock  External delay Left inside Worst slack
-============= ===================== ====== ============== =========== ============
-depth in      ``depth_in_*``        clk    5.3 ns         7.6 ns      +1.93 ns
-color in      ``color_in_*``        clk    6.7 ns         6.2 ns      +1.24 ns
-output        ``out_*``             clk    6.0 ns         6.9 ns      +1.80 ns
-AHB-Lite      ``ahb_*``             hclk   10.0 ns        9.4 ns      +2.58 ns
-============= ===================== ====== ============== =========== ============
+============= ===================== ====== ============== =========== =========== ===========
+Interface     Ports                 Clock  External delay Left inside Worst slack 2.1
+============= ===================== ====== ============== =========== =========== ===========
+depth in      ``depth_in_*``        clk    5.3 ns         5.4 ns      +0.84 ns    +1.93 ns
+color in      ``color_in_*``        clk    6.7 ns         4.0 ns      +0.40 ns    +1.24 ns
+output        ``out_*``             clk    6.0 ns         4.7 ns      +0.85 ns    +1.80 ns
+AHB-Lite      ``ahb_*``             hclk   10.0 ns        9.4 ns      +1.91 ns    +2.58 ns
+============= ===================== ====== ============== =========== =========== ===========
 
-The worst slack is that of the interface's paths in either direction at ss.
-The color input comes within 10 ps of the block's worst functional path,
-+1.23 ns in the bilinear unit's output stage.
+The worst slack is that of the interface's paths in either direction at ss,
+on the flow's own extraction of the grade's routed layout (``make classes``
+with the slow SPEF), within a few tens of ps of sign-off's. 2.1's column is
+2.0's sign-off, which 2.1 shares but for AHB outputs up to 1.05 ns later.
+The color input's worst path ends on the clock gate of the row cache's
+write port, which captures earlier than the flops, and it is also the
+block's worst functional path at sign-off.
 
 ``depth_in_ready``, ``color_in_ready``, ``out_valid``, ``out_data`` and
 ``out_sof`` come straight from registers. ``out_ready`` drives the output
@@ -170,6 +173,8 @@ Release ID             Occluded pixel with both color rows resident
 1.0     0xC2D00103     the occluder's filtered color, ``no_color`` clear
 1.1     0xC2D00103     ``no_color`` set, Y, Cb and Cr zero
 2.0     0xC2D00203     as 1.1
+2.1     0xC2D00213     as 1.1
+2.1-90  0xC2D00213     as 1.1, the 90 MHz grade of 2.1
 2.r     0xC2D002r3     as 1.1, unless the metal change says otherwise
 ======= ============== ==================================================
 
@@ -205,19 +210,22 @@ Test
 ----
 
 The block has full scan with eight chains: ``scan_in[0]`` to ``scan_in[6]``
-on ``clk``, 590 flops each, and ``scan_in[7]`` on ``hclk``, 520 flops, each
-ending on the ``scan_out`` bit of the same index. ``scan_en`` shifts the chains and
+on ``clk`` and ``scan_in[7]`` on ``hclk``, each ending on the ``scan_out``
+bit of the same index. Chains 0 to 5 hold 590 flops, chain 6 591 and
+chain 7 522. ``scan_en`` shifts the chains and
 opens every clock gate. ``test_mode`` gives the tester direct control of the
 core reset through ``rst_n``. During shift and capture, ``test_mode`` and
 ``hresetn`` are held high. ``rst_n`` is held high during shift, and in
 capture it may be asserted and released between capture edges, 5 ns after
-``clk`` at most, as ``scan_en`` is. Shift runs at 25 MHz on
-both clocks. Capture runs at the functional periods. The SRAM macros are not
+``clk`` at most, as ``scan_en`` is. ``scan_en`` switches 5 ns after ``clk``
+too, and the next edge may come one capture period later: the grade keeps
++1.29 ns of setup on that switch at ss and +0.31 ns of hold at ff
+(``make check-enable``). Shift runs at 25 MHz on both clocks. Capture runs
+at the functional periods, 11.111 ns on ``clk``. The SRAM macros are not
 scanned.
 
-Release 2.0 keeps the chains' count, clocks and lengths, but they follow
-its new placement, so their order differs from 1.x's, and test patterns
-made for 1.0 or 1.1 do not apply. Patterns must be made from 2.0's netlist.
+The chains follow the grade's placement, so their order differs from 2.0's
+and 2.1's, and patterns must be made from the grade's netlist.
 The spare modules' flops are in no chain. Their scan pins are tied low and
 their data pins tied, so they capture a constant and are not observed, and
 ATPG counts the faults of every spare cell as tied and untestable. A later
@@ -227,15 +235,15 @@ metal and needs new patterns again.
 Spare cells
 -----------
 
-Release 2.0 carries 85 spare modules for changes made on mcon and met1 to
-met4 alone. Each holds ``nand2_2``, ``nor2_2`` and ``inv_2`` twice,
+The grade carries 89 spare modules, placed by 2.0's rule, for changes made
+on mcon and met1 to met4 alone. Each holds ``nand2_2``, ``nor2_2`` and ``inv_2`` twice,
 ``and2_2``, ``or2_2``, ``xor2_2``, ``mux2_2``, ``a21oi_2``, ``o21ai_2``, a
 ``dlygate4sd3_1`` and a ``diode_2`` once, and two ``sdfrtp_1`` flops, in
 two stacked rows with two tie cells. Every input is tied low, every output
 and the diode's pin are open, and each cell is placed and fixed. The flops
-run on the clock and reset of the registers around them (140 on ``clk``, 6
+run on the clock and reset of the registers around them (144 on ``clk``, 4
 on ``hclk`` by the register file), and are sinks of the clock tree like
-any register. The 12 modules that stand away from every register have no
+any register. The 15 modules that stand away from every register have no
 flops, since flops there would stretch the clock tree. Every logic cell of
 the placed block lies within 200 um (Manhattan) of a module centre. The
 rule, the mix and the budgets of a change are derived in the
@@ -245,9 +253,10 @@ modules.
 ======================== ================================================
 Item                     Value
 ======================== ================================================
-modules                  85, 73 with two flops, 12 without
-cells                    1,506, 14,030 um2, 0.22% of the core
-utilization              45.03% of the netlist at the floorplan, 47.10%
+modules                  89, 74 with two flops, 15 without
+cells                    1,572
+reach                    148.5 um placed, 149.0 um routed, limit 200 um
+utilization              45.10% of the netlist at the floorplan, 47.09%
                          placed with the spares
 ======================== ================================================
 
@@ -262,12 +271,13 @@ A change uses a module as follows:
   about 0.35 ns to mend it.
 * A rerouted net that breaks the antenna rule takes the module's diode.
 * The change inserts no cell, and its sign-off compares every layer below
-  mcon with 2.0's GDS.
+  mcon with the grade's GDS.
 
 The revision's tie cells are ``u_regs.g_revision[b].u_tie.u_cell``, b = 0
 to 3, one ``conb_1`` for each bit of ``ID`` [7:4], placed with the
 register file's read logic. Each bit's net leaves its cell's LO output for
-0, as at 2.0. A metal change sets a bit to 1 by moving the net's met1
+0, except bit 0, which leaves its HI output for metal revision 1, as in
+2.1. A metal change sets a bit to 1 by moving the net's met1
 contact from the LO pin to the HI pin of the same cell, which lies within
 1.38 um, and the RTL's ``METAL_REVISION`` is raised to match so that the
 equivalence proof holds.
@@ -276,10 +286,6 @@ The modules are listed below, each at the lower-left corner of its lowest,
 leftmost cell, as placed in the final layout.
 
 .. include:: spare_modules.rst
-
-In release 2.1 the modules are the same, and the cells in use are these:
-
-.. include:: spare_modules_2.1.rst
 
 Physical view
 -------------
@@ -296,9 +302,10 @@ Physical view
   carries nothing else, so the chip must not route signals there. The chip
   grid must feed every strap, because the block's drop is measured with all
   of them held at the supply.
-* The block's static drop is 0.82 mV (0.046%) per rail, against 2% (36 mV),
-  with the workload's 110.0 mW and 5 mW per 512x32 macro and 2 mW per
-  1024x8 macro. The chip's own drop to the straps adds to it and must be
+* The block's static drop is 0.90 mV (0.050%) per rail, against 2% (36 mV),
+  with the workload's 124.1 mW at 90 MHz and 5 mW per 512x32 macro and
+  2 mW per 1024x8 macro. 2.1 gave 0.82 mV at 110.0 mW. Both rest on the
+  SRAMs' typical view and are estimates. The chip's own drop to the straps adds to it and must be
   budgeted at the chip level.
 
 Using the timing models

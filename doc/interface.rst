@@ -18,7 +18,7 @@ Clocks and resets
 =========== ========== ============================================================
 Port        Direction  Description
 =========== ========== ============================================================
-clk         in         Core clock, 75 MHz. Every stream port is sampled on its rising edge.
+clk         in         Core clock, 75 MHz, or 90 MHz in the 2.1-90 grade. Every stream port is sampled on its rising edge.
 rst_n       in         Core reset, active low, asynchronous assertion. Synchronized inside.
 hclk        in         Fabric clock, 50 MHz, asynchronous to ``clk``. AHB-Lite port.
 hresetn     in         Fabric reset, active low, deasserted in step with ``hclk`` (AHB-Lite).
@@ -390,6 +390,7 @@ Release ID             Note
 1.1     0xC2D00103     the same as 1.0
 2.0     0xC2D00203     base release 2, metal revision 0
 2.1     0xC2D00213     metal revision 1: STATUS bit 2 ``COLOR_LATE``
+2.1-90  0xC2D00213     2.1 at 90 MHz, told apart by the chip's part number
 2.r     0xC2D002r3     metal revision ``r`` of release 2.0, 1 to 15
 ======= ============== ===============================================
 
