@@ -53,7 +53,7 @@ Clocks and resets
 =========== ====================================================================
 Pin         What the chip provides
 =========== ====================================================================
-``clk``     75 MHz core clock. In scan shift, 25 MHz from the tester.
+``clk``     90 MHz core clock. In scan shift, 25 MHz from the tester.
 ``hclk``    50 MHz fabric clock, asynchronous to ``clk``. 25 MHz in scan shift.
 ``rst_n``   Core reset, active low. It may be asserted and released at any
             time, because it is synchronized inside.

@@ -1089,7 +1089,12 @@ Switching power scales with the clock, and leakage is small. 2.1's 110.0 mW
 at 75 MHz becomes about 132 mW at 90 MHz, and a few percent more with the
 larger cells of the faster mapping, so we expect 130 to 140 mW. That is an
 estimate, since the SRAM view is typical only. The static drop grows in
-step, from 0.82 mV to about 1 mV, far inside 36 mV.
+step, from 0.82 mV to about 1 mV, far inside 36 mV. The grade's layout
+gave 124.1 mW and 0.90 mV on the workload, of which the ten SRAMs take
+90.8 mW on their typical view (``runs/signoff-90-first.rst``), both
+estimates. The SRAMs' share rose 9% from 2.1's 83.0 mW, not the clock's
+20%, and the logic's 23%, from 27.0 mW to 33.3 mW, which put the total
+under the range we expected.
 
 SRAM reads and the clock's duty cycle
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

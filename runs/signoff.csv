@@ -15,6 +15,22 @@ c2d,setup_slack_ns,1.13728
 c2d,synth_cells,22940
 c2d,timed_endpoints,33067
 c2d,wire_length_um,1.91423e+06
+c2d-90,bench_cycles,50948
+c2d-90,bench_latency_cycles,28
+c2d-90,bench_throughput_permille,999
+c2d-90,cell_area_um2,331418
+c2d-90,core_area_um2,6.49917e+06
+c2d-90,die_area_um2,6.55839e+06
+c2d-90,excepted_endpoints,3036
+c2d-90,exceptions,13
+c2d-90,hold_slack_ns,0.110578
+c2d-90,max_delays_ns,11.111
+c2d-90,period_ns,11.111
+c2d-90,power_mw,124.088
+c2d-90,setup_slack_ns,0.399189
+c2d-90,synth_cells,24020
+c2d-90,timed_endpoints,33095
+c2d-90,wire_length_um,1.89195e+06
 c2d-eco1,bench_cycles,50935
 c2d-eco1,bench_latency_cycles,28
 c2d-eco1,bench_throughput_permille,999

@@ -43,4 +43,5 @@ release-2.1-bench,6819e22,3,signoff,1.138,0.0,0.125,0,0,323012
 grade-2.0-timing,8b47a0d,3,route,-1.150,-220.561,,,,
 grade-place-first,2981e79,3,place,-1.217,-8.992,,,,276389
 grade-layout-first,2981e79,3,route,0.152,0.0,0.097,5,0,
-grade-layout-second,2981e79-dirty,3,route,0.324,0.0,0.115,5,0,291960
+grade-layout-second,8707e49,3,route,0.324,0.0,0.115,5,0,291960
+signoff-90-first,5f6a1d7,3,signoff,0.399,0.0,0.111,,0,331418
