@@ -109,7 +109,7 @@ Manufacturability rules
 The figures below come from the project's checks on the grade's routed
 DEF (``make checks`` on the layout of commit 8707e49), and from the
 abstract check of ``make handoff`` on the same DEF
-(``runs/signoff-90-first.rst``). They must be measured again whenever the
+(``runs/handoff-90.rst``). They must be measured again whenever the
 layout changes. 2.0 measured 246 trunk nets, 3,188 padded cells and 14,900
 met4 shapes, and 2.1 the same but 14,921 met4 shapes, each at its own
 release commit.
