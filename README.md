@@ -49,9 +49,12 @@ The figures below come from the grade's first whole sign-off,
 `signoff run signoff/c2d-90.toml --record` on commit 5f6a1d7 (whose layout
 inputs are those of 8707e49), which gave SIGNOFF PASS for `c2d-90` with 29
 checks passed (`runs/signoff-90-first.rst`), and from `make checks` and
-`make equivalence-route` on the same build. The figures of 2.1 come from
-its own first whole sign-off and checks (`runs/signoff-2.1-first.rst`). Timing through the SRAMs, power and IR drop
-rest on the SRAMs' typical-only view and are estimates.
+`make equivalence-route` on the same build. `make signoff` on a clean
+checkout of afbc471 rebuilt that layout byte for byte and gave the same
+figures (`runs/make-signoff-90.rst`). The figures of 2.1 come from its own
+first whole sign-off and checks (`runs/signoff-2.1-first.rst`). Timing
+through the SRAMs, power and IR drop rest on the SRAMs' typical-only view
+and are estimates.
 
 | Target | Limit | 2.1-90 | 2.1 | Run (2.1-90) | Commit (2.1-90) |
 |---|---|---|---|---|---|
@@ -81,7 +84,7 @@ rest on the SRAMs' typical-only view and are estimates.
 | `ID` revision from four tie cells | value of `METAL_REVISION` | 1, from HI on bit 0 | 1 | `make checks` | 5f6a1d7 |
 | Spare modules: reach of every logic cell | at most 200 um placed, reported routed | 148.5 um placed, 149.0 um routed, 89 modules | 146.1 um placed, 183.9 um routed, 85 modules | `make check-floorplan`, `make checks` | 5f6a1d7 |
 | Hand-off views never optimistic | every arc, every corner, every mode | 803, 802 and 804 arcs per corner in func, shift and capture, 0 optimistic | the same counts | `make handoff` (`runs/handoff-90.rst`) | 44127f5 |
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 passed | SIGNOFF PASS | `signoff-90-first`; `make signoff` from a clean checkout not run yet | 5f6a1d7 |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 passed | SIGNOFF PASS | `signoff-90-first`; `make-signoff-90`, from a clean checkout | 5f6a1d7; afbc471 |
 | Release run (`--release`) | SIGNOFF PASS | not run yet | SIGNOFF PASS, 31 passed | none yet | none yet |
 
 The first plan budgeted about 38,000 cells. The first synthesis counted
@@ -128,14 +131,18 @@ Closed:
   fail on spoiled copies
 - the first whole sign-off of `c2d-90`, recorded: SIGNOFF PASS, 29 passed
   (`runs/signoff-90-first.rst`)
+- `make signoff` from a clean checkout of afbc471: the layout rebuilt byte
+  for byte, the routed netlist proved equal to the RTL, SIGNOFF PASS for
+  `c2d-90` with its figures held to the record, and every project check
+  passed, in 62 min (`runs/make-signoff-90.rst`)
 - `make handoff` of the grade, every view check passed
 - `make release-2.0` and `make release-2.1`: both rebuilt byte for byte
   from 8b47a0d and 6819e22 and signed off (`runs/releases-rebuilt.rst`)
 
 Open:
 
-- `make signoff` of the grade from a clean checkout and its release run
-  (`--release`) have not run yet, so 2.1-90 is not released.
+- The release run (`--release`) of the grade has not ended yet, so 2.1-90
+  is not released.
 - The SRAM figures, power and IR drop are estimates on the SRAMs'
   typical-only view. The SRAM read paths keep about 1 ns at ss, which the
   chip's duty cycle of `clk` shares (45% to 55% required).
