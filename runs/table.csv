@@ -46,3 +46,4 @@ grade-layout-first,2981e79,3,route,0.152,0.0,0.097,5,0,
 grade-layout-second,8707e49,3,route,0.324,0.0,0.115,5,0,291960
 signoff-90-first,5f6a1d7,3,signoff,0.399,0.0,0.111,,0,331418
 make-signoff-90,afbc471,3,signoff,0.399,0.0,0.111,,0,331418
+release-90,afbc471,3,signoff,0.399,0.0,0.111,,0,331418

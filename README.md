@@ -85,7 +85,7 @@ and are estimates.
 | Spare modules: reach of every logic cell | at most 200 um placed, reported routed | 148.5 um placed, 149.0 um routed, 89 modules | 146.1 um placed, 183.9 um routed, 85 modules | `make check-floorplan`, `make checks` | 5f6a1d7 |
 | Hand-off views never optimistic | every arc, every corner, every mode | 803, 802 and 804 arcs per corner in func, shift and capture, 0 optimistic | the same counts | `make handoff` (`runs/handoff-90.rst`) | 44127f5 |
 | Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 passed | SIGNOFF PASS | `signoff-90-first`; `make-signoff-90`, from a clean checkout | 5f6a1d7; afbc471 |
-| Release run (`--release`) | SIGNOFF PASS | not run yet | SIGNOFF PASS, 31 passed | none yet | none yet |
+| Release run (`--release`) | SIGNOFF PASS | SIGNOFF PASS, 30 passed | SIGNOFF PASS, 31 passed | `release-90` | afbc471 |
 
 The first plan budgeted about 38,000 cells. The first synthesis counted
 21,845 at two radial terms, so the block is built with three, the largest
@@ -104,7 +104,7 @@ on top of that after placement. No value of the parameter comes near
 | 1.1 | 4a400ed | 1.0's layout with one gate added by an all-layer ECO | `make release-1.1` |
 | 2.0 | 8b47a0d | a respin of the base layers with spares and a metal revision | `make release-2.0` |
 | 2.1 | 6819e22 | 2.0's layout with STATUS bit 2 and metal revision 1, changed on mcon and met1 to met4 alone | `make release-2.1` |
-| 2.1-90 | not released yet | 2.1's function on a new layout at 90 MHz, in 2.0's outline and pins | `make signoff` |
+| 2.1-90 | afbc471 | 2.1's function on a new layout at 90 MHz, in 2.0's outline and pins | `make signoff` |
 
 `make releases` clones each earlier release commit under `build/releases`,
 runs that commit's own `make signoff` there and compares the routed DEFs
@@ -135,14 +135,16 @@ Closed:
   for byte, the routed netlist proved equal to the RTL, SIGNOFF PASS for
   `c2d-90` with its figures held to the record, and every project check
   passed, in 62 min (`runs/make-signoff-90.rst`)
+- the release run of `c2d-90` (`--release`) on that build: SIGNOFF PASS,
+  30 passed, with the lock compared (`runs/release-90.rst`); CI on a clean
+  clone of 91538e0: 8 passed
 - `make handoff` of the grade, every view check passed
+  (`runs/handoff-90.rst`)
 - `make release-2.0` and `make release-2.1`: both rebuilt byte for byte
   from 8b47a0d and 6819e22 and signed off (`runs/releases-rebuilt.rst`)
 
 Open:
 
-- The release run (`--release`) of the grade has not ended yet, so 2.1-90
-  is not released.
 - The SRAM figures, power and IR drop are estimates on the SRAMs'
   typical-only view. The SRAM read paths keep about 1 ns at ss, which the
   chip's duty cycle of `clk` shares (45% to 55% required).
@@ -152,7 +154,8 @@ Open:
 - On the routed layout the spares' reach is reported, not held (149.0 um).
 - The first layout went on to routing with the reset in capture 11% of the
   period short at placement, outside the 5% asked of a placement; the
-  repair after the clock tree closed it (+0.72 ns at ss).
+  repair after the clock tree closed it, and the released layout keeps
+  +0.826 ns of recovery there at ss (`runs/signoff-90-first.rst`).
 - The grade's review came after its first two layouts, not before them.
 - The sign-off's `rtl` check rests 665 of 14,579 compare points, partial
   sums of the distortion unit, on 64 random runs of 20,000 cycles, as in
