@@ -9,16 +9,20 @@ release_commit.1.0 := 3dc651f
 release_commit.1.1 := 4a400ed
 release_commit.2.0 := 8b47a0d
 release_commit.2.1 := 6819e22
-releases           := 1.0 1.1 2.0 2.1
+release_commit.2.1-90 := afbc471
+release_all        := 1.0 1.1 2.0 2.1 2.1-90
+releases           := 2.0 2.1 2.1-90
 release_build      := $(BUILD)/releases
 release_env         = env -i PATH="$$PATH" HOME="$$HOME" LANG="$${LANG:-C.UTF-8}" TERM="$${TERM:-xterm}" \
 	TMPDIR=/tmp PDK="$${PDK:-sky130A}" PDK_ROOT="$(PDK_ROOT)" FLOW_HOME="$(FLOW_HOME)" \
 	PYTHON_EXE="$${PYTHON_EXE:-python3}"
 
-.PHONY: releases $(releases:%=release-%)
+# make releases rebuilds the releases that stay in production, and
+# release-1.0 and release-1.1 remain available one by one.
+.PHONY: releases $(release_all:%=release-%)
 releases: $(releases:%=release-%)
 
-$(releases:%=release-%): release-%:
+$(release_all:%=release-%): release-%:
 	test -n "$(release_commit.$*)"
 	rm -rf $(release_build)/$*
 	mkdir -p $(release_build)
