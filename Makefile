@@ -6,7 +6,7 @@ SHELL := bash
 TOP := c2d
 BUILD := build
 THREADS := 4
-SIGNOFF := signoff run signoff/c2d-90.toml -j $(THREADS)
+SIGNOFF := signoff run signoff/c2d-90lp.toml -j $(THREADS)
 
 # SOURCES
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
@@ -90,9 +90,9 @@ PLACED_NETLIST ?= build/flow/results/sky130hd/c2d/base/3_place.v
 # CI
 # The flow's placement leaves PLACED_DEF and PLACED_NETLIST.
 .PHONY: signoff
-# The 90 MHz grade is built, proved and signed off, and the project's checks
-# run on it whatever the verdict. Releases 2.0 and 2.1 are rebuilt from their
-# own commits by make releases.
+# The 90 MHz grade with power recovery is built, proved and signed off, and
+# the project's checks run on it whatever the verdict. Releases 2.0, 2.1 and
+# 2.1-90 are rebuilt from their own commits by make releases.
 signoff:
 	$(MAKE) equivalence-route
 	$(MAKE) signoff-all
