@@ -1130,6 +1130,160 @@ placement rule, and its four revision tie cells with metal revision 1, so a
 metal-only change stays possible on the grade. Scan keeps eight chains,
 seven on ``clk`` and one on ``hclk``, and capture runs at 11.111 ns.
 
+Release 2.1-90LP, power recovery
+--------------------------------
+
+2.1-90LP is the 90 MHz grade with its SRAM port clocks stopped when the
+ports are idle. Function, registers, ``ID`` (0xC2D00213), the 28-cycle
+latency, the outline, the pins and every timing target are 2.1-90's. The
+goal is at most 100 mW on the workload at 11.111 ns, against 124.1 mW on
+2.1-90's first whole sign-off. Every figure below rests on the SRAMs'
+typical view and is an estimate.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+From 2.1-90's sign-off power report and the activity of its workload run
+(``runs/power-analysis.rst``, made by ``checks/power_breakdown.py``):
+
+=============================================== ========
+Component                                       mW
+=============================================== ========
+SRAM allowance of the limits, added per macro   44.00
+SRAM clock pins (Liberty internal power)        46.54
+SRAM switching and leakage                      0.27
+clock tree, root to the clock gates             1.32
+clock tree behind the clock gates               6.26
+SRAM clock branches, with 48 pads               1.38
+clock gates                                     0.38
+registers                                       12.47
+logic, of it 4.50 in repair buffers             11.46
+total                                           124.09
+=============================================== ========
+
+The allowance is the same whatever the design does. The SRAMs' clock-pin
+share is not: their view charges 13.81 pJ (512x32) or 9.39 pJ (1024x8) at
+each edge of ``clk0`` and ``clk1``, whether or not the port is selected.
+At 11.111 ns a free-running port therefore costs 2.486 mW (512x32) or
+1.690 mW (1024x8), and the ten macros 46.54 mW. The ports are used far less
+often than that. Accesses per cycle, from the duty of ``csb0`` and ``csb1``
+in the workload:
+
+========================== ================= ================= =============
+Ports                      Accesses a cycle  mW free-running   mW at access
+========================== ================= ================= =============
+cache writes, 8            0.063 to 0.066    19.89             1.30
+cache reads, 8             0.375 to 0.409    19.89             7.80
+occlusion writes, 2        0.805 to 0.813    3.38              2.74
+occlusion reads, 2         0.345 to 0.346    3.38              1.17
+total                                        46.54             13.00
+========================== ================= ================= =============
+
+A color beat arrives in 52% of cycles and goes to one of the eight cache
+macros. A pixel that needs color reads one macro of each bank. The
+occlusion tables are written by the write-back and by the clearing of the
+other row's table, 640 writes each time a table is handed back.
+
+SRAM port clocks
+~~~~~~~~~~~~~~~~
+
+Each SRAM wrapper gates the clock of each of its two ports with its own
+``c2d_clock_gate`` (sdlclkp_1), whose enable is a clock enable that is set
+in every cycle in which the port is selected. ``csb0`` and ``csb1`` keep
+their 2.1-90 logic, so a port clocked without an access does nothing. The
+saving expected is the 33.5 mW between the two columns above, less the
+gates' own power (about 0.005 mW each, 0.1 mW for the 20) and the few
+cycles in which a read clock runs without a read. That gives about 91 mW.
+
+=================== ========================================== ============
+Port                Clock enable                               Expected mW
+=================== ========================================== ============
+cache write         the port enable itself, from the write     18.6
+                    stage's registers
+cache read          a pixel at the issue point that needs      12.1
+                    color, with the bank's macro select
+occlusion write     the port enable itself, from the clear     0.6
+                    flags and the stage registers
+occlusion read      a pixel at the issue point that checks     2.2
+                    this table
+=================== ========================================== ============
+
+The read ports do not use their exact enable. It depends on the issue
+decision (residency compare, room and ``occlusion_ready``), which on
+2.1-90's layout reaches ``csb1`` 9.0 ns after the clock with 1.29 ns to
+spare. Behind a gate it would lose the gate's setup (about 0.45 ns on
+``GATE`` at ss, against 0.10 ns on ``csb1``) and the gate's lead on its SRAM
+pin (about 0.3 ns). The clock enable used instead comes from the issue
+stage's registers through the bank's macro select, about ten cells, and
+leaves stalls and evicted rows to ``csb1``. It costs nothing in the
+workload, where the pipeline rarely stalls. The write enables come from
+registers through two or three cells.
+
+Every clock enable is therefore ready early in the cycle. The budget at
+the gate is the period less 0.4 ns of uncertainty, the gate's setup and
+its lead on the pin, about 9.9 ns from the launching clock pin, against
+enable paths of a few nanoseconds.
+
+Clock plan with gated SRAM ports
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The three SRAM runs stay as they are and end on the gates' clock pins
+instead of the SRAM pins.
+
+* Each gate is placed beside the SRAM pin that it drives, outside the
+  macro's halo on the face that holds the pin, before the tree is built
+  (``flow/clock_tree.tcl``). Its output net holds that pin alone.
+* The gates' clock pins come off ``clk`` with the SRAM pins' place in the
+  plan, so the builder still sees only the band's logic.
+* The balance pads count arrivals at the SRAM pins through the gates. Every
+  SRAM leaf of 2.1-90 has two to eight pads (0.16 ns each at ss), so the
+  gate's 0.3 ns takes the place of about two pads on each leaf and the pins
+  keep their place against the registers. On 2.1-90's routed layout they lie
+  at 2.69 ns to 2.94 ns at ss, inside the registers' 2.49 ns to 2.94 ns.
+* The SRAM reads start at the falling edge at the macro and end at
+  registers on the builder's tree, so their 1 ns at ss holds as long as the
+  SRAM pins stay within that span. The duty cycle rule of 2.1-90 stands.
+* The own clock check covers every sink, SRAM pins behind their gates
+  included, against 3.5 ns of insertion and 0.6 ns of skew at ss.
+
+Test
+~~~~
+
+Each SRAM gate's test enable is ``scan_en``, as every other gate's. In
+shift all 20 SRAM port clocks run, as in 2.1-90, with enables driven by the
+chains, so the SRAMs take random reads and writes and their contents are
+lost, as before. In capture the port clock runs only where the scanned
+state sets the port's clock enable, so a capture edge reaches a port
+exactly when its function would, and the macros are tested at speed
+through the same paths as in 2.1-90. The macros are not scanned and no
+test relies on SRAM contents across a pattern.
+
+Other savings
+~~~~~~~~~~~~~
+
+* Registers clocked with nothing enabled. Of 4,653 registers only 221 sit on
+  a free-running clock (0.9 mW), and 35 of them never change in the
+  workload. The large banks are already behind gates, so there is nothing
+  worth a gate here.
+* Operands that toggle for dropped results. The arithmetic units' input
+  registers are gated by the pixel valid, so their operands hold between
+  pixels. The logic's 11.5 mW is spent on real pixels, and no hold of
+  operands is planned.
+* The clock tree's own power. The gated subtrees (6.26 mW) run at their
+  gates' rates, 80% of cycles for the pipeline. The SRAM branches lose
+  about two pads a leaf to the gates' delay (0.1 mW). The spare modules'
+  flops take 0.62 mW and stay, since a metal change needs them clocked.
+
+Function check
+~~~~~~~~~~~~~~
+
+The new RTL must behave as 2.1-90's in every cycle. The equivalence
+checker compares the macros at their pins, and their clock pins now
+differ, so it cannot make that proof. A project check
+(``make check-lockstep``) runs 2.1-90's RTL beside the new one on every run
+of the bench and compares every output port at every edge of ``clk`` and
+``hclk``. The wrappers assert that no port is selected without its clock.
+
 Known risks
 -----------
 
