@@ -186,14 +186,19 @@ module c2d_occlusion (
       end
     end
 
+    // The read port's clock runs for every pixel at the issue point that
+    // checks this table, since issue and forward come late in the cycle.
     c2d_sram_1024x8 u_sram (
-        .clk          (clk),
-        .write_enable (write_enable[t]),
-        .write_address(write_address[t]),
-        .write_data   (write_data[t]),
-        .read_enable  (read_enable[t]),
-        .read_address (pixel_column),
-        .read_data    (read_data[t])
+        .clk               (clk),
+        .scan_en           (scan_en),
+        .write_clock_enable(write_enable[t]),
+        .write_enable      (write_enable[t]),
+        .write_address     (write_address[t]),
+        .write_data        (write_data[t]),
+        .read_clock_enable (pixel_valid && pixel_check && pixel_row_odd == t),
+        .read_enable       (read_enable[t]),
+        .read_address      (pixel_column),
+        .read_data         (read_data[t])
     );
 
     // CHECKS

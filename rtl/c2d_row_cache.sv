@@ -334,6 +334,7 @@ module c2d_row_cache (
   logic [3:0]      upper_row12;
   logic [3:0]      lower_row12;
   logic [3:0]      bank_read;
+  logic [3:0]      bank_may_read;
   logic [3:0]      bank_macro;
   logic [3:0][8:0] bank_address;
   logic [3:0][2:0] bank_slot;
@@ -361,22 +362,33 @@ module c2d_row_cache (
     assign slot_mod3       = 2'(bank_slot[b] % 3);
     assign bank_address[b] = b[0] ? slot_address(l2_odd_address, slot_mod3) : slot_address(l2_even_address, slot_mod3);
     assign bank_read[b]    = read && !(b[0] == 1'b0 && l2_last_word);
+    assign bank_may_read[b] = l2_valid && l2_check && !(b[0] == 1'b0 && l2_last_word);
   end
 
   // COLOR SRAMS
+  // A read port's clock runs for a pixel at the issue point that needs
+  // color, stalled or not, because the issue decision comes too late in the
+  // cycle for the clock gate.
   logic [3:0][1:0][31:0] macro_data;
 
   for (genvar b = 0; b < 4; b++) begin : g_bank
     for (genvar m = 0; m < 2; m++) begin : g_macro
+      logic macro_write;
+
+      assign macro_write = write_valid && write_row12[0] == b[1] && write_word_odd == b[0] &&
+                           (write_row12 >= 4'd6) == m[0];
+
       c2d_sram_512x32 u_sram (
-          .clk          (clk),
-          .write_enable (write_valid && write_row12[0] == b[1] && write_word_odd == b[0] &&
-                         (write_row12 >= 4'd6) == m[0]),
-          .write_address(write_address),
-          .write_data   (write_data),
-          .read_enable  (bank_read[b] && bank_macro[b] == m[0]),
-          .read_address (bank_address[b]),
-          .read_data    (macro_data[b][m])
+          .clk               (clk),
+          .scan_en           (scan_en),
+          .write_clock_enable(macro_write),
+          .write_enable      (macro_write),
+          .write_address     (write_address),
+          .write_data        (write_data),
+          .read_clock_enable (bank_may_read[b] && bank_macro[b] == m[0]),
+          .read_enable       (bank_read[b] && bank_macro[b] == m[0]),
+          .read_address      (bank_address[b]),
+          .read_data         (macro_data[b][m])
       );
     end
   end
