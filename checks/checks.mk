@@ -21,8 +21,9 @@ CLOCK_SPEF ?= $(flow_results)/6_final.spef
 ROUTED_DEF ?= $(flow_results)/6_final.def
 
 .PHONY: checks check-scan check-xprop check-clock check-enable check-rules check-util check-spares check-pins \
-	checks-self-test
-checks: check-scan check-xprop check-clock check-enable check-rules check-util check-spares check-pins
+	check-lockstep checks-self-test check-lockstep-self-test
+checks: check-scan check-xprop check-clock check-enable check-rules check-util check-spares check-pins \
+	check-lockstep
 
 # SCAN SHIFT
 # $(call scan_shift,DEF,FOLDER)
@@ -136,6 +137,63 @@ check-pins: $(ROUTED_DEF)
 	$(check_python) checks/pins.py --def $(ROUTED_DEF) --against $(PINS_REFERENCE) \
 	    | tee $(checks_build)/rules/pins.txt; exit $${PIPESTATUS[0]}
 
+# LOCKSTEP WITH RELEASE 2.1-90
+# Every output port must behave as in release 2.1-90's RTL in every cycle of
+# every bench run. An equivalence proof cannot show this, because the SRAM
+# port clocks now differ at the macro pins. The release's RTL runs beside the
+# engine under the prefix ref_, bound into c2d by checks/lockstep.sv, and
+# shares the cell and SRAM models. The bench runs unchanged, once for each
+# of its plusargs in design.json, at the first clock's period.
+include tools/lockstep.mk
+
+LOCKSTEP_COMMIT  ?= afbc471
+LOCKSTEP_RTL     ?= $(RTL)
+LOCKSTEP_ONLY    ?=
+LOCKSTEP_TIMEOUT ?= 300
+lockstep_build    = $(checks_build)/lockstep
+lockstep_period  := $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])' 2>/dev/null)
+
+# A run passes with exit status 0, BENCH PASS as the bench's last verdict,
+# no error report and LOCKSTEP PASS after a non-zero number of compares.
+# $(call lockstep_verdict,FOLDER)
+define lockstep_verdict
+test -s $(1)/rows.txt || { echo "lockstep: no bench runs listed"; exit 1; }
+passed=0; failed=0; row=0; \
+while read -r plusargs; do \
+    log=$(1)/run-$$row.log; \
+    touch $$log; \
+    exit_status=$$(cat $(1)/run-$$row.status 2>/dev/null || echo none); \
+    bench=$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -1 || true); \
+    counts=$$(grep -E '^lockstep: [0-9]+ compares, [0-9]+ mismatches$$' $$log | tail -1 || true); \
+    compares=$$(echo "$$counts" | awk '{print $$2 + 0}'); \
+    mismatches=$$(echo "$$counts" | awk '{print $$4 + 0}'); \
+    errors=$$(grep -cE '$(SIM_ERROR_PATTERN)' $$log || true); \
+    verdict=pass; \
+    [ "$$exit_status" = 0 ] || verdict=FAIL; \
+    [ "$$bench" = "BENCH PASS" ] || verdict=FAIL; \
+    ! grep -q '^BENCH FAIL' $$log || verdict=FAIL; \
+    [ "$$errors" -eq 0 ] || verdict=FAIL; \
+    grep -qx 'LOCKSTEP PASS' $$log || verdict=FAIL; \
+    [ -n "$$counts" ] && [ "$$compares" -gt 0 ] || verdict=FAIL; \
+    echo "lockstep: $$plusargs: $$compares compares, $$mismatches mismatches, $${bench:-no bench verdict}," \
+         "$$errors error reports, exit $$exit_status, $$verdict"; \
+    if [ $$verdict = pass ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+    row=$$((row + 1)); \
+done < $(1)/rows.txt; \
+echo "lockstep: $$passed of $$row runs passed against $(LOCKSTEP_COMMIT), $$failed failed"; \
+[ $$failed -eq 0 ]
+endef
+
+check-lockstep:
+	mkdir -p $(lockstep_build)
+	$(check_python) checks/reference_rtl.py --commit $(LOCKSTEP_COMMIT) --out $(lockstep_build)/reference
+	test -n "$(lockstep_period)" || { echo "lockstep: design.json gives no clock period"; exit 1; }
+	$(check_python) -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' \
+	    $(if $(LOCKSTEP_ONLY),| grep -xF -e '$(LOCKSTEP_ONLY)') \
+	    | sed 's/$$/ +period_ns=$(lockstep_period)/' > $(lockstep_build)/rows.txt
+	$(call simulate_lockstep,$(LOCKSTEP_RTL) tb/c2d_tb.sv checks/lockstep.sv,$(lockstep_build)/reference/files.f,$(lockstep_build)/rows.txt,$(lockstep_build),$(THREADS),$(LOCKSTEP_TIMEOUT))
+	$(call lockstep_verdict,$(lockstep_build))
+
 # FAULTS
 # Each check runs once on a copy with one fault in it and must fail there.
 faults := $(checks_build)/faults
@@ -164,6 +222,24 @@ checks-self-test: $(flow_settings) | $(SRAM_LIBS)
 	$(call expect_failure,$(check_python) flow/check_floorplan.py --spares-only --def $(faults)/untied.def --settings $(flow_settings),$(faults)/spares.log,check_floorplan.py --spares-only)
 	$(check_python) checks/spoil.py pin $(ROUTED_DEF) $(faults)/pin.def
 	$(call expect_failure,$(check_python) checks/pins.py --def $(faults)/pin.def --against $(PINS_REFERENCE),$(faults)/pins.log,pins.py)
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-lockstep-self-test
+
+# The planted fault clocks the read port of every 512x32 macro from its write
+# port's gate, so the cache reads fresh color only in cycles that also write
+# color. The port enables are unchanged, so the wrappers' own assertions do
+# not see it, and the self-test passes only on mismatches of the comparison.
+lockstep_fault_rtl = $(faults)/lockstep-rtl
+
+check-lockstep-self-test:
+	mkdir -p $(lockstep_fault_rtl)
+	test $$(grep -c '\.clk1  (read_clk),' rtl/c2d_sram_512x32.sv) -eq 1
+	sed 's/\.clk1  (read_clk),/.clk1  (write_clk),/' rtl/c2d_sram_512x32.sv > $(lockstep_fault_rtl)/c2d_sram_512x32.sv
+	test $$(grep -c '\.clk1  (write_clk),' $(lockstep_fault_rtl)/c2d_sram_512x32.sv) -eq 1
+	$(call expect_failure,$(submake) check-lockstep LOCKSTEP_ONLY=+test=workload \
+	    LOCKSTEP_RTL='$(patsubst rtl/c2d_sram_512x32.sv,$(lockstep_fault_rtl)/c2d_sram_512x32.sv,$(RTL))',$(faults)/lockstep.log,check-lockstep)
+	grep -m 3 'lockstep: [a-z_]* differs at' $(faults)/lockstep/run-0.log
+	grep -qE '^lockstep: [0-9]+ compares, [1-9][0-9]* mismatches$$' $(faults)/lockstep/run-0.log
+	grep -qx 'LOCKSTEP FAIL' $(faults)/lockstep/run-0.log
 
 # MASK COMPARISON
 # Release 2.0's GDS against the GDS of a metal-only change. MASKS_AFTER has no
