@@ -101,13 +101,14 @@ signoff:
 ci:
 	$(MAKE) tools-check
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci
+	$(MAKE) check-lockstep
 	$(MAKE) synth
 	$(MAKE) place
 	$(MAKE) equivalence-place
 	$(MAKE) early-place
 	$(MAKE) check-floorplan
 	$(MAKE) check-floorplan-self-test
-	@echo "ci: 8 passed, 0 failed"
+	@echo "ci: 9 passed, 0 failed"
 
 equivalence-place: place
 	$(call equivalence,$(PLACED_NETLIST),$(EQUIV_DIR)/place)
