@@ -24,7 +24,11 @@ was made on the layout. Rows G1 to G5 come from a review of the 90 MHz
 grade's plan, made from the requirements, the specification with the
 grade's section, the grade's limits, its constraints and the timing of
 2.0's layout at 11.111 ns. That review came after the grade's first two
-layouts, not before them, and it stopped at five faults.
+layouts, not before them, and it stopped at five faults. Rows P1 to P5 come
+from a review of the power recovery plan (2.1-90LP), made from the
+requirements, the specification with its section on power recovery, the
+new RTL, the SRAM clock scripts and 2.1-90's sign-off power data, before
+the first layout. It found no fault of high severity.
 
 The last column names the testbench run, or the layout run, that covers the
 row. ``doc/spec.rst`` carries every fix.
@@ -492,6 +496,65 @@ row. ``doc/spec.rst`` carries every fix.
        copy with four delay cells behind the port. The plan gives the
        tester's rule.
      - ``make check-enable``, ``make checks-self-test``
+   * - P1
+     - The claim that every output stays 2.1-90's rested on the twelve
+       functional bench runs, with ``scan_en`` and ``test_mode`` low. The
+       wrappers' assertions test the clock enable inputs, not the clocks
+       that reach the macros: with the cache read pin clocked from the
+       write gate, a read in a cycle without a color write has ``csb1`` low
+       and no edge on ``clk1``, and no assertion fires.
+     - medium
+     - The equivalence checker proves a copy of the new RTL with the 20
+       port gates replaced by ``clk`` equal to 2.1-90's RTL, and a property
+       proof shows that every port select implies its clock enable in
+       every state. A checker bound into the wrappers requires a rising
+       edge on the macro's own clock pin at every edge at which the port is
+       selected, on every bench run. Each is seen to fail on a planted
+       fault.
+     - ``make equivalence-release``, ``make check-port-enables``, ``make
+       check-lockstep``, ``make checks-self-test``
+   * - P2
+     - The grade's section said that the SRAM read paths lose 0.111 ns for
+       every point by which the high phase of ``clk`` falls short of 50%.
+       The paths run from the falling edge to the next rising edge, so they
+       have the low phase: 5.000 ns at a 55% duty cycle and 6.111 ns at
+       45%.
+     - low
+     - The text now says that the loss comes as the high phase exceeds
+       50%, with 55% the worst case. The 45% to 55% rule and its 0.56 ns
+       stand.
+     - sign-off ``slack`` (estimate on the typical SRAM view)
+   * - P3
+     - The budget of about 9.9 ns at a gate's enable left out the late
+       clocks of the issue stage's registers (3.09 ns to 3.18 ns on
+       2.1-90's layout), the gate's early clock and the 5% derate, which
+       the SRAM runs share with the register tree only at the port. The
+       budget is about 9.5 ns. The exact read select would keep about
+       +0.4 ns, not the loss the plan implied, so the superset enable is a
+       choice for margin, and it costs about 9.9 mW in cycles in which the
+       issue point stalls.
+     - low
+     - The section gives the budget with the arrivals and derates, and the
+       slack of the 20 ``GATE`` endpoints is taken from the layout.
+     - sign-off ``slack``, ``runs/power-layout.rst``
+   * - P4
+     - ``clk0`` of both macros and ``clk1`` of the 1024x8 macro sit on the
+       west and east faces, not on the die-edge or north and south faces
+       that the clock plan's table gave. The gate placement tested only the
+       pin's height, so 12 of the 20 gates would have stood 49 um to 58 um
+       from their pins, past the macro's corner.
+     - low
+     - Each gate goes outside the halo on the face nearest its pin, which
+       puts the side-face gates in the channels beside their pins. The
+       table of SRAM sinks names the faces.
+     - flow log ``FLW-0937``, ``runs/power-layout.rst``
+   * - P5
+     - The column headed "Expected mW" gave the saving of each port group
+       (18.6 mW for the cache writes), not the power that the ports will
+       draw once gated (1.30 mW).
+     - low
+     - The column is headed as the saving.
+     - ``doc/spec.rst``
 
 The review also recomputed figures and found them sound: the ray and
 projection algebra with the focal lengths folded in, the bilinear neighbours

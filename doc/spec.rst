@@ -321,10 +321,11 @@ Sinks                    Where                                        Distance f
 ======================== ============================================ ==========================
 cache ``clk1``, 8        band faces (y = 497 and 1,593), at the east  0.5 to 3.1 mm
                          end of each macro
-cache ``clk0``, 8        die-edge faces (y = 123 and 1,967), at the   0.1 to 3.4 mm
-                         west end of each macro, beside channels 0
-                         to 3
-occlusion, 4             south and north faces of the two tables      1.4 to 2.4 mm
+cache ``clk0``, 8        west faces, 41.7 um from the die-edge        0.1 to 3.4 mm
+                         corner (y = 123 and 1,967), beside
+                         channels 0 to 3
+occlusion, 4             west (``clk0``) and east (``clk1``) faces    1.4 to 2.4 mm
+                         of the two tables
 ======================== ============================================ ==========================
 
 Left among the registers' sinks, the SRAM pins stretch the builder's tree
@@ -1100,8 +1101,8 @@ SRAM reads and the clock's duty cycle
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The SRAMs give read data after the falling edge, so the paths out of them
-have half a period, 5.556 ns, and lose 0.111 ns for every point by which
-the high phase of ``clk`` falls short of 50%. On the grade's layout the
+have the low phase of ``clk``, 5.556 ns at 50%, and lose 0.111 ns for every
+point by which the high phase exceeds 50%. On the grade's layout the
 worst of them keeps +1.00 ns at ss (out of the 1024x8 macros into
 ``u_occlusion.last_written``), and the occlusion read-modify-write from
 ``dout1`` to ``din0`` +1.05 ns, on the SRAMs' typical view with a 10%
@@ -1196,7 +1197,7 @@ gates' own power (about 0.005 mW each, 0.1 mW for the 20) and the few
 cycles in which a read clock runs without a read. That gives about 91 mW.
 
 =================== ========================================== ============
-Port                Clock enable                               Expected mW
+Port                Clock enable                               Saving, mW
 =================== ========================================== ============
 cache write         the port enable itself, from the write     18.6
                     stage's registers
@@ -1210,19 +1211,25 @@ occlusion read      a pixel at the issue point that checks     2.2
 
 The read ports do not use their exact enable. It depends on the issue
 decision (residency compare, room and ``occlusion_ready``), which on
-2.1-90's layout reaches ``csb1`` 9.0 ns after the clock with 1.29 ns to
-spare. Behind a gate it would lose the gate's setup (about 0.45 ns on
-``GATE`` at ss, against 0.10 ns on ``csb1``) and the gate's lead on its SRAM
-pin (about 0.3 ns). The clock enable used instead comes from the issue
+2.1-90's layout reaches ``csb1`` 9.0 ns after the clock with 1.13 ns to
+spare at the worst macro. Behind a gate it would lose the gate's setup
+(about 0.45 ns on ``GATE`` at ss, against 0.10 ns on ``csb1``) and the
+gate's lead on its SRAM pin (about 0.35 ns), which would leave about
+0.4 ns. We take the margin instead: the clock enable comes from the issue
 stage's registers through the bank's macro select, about ten cells, and
-leaves stalls and evicted rows to ``csb1``. It costs nothing in the
-workload, where the pipeline rarely stalls. The write enables come from
+leaves stalls and evicted rows to ``csb1``. In the workload, where the
+pipeline rarely stalls, this costs nothing. While the issue point stalls,
+four cache read clocks and one occlusion read clock run without a read,
+about 9.9 mW for as long as it lasts. The write enables come from
 registers through two or three cells.
 
-Every clock enable is therefore ready early in the cycle. The budget at
-the gate is the period less 0.4 ns of uncertainty, the gate's setup and
-its lead on the pin, about 9.9 ns from the launching clock pin, against
-enable paths of a few nanoseconds.
+Every clock enable is therefore ready early in the cycle. The budget at a
+gate's ``GATE`` is the period less 0.4 ns of uncertainty and the gate's
+setup, less the gap between the launching register's clock (up to 3.2 ns
+at ss) and the gate's own (about 2.4 ns, one gate delay before its SRAM
+pin), with the 5% derate on both branches, since the SRAM runs share only
+the port with the register tree. That leaves about 9.5 ns, against enable
+paths of a few nanoseconds.
 
 Clock plan with gated SRAM ports
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1231,8 +1238,9 @@ The three SRAM runs stay as they are and end on the gates' clock pins
 instead of the SRAM pins.
 
 * Each gate is placed beside the SRAM pin that it drives, outside the
-  macro's halo on the face that holds the pin, before the tree is built
-  (``flow/clock_tree.tcl``). Its output net holds that pin alone.
+  macro's halo on the face nearest the pin, before the tree is built
+  (``flow/clock_tree.tcl``). The gates of the west and east pins stand in
+  the channels. Each gate's output net holds its pin alone.
 * The gates' clock pins come off ``clk`` with the SRAM pins' place in the
   plan, so the builder still sees only the band's logic.
 * The balance pads count arrivals at the SRAM pins through the gates. Every
@@ -1242,7 +1250,8 @@ instead of the SRAM pins.
   at 2.69 ns to 2.94 ns at ss, inside the registers' 2.49 ns to 2.94 ns.
 * The SRAM reads start at the falling edge at the macro and end at
   registers on the builder's tree, so their 1 ns at ss holds as long as the
-  SRAM pins stay within that span. The duty cycle rule of 2.1-90 stands.
+  SRAM pins stay within that span. The duty cycle rule of 2.1-90 stands:
+  the high phase of ``clk`` at most 55%.
 * The own clock check covers every sink, SRAM pins behind their gates
   included, against 3.5 ns of insertion and 0.6 ns of skew at ss.
 
@@ -1279,10 +1288,18 @@ Function check
 
 The new RTL must behave as 2.1-90's in every cycle. The equivalence
 checker compares the macros at their pins, and their clock pins now
-differ, so it cannot make that proof. A project check
-(``make check-lockstep``) runs 2.1-90's RTL beside the new one on every run
-of the bench and compares every output port at every edge of ``clk`` and
-``hclk``. The wrappers assert that no port is selected without its clock.
+differ, so it cannot prove the new RTL equal to 2.1-90's as it stands. The
+argument is made in three parts:
+
+* ``make equivalence-release`` proves a copy of the new RTL, with the 20
+  port gates replaced by ``clk``, equal to 2.1-90's RTL, at every output
+  and at every macro pin but the clocks.
+* ``make check-port-enables`` proves that every port select implies its
+  clock enable, in every state, so a selected port always gets its edge.
+* ``make check-lockstep`` runs 2.1-90's RTL beside the new one on every run
+  of the bench and compares every output port at every edge of ``clk`` and
+  ``hclk``. A checker bound into the wrappers requires an edge on the
+  macro's own clock pin at every edge at which the port is selected.
 
 Known risks
 -----------
