@@ -42,10 +42,27 @@ proc clock_arrival {pin} {
   return [expr {$arrival > $half ? $arrival - $half : $arrival}]
 }
 
+# Each load of clk_macros is the clock pin of an SRAM port's gate, placed
+# beside the SRAM pin that it drives. The branches are laid out and balanced
+# by the SRAM pins.
 set macro_net [get_nets clk_macros]
 set macro_pins [get_pins -of_objects $macro_net -filter "direction == input"]
 if {[llength $macro_pins] != 20} {
-  utl::error FLW 932 "Expected 20 SRAM clock pins on clk_macros, found [llength $macro_pins]."
+  utl::error FLW 932 "Expected 20 SRAM clock gates on clk_macros, found [llength $macro_pins]."
+}
+set ::sram_pin [dict create]
+foreach pin $macro_pins {
+  set gate [get_cells -of_objects $pin]
+  set gated [get_nets -of_objects [get_pins -of_objects $gate -filter "direction == output"]]
+  set loads [get_pins -of_objects $gated -filter "direction == input"]
+  if {[llength $loads] != 1 || ![string match sky130_sram_* [get_property [get_cells -of_objects $loads] ref_name]]} {
+    utl::error FLW 936 "[get_full_name $gate] on clk_macros does not drive one SRAM pin alone."
+  }
+  dict set ::sram_pin [get_full_name $pin] $loads
+}
+
+proc sram_pin_of {pin} {
+  return [dict get $::sram_pin [get_full_name $pin]]
 }
 
 # Repeaters along a straight run, from its far end back towards its start,
@@ -84,7 +101,7 @@ foreach row {south north} {
     set mouth [lindex $mouths $k]
     set served {}
     foreach pin $macro_pins {
-      lassign [pin_xy $pin] x y
+      lassign [pin_xy [sram_pin_of $pin]] x y
       set in_row [expr {$row eq "south" ? $y < $band_bottom : $y > $band_top}]
       if {$in_row && abs($x - $mouth) < $channel / 2.0 + 60.0} {
         lappend served $pin
@@ -122,10 +139,11 @@ foreach face {south north} {
   set pins {}
   set xs {}
   foreach pin $macro_pins {
-    if {[get_property [get_cells -of_objects $pin] ref_name] ne $::occlusion_master} {
+    set sram [sram_pin_of $pin]
+    if {[get_property [get_cells -of_objects $sram] ref_name] ne $::occlusion_master} {
       continue
     }
-    lassign [pin_xy $pin] x y
+    lassign [pin_xy $sram] x y
     if {($face eq "south") == ($y < $gap_y)} {
       lappend pins $pin
       lappend xs $x
@@ -173,7 +191,7 @@ proc leaf_arrivals {heads} {
   dict for {leaf head} $heads {
     set latest 0.0
     foreach pin [get_pins -of_objects [clock_output $leaf] -filter "direction == input"] {
-      set latest [expr {max($latest, [clock_arrival $pin])}]
+      set latest [expr {max($latest, [clock_arrival [sram_pin_of $pin]])}]
     }
     dict set arrivals $leaf $latest
   }
@@ -211,6 +229,9 @@ set macro_earliest [tcl::mathfunc::min {*}[dict values $arrivals]]
 
 foreach inst $::clock_cells {
   set_dont_touch $inst
+}
+foreach pin $macro_pins {
+  set_dont_touch [get_cells -of_objects $pin]
 }
 
 # DOUBLE WIDTH AND SPACING ON THE RUNS
