@@ -173,18 +173,27 @@ foreach root $roots {
 odb::dbNet_destroy [$block findNet clk_macros]
 
 # BALANCE
-# Leaves that end early get clkbuf_2 pads ahead of them, about 0.16 ns
-# each at ss, until they are within that of the latest register or, where
-# an SRAM pin is later still, of that pin. The placement's estimates read
-# long runs slower than the routed wires, so far leaves come in early
-# after routing.
+# Leaves that end early get clkbuf_2 pads ahead of them until they are
+# within one pad of the registers' mean arrival or, where an SRAM pin is
+# later still, of that pin. Each pad is counted at 0.19 ns, its routed delay
+# at ss, where the placement's estimate gives 0.16 ns: counted at the
+# estimate and aimed at the latest register, the leaves with five and
+# eight pads came 0.2 ns late after routing, and the gated SRAM pins
+# widened the skew over every sink past 0.6 ns.
+set pad_delay 0.19
 estimate_parasitics -placement
 set register_latest 0.0
+set register_sum 0.0
+set register_count 0
 foreach pin [all_registers -clock clk -clock_pins] {
   if {![string match sky130_sram_* [get_property [get_cells -of_objects $pin] ref_name]]} {
-    set register_latest [expr {max($register_latest, [clock_arrival $pin])}]
+    set arrival [clock_arrival $pin]
+    set register_latest [expr {max($register_latest, $arrival)}]
+    set register_sum [expr {$register_sum + $arrival}]
+    incr register_count
   }
 }
+set register_mean [expr {$register_sum / $register_count}]
 
 proc leaf_arrivals {heads} {
   set arrivals [dict create]
@@ -203,12 +212,12 @@ foreach input $leaves {
   dict set heads [get_full_name [get_cells -of_objects $input]] $input
 }
 set arrivals [leaf_arrivals $heads]
-set target [expr {max($register_latest, [tcl::mathfunc::max {*}[dict values $arrivals]])}]
+set target [expr {max($register_mean, [tcl::mathfunc::max {*}[dict values $arrivals]])}]
 set pads 0
 for {set round 0} {$round < 4} {incr round} {
   set added 0
   dict for {leaf latest} $arrivals {
-    set count [expr {int(($target - $latest) / 0.16)}]
+    set count [expr {int(($target - $latest) / $pad_delay)}]
     for {set index 0} {$index < $count} {incr index} {
       set head [dict get $heads $leaf]
       lassign [pin_xy $head] x y
@@ -241,5 +250,6 @@ dict for {name net} $::clock_nets {
     assign_ndr -ndr clock_trunk -net $net
   }
 }
-utl::info FLW 933 "SRAM clock branches: [llength $::clock_cells] cells, $pads pads; latest register\
- [format %.3f $register_latest] ns, SRAM leaves [format %.3f $macro_earliest] to [format %.3f $macro_latest] ns."
+utl::info FLW 933 "SRAM clock branches: [llength $::clock_cells] cells, $pads pads; registers\
+ [format %.3f $register_mean] ns mean, [format %.3f $register_latest] ns latest, SRAM pins\
+ [format %.3f $macro_earliest] to [format %.3f $macro_latest] ns."
