@@ -13,6 +13,7 @@ SIGNAL_LAYERS = ["met1", "met2", "met3", "met4"]
 DIE_AREA = (0.0, 0.0, 3133.915, 2092.715)  # frozen outline, um
 CORE_AREA = (5.06, 5.44, 3128.46, 2086.24)
 BUFFER = re.compile(r"__(buf|clkbuf|dlygate|dlymetal)")
+SRAM_PORT_GATE = re.compile(r"__s?dlclkp_")
 INVERTER = re.compile(r"__(inv|clkinv)")
 FIRST_STAGE = re.compile(r"_sync\.meta\b")
 OUTPUT_PINS = ("Q", "Q_N", "X", "Y", "GCLK", "LO", "HI")
@@ -691,7 +692,14 @@ def check_spares(layout, masters, tech, wiring, hold_reach=True, used=frozenset(
     # LOGIC CELLS
     # A routed layout also holds the clock tree and the router's antenna
     # repair, which are left out like the flow's other buffers.
+    # The SRAM port gates belong to the SRAM clock branches, beside their
+    # macro pins.
+    sram_nets = {net for (inst, pin), net in net_of.items()
+                 if inst in components and components[inst]["master"].startswith("sky130_sram_")}
+
     def tree_buffer(name, master):
+        if SRAM_PORT_GATE.search(master) and net_of.get((name, "GCLK")) in sram_nets:
+            return True
         return ((BUFFER.search(master) or INVERTER.search(master))
                 and any(layout["net_use"].get(net_of.get((name, pin))) == "CLOCK" for pin in ("X", "Y")))
 

@@ -47,14 +47,33 @@ set flop_roles {flop_0 flop_1}
 # LOGIC CELLS
 # Taps, tie cells and the buffers that the flow adds are never the object of
 # a functional change, so they neither call for a module nor count for one.
+# Nor do the SRAM port gates, which belong to the SRAM clock branches and
+# are moved beside their macro pins before the tree is built.
 set flow_buffers {^(input|output|rebuffer|load_slew|wire|max_length|split|hold|clkbuf|clkload|clone|port_buffer|scan_out_driver)}
+
+proc sram_port_gate {inst} {
+  if {![string match sky130_fd_sc_hd__sdlclkp_* [[$inst getMaster] getName]]} {
+    return 0
+  }
+  set gated [[$inst findITerm GCLK] getNet]
+  if {$gated eq "NULL"} {
+    return 0
+  }
+  foreach load [$gated getITerms] {
+    if {[string match sky130_sram_* [[[$load getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set logic {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {![$master isCore] || [regexp {tapvpwrvgnd|__fill|__decap|__diode|__conb} [$master getName]]} {
     continue
   }
-  if {[regexp $flow_buffers [$inst getName]] || [string match spare_* [$inst getName]]} {
+  if {[regexp $flow_buffers [$inst getName]] || [string match spare_* [$inst getName]] || [sram_port_gate $inst]} {
     continue
   }
   set box [$inst getBBox]
