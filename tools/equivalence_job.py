@@ -74,6 +74,8 @@ def main():
     parser.add_argument("--stages", help="folder of synthesis stages, as hints")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--wall", type=int, default=3600, help="time budget in seconds")
+    parser.add_argument("--golden-x", choices=("findings", "free", "dont_care"), default="findings",
+                        help="how an x of the reference is read; findings: dont_care where the findings name one")
     args = parser.parse_args()
 
     # The checker refuses paths through symbolic links.
@@ -113,6 +115,8 @@ def main():
         with open(findings) as source:
             kinds = {line.split()[0] for line in source if line.strip()}
     golden_x = "dont_care" if kinds & LOOSE_FINDINGS else "free"
+    if args.golden_x != "findings":
+        golden_x = args.golden_x
 
     constants = []
     for item in args.hold:

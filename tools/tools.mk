@@ -31,17 +31,22 @@ gatesyn lint --top $(TOP) --rules chip --portable --threads $(THREADS) --empty-b
 endef
 
 # SYNTHESIS
-# The netlist goes on to the flow, the stages to the equivalence check.
-define synthesize
-rm -rf $(SYNTH_DIR)/stages
-mkdir -p $(SYNTH_DIR)
-printf '%s\n' $(RTL) > $(SYNTH_DIR)/sources.txt
-gatesyn --run-record $(SYNTH_DIR)/run.json tools/synth.tcl \
-    $(SYNTH_DIR) $(SYNTH_DIR)/sources.txt $(FLOW_SDC) "$(SRAM_LIBS)" \
-    > $(SYNTH_DIR)/synth.log 2>&1 || { tail -40 $(SYNTH_DIR)/synth.log; exit 1; }
-grep -E 'FLOW-04[0-2]' $(SYNTH_DIR)/synth.log || true
-cat $(SYNTH_DIR)/units.txt
+# The netlist goes on to the flow, the stages to the equivalence check. A
+# check that proves a copy of the RTL synthesizes it the same way into a
+# folder of its own.
+# $(call synthesize_files,FOLDER,RTL FILES)
+define synthesize_files
+rm -rf $(1)/stages
+mkdir -p $(1)
+printf '%s\n' $(2) > $(1)/sources.txt
+gatesyn --run-record $(1)/run.json tools/synth.tcl \
+    $(1) $(1)/sources.txt $(FLOW_SDC) "$(SRAM_LIBS)" \
+    > $(1)/synth.log 2>&1 || { tail -40 $(1)/synth.log; exit 1; }
+grep -E 'FLOW-04[0-2]' $(1)/synth.log || true
+cat $(1)/units.txt
 endef
+
+synthesize = $(call synthesize_files,$(SYNTH_DIR),$(RTL))
 
 # EQUIVALENCE
 # $(1) is the netlist and $(2) the job folder. The scan outputs come off both
@@ -63,6 +68,43 @@ python3 tools/equivalence_job.py --folder $(2) --netlist $(1) --top $(TOP) \
     $(if $(3),--rename $(3) --synth $(SYNTH_DIR)/c2d.v)
 cd $$(realpath $(2)) && { eqcheck --config job.yaml > run.log 2>&1 && status=0 || status=$$?; }; \
     grep -h 'Verdict' run.log || tail -20 run.log; exit $$status
+endef
+
+# EQUIVALENCE WITH OTHER RTL
+# $(1) is the netlist, $(2) the job folder, $(3) the RTL files of the
+# reference and $(4) the synthesis stages of the netlist. Neither side has
+# stitched scan chains, so scan_en is left free and scan_out is compared. An
+# x of the reference must agree with every value (golden_x free). The exit
+# status of the checker is kept in FOLDER/status.
+# $(call equivalence_rtl,NETLIST,FOLDER,RTL FILES,STAGES)
+define equivalence_rtl
+rm -rf $(2)
+mkdir -p $(2)/in
+gatesyn ref --top $(TOP) $(foreach lib,$(CELL_LIB) $(SRAM_LIBS),--lib $(lib)) \
+    -o $(2)/in/ref.v --findings $(2)/in/ref.findings $(3) \
+    > $(2)/ref.log 2>&1 || { tail -20 $(2)/ref.log; exit 1; }
+python3 tools/equivalence_job.py --folder $(2) --netlist $(1) --top $(TOP) \
+    $(foreach lib,$(CELL_LIB) $(SRAM_LIBS),--lib $(lib)) \
+    --clock clk --clock hclk --golden-x free --stages $(4) --threads $(THREADS)
+cd $$(realpath $(2)) && { eqcheck --config job.yaml > run.log 2>&1 && status=0 || status=$$?; }; \
+    echo $$status > status; grep -h 'Verdict' run.log || tail -20 run.log; exit $$status
+endef
+
+# A self-test takes a job of equivalence_rtl as failed on its fault when the
+# checker found the designs unequal (exit 1) or gave no answer (exit 2), and
+# the points that differ include the pattern. A refused job or a crash does
+# not count. With free registers a planted fault often ends with no answer,
+# because no trace from a state of the reference shows the difference.
+# $(call equivalence_refuted,FOLDER,PATTERN)
+define equivalence_refuted
+grep -qxE '1|2' $(1)/status || { echo "equivalence: $(1) ended with status $$(cat $(1)/status 2>/dev/null)"; exit 1; }
+grep -h 'Verdict' $(1)/run.log
+grep -E 'diagnosis: points that differ.*$(2)' $(1)/run.log | sed 's/.*diagnosis: //'
+endef
+
+# $(call equivalence_proved,FOLDER)
+define equivalence_proved
+test "$$(cat $(1)/status 2>/dev/null)" = 0 || { echo "equivalence: $(1) was not proved"; exit 1; }
 endef
 
 # INSTALLED TOOLS
