@@ -23,7 +23,7 @@ ROUTED_DEF ?= $(flow_results)/6_final.def
 .PHONY: checks check-scan check-xprop check-clock check-enable check-rules check-util check-spares check-pins \
 	check-lockstep checks-self-test check-lockstep-self-test
 checks: check-scan check-xprop check-clock check-enable check-rules check-util check-spares check-pins \
-	check-lockstep
+	check-lockstep equivalence-release check-port-enables
 
 # SCAN SHIFT
 # $(call scan_shift,DEF,FOLDER)
@@ -139,11 +139,13 @@ check-pins: $(ROUTED_DEF)
 
 # LOCKSTEP WITH RELEASE 2.1-90
 # Every output port must behave as in release 2.1-90's RTL in every cycle of
-# every bench run. An equivalence proof cannot show this, because the SRAM
-# port clocks now differ at the macro pins. The release's RTL runs beside the
-# engine under the prefix ref_, bound into c2d by checks/lockstep.sv, and
-# shares the cell and SRAM models. The bench runs unchanged, once for each
-# of its plusargs in design.json, at the first clock's period.
+# every bench run. The equivalence proof below covers the RTL only with the
+# SRAM port gates taken out, since the port clocks differ at the macro pins,
+# so the gated clocks are checked here in simulation. The release's RTL runs
+# beside the engine under the prefix ref_, bound into c2d by
+# checks/lockstep.sv, and shares the cell and SRAM models. The bench runs
+# unchanged, once for each of its plusargs in design.json, at the first
+# clock's period.
 include tools/lockstep.mk
 
 LOCKSTEP_COMMIT  ?= afbc471
@@ -153,8 +155,15 @@ LOCKSTEP_TIMEOUT ?= 300
 lockstep_build    = $(checks_build)/lockstep
 lockstep_period  := $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])' 2>/dev/null)
 
+# checks/port_clocks.sv is bound into every SRAM wrapper of the engine and
+# checks that each selected port's clock pin rises with clk. Each of the ten
+# wrappers prints its total of checked edges at the end of the run.
+port_clock_wrappers := 10
+
 # A run passes with exit status 0, BENCH PASS as the bench's last verdict,
-# no error report and LOCKSTEP PASS after a non-zero number of compares.
+# no error report, LOCKSTEP PASS after a non-zero number of compares, and a
+# total from every wrapper with a non-zero number of selected edges checked
+# and none missed.
 # $(call lockstep_verdict,FOLDER)
 define lockstep_verdict
 test -s $(1)/rows.txt || { echo "lockstep: no bench runs listed"; exit 1; }
@@ -175,7 +184,12 @@ while read -r plusargs; do \
     [ "$$errors" -eq 0 ] || verdict=FAIL; \
     grep -qx 'LOCKSTEP PASS' $$log || verdict=FAIL; \
     [ -n "$$counts" ] && [ "$$compares" -gt 0 ] || verdict=FAIL; \
+    clocks=$$({ grep -E '^port_clocks: [^ ]+: [0-9]+ selected edges checked \([0-9]+ write, [0-9]+ read\), [0-9]+ missed$$' $$log || true; } \
+              | awk '{wrappers++; checked += $$3; missed += $$(NF - 1)} END {print wrappers + 0, checked + 0, missed + 0}'); \
+    read -r wrappers checked missed <<< "$$clocks"; \
+    [ "$$wrappers" -eq $(port_clock_wrappers) ] && [ "$$checked" -gt 0 ] && [ "$$missed" -eq 0 ] || verdict=FAIL; \
     echo "lockstep: $$plusargs: $$compares compares, $$mismatches mismatches, $${bench:-no bench verdict}," \
+         "port clocks $$checked edges in $$wrappers wrappers, $$missed missed," \
          "$$errors error reports, exit $$exit_status, $$verdict"; \
     if [ $$verdict = pass ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
     row=$$((row + 1)); \
@@ -191,8 +205,55 @@ check-lockstep:
 	$(check_python) -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' \
 	    $(if $(LOCKSTEP_ONLY),| grep -xF -e '$(LOCKSTEP_ONLY)') \
 	    | sed 's/$$/ +period_ns=$(lockstep_period)/' > $(lockstep_build)/rows.txt
-	$(call simulate_lockstep,$(LOCKSTEP_RTL) tb/c2d_tb.sv checks/lockstep.sv,$(lockstep_build)/reference/files.f,$(lockstep_build)/rows.txt,$(lockstep_build),$(THREADS),$(LOCKSTEP_TIMEOUT))
+	$(call simulate_lockstep,$(LOCKSTEP_RTL) tb/c2d_tb.sv checks/lockstep.sv checks/port_clocks.sv,$(lockstep_build)/reference/files.f,$(lockstep_build)/rows.txt,$(lockstep_build),$(THREADS),$(LOCKSTEP_TIMEOUT))
 	$(call lockstep_verdict,$(lockstep_build))
+
+# EQUIVALENCE WITH RELEASE 2.1-90
+# A copy of the RTL in which both SRAM wrappers clock their macro from clk,
+# without the port gates, is synthesized and proved against the release's
+# RTL, with the macros compared at their pins. The same netlist is first
+# proved against the copy itself, so that the result holds for the copy's
+# RTL and not only for its synthesis. Together with check-port-enables this
+# leaves only the gated port clocks, which check-lockstep covers.
+RELEASE_PROOF_RTL ?= $(RTL)
+release_proof      = $(checks_build)/release
+
+.PHONY: equivalence-release equivalence-release-self-test
+
+equivalence-release: | $(SRAM_LIBS)
+	rm -rf $(release_proof)/ungated $(release_proof)/release
+	mkdir -p $(release_proof)/release
+	$(check_python) checks/ungated_rtl.py --out $(release_proof)/ungated $(RELEASE_PROOF_RTL)
+	git archive $(LOCKSTEP_COMMIT) design.json rtl | tar -x -C $(release_proof)/release
+	$(check_python) -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' \
+	    $(release_proof)/release/design.json | sed 's|^|$(release_proof)/release/|' > $(release_proof)/release/files.txt
+	$(call synthesize_files,$(release_proof)/synth,$$(cat $(release_proof)/ungated/files.txt))
+	$(call equivalence_rtl,$(release_proof)/synth/c2d.v,$(release_proof)/copy,$$(cat $(release_proof)/ungated/files.txt),$(release_proof)/synth/stages)
+	$(call equivalence_rtl,$(release_proof)/synth/c2d.v,$(release_proof)/against-release,$$(cat $(release_proof)/release/files.txt),$(release_proof)/synth/stages)
+	@echo "equivalence-release: the RTL without its SRAM port gates equals $(LOCKSTEP_COMMIT) at every output and macro pin"
+
+# PORT ENABLES
+# Every selected SRAM port has its clock enable set, in every state of the
+# registers and for every input, scan_en included. Yosys's SAT solver proves
+# it on the RTL with the kit's cells and SRAMs as black boxes, whose outputs
+# are free like those of the registers. Each of the 40 solver calls has
+# 120 s and the whole run PORT_ENABLES_TIMEOUT.
+PORT_ENABLES_RTL     ?= $(RTL)
+PORT_ENABLES_TIMEOUT ?= 900
+port_enables_build    = $(checks_build)/port-enables
+
+.PHONY: check-port-enables check-port-enables-self-test
+
+check-port-enables:
+	rm -rf $(port_enables_build)
+	mkdir -p $(port_enables_build)
+	OUT_DIR=$(port_enables_build) WRAPPERS=$(port_clock_wrappers) PROOF_TIMEOUT=120 CELL_LIB=$(CELL_LIB) \
+	    SRAM_LIBS="$(SRAM_MACROS:%=$(SRAM_KIT)/lib/%_TT_1p8V_25C.lib)" RTL_FILES="$(PORT_ENABLES_RTL)" TMPDIR=/tmp \
+	    timeout $(PORT_ENABLES_TIMEOUT) yosys -q -c checks/port_enables.tcl > $(port_enables_build)/proof.log 2>&1 \
+	    || { status=$$?; grep -E '^port_enables:|^PORT ENABLES|ERROR' $(port_enables_build)/proof.log; \
+	         echo "port_enables: the proof ended with status $$status"; exit 1; }
+	grep -E '^port_enables: [0-9]+ of|^PORT ENABLES' $(port_enables_build)/proof.log
+	grep -qx 'PORT ENABLES PASS' $(port_enables_build)/proof.log
 
 # FAULTS
 # Each check runs once on a copy with one fault in it and must fail there.
@@ -223,11 +284,14 @@ checks-self-test: $(flow_settings) | $(SRAM_LIBS)
 	$(check_python) checks/spoil.py pin $(ROUTED_DEF) $(faults)/pin.def
 	$(call expect_failure,$(check_python) checks/pins.py --def $(faults)/pin.def --against $(PINS_REFERENCE),$(faults)/pins.log,pins.py)
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-lockstep-self-test
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) equivalence-release-self-test
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-port-enables-self-test
 
 # The planted fault clocks the read port of every 512x32 macro from its write
 # port's gate, so the cache reads fresh color only in cycles that also write
 # color. The port enables are unchanged, so the wrappers' own assertions do
-# not see it, and the self-test passes only on mismatches of the comparison.
+# not see it. The self-test passes only on mismatches of the comparison and
+# on selected read edges without a rise of clk1.
 lockstep_fault_rtl = $(faults)/lockstep-rtl
 
 check-lockstep-self-test:
@@ -240,6 +304,45 @@ check-lockstep-self-test:
 	grep -m 3 'lockstep: [a-z_]* differs at' $(faults)/lockstep/run-0.log
 	grep -qE '^lockstep: [0-9]+ compares, [1-9][0-9]* mismatches$$' $(faults)/lockstep/run-0.log
 	grep -qx 'LOCKSTEP FAIL' $(faults)/lockstep/run-0.log
+	grep -m 3 'port_clocks: .*: read port selected at .* without a rise of clk1' $(faults)/lockstep/run-0.log
+	grep -qE '^port_clocks: [^ ]+: [0-9]+ selected edges checked \([0-9]+ write, [0-9]+ read\), [1-9][0-9]* missed$$' \
+	    $(faults)/lockstep/run-0.log
+
+# The planted fault drops the last-word term from the read select of every
+# cache bank, so the even banks are read for the last word of a row, which
+# the release never does. Synthesis is still proved equal to the faulty
+# copy. The proof against the release must then fail with the even banks'
+# csb1 among the points that differ. It takes about 8 minutes, because the
+# checker searches for a trace before it gives up.
+release_fault_rtl = $(faults)/release-rtl
+
+equivalence-release-self-test: | $(SRAM_LIBS)
+	mkdir -p $(release_fault_rtl)
+	test $$(grep -c 'assign bank_read\[b\]    = read && !(b\[0\] == 1.b0 && l2_last_word);' rtl/c2d_row_cache.sv) -eq 1
+	sed 's/assign bank_read\[b\]    = read && !(b\[0\] == 1.b0 && l2_last_word);/assign bank_read[b]    = read;/' \
+	    rtl/c2d_row_cache.sv > $(release_fault_rtl)/c2d_row_cache.sv
+	test $$(grep -c 'assign bank_read\[b\]    = read;' $(release_fault_rtl)/c2d_row_cache.sv) -eq 1
+	$(call expect_failure,$(submake) equivalence-release \
+	    RELEASE_PROOF_RTL='$(patsubst rtl/c2d_row_cache.sv,$(release_fault_rtl)/c2d_row_cache.sv,$(RTL))',$(faults)/release.log,equivalence-release)
+	$(call equivalence_proved,$(faults)/release/copy)
+	$(call equivalence_refuted,$(faults)/release/against-release,g_bank\[0\]\.g_macro\[0\]\.u_sram\.u_macro\.csb1)
+
+# The planted fault takes the odd banks out of the last-word term of the
+# cache's read clock enable, so an odd bank read for the last word of a row
+# finds its port clock stopped. The proof must find a counterexample there.
+port_enables_fault_rtl = $(faults)/port-enables-rtl
+
+check-port-enables-self-test:
+	mkdir -p $(port_enables_fault_rtl)
+	test $$(grep -c 'bank_may_read\[b\] = l2_valid && l2_check && !(b\[0\] == 1.b0 && l2_last_word);' rtl/c2d_row_cache.sv) -eq 1
+	sed 's/bank_may_read\[b\] = l2_valid && l2_check && !(b\[0\] == 1.b0 && l2_last_word);/bank_may_read[b] = l2_valid \&\& l2_check \&\& !l2_last_word;/' \
+	    rtl/c2d_row_cache.sv > $(port_enables_fault_rtl)/c2d_row_cache.sv
+	test $$(grep -c 'bank_may_read\[b\] = l2_valid && l2_check && !l2_last_word;' $(port_enables_fault_rtl)/c2d_row_cache.sv) -eq 1
+	$(call expect_failure,$(submake) check-port-enables \
+	    PORT_ENABLES_RTL='$(patsubst rtl/c2d_row_cache.sv,$(port_enables_fault_rtl)/c2d_row_cache.sv,$(RTL))',$(faults)/port-enables.log,check-port-enables)
+	grep -E 'counterexample' $(faults)/port-enables/proof.log
+	grep -qx 'PORT ENABLES FAIL' $(faults)/port-enables/proof.log
+	! grep -E 'port_enables: .*(undecided|never selected)' $(faults)/port-enables/proof.log
 
 # MASK COMPARISON
 # Release 2.0's GDS against the GDS of a metal-only change. MASKS_AFTER has no
