@@ -1195,6 +1195,8 @@ their 2.1-90 logic, so a port clocked without an access does nothing. The
 saving expected is the 33.5 mW between the two columns above, less the
 gates' own power (about 0.005 mW each, 0.1 mW for the 20) and the few
 cycles in which a read clock runs without a read. That gives about 91 mW.
+The grade's layout gives 90.23 mW, 33.86 mW under 2.1-90, of which
+33.37 mW on the SRAM clock pins (``runs/power-layout.rst``).
 
 =================== ========================================== ============
 Port                Clock enable                               Saving, mW
@@ -1244,14 +1246,26 @@ instead of the SRAM pins.
 * The gates' clock pins come off ``clk`` with the SRAM pins' place in the
   plan, so the builder still sees only the band's logic.
 * The balance pads count arrivals at the SRAM pins through the gates. Every
-  SRAM leaf of 2.1-90 has two to eight pads (0.16 ns each at ss), so the
-  gate's 0.3 ns takes the place of about two pads on each leaf and the pins
-  keep their place against the registers. On 2.1-90's routed layout they lie
-  at 2.69 ns to 2.94 ns at ss, inside the registers' 2.49 ns to 2.94 ns.
+  SRAM leaf of 2.1-90 has two to eight pads, so the gate's 0.3 ns takes the
+  place of about two pads on each leaf. On 2.1-90's routed layout the pins
+  lie at 2.69 ns to 2.94 ns at ss, inside the registers' 2.49 ns to
+  2.94 ns.
+* The pads aim at the registers' mean arrival, on the placement's
+  estimates, and each counts at 0.19 ns, its routed delay at ss. Aimed at
+  the latest register with 0.16 ns a pad, as in 2.1-90, the long pad chains
+  at the spine forks came 0.2 ns late after routing, and the skew over
+  every sink read 0.633 ns (``runs/power-layout.rst``).
+* On the grade's layout the builder's tree came out at 2.34 ns to 2.63 ns
+  at ss, earlier than the SRAM runs with their gates, so only 16 pads went
+  in and the SRAM pins lie at 2.64 ns to 2.77 ns, up to 0.14 ns after the
+  latest register. Insertion is 2.77 ns and the skew over every sink
+  0.431 ns.
 * The SRAM reads start at the falling edge at the macro and end at
-  registers on the builder's tree, so their 1 ns at ss holds as long as the
-  SRAM pins stay within that span. The duty cycle rule of 2.1-90 stands:
-  the high phase of ``clk`` at most 55%.
+  registers on the builder's tree, so an SRAM pin later than the registers
+  takes from their margin. On the grade's layout they keep +1.08 ns at ss,
+  the paths into the SRAMs +1.03 ns and hold into them +0.72 ns at ss, all
+  on the typical SRAM view. The duty cycle rule of 2.1-90 stands: the high
+  phase of ``clk`` at most 55%.
 * The own clock check covers every sink, SRAM pins behind their gates
   included, against 3.5 ns of insertion and 0.6 ns of skew at ss.
 
