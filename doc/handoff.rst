@@ -29,9 +29,9 @@ SDC         ``sdc/c2d_func.sdc``, ``sdc/c2d_shift.sdc``,  ``handoff/constraints.
             ``sdc/c2d_capture.sdc``
 =========== ============================================= ==========================
 
-The views of the 90 MHz grade are written from the flow's final layout, in
-``build/flow``. Releases 2.0 and 2.1 write theirs the same way at their own
-release commits. The layout is read as that final DEF (``HANDOFF_DEF``) with the
+The views of release 2.1-90LP are written from the flow's final layout, in
+``build/flow``. Releases 2.0, 2.1 and 2.1-90 write theirs the same way at
+their own release commits. The layout is read as that final DEF (``HANDOFF_DEF``) with the
 platform's technology and cell LEFs and the run-time SRAM LEF copies. The
 GDS (``HANDOFF_GDS``) is the flow's own, with the SRAMs merged and the pin
 shapes copied to the drawing datatype. The timing model writer gives the
@@ -106,31 +106,32 @@ on an error, an unconstrained endpoint or a query that matches nothing.
 Manufacturability rules
 -----------------------
 
-The figures below come from the project's checks on the grade's routed
-DEF (``make checks`` on the layout of commit 8707e49), and from the
+The figures below come from the project's checks on 2.1-90LP's routed
+DEF (``make checks`` on the layout of commit 118d0a3), and from the
 abstract check of ``make handoff`` on the same DEF
-(``runs/handoff-90.rst``). They must be measured again whenever the
+(``runs/handoff-90lp.rst``). They must be measured again whenever the
 layout changes. 2.0 measured 246 trunk nets, 3,188 padded cells and 14,900
-met4 shapes, and 2.1 the same but 14,921 met4 shapes, each at its own
-release commit.
+met4 shapes, 2.1 the same but 14,921 met4 shapes, and 2.1-90 317 trunk
+nets, 2,917 padded cells and 15,311 met4 shapes, each at its own release
+commit.
 
 =========================== ================================== ======================== =================================
 Rule                        Limit                              Measured                 Script
 =========================== ================================== ======================== =================================
-clock trunk layers          trunk of ``clk`` on met3 and met4  317 trunk nets, longest  ``checks/trunk_layers.py``
+clock trunk layers          trunk of ``clk`` on met3 and met4  320 trunk nets, longest  ``checks/trunk_layers.py``
                             only, jogs up to 2.72 um           run off met3 and met4
-                                                               2.04 um (pin access)
-cell padding                one free site (0.46 um) each side  2,917 cells, 0 sides     ``checks/padding.py``
+                                                               1.53 um (pin access)
+cell padding                one free site (0.46 um) each side  2,913 cells, 0 sides     ``checks/padding.py``
                             of every cell with six or more     closer than one site
                             signal pins
-reserved met4 tracks        no wire, via or pin on every       848 tracks, 0 of 15,311  ``checks/reserved_tracks.py``
+reserved met4 tracks        no wire, via or pin on every       848 tracks, 0 of 16,219  ``checks/reserved_tracks.py``
                             fourth met4 track over the cells   met4 shapes on them
 reserved tracks in the      no obstruction or pin within       848 tracks, 0 faults,    ``handoff/abstract_tracks.py``
 abstract                    0.45 um of a reserved track        74 open edge to edge
 =========================== ================================== ======================== =================================
 
-The trunk of ``clk`` carries 36,000 um of met3 and 34,761 um of met4, and
-39 um of met1 and 280 um of met2 in pin-access jogs. Signals are held to met1
+The trunk of ``clk`` carries 33,711 um of met3 and 32,426 um of met4, and
+82 um of met1 and 283 um of met2 in pin-access jogs. Signals are held to met1
 to met4 by the flow's settings, and the sign-off command's routing check
 judges the top signal and supply layers, so no script of ours measures that
 part of layer use.
