@@ -50,12 +50,12 @@ The first synthesis record also gives the cell and flop count per unit,
 against the budget in ``doc/spec.rst``.
 
 The layout picture that the README shows is ``runs/layout.png``, taken from
-the latest routed run, release 2.0's layout. ``runs/spares.png`` shows that
-layout's spare modules and revision tie cells (``make spares-picture``).
-``runs/eco1-gate.png`` shows release 1.1's ECO gate with its wires, and
-``runs/rev1-change.png`` the metal that release 2.1 adds and removes
-(``make rev1-picture``). 2.1 shares 2.0's cells, so the README's picture
-stands for both.
+the latest routed layout, release 2.1-90LP's (``make route-picture``).
+``runs/spares.png`` shows that layout's spare modules and revision tie
+cells (``make spares-picture``). ``runs/eco1-gate.png`` shows release
+1.1's ECO gate with its wires, and ``runs/rev1-change.png`` the metal that
+release 2.1 adds and removes on 2.0's layout (``make rev1-picture`` at
+2.1's release commit).
 
 ``runs/signoff.csv`` also keeps the ``c2d-rev1`` rows of release 2.1, which
 main signs off beside ``c2d``. The ``eco-rev1`` row of the table takes the
