@@ -8,44 +8,71 @@ output, and is programmed over AHB-Lite. These notes say what the chip must
 provide and what it gets. Ports, registers and behaviour are specified in
 ``doc/interface.rst``, and the design in ``doc/spec.rst``.
 
-These notes cover release 2.1-90, the 90 MHz grade of release 2.1. Its
-function, registers, ports and ``ID`` (0xC2D00213) are 2.1's, and its
-outline, die area, pins, macro places, power grid and reserved tracks are
-2.0's, so it takes the same place in the chip. The layout is new, made at
-11.111 ns. Measured figures come from the grade's first whole sign-off
-(``runs/signoff-90-first.rst``) unless a line names another run. Where a
-figure of 2.1 stands beside it, it comes from 2.1's notes at its release
-commit.
+These notes cover release 2.1-90LP, the 90 MHz grade of release 2.1 with
+its SRAM port clocks gated. Its function, registers, ports and ``ID``
+(0xC2D00213) are 2.1's, and its outline, die area, pins, macro places,
+power grid and reserved tracks are 2.0's, so it takes the same place in the
+chip. The layout is new, made at 11.111 ns. Measured figures come from the
+first whole sign-off of ``c2d-90lp`` (``runs/signoff-90lp-first.rst``)
+unless a line names another run. Where a figure of 2.1-90 stands beside
+it, it comes from 2.1-90's notes at its release commit (afbc471).
 
-The 90 MHz grade
-----------------
+The 90 MHz grade with power recovery
+------------------------------------
 
 =============================== ========================== ==========================
-Item                            2.1-90                     2.1
+Item                            2.1-90LP                   2.1-90
 =============================== ========================== ==========================
-``clk`` in func and capture     11.111 ns (90 MHz)         13.333 ns (75 MHz)
+``clk`` in func and capture     11.111 ns (90 MHz)         11.111 ns (90 MHz)
 ``hclk``, scan shift            20 ns, 40 ns               20 ns, 40 ns
-``clk`` duty cycle              45% to 55%                 not stated
-latency, accept to output       28 cycles, 311 ns          28 cycles, 373 ns
+``clk`` duty cycle              45% to 55%                 45% to 55%
+latency, accept to output       28 cycles, 311 ns          28 cycles, 311 ns
 ``ID``                          0xC2D00213                 0xC2D00213
 outline, die area, pins         2.0's                      2.0's
-scan chains, flops              590 x 6, 591, 522          590 x 3, 591, 590 x 3, 522
-power, workload                 124.1 mW, estimate         110.0 mW, estimate
+scan chains, flops              590 x 6, 591, 522          590 x 6, 591, 522
+power, workload                 90.2 mW, estimate          124.1 mW, estimate
 =============================== ========================== ==========================
 
-* Software cannot tell the grades apart. The chip's part number does.
+* Software cannot tell 2.1-90LP from 2.1-90 or 2.1. The chip's part number
+  does.
+* Each SRAM port's clock runs only in cycles in which the port may be
+  selected. Every output and every register is 2.1-90's in every cycle.
 * The SRAMs give read data after the falling edge of ``clk``, so the paths
-  out of them have half a period. The grade keeps about 1 ns on them at ss,
-  and each point by which the high phase falls short of 50% costs
-  0.111 ns. The chip must hold ``clk`` within 45% to 55%.
+  out of them have the low phase. The grade keeps about 1 ns on them at ss,
+  and each point by which the high phase exceeds 50% costs 0.111 ns. The
+  chip must hold ``clk`` within 45% to 55%.
 * The chains are new, since the layout is. Test patterns must be made from
-  the grade's netlist, and neither 2.0's nor 2.1's apply.
+  this netlist, and no earlier release's apply.
 * Every view in ``build/handoff`` is the grade's own. The abstract, the pins
   and the supply straps are 2.0's, and the pins are held to 2.0's DEF by
   ``make check-pins``.
 * The grade keeps spare modules and the four revision tie cells, at metal
   revision 1, so a metal-only change can follow. The modules stand where
   the grade's placement put them, so the table below replaces 2.0's.
+
+Power on the workload at 90 MHz, by component, in mW. Both columns are
+estimates on the SRAMs' typical view, split by ``checks/power_breakdown.py``
+from each release's sign-off power report:
+
+=============================================== ========== ==========
+Component                                       2.1-90LP   2.1-90
+=============================================== ========== ==========
+SRAM allowance of the limits, added per macro   44.00      44.00
+SRAM macros, mostly their clock pins            13.44      46.81
+clock tree, root to the clock gates             1.39       1.32
+clock tree behind the clock gates               5.79       6.26
+SRAM clock branches                             1.26       1.38
+clock gates, the 20 SRAM port gates included    0.48       0.38
+registers                                       12.49      12.47
+logic                                           11.39      11.46
+total                                           90.23      124.09
+=============================================== ========== ==========
+
+The SRAMs' view charges its clock-pin energy at every edge of a port's
+clock, selected or not, so the saving rests on that view. The chip's own
+estimate of the macros should use the same activity: each cache macro's
+write port clocked in 6.3% to 6.6% of cycles, its read port in 37% to
+41%, each occlusion macro's write port in 81% and its read port in 39%.
 
 Clocks and resets
 -----------------
@@ -69,18 +96,21 @@ that their flops see the same clock edge as the block's port registers. The
 mean is the arrival at the registers that every port delay counts from.
 
 ======================= ========== ========== ========== ===============
-Insertion from the pin  ss         tt         ff         2.1, ss
+Insertion from the pin  ss         tt         ff         2.1-90, ss
 ======================= ========== ========== ========== ===============
-``clk``, mean           2.969 ns   1.627 ns   1.082 ns   2.511 ns
-``clk``, earliest       2.490 ns   1.416 ns   0.966 ns   2.133 ns
-``clk``, latest         2.940 ns   1.681 ns   1.150 ns   2.626 ns
-``hclk``, mean          1.561 ns   0.867 ns   0.582 ns   1.450 ns
+``clk``, mean           2.679 ns   1.496 ns   1.007 ns   2.969 ns
+``clk``, earliest       2.335 ns   1.333 ns   0.924 ns   2.490 ns
+``clk``, latest         2.766 ns   1.591 ns   1.094 ns   2.940 ns
+``hclk``, mean          1.755 ns   0.954 ns   0.629 ns   1.561 ns
 ======================= ========== ========== ========== ===============
 
 The mean is sign-off's, with the late derate of 5% in it. The earliest and
 latest arrivals are those of ``make check-clock`` over the registers, the
-spare flops and the 20 SRAM clock pins, without derates. The earliest is a
-spare flop at the west edge, the latest the ``clk0`` pin of a cache macro.
+spare flops and the 20 SRAM clock pins behind their gates, without
+derates. The earliest is a register of the ray generator's skid stage, the
+latest the ``clk1`` pin of a cache macro. The mean moved 0.29 ns earlier
+than 2.1-90's, so a chip that balanced its neighbours to 2.1-90 must
+balance them again.
 
 =========== ==================================================================
 Reset       Sequence
@@ -103,8 +133,8 @@ Port timing
 Every port is timed against the arrival of its clock at one of the block's
 registers, the one nearest the mean arrival at ss, tt and ff. The hand-off
 constraints name it with ``-reference_pin``
-(``u_row_cache.l1_row[5]$_DFF_P_/CLK`` for ``clk``,
-``u_regs.g_wide[5].value[15]$_DFF_PN0_/CLK`` for ``hclk``). The external
+(``u_project.part_low[0][25]$_DFF_P_/CLK`` for ``clk``,
+``u_regs.g_wide[10].value[27]$_DFF_PN0_/CLK`` for ``hclk``). The external
 delays below are the specification's, the same in
 both directions, with a minimum of zero for hold. The time left inside is the
 period less the external delay and the setup uncertainty. The constraints
@@ -112,21 +142,24 @@ assume each input is driven by a ``sky130_fd_sc_hd__buf_4`` and each output
 loaded with 15 fF.
 
 ============= ===================== ====== ============== =========== =========== ===========
-Interface     Ports                 Clock  External delay Left inside Worst slack 2.1
+Interface     Ports                 Clock  External delay Left inside Worst slack 2.1-90
 ============= ===================== ====== ============== =========== =========== ===========
-depth in      ``depth_in_*``        clk    5.3 ns         5.4 ns      +0.84 ns    +1.93 ns
-color in      ``color_in_*``        clk    6.7 ns         4.0 ns      +0.40 ns    +1.24 ns
-output        ``out_*``             clk    6.0 ns         4.7 ns      +0.85 ns    +1.80 ns
-AHB-Lite      ``ahb_*``             hclk   10.0 ns        9.4 ns      +1.91 ns    +2.58 ns
+depth in      ``depth_in_*``        clk    5.3 ns         5.4 ns      +0.75 ns    +0.84 ns
+color in      ``color_in_*``        clk    6.7 ns         4.0 ns      +0.20 ns    +0.40 ns
+output        ``out_*``             clk    6.0 ns         4.7 ns      +0.52 ns    +0.85 ns
+AHB-Lite      ``ahb_*``             hclk   10.0 ns        9.4 ns      +1.76 ns    +1.91 ns
 ============= ===================== ====== ============== =========== =========== ===========
 
 The worst slack is that of the interface's paths in either direction at ss,
-on the flow's own extraction of the grade's routed layout (``make classes``
-with the slow SPEF), within a few tens of ps of sign-off's. 2.1's column is
-2.0's sign-off, which 2.1 shares but for AHB outputs up to 1.05 ns later.
-The color input's worst path ends on the clock gate of the row cache's
-write port, which captures earlier than the flops, and it is also the
-block's worst functional path at sign-off.
+on the flow's own extraction of the routed layout (``make classes`` with
+the slow SPEF; the AHB-Lite figure from the same extraction with the func
+constraints, since ``make classes`` lists only classes under 1 ns), within
+a few tens of ps of sign-off's. The color input's worst path runs from
+``color_in_sof`` into the write stage's address register, and it is also
+the block's worst functional path at sign-off (+0.197 ns). The depth
+input's ends on the clock gate of the ray generator's skid stage, and the
+output's is ``out_ready`` into the output queue. Each is tighter than on
+2.1-90's layout, and each meets its budget.
 
 ``depth_in_ready``, ``color_in_ready``, ``out_valid``, ``out_data`` and
 ``out_sof`` come straight from registers. ``out_ready`` drives the output
@@ -167,16 +200,17 @@ written again.
 
 ID (0x000) tells the releases apart:
 
-======= ============== ==================================================
-Release ID             Occluded pixel with both color rows resident
-======= ============== ==================================================
-1.0     0xC2D00103     the occluder's filtered color, ``no_color`` clear
-1.1     0xC2D00103     ``no_color`` set, Y, Cb and Cr zero
-2.0     0xC2D00203     as 1.1
-2.1     0xC2D00213     as 1.1
-2.1-90  0xC2D00213     as 1.1, the 90 MHz grade of 2.1
-2.r     0xC2D002r3     as 1.1, unless the metal change says otherwise
-======= ============== ==================================================
+======== ============= ==================================================
+Release  ID            Occluded pixel with both color rows resident
+======== ============= ==================================================
+1.0      0xC2D00103    the occluder's filtered color, ``no_color`` clear
+1.1      0xC2D00103    ``no_color`` set, Y, Cb and Cr zero
+2.0      0xC2D00203    as 1.1
+2.1      0xC2D00213    as 1.1
+2.1-90   0xC2D00213    as 1.1, the 90 MHz grade of 2.1
+2.1-90LP 0xC2D00213    as 1.1, 2.1-90 with its SRAM port clocks gated
+2.r      0xC2D002r3    as 1.1, unless the metal change says otherwise
+======== ============= ==================================================
 
 Bits [11:8] give the base release and bits [7:4] the metal revision, which
 a metal-only change raises. Bits [3:0] give ``RADIAL_TERMS`` (3), and the
@@ -218,11 +252,26 @@ core reset through ``rst_n``. During shift and capture, ``test_mode`` and
 ``hresetn`` are held high. ``rst_n`` is held high during shift, and in
 capture it may be asserted and released between capture edges, 5 ns after
 ``clk`` at most, as ``scan_en`` is. ``scan_en`` switches 5 ns after ``clk``
-too, and the next edge may come one capture period later: the grade keeps
-+1.29 ns of setup on that switch at ss and +0.31 ns of hold at ff
-(``make check-enable``). Shift runs at 25 MHz on both clocks. Capture runs
-at the functional periods, 11.111 ns on ``clk``. The SRAM macros are not
-scanned.
+too, and the next edge may come one capture period later: the block keeps
++0.77 ns of setup on that switch at ss and +0.36 ns of hold at ff
+(``make check-enable``; 2.1-90 kept +1.29 ns and +0.31 ns). Shift runs at
+25 MHz on both clocks. Capture runs at the functional periods, 11.111 ns
+on ``clk``. The SRAM macros are not scanned.
+
+What changed for test in 2.1-90LP is the SRAM clocks. Each of the 20 SRAM
+ports has its own clock gate, whose test enable is ``scan_en``:
+
+* In shift every SRAM port clock runs, as in 2.1-90. The port selects
+  follow the chains' contents, so the SRAMs take reads and writes of no
+  meaning and their contents are lost.
+* In capture a port's clock runs only where the scanned state sets that
+  port's clock enable, so a capture edge reaches a port exactly when the
+  function would clock it. Patterns that expect an SRAM access on a
+  capture edge must set the enable's registers (for a cache write port the
+  write stage's valid, row and word registers).
+* No test may rely on SRAM contents across a pattern, as before.
+* The 20 gates' own ``GATE`` and ``SCE`` pins are timed in every mode, and
+  the gates are not in any chain.
 
 The chains follow the grade's placement, so their order differs from 2.0's
 and 2.1's, and patterns must be made from the grade's netlist.
@@ -235,17 +284,20 @@ metal and needs new patterns again.
 Spare cells
 -----------
 
-The grade carries 89 spare modules, placed by 2.0's rule, for changes made
+The block carries 96 spare modules, placed by 2.0's rule, for changes made
 on mcon and met1 to met4 alone. Each holds ``nand2_2``, ``nor2_2`` and ``inv_2`` twice,
 ``and2_2``, ``or2_2``, ``xor2_2``, ``mux2_2``, ``a21oi_2``, ``o21ai_2``, a
 ``dlygate4sd3_1`` and a ``diode_2`` once, and two ``sdfrtp_1`` flops, in
 two stacked rows with two tie cells. Every input is tied low, every output
 and the diode's pin are open, and each cell is placed and fixed. The flops
-run on the clock and reset of the registers around them (144 on ``clk``, 4
+run on the clock and reset of the registers around them (148 on ``clk``, 6
 on ``hclk`` by the register file), and are sinks of the clock tree like
-any register. The 15 modules that stand away from every register have no
-flops, since flops there would stretch the clock tree. Every logic cell of
-the placed block lies within 200 um (Manhattan) of a module centre. The
+any register. The 19 modules that stand away from every register have no
+flops, since flops there would stretch the clock tree. The SRAM port gates
+count as clock cells, not as logic, for the modules' placement. Every logic cell of
+the placed block lies within 200 um (Manhattan) of a module centre. After
+routing, three cells that moved after placement lie beyond
+that, the farthest (``u_row_cache._0989_``, an ``inv_16``) 389 um away. The
 rule, the mix and the budgets of a change are derived in the
 specification's "Release 2.0" section, and ``runs/spares.png`` shows the
 modules.
@@ -253,10 +305,11 @@ modules.
 ======================== ================================================
 Item                     Value
 ======================== ================================================
-modules                  89, 74 with two flops, 15 without
-cells                    1,572
-reach                    148.5 um placed, 149.0 um routed, limit 200 um
-utilization              45.10% of the netlist at the floorplan, 47.09%
+modules                  96, 77 with two flops, 19 without
+cells                    1,690
+reach                    147.3 um placed, 389.2 um routed, limit 200 um
+                         placed
+utilization              45.11% of the netlist at the floorplan, 47.55%
                          placed with the spares
 ======================== ================================================
 
@@ -302,10 +355,11 @@ Physical view
   carries nothing else, so the chip must not route signals there. The chip
   grid must feed every strap, because the block's drop is measured with all
   of them held at the supply.
-* The block's static drop is 0.90 mV (0.050%) per rail, against 2% (36 mV),
-  with the workload's 124.1 mW at 90 MHz and 5 mW per 512x32 macro and
-  2 mW per 1024x8 macro. 2.1 gave 0.82 mV at 110.0 mW. Both rest on the
-  SRAMs' typical view and are estimates. The chip's own drop to the straps adds to it and must be
+* The block's static drop is 0.56 mV (0.031%) per rail, against 2% (36 mV),
+  with the workload's 90.2 mW at 90 MHz and 5 mW per 512x32 macro and
+  2 mW per 1024x8 macro; the worst point lies on a cache macro. 2.1-90
+  gave 0.90 mV at 124.1 mW. Both rest on the SRAMs' typical view and are
+  estimates. The chip's own drop to the straps adds to it and must be
   budgeted at the chip level.
 
 Using the timing models
