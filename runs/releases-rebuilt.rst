@@ -110,6 +110,76 @@ ns setup in func at the slow corner, +0.117 ns hold at the fast one).
 1.0 and 1.1 were not rebuilt again here. Their last rebuild is recorded
 above, and their commits and recorded layouts are unchanged.
 
+Releases 2.0, 2.1 and 2.1-90 for 2.1-90LP
+------------------------------------------
+
+With main at 2.1-90LP, 2.1-90 joined ``make releases`` at its release
+commit afbc471, with the routed DEF and netlist of its clean ``make
+signoff`` build (``runs/make-signoff-90.rst``) as the recorded layout, and
+``make releases`` now rebuilds 2.0, 2.1 and 2.1-90. It ran from a clean
+clone of main at 269474a under ``/var/cache``, with an empty ``HOME``, one
+release at a time. So that only one whole sign-off ran at a time, the run
+was stopped once 2.1 had passed, before 2.1-90 began. The machine was then
+replaced, and after 2.1-90LP's first whole sign-off had ended, 2.1-90 was
+rebuilt on its own with ``make release-2.1-90`` from a new clean clone of
+main at 320177d under ``/var/cache``, again with an empty ``HOME``.
+
+Release 2.0, commit 8b47a0d, 05:00 to 05:38. The routed netlist was proved
+equal to the RTL (exit status 0), and::
+
+    PASS  slack        72 of 72 items passed, 1538 s
+    PASS  lvs          11 of 11 items passed, 1734 s
+    PASS  mutants      2 of 2 items passed, 2030 s
+    PASS  drc          3 of 3 items passed, 2081 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS c2d: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    2.0/build/flow/results/sky130hd/c2d/base/6_final.def: OK
+    2.0/build/flow/results/sky130hd/c2d/base/6_final.v: OK
+
+Its project checks passed with 2.0's figures: eight chains flushed
+(590 x 7 and 520), clock 2.133 to 2.626 ns with 0.492 ns of skew at ss,
+starting utilization 45.03%, 85 spare modules with a reach of 183.85 um
+and metal revision 0.
+
+Release 2.1, commit 6819e22, 05:38 to 07:16. Both routed netlists were
+proved equal to their RTL, and::
+
+    PASS  frozen       9 of 9 items passed, 2517 s
+    PASS  slack        72 of 72 items passed, 3501 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS c2d-rev1: 30 passed; not applicable: lock, rebuilt, levels, faults
+    SIGNOFF PASS c2d: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    2.1/build/flow/results/sky130hd/c2d/base/6_final.def: OK
+    2.1/build/flow/results/sky130hd/c2d/base/6_final.v: OK
+    2.1/build/rev1/flow/results/sky130hd/c2d/base/6_final.def: OK
+    2.1/build/rev1/flow/results/sky130hd/c2d/base/6_final.v: OK
+
+The project checks of that commit passed on both layouts, with chains 3 and
+7 of 591 and 522 flops on 2.1, clock 2.134 to 2.626 ns at ss and metal
+revision 1, as at its release.
+
+Release 2.1-90, commit afbc471, 09:37 to 10:31 (54 min). The routed
+netlist was proved equal to the RTL with ``scan_en`` at 0 (EQUIVALENT),
+and::
+
+    PASS  equiv        6 of 6 items passed, 798 s
+    PASS  lvs          11 of 11 items passed, 2622 s
+    PASS  slack        72 of 72 items passed, 2672 s
+    PASS  drc          3 of 3 items passed, 3003 s
+    PASS  mutants      2 of 2 items passed, 3007 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS c2d-90: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    2.1-90/build/flow/results/sky130hd/c2d/base/6_final.def: OK
+    2.1-90/build/flow/results/sky130hd/c2d/base/6_final.v: OK
+
+Its project checks passed with 2.1-90's figures: eight chains flushed
+(590 x 6, 591 and 522, 0 wrong bits), clock 2.490 to 2.940 ns with
+0.450 ns of skew at ss over 4,295 sinks, the switch of ``scan_en`` +1.292 ns
+of setup at ss, 317 trunk nets with the longest run off met3 and met4
+2.04 um, 2,917 padded cells, 0 of 15,311 met4 shapes on reserved tracks,
+starting utilization 45.10%, and the pins equal to 2.0's. The lock is not
+applicable there because the clone stood outside the project's folder.
+
 Notes
 -----
 
