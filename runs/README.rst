@@ -58,7 +58,7 @@ release 2.1 adds and removes on 2.0's layout (``make rev1-picture`` at
 2.1's release commit).
 
 ``runs/signoff.csv`` also keeps the ``c2d-rev1`` rows of release 2.1, which
-main signs off beside ``c2d``. The ``eco-rev1`` row of the table takes the
+2.1's release commit signs off beside ``c2d``. The ``eco-rev1`` row of the table takes the
 ECO's own extraction at the three corners (``make rev1-timing``).
 
 ``runs/signoff.csv`` keeps the ``c2d-eco1`` rows of release 1.1's record.
@@ -70,3 +70,7 @@ sign-off's for the others. The ``spares-*`` rows of release 2.0 take the
 ECO stage's own extraction and have no area, since they were only read at
 that stage. Their overflow is left empty, because the ECO's
 incremental global route reports none for the block as a whole.
+
+The ``c2d-90`` rows belong to release 2.1-90. Main signs off only
+``c2d-90lp``, and ``make release-2.1-90`` judges ``c2d-90`` at afbc471
+against that commit's own copy of the file.
