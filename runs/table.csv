@@ -53,3 +53,4 @@ power-layout-run4,118d0a3,3,route,0.197,0.0,0.134,,0,
 signoff-90lp-first,320177d,3,signoff,0.197,0.0,0.134,,0,330443
 release-2.1-90-rebuilt,afbc471,3,signoff,0.399,0.0,0.111,,0,331418
 make-signoff-90lp,66fcfd2,3,signoff,0.197,0.0,0.134,,0,330443
+release-90lp,66fcfd2,3,signoff,0.197,0.0,0.134,,0,330443

@@ -51,8 +51,11 @@ layout inputs are those of 118d0a3), which gave SIGNOFF PASS for
 `make equivalence-route` on the same build and `make checks` on the same
 layout (`runs/power-layout.rst`, run 4). The figures of 2.1-90 come from
 its own first whole sign-off (`runs/signoff-90-first.rst`, commit
-5f6a1d7). Timing through the SRAMs, power and IR drop rest on the SRAMs'
-typical-only view and are estimates.
+5f6a1d7). `make signoff` from a clean checkout of the release commit,
+66fcfd2, rebuilt the same layout byte for byte and gave the same figures
+(`runs/make-signoff-90lp.rst`), as did the release run
+(`runs/release-90lp.rst`). Timing through the SRAMs, power and IR drop rest
+on the SRAMs' typical-only view and are estimates.
 
 | Target | Limit | 2.1-90LP | 2.1-90 | Run (2.1-90LP) | Commit (2.1-90LP) |
 |---|---|---|---|---|---|
@@ -82,7 +85,7 @@ typical-only view and are estimates.
 | Spare modules: reach of every logic cell | at most 200 um placed, reported routed | 147.3 um placed, 389.2 um routed, 96 modules | 148.5 um, 149.0 um, 89 | `make check-floorplan`, `make checks` | 118d0a3 |
 | Hand-off views never optimistic | every arc, every corner, every mode | 803, 802 and 804 arcs, 0 optimistic | the same counts | `make handoff` (`runs/handoff-90lp.rst`) | 320177d |
 | Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 passed | SIGNOFF PASS | `signoff-90lp-first` | 320177d |
-| `make signoff` from a clean checkout, and the release run | SIGNOFF PASS | not run yet (open) | SIGNOFF PASS, 29 and 30 passed | | |
+| `make signoff` from a clean checkout, and the release run | SIGNOFF PASS | SIGNOFF PASS, 30 passed, every project check passed; release run SIGNOFF PASS, 30 passed | SIGNOFF PASS, 29 and 30 passed | `make-signoff-90lp`, `release-90lp` | 66fcfd2 |
 
 Power on the workload by component, in mW, split by
 `checks/power_breakdown.py` from each sign-off's power report (estimates):
@@ -119,7 +122,7 @@ comes near 38,000, and no logic was added to reach a size.
 | 2.0 | 8b47a0d | a respin of the base layers with spares and a metal revision | `make release-2.0` |
 | 2.1 | 6819e22 | 2.0's layout with STATUS bit 2 and metal revision 1, changed on mcon and met1 to met4 alone | `make release-2.1` |
 | 2.1-90 | afbc471 | 2.1's function on a new layout at 90 MHz, in 2.0's outline and pins | `make release-2.1-90` |
-| 2.1-90LP | not released yet | 2.1-90 with its SRAM port clocks gated, a new layout in the same outline and pins, 90.2 mW (estimate) | `make signoff` |
+| 2.1-90LP | 66fcfd2 | 2.1-90 with its SRAM port clocks gated, a new layout in the same outline and pins, 90.2 mW (estimate) | `make signoff` |
 
 `make releases` clones each earlier release commit under `build/releases`,
 runs that commit's own `make signoff` there and compares the routed DEFs
@@ -146,14 +149,17 @@ Closed:
   passed, 90.23 mW on the workload against the goal of 100 mW
   (`runs/signoff-90lp-first.rst`)
 - `make handoff` of 2.1-90LP, every view check passed
-  (`runs/handoff-90lp.rst`); CI on a clean clone of 320177d: 9 passed
+  (`runs/handoff-90lp.rst`)
+- `make signoff` from a clean checkout of 66fcfd2: the layout rebuilt byte
+  for byte, SIGNOFF PASS with 30 checks passed and every project check
+  passed (`runs/make-signoff-90lp.rst`); the release run (`--release`):
+  SIGNOFF PASS, 30 passed (`runs/release-90lp.rst`); CI on a clean clone
+  of 66fcfd2: 9 passed
 - `make releases`: 2.0, 2.1 and 2.1-90 rebuilt byte for byte from 8b47a0d,
   6819e22 and afbc471 and signed off (`runs/releases-rebuilt.rst`)
 
 Open:
 
-- `make signoff` from a clean checkout of 2.1-90LP and its release run
-  (`--release`) have not been run yet, so 2.1-90LP has no release commit.
 - The SRAM figures, power and IR drop are estimates on the SRAMs'
   typical-only view, and the power saving rests on that view's charge at
   every clock edge. The SRAM read paths keep about 1 ns at ss, which the
@@ -192,7 +198,7 @@ Open:
 | `make eco` | runs the flow through the ECO stage after routing, which repairs setup, hold, slew, capacitance and fanout on the block's extracted parasitics at every corner, routes the changes and times each mode before and after (`runs/eco-stage.rst`) |
 | `make classes` | counts the failing and near-failing endpoints by class at the slow corner in func and capture, on the placed database or, with `CLASS_SPEF`, a routed one |
 | `make handoff` | builds the hand-off views into `build/handoff` (GDS, abstract LEF, netlist, SPEF, late and early Liberty views of every mode and corner, one flat SDC per mode that stands alone), checks the abstract's reserved tracks, the netlist's scan chains and spare flops and the committed table of spare modules, times each mode's SDC at every corner against the sign-off slack, and compares every arc of the views with the block's own timing |
-| `make checks` | runs the project's own checks on the layout: scan shift through every chain, the four-state run, the clock tree at three corners, the switch of `scan_en`, trunk layers, padding, reserved tracks, utilization, spares and revision, and the pins against 2.0's |
+| `make checks` | runs the project's own checks on the layout: scan shift through every chain, the four-state run, the clock tree at three corners, the switch of `scan_en`, trunk layers, padding, reserved tracks, utilization, spares and revision, the pins against 2.0's, the lockstep run beside 2.1-90's RTL, the proof that the RTL with its SRAM port gates open equals 2.1-90's, and the proof of the 20 port enables |
 | `make checks-self-test` | sees each of those checks fail on a spoiled copy |
 | `make check-floorplan`, `make check-floorplan-self-test` | hold the placed design and the flow's settings to the floorplan, scan, spare and revision targets, and see that check fail on three spoiled copies |
 | `make spare-modules`, `make spares-picture` | write the integration notes' table of spare modules and the picture of the spares from the final layout |
