@@ -116,13 +116,16 @@ balance them again.
 Reset       Sequence
 =========== ==================================================================
 ``rst_n``   Asserted at any time. Released through the block's synchronizer,
-            two ``clk`` edges later. The block then clears its occlusion
-            tables for 1,024 cycles, and ``depth_in_ready`` and
-            ``color_in_ready`` stay low until that ends. The configuration
-            is invalid (STATUS bit 1 low) until software commits a set.
+            two or three ``clk`` edges later. The block then clears its
+            occlusion tables for 1,024 cycles. ``color_in_ready`` stays low
+            until that ends, and ``depth_in_ready`` one edge longer. The
+            configuration is invalid (STATUS bit 1 low) until a commit is
+            loaded.
 ``hresetn`` Asserted at any time and released in step with ``hclk``. The
             registers return to their reset values, and the first transfer
-            after the release is taken. The core keeps its loaded set.
+            after the release is taken. The core keeps its loaded set,
+            unless the reset cancels a commit while the core loads it, which
+            can leave the set invalid.
 =========== ==================================================================
 
 While the configuration is invalid every pixel comes out with no_color.
@@ -194,9 +197,10 @@ two-cycle ERROR response.
    lasts until the depth engine starts a frame.
 
 The loaded set can be read back from the registers. After a core reset
-alone, the registers still hold the last values, and writing 1 to COMMIT is
-enough to load them again. After a fabric reset every register must be
-written again.
+alone, the registers still hold the last values. A commit that STATUS bit 0
+still shows pending is loaded at the next depth start of frame, and
+otherwise writing 1 to COMMIT is enough to load them again. After a fabric
+reset every register must be written again.
 
 ID (0x000) tells the releases apart:
 
@@ -224,8 +228,8 @@ What the block expects of its neighbours
 * The depth engine must tolerate ``depth_in_ready`` low for long stretches:
   while a color row has not arrived, while the DMA writer holds
   ``out_ready`` low, while a commit drains the pipeline at a start of frame,
-  and for 1,024 cycles after a core reset. It marks pixel (0, 0) of each
-  frame with ``depth_in_sof``.
+  and while the occlusion tables are cleared after a core reset. It marks
+  pixel (0, 0) of each frame with ``depth_in_sof``.
 * The ISP scaler must keep up without back-pressure. Once
   ``color_in_ready`` has risen it stays high until the next core reset, and
   the block takes a beat on every cycle that ``color_in_valid`` is high.

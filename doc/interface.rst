@@ -52,8 +52,9 @@ out_data          out [41:0] Depth [41:26], Y [25:18], Cb [17:10], Cr [9:2], occ
 out_sof           out        Output of the first pixel of a depth frame.
 ================= ========== ============================================================
 
-Both images are 640 x 480 pixels in raster order. A depth beat is one pixel.
-A color beat is one word of two pixels, so a color row is 320 beats. Pixel
+Both images are 640 x 480 pixels in raster order. A frame of either stream
+may be longer than 480 rows. A depth beat is one pixel. A color beat is one
+word of two pixels, so a color row is 320 beats. Pixel
 ``2w`` of a row takes Y0 of word ``w``, pixel ``2w+1`` takes Y1, and the
 chroma pair (Cb, Cr) of word ``w`` is sited at pixel ``2w``.
 
@@ -94,14 +95,16 @@ until the first word of the row that evicts it.
 Frame pairing
 ~~~~~~~~~~~~~
 
-When the start-of-frame pixel of a depth frame reaches the issue point, at
-least 18 cycles after it was accepted and later if the pipeline stalls, the
-depth frame is paired with a color frame, using the ``PAIR_ROWS`` of the
-configuration that the pixel carries. If a
-color frame has started since the last reset and fewer than ``PAIR_ROWS``
-complete color rows (rows whose last word was accepted two edges earlier or
-more, or that a later row has closed) have been written since its start, the depth frame is
-paired with it. Otherwise it is paired with the next color frame to start.
+A depth frame is paired with a color frame on the edge that loads its
+start-of-frame pixel into the issue point. When nothing stalls, that edge
+comes ``15 + 2 * RADIAL_TERMS`` edges after the edge that accepted the pixel.
+It comes later if the pipeline stalls or a configuration load holds the pixel.
+The pairing uses the ``PAIR_ROWS`` of the configuration that the pixel
+carries. If a color frame has started since the last reset and fewer than
+``PAIR_ROWS`` complete color rows (rows whose last word was accepted two
+edges earlier or more, or that a later row has closed) have been written
+since its start, the depth frame is paired with it. Otherwise it is paired
+with the next color frame to start.
 Color row ``y`` of a depth frame is the ``y``-th row of its paired color
 frame, counted on the common row count, so a color frame shorter than 480
 rows lends the following frame's rows to its depth frame.
@@ -480,11 +483,18 @@ core has loaded the set, which it does only at a depth start of frame:
 
 1. The start-of-frame beat is taken and held before the ray generator, and
    ``depth_in_ready`` stays low while the pixels of the previous frame leave
-   the pipeline. Pixels already accepted are computed with the old set.
+   the pipeline. Pixels already past the entry of the ray generator are
+   computed with the old set. A start-of-frame beat that is still waiting at
+   the entry when the request reaches the core, such as one taken on the
+   cycle a stall began, is held there too, and its frame loads the new set.
+   The load waits until the previous frame's last pixel has left the stage
+   after the issue point, so it comes two edges after that pixel leaves the
+   issue point at the earliest. Pixels further on, in the output queue
+   included, do not delay it.
 2. The core loads the whole set at once, marks it valid, and lets the
    start-of-frame pixel in. Every pixel of the new frame uses the new set.
-3. The commit stops being pending within 10 core cycles and 10 fabric cycles
-   after the load.
+3. The commit stops being pending within 10 core cycles plus 10 fabric
+   cycles after the load.
 
 When the pipeline was already empty, the load holds the depth input for
 exactly 6 cycles after the start-of-frame beat is accepted. ``depth_in_ready``
@@ -492,10 +502,12 @@ is low on the 6 edges that follow that beat, and a waiting beat is accepted on
 the seventh.
 
 A commit written while the depth stream is between frames, at least 10 core
-cycles and 4 fabric cycles before the start-of-frame beat, is loaded at that
-frame. One written later is loaded at that frame or at the next. The loaded
-set can be read back from the registers, which cannot change while the
-commit is pending.
+cycles and at least 4 fabric cycles before the start-of-frame beat, is loaded
+at that frame. Both intervals are counted from the ``hclk`` edge that ends
+the COMMIT write's data phase to the ``clk`` edge that accepts the
+start-of-frame beat, and both must hold. A commit written later is loaded at
+that frame or at the next. The loaded set can be read back from the
+registers, which cannot change while the commit is pending.
 
 Resets
 ------
@@ -506,13 +518,26 @@ Event                Effect
 ``rst_n`` alone      The pipeline, the output queue, the row cache and the frame pairing
                      are cleared. The configuration is marked invalid, so every pixel
                      gives no_color until the next commit. Both streams stay not ready
-                     until the occlusion store is cleared, 1,024 cycles after reset.
+                     while the occlusion store is cleared. ``color_in_ready`` rises on
+                     the 1,026th ``clk`` edge after ``rst_n`` rises, or the 1,027th if
+                     the release falls in the setup window of the reset synchronizer
+                     (two or three edges for the synchronizer, then 1,024 for the
+                     clear), and ``depth_in_ready`` rises on the edge after it. With
+                     ``test_mode`` high they rise on the 1,024th and the 1,025th edge.
                      The register file keeps its values, and STATUS shows the set
                      invalid. A pending commit is loaded at the next depth start of
-                     frame as usual. From release 2.1, ``COLOR_LATE`` is cleared.
+                     frame as usual. A commit that the core has loaded but whose
+                     acknowledge the register file has not yet seen either stays
+                     pending, and is loaded at the next depth start of frame, or ends
+                     with the set invalid. STATUS bits 0 and 1 show which. From
+                     release 2.1, ``COLOR_LATE`` is cleared.
 ``hresetn`` alone    The registers return to their reset values and a pending commit is
-                     cancelled. The core keeps running on its loaded set, unless the
-                     reset falls inside a load, which leaves the set invalid.
+                     cancelled. Without a pending commit the core keeps its loaded set.
+                     With one, the core sees the reset two or three ``clk`` edges after
+                     ``hresetn`` falls. Seen before the edge that loads the set, it
+                     leaves the old set in use. Seen on that edge or on one of the two
+                     after it, it leaves the set invalid. Seen later, the new set stays
+                     in use.
                      The first transfer after ``hresetn`` rises is taken normally.
                      From release 2.1, ``COLOR_LATE`` is kept in the core, and reads
                      show it again from the data phase that starts on the second

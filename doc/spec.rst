@@ -237,12 +237,13 @@ the configuration in ``c2d_cfg_sync``, loaded only between frames.
   is pending, writes to CTRL, COMMIT and the configuration words get an
   ERROR response and change nothing, so the held values are stable whenever
   the core samples them.
-* With a commit pending, the next depth start-of-frame beat is held at the
-  entry of c1. The pixels already inside drain with the old set. When the
-  pipeline is empty the core loads the whole shadow set at once, waits one
-  synchronizer delay (three cycles), and acknowledges only if the request is
-  still high. A request that fell in that window came from a fabric reset,
-  and the set is left invalid.
+* Once the request reaches the core, the next depth start-of-frame beat is
+  held at the entry of c1, also when it is already waiting in the skid
+  buffer. The pixels already inside drain with the old set. When no pixel is
+  left from c1 to the stage after L2, the core loads the whole shadow set at
+  once, waits one synchronizer delay (three cycles), and acknowledges only
+  if the request is still high. A request that fell in that window came from
+  a fabric reset, and the set is left invalid.
 * While the set is invalid or ``ENABLE`` is clear, every pixel passes with
   no_color set.
 
@@ -254,11 +255,12 @@ Reset       Effect
 ``rst_n``   The pipeline, the queue, the row cache, the frame pairing and the
             shadow set are cleared and the set is marked invalid. Both stream
             ready signals stay low until the occlusion tables are clear.
-            Nothing is reloaded automatically. STATUS shows the set invalid
-            and only a software commit loads it again.
+            STATUS shows the set invalid, and only a commit that is still
+            pending, or a new one, loads a set again.
 ``hresetn`` The registers return to their reset values and a pending commit is
-            cancelled. The core keeps its loaded set, unless the reset fell
-            inside a load, which leaves the set invalid.
+            cancelled. The core keeps its set, old or new, unless it sees the
+            cancelled request on the edge that loads the new set or on one of
+            the two after it, which leaves the set invalid.
 =========== ==================================================================
 
 ``rst_n`` is asserted asynchronously and released through
