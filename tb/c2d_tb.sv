@@ -13,7 +13,7 @@ module c2d_tb;
   localparam int MAX_COLOR_WORDS = MAX_COLOR_ROWS * ROW_WORDS;
   localparam int MAX_REGS = 64;
   localparam int ROW_TABLE = 4096;
-  localparam int FRAME_TABLE = 64;
+  localparam int FRAME_TABLE = 1024;
   localparam int GATE_LEAD = SPARE_WORDS + 1;
   localparam int INIT_LIMIT = 1024 + 64;
   localparam int PAIR_SETTLE = 128;
@@ -27,7 +27,9 @@ module c2d_tb;
   localparam real ALIGN_MARGIN = 0.1;        // ns
   localparam int LATE_LEAD = 6;              // edges from the set of COLOR_LATE to the pixel's handshake
   localparam int LATE_RESET_EDGES = 3;       // hclk edges of rst_n low before reads show COLOR_LATE clear
-  localparam int EPOCHS = 256;
+  localparam int EPOCHS = 1024;
+  localparam real RESET_STEP = 2.5;          // ns between the offsets of a one-edge fabric reset
+  localparam int PENDING_READS = 12;         // STATUS reads after a COMMIT taken right after hresetn
   localparam realtime NEVER = 1.0e15;
 
   // CASES
@@ -2190,7 +2192,11 @@ module c2d_tb;
     int base;
     int limit;
     int start;
+    int beats;
+    int lost;
+    string gaps;
     load_case(WORKLOAD);
+    load_case(POINT);
     start_up();
     program_case(WORKLOAD);
     commit();
@@ -2247,6 +2253,43 @@ module c2d_tb;
     wait_status(32'h2, 4);
     require(depth_dropped == 5, "depth beats before the first start of frame dropped");
     require(depth_frame_pair[2] == 3, "depth frame after the reset paired with the next color frame");
+
+    // frames of whole rows back to back
+    // Every pixel of the point case needs color rows 3 and 4, so one color
+    // frame of five rows stays resident under all six frames. The set is
+    // loaded first by a frame of two rows, so that no load holds the input.
+    program_case(POINT);
+    commit();
+    send_color_frame(POINT, rows_needed(POINT, 3 * ROW_PIXELS), -1, 0, 0, 1000);
+    send_load_frame(POINT, 2 * ROW_PIXELS, 1'b1);
+    wait_outputs(accepted, 4000);
+    wait_quiet();
+    wait_status(32'h2, 4);
+    base = depth_frames;
+    beats = 0;
+    for (int i = 0; i < 6; i++) begin
+      send_depth_frame(POINT, (i % 3 + 1) * ROW_PIXELS, 1'b1, 1000);
+      beats += (i % 3 + 1) * ROW_PIXELS;
+    end
+    wait_outputs(accepted, 4000);
+    wait_quiet();
+    wait_status(32'h2, 4);
+
+    // one beat taken on every edge
+    // Each frame is charged with the edges from the last beat before it to
+    // its own last beat, less its beats.
+    lost = depth_frame_last[base + 5] - depth_frame_first[base] + 1 - beats;
+    gaps = "";
+    start = depth_frame_first[base] - 1;
+    for (int f = base; f < base + 6; f++) begin
+      gaps = {gaps, $sformatf(" %0d", depth_frame_last[f] - start - ((f - base) % 3 + 1) * ROW_PIXELS)};
+      start = depth_frame_last[f];
+      require(depth_frame_pair[f] == color_frames - 1, "frame of whole rows paired with the point color frame");
+    end
+    $display("frames of 1, 2, 3, 1, 2 and 3 whole rows back to back: %0d beats over %0d edges, edges lost in each frame:%s",
+             beats, beats + lost, gaps);
+    if (lost != 0)
+      fail($sformatf("depth input lost %0d edges over frames of whole rows back to back, by frame:%s", lost, gaps));
   endtask
 
   task automatic run_core_reset();
@@ -2343,6 +2386,205 @@ module c2d_tb;
     wait_outputs(base + 4 * ROW_PIXELS, 4000);
     wait_quiet();
     wait_status(32'h2, 8);
+  endtask
+
+  // A COMMIT in the cycle that hresetn rises, then STATUS read again and
+  // again. No depth start of frame comes in that time, so every read must
+  // show the commit pending.
+  task automatic commit_after_reset(output int lost_read);
+    logic [31:0] value;
+    bit error;
+    lost_read = 0;
+    ahb_hsel = 1'b1;
+    ahb_haddr = ADDR_COMMIT;
+    ahb_htrans = NONSEQ;
+    ahb_hwrite = 1'b1;
+    ahb_hsize = WORD;
+    @(posedge hclk);
+    #1;
+    ahb_hsel = 1'b0;
+    ahb_htrans = IDLE;
+    ahb_hwrite = 1'b0;
+    ahb_hwdata = 32'd1;
+    @(posedge hclk);
+    ahb_response(value, error);
+    #1;
+    ahb_hwdata = 32'd0;
+    if (error)
+      fail("AHB: COMMIT as the first transfer after hresetn got ERROR");
+    commit_written = 1'b1;
+    commit_late = 1'b0;
+    commit_time = $realtime;
+    for (int i = 1; i <= PENDING_READS; i++) begin
+      read_status(value, "after a COMMIT taken right after hresetn");
+      if (value[0] !== 1'b1) begin
+        fail($sformatf("AHB: STATUS reads %08h in read %0d after a COMMIT taken right after hresetn, with no start of frame since",
+                       value, i));
+        lost_read = i;
+        break;
+      end
+    end
+  endtask
+
+  // The set of a case written back to back from the cycle that hresetn rises,
+  // CTRL first and then 0x010 to 0x058, each address phase in the data phase
+  // of the write before. After an ERROR the next address is driven again.
+  task automatic write_set_after_reset(int c, output int refused);
+    logic [11:0] addr[$];
+    int next;
+    int current;   // write in its data phase, -1 for none
+    refused = 0;
+    addr.push_back(ADDR_CTRL);
+    for (logic [11:0] a = ADDR_RAY0_X; a <= ADDR_PAIRING; a += 12'd4)
+      addr.push_back(a);
+    next = 0;
+    current = -1;
+    ahb_hsize = WORD;
+    while (next < addr.size() || current >= 0) begin
+      if (next < addr.size()) begin
+        ahb_hsel = 1'b1;
+        ahb_haddr = addr[next];
+        ahb_htrans = NONSEQ;
+        ahb_hwrite = 1'b1;
+      end else begin
+        ahb_hsel = 1'b0;
+        ahb_htrans = IDLE;
+        ahb_hwrite = 1'b0;
+      end
+      ahb_hwdata = current >= 0 ? case_register(c, addr[current]) : 32'd0;
+      @(posedge hclk);
+      if (current >= 0 && ahb_hreadyout !== 1'b1) begin
+        fail($sformatf("AHB: write %0d after hresetn, of %08h to %03h, got ERROR", current + 1,
+                       case_register(c, addr[current]), addr[current]));
+        refused++;
+        #1;
+        ahb_hsel = 1'b0;
+        ahb_htrans = IDLE;
+        ahb_hwrite = 1'b0;
+        @(posedge hclk);
+        if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b1)
+          fail("AHB: second ERROR cycle missing");
+        current = -1;
+      end else begin
+        if (current >= 0 && ahb_hresp !== 1'b0)
+          fail("AHB: hresp high without the first ERROR cycle");
+        current = next < addr.size() ? next : -1;
+        if (next < addr.size())
+          next++;
+      end
+      #1;
+    end
+    ahb_hwdata = 32'd0;
+  endtask
+
+  // A fabric reset low on exactly one hclk edge, falling RESET_STEP apart
+  // across a load. The load lies within the first LOAD_HOLD edges after the
+  // start of frame, and its commit ends at most 10 core and 10 fabric cycles
+  // later, so the sweep runs that long. The frame under the reset is judged
+  // as a whole, but what follows the release must be the same at every offset.
+  // In the sweep of writes each trial commits the set it wrote, which the next
+  // trial loads. The set is committed with ENABLE clear, because an enabled
+  // frame after a cut row can wait up to 640 cycles for the occlusion store.
+  task automatic one_edge_sweep(bit commit_first);
+    realtime latest;
+    realtime offset;
+    logic [31:0] value;
+    string name;
+    string note;
+    int errors_before;
+    int f;
+    int lost_read;
+    int refused;
+    int trials;
+    int wrong;
+    int colored;
+    name = commit_first ? "COMMIT first" : "set written first";
+    latest = (LOAD_HOLD + 10) * clk_period + 10 * hclk_period;
+    trials = 0;
+    wrong = 0;
+    colored = 0;
+    for (offset = RESET_STEP / 2.0; offset < latest; offset += RESET_STEP) begin
+      watchdog_cycles = cycle + 20000;
+      errors_before = errors;
+      if (commit_first || trials == 0) begin
+        program_case(WORKLOAD);
+        commit();
+      end
+      repeat (16) @(negedge clk);
+      f = depth_frames;
+      depth_plan_open = 1'b1;
+      fork
+        send_depth_frame(WORKLOAD, TRIAL_PIXELS, 1'b1, 1000);
+        begin
+          wait (depth_frames > f);
+          #(offset);
+          hresetn = 1'b0;
+          @(posedge hclk);
+          #1;
+          hresetn = 1'b1;
+          if (commit_first)
+            commit_after_reset(lost_read);
+          else
+            write_set_after_reset(WORKLOAD, refused);
+        end
+      join
+      depth_plan_open = 1'b0;
+      wait_outputs(accepted, 2000);
+      if (open_colored[f])
+        colored++;
+
+      if (commit_first) begin
+        // ENABLE clear loaded at the next frame
+        depth_plan_disabled = 1'b1;
+        send_load_frame(WORKLOAD, TRIAL_PIXELS, 1'b0);
+        depth_plan_disabled = 1'b0;
+        wait_outputs(accepted, 2000);
+        read_status(value, "after the load");
+        if ((value & ~STATUS_LATE) !== 32'h2)
+          fail($sformatf("AHB: STATUS reads %08h after the load, expected 00000002", value));
+        note = $sformatf("%s, next start of frame held %0d edges, STATUS then %08h",
+                         lost_read > 0 ? $sformatf("commit no longer pending in read %0d", lost_read) :
+                         "commit kept pending", depth_frame_second[depth_frames - 1] -
+                         depth_frame_first[depth_frames - 1] - 1, value);
+      end else begin
+        // set read back and committed
+        check_case_registers(WORKLOAD);
+        read_status(value, "after writes that followed hresetn");
+        if (value[0] !== 1'b0)
+          fail($sformatf("AHB: STATUS reads %08h after writes that followed hresetn, with nothing committed since",
+                         value));
+        note = $sformatf("writes refused: %0d, STATUS then %08h", refused, value);
+        write_ok(ADDR_CTRL, 32'd0);
+        commit();
+        read_status(value, "with a commit pending");
+        if (value[0] !== 1'b1)
+          fail($sformatf("AHB: STATUS reads %08h after a COMMIT, expected the commit pending", value));
+      end
+      trials++;
+      if (errors > errors_before) begin
+        wrong++;
+        $display("one-edge fabric reset %0.2f ns after the start of frame, %s: wrong, %s", offset, name, note);
+      end
+    end
+    $display("one-edge fabric resets, %s: %0d offsets from %0.2f to %0.2f ns after the start of frame, %0d wrong",
+             name, trials, RESET_STEP / 2.0, offset - RESET_STEP, wrong);
+
+    // last set loaded, then enabled
+    if (commit_first) begin
+      $display("frames under a one-edge fabric reset that took the set loaded at them: %0d", colored);
+      require(colored > 0 && colored < trials, "one-edge fabric resets both before the load and after it");
+    end else begin
+      depth_plan_disabled = 1'b1;
+      send_load_frame(WORKLOAD, TRIAL_PIXELS, 1'b0);
+      depth_plan_disabled = 1'b0;
+      wait_outputs(accepted, 2000);
+      read_expect(ADDR_STATUS, 32'h2);
+      write_ok(ADDR_CTRL, 32'd1);
+      commit();
+      send_load_frame(WORKLOAD, TRIAL_PIXELS, 1'b1);
+      wait_outputs(accepted, 2000);
+      read_expect(ADDR_STATUS, 32'h2);
+    end
   endtask
 
   task automatic run_fabric_reset();
@@ -2505,6 +2747,10 @@ module c2d_tb;
       $display("fabric reset %0d cycles after the start of frame: %s", k, outcome);
     end
     require(invalid_trials > 0, "fabric reset inside a load");
+
+    // one-edge fabric resets across a load
+    one_edge_sweep(1'b1);
+    one_edge_sweep(1'b0);
   endtask
 
   task automatic run_commit();
