@@ -1,4 +1,4 @@
-// Occlusion store: largest disparity per color column, one table per depth-row parity.
+// Occlusion store: largest disparity per color column, in two tables alternated by depth row.
 module c2d_occlusion (
     input  logic       clk,
     input  logic       core_rst_n,

@@ -118,9 +118,12 @@ module c2d_raygen (
       end
       if (enter) begin
         ray_sof <= entry_sof;
+        // The occlusion table alternates at every row end, a start of frame
+        // included, so that a new frame never starts on the table whose
+        // clear the row before it has just begun.
         if (entry_sof) begin
           column <= '0;
-          ray_row_odd <= 1'b0;
+          ray_row_odd <= !ray_row_odd;
           ray_row_last <= 1'b0;
         end else if (ray_row_last) begin
           column <= '0;

@@ -103,7 +103,27 @@ module c2d_regs #(
       .q    (valid_sync)
   );
 
-  assign pending = commit_req | ack_sync;
+  // After hresetn the acknowledge synchronizer restarts from zero, while the
+  // core may still raise or hold the acknowledge of a request that the reset
+  // cancelled, for up to four clk cycles. No request is raised, and no
+  // acknowledge counts, until the synchronizer has read the acknowledge low
+  // on four hclk edges in a row, so that the first acknowledge that can
+  // clear a request is sampled four hclk cycles after the reset. A COMMIT
+  // written before then is held and raised afterwards.
+  logic [2:0] quiet_count;
+  logic       ack_quiet;
+  logic       commit_held;
+
+  always_ff @(posedge hclk or negedge hresetn) begin
+    if (!hresetn)
+      quiet_count <= '0;
+    else if (!ack_quiet)
+      quiet_count <= ack_sync ? 3'd0 : quiet_count + 3'd1;
+  end
+
+  assign ack_quiet = quiet_count == 3'd4;
+
+  assign pending = commit_req | commit_held | (ack_sync & ack_quiet);
 
   // LATE COLOR CROSSING
   logic late_sync;
@@ -166,12 +186,25 @@ module c2d_regs #(
   // COMMIT REQUEST
   // The set and the clear never meet, because a COMMIT write is refused
   // while the acknowledge is still seen.
+  logic commit_write;
+
+  assign commit_write = write_ok & (data_index == INDEX_COMMIT) & ahb_hwdata[0];
+
+  always_ff @(posedge hclk or negedge hresetn) begin
+    if (!hresetn)
+      commit_held <= 1'b0;
+    else if (ack_quiet & !ack_sync)
+      commit_held <= 1'b0;
+    else if (commit_write)
+      commit_held <= 1'b1;
+  end
+
   always_ff @(posedge hclk or negedge hresetn) begin
     if (!hresetn)
       commit_req <= 1'b0;
-    else if (ack_sync)
+    else if (ack_sync & ack_quiet)
       commit_req <= 1'b0;
-    else if (write_ok & (data_index == INDEX_COMMIT) & ahb_hwdata[0])
+    else if ((commit_write | commit_held) & ack_quiet & !ack_sync)
       commit_req <= 1'b1;
   end
 
