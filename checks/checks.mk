@@ -138,8 +138,8 @@ check-pins: $(ROUTED_DEF)
 	    | tee $(checks_build)/rules/pins.txt; exit $${PIPESTATUS[0]}
 
 # LOCKSTEP WITH RELEASE 2.1-90
-# Every output port must behave as in release 2.1-90's RTL in every cycle of
-# every bench run. The equivalence proof below covers the RTL only with the
+# Every output port must behave as in release 2.1-90's RTL, with the mends of
+# checks/mends.patch applied, in every cycle of every bench run. The equivalence proof below covers the RTL only with the
 # SRAM port gates taken out, since the port clocks differ at the macro pins,
 # so the gated clocks are checked here in simulation. The release's RTL runs
 # beside the engine under the prefix ref_, bound into c2d by
@@ -149,6 +149,7 @@ check-pins: $(ROUTED_DEF)
 include tools/lockstep.mk
 
 LOCKSTEP_COMMIT  ?= afbc471
+LOCKSTEP_PATCH   ?= checks/mends.patch
 LOCKSTEP_RTL     ?= $(RTL)
 LOCKSTEP_ONLY    ?=
 LOCKSTEP_TIMEOUT ?= 300
@@ -194,13 +195,13 @@ while read -r plusargs; do \
     if [ $$verdict = pass ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
     row=$$((row + 1)); \
 done < $(1)/rows.txt; \
-echo "lockstep: $$passed of $$row runs passed against $(LOCKSTEP_COMMIT), $$failed failed"; \
+echo "lockstep: $$passed of $$row runs passed against $(LOCKSTEP_COMMIT) with $(LOCKSTEP_PATCH), $$failed failed"; \
 [ $$failed -eq 0 ]
 endef
 
 check-lockstep:
 	mkdir -p $(lockstep_build)
-	$(check_python) checks/reference_rtl.py --commit $(LOCKSTEP_COMMIT) --out $(lockstep_build)/reference
+	$(check_python) checks/reference_rtl.py --commit $(LOCKSTEP_COMMIT) --patch $(LOCKSTEP_PATCH) --out $(lockstep_build)/reference
 	test -n "$(lockstep_period)" || { echo "lockstep: design.json gives no clock period"; exit 1; }
 	$(check_python) -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' \
 	    $(if $(LOCKSTEP_ONLY),| grep -xF -e '$(LOCKSTEP_ONLY)') \
@@ -211,9 +212,9 @@ check-lockstep:
 # EQUIVALENCE WITH RELEASE 2.1-90
 # A copy of the RTL in which both SRAM wrappers clock their macro from clk,
 # without the port gates, is synthesized and proved against the release's
-# RTL, with the macros compared at their pins. The same netlist is first
-# proved against the copy itself, so that the result holds for the copy's
-# RTL and not only for its synthesis. Together with check-port-enables this
+# RTL with the same mends as the lockstep, with the macros compared at their
+# pins. The same netlist is first proved against the copy itself, so that
+# the result holds for the copy's RTL and not only for its synthesis. Together with check-port-enables this
 # leaves only the gated port clocks, which check-lockstep covers.
 RELEASE_PROOF_RTL ?= $(RTL)
 release_proof      = $(checks_build)/release
@@ -225,12 +226,13 @@ equivalence-release: | $(SRAM_LIBS)
 	mkdir -p $(release_proof)/release
 	$(check_python) checks/ungated_rtl.py --out $(release_proof)/ungated $(RELEASE_PROOF_RTL)
 	git archive $(LOCKSTEP_COMMIT) design.json rtl | tar -x -C $(release_proof)/release
+	patch -p1 --batch --forward -d $(release_proof)/release -i $(abspath $(LOCKSTEP_PATCH))
 	$(check_python) -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' \
 	    $(release_proof)/release/design.json | sed 's|^|$(release_proof)/release/|' > $(release_proof)/release/files.txt
 	$(call synthesize_files,$(release_proof)/synth,$$(cat $(release_proof)/ungated/files.txt))
 	$(call equivalence_rtl,$(release_proof)/synth/c2d.v,$(release_proof)/copy,$$(cat $(release_proof)/ungated/files.txt),$(release_proof)/synth/stages)
 	$(call equivalence_rtl,$(release_proof)/synth/c2d.v,$(release_proof)/against-release,$$(cat $(release_proof)/release/files.txt),$(release_proof)/synth/stages)
-	@echo "equivalence-release: the RTL without its SRAM port gates equals $(LOCKSTEP_COMMIT) at every output and macro pin"
+	@echo "equivalence-release: the RTL without its SRAM port gates equals $(LOCKSTEP_COMMIT) with $(LOCKSTEP_PATCH) at every output and macro pin"
 
 # PORT ENABLES
 # Every selected SRAM port has its clock enable set, in every state of the

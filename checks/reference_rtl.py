@@ -7,6 +7,7 @@ import pathlib
 import re
 import subprocess
 import sys
+import tempfile
 
 PREFIX = "ref_"
 
@@ -26,6 +27,30 @@ def code_only(text):
     """Blank out comments and strings, keeping every offset."""
     pattern = re.compile(r'//[^\n]*|/\*.*?\*/|"(?:\\.|[^"\\\n])*"', re.S)
     return pattern.sub(lambda match: re.sub(r"[^\n]", " ", match.group(0)), text)
+
+
+def patched(sources, patch):
+    """Apply a patch to the release's sources in a scratch folder."""
+    targets = re.findall(r"^\+\+\+ b/(\S+)", pathlib.Path(patch).read_text(), re.M)
+    if not targets:
+        raise SourceError(f"{patch} changes no file")
+    missing = [path for path in targets if path not in sources]
+    if missing:
+        raise SourceError(f"{patch} changes files that the release does not list: {', '.join(missing)}")
+    with tempfile.TemporaryDirectory() as folder:
+        for path, text in sources.items():
+            target = pathlib.Path(folder) / path
+            target.parent.mkdir(parents=True, exist_ok=True)
+            target.write_text(text)
+        result = subprocess.run(["patch", "-p1", "--batch", "--forward", "-d", folder, "-i", str(pathlib.Path(patch).resolve())],
+                                capture_output=True, text=True)
+        if result.returncode != 0:
+            raise SourceError(f"{patch} does not apply: {(result.stdout + result.stderr).strip()}")
+        changed = {path: (pathlib.Path(folder) / path).read_text() for path in sources}
+    unchanged = [path for path in targets if changed[path] == sources[path]]
+    if unchanged:
+        raise SourceError(f"{patch} left unchanged: {', '.join(unchanged)}")
+    return changed, targets
 
 
 DECLARATION = re.compile(r"\bmodule\s+(\w+)")
@@ -71,6 +96,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--commit", default="afbc471")
     parser.add_argument("--out", required=True, help="folder for the renamed files and their list")
+    parser.add_argument("--patch", help="patch applied to the release's RTL before renaming")
     args = parser.parse_args()
 
     out = pathlib.Path(args.out)
@@ -80,6 +106,9 @@ def main():
         if not files:
             raise SourceError(f"design.json at {args.commit} lists no files")
         sources = {path: git_show(args.commit, path) for path in files}
+        patched_files = []
+        if args.patch:
+            sources, patched_files = patched(sources, args.patch)
 
         modules = set()
         for path, text in sources.items():
@@ -111,6 +140,8 @@ def main():
     (out / "files.f").write_text("".join(f"{path.resolve()}\n" for path in written))
     print(f"reference_rtl: {args.commit}, {len(written)} files, {len(modules)} modules, "
           f"{total} names prefixed {PREFIX}")
+    if patched_files:
+        print(f"reference_rtl: {args.patch} applied to {', '.join(patched_files)}")
     return 0
 
 
