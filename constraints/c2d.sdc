@@ -156,6 +156,6 @@ set_timing_derate -cell_delay -early 0.90 [get_lib_cells */sky130_sram_*]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells */sky130_sram_*]
 
 # The SRAM Liberty limits the address and mask pins to 0.04 ns, which no cell
-# can drive. Those pins are held to this design limit instead, which leaves
-# the cells' own limits of about 1.5 ns the stricter ones.
+# can drive. Those pins are held to this design limit instead, which also
+# binds every other net, since the cells' own limits are about 1.5 ns.
 set_max_transition 1.0 [current_design]

@@ -103,7 +103,7 @@ reason = "The late color flag enters the register file through c2d_sync."
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.reg_*", "u_regs.g_wide*"]
-reason = "The held configuration cannot change while the commit request is high. The shadow registers load it through a clock gate that opens only after the request has passed the core's synchronizer."
+reason = "Writes to the held configuration are refused while a commit is pending, so only hresetn can change it while the commit request is high, and hresetn clears the request with it. The shadow registers load it through a clock gate that opens only after the request has passed the core's synchronizer, and a request that falls on the load edge or within the two edges after it leaves the loaded set invalid."
 
 [[crossing]]
 scheme = "reset"
