@@ -82,6 +82,9 @@ Pin         What the chip provides
 =========== ====================================================================
 ``clk``     90 MHz core clock. In scan shift, 25 MHz from the tester.
 ``hclk``    50 MHz fabric clock, asynchronous to ``clk``. 25 MHz in scan shift.
+            It must run slower than ``clk``, because after ``hresetn`` the
+            register file waits four ``hclk`` cycles for the four ``clk``
+            cycles in which the core can still acknowledge a cancelled load.
 ``rst_n``   Core reset, active low. It may be asserted and released at any
             time, because it is synchronized inside.
 ``hresetn`` Fabric reset, active low. It must be released in step with
@@ -123,9 +126,10 @@ Reset       Sequence
             loaded.
 ``hresetn`` Asserted at any time and released in step with ``hclk``. The
             registers return to their reset values, and the first transfer
-            after the release is taken. The core keeps its loaded set,
-            unless the reset cancels a commit while the core loads it, which
-            can leave the set invalid.
+            after the release is taken. A COMMIT in the first four cycles
+            is held and passed to the core from the fifth. The core keeps
+            its loaded set, unless the reset cancels a commit while the core
+            loads it, which can leave the set invalid.
 =========== ==================================================================
 
 While the configuration is invalid every pixel comes out with no_color.

@@ -72,10 +72,11 @@ The output of a frame's first pixel has ``out_sof`` set. The depth field of the
 output is the input depth, unchanged.
 
 ``depth_in_ready`` is low while the engine is in reset or initializing, while
-a configuration load waits for the pipeline to empty, and while the pixel at
-the issue point waits for a color row or for room at the output. The port is
-registered, so one more beat can be taken on the cycle a stall starts. That
-beat is held and is not lost.
+a configuration load waits for the pipeline to empty, while the pixel at the
+issue point waits for a color row or for room at the output, and after a
+start of frame that cuts a depth row short, while the new frame waits for the
+occlusion store (see Occlusion). The port is registered, so one more beat can
+be taken on the cycle a stall starts. That beat is held and is not lost.
 
 Color stream
 ~~~~~~~~~~~~
@@ -264,9 +265,18 @@ the pixel was occluded or not, so an occluded pixel leaves the stored value
 as it was. The store starts at zero for every
 depth row, so only earlier pixels of the same depth row can occlude a pixel.
 Two pixels on one column follow each other in raster order, including back
-to back. The store of a row is cleared while the previous row is processed.
-After a start of frame that cuts a depth row short, the first pixel of the new
-frame that uses the store waits for that clear, up to 640 cycles.
+to back. The store of a row is cleared while the previous row is processed,
+and a start of frame ends a row as its last pixel does, so frames of whole
+rows follow each other with no lost cycle, whatever their number of rows.
+
+A start of frame that cuts a depth row short leaves that row's store to be
+cleared. The start-of-frame pixel is then held at the issue point for one
+cycle, whether it uses the store or not, while that clear starts. The new
+row uses the other store, whose clear started when the row before the cut
+row ended, and a pixel of the new frame that uses the store waits at the
+issue point until that clear is done. With ``n`` pixels in the cut row, the
+wait from the cycle in which the start-of-frame pixel reaches the issue
+point is at least one cycle and at most ``640 - n`` cycles.
 
 Output fields
 ~~~~~~~~~~~~~
@@ -505,8 +515,10 @@ A commit written while the depth stream is between frames, at least 10 core
 cycles and at least 4 fabric cycles before the start-of-frame beat, is loaded
 at that frame. Both intervals are counted from the ``hclk`` edge that ends
 the COMMIT write's data phase to the ``clk`` edge that accepts the
-start-of-frame beat, and both must hold. A commit written later is loaded at
-that frame or at the next. The loaded set can be read back from the
+start-of-frame beat, and both must hold. For a COMMIT held after
+``hresetn`` (see Resets) they count from the edge on which its request
+reaches the core. A commit written later is loaded at that frame or at the
+next. The loaded set can be read back from the
 registers, which cannot change while the commit is pending.
 
 Resets
@@ -539,6 +551,12 @@ Event                Effect
                      after it, it leaves the set invalid. Seen later, the new set stays
                      in use.
                      The first transfer after ``hresetn`` rises is taken normally.
+                     A COMMIT whose data phase ends before the fifth ``hclk`` edge
+                     after ``hresetn`` rises reads as pending at once, and its request
+                     reaches the core on that fifth edge, or up to four edges later
+                     while the core still acknowledges a load that the reset
+                     cancelled. Such an acknowledge never ends a commit written after
+                     the reset.
                      From release 2.1, ``COLOR_LATE`` is kept in the core, and reads
                      show it again from the data phase that starts on the second
                      ``hclk`` edge after ``hresetn`` rises.

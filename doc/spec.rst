@@ -114,8 +114,9 @@ pixel per cycle. A 640 x 480 frame at 90 frames a second needs 27.6 million
 pixels a second, 37% of the cycles at 75 MHz, so blanking and short stalls
 are absorbed. The sustained workload run must show at least 0.95 pixels per
 cycle over 64 rows with color leading by the full envelope. A cycle is lost
-only while the pipeline waits for a color row, for room at the output or for
-a commit to drain.
+only while the pipeline waits for a color row, for room at the output, for a
+commit to drain, or for an occlusion table's clear after a start of frame
+that cuts a depth row short.
 
 Flow control
 ------------
@@ -210,7 +211,9 @@ Occlusion store
 
 The store keeps the largest disparity claimed so far in each color column
 for the current depth row. It uses two ``sky130_sram_1kbyte_1rw1r_8x1024_8``
-macros, one per depth-row parity.
+macros in turn, changing table at every row end. A start of frame ends a row
+too, so a frame of an odd number of rows does not start on the table whose
+clear has just begun.
 
 * The active table is read on port 1 and written back on port 0 one cycle
   later with the larger of the stored and the new disparity.
@@ -221,6 +224,11 @@ macros, one per depth-row parity.
   occlusion stage's own row. The last pixel of a row writes nothing back,
   since no later pixel of that row reads the table, and the clear starts on
   that cycle. Back-to-back rows then leave exactly 640 clear cycles.
+* A start of frame that cuts a row short holds its pixel at L2 for one
+  cycle, in which the cut row's table starts its clear, since no last pixel
+  of that row will come. The new row takes the other table. Its clear
+  started when the row before the cut row ended, so with ``n`` pixels in the
+  cut row a pixel that checks the store waits at most ``640 - n`` cycles.
 * After a core reset both tables are cleared over 1,024 cycles before either
   stream's ready rises.
 
@@ -260,7 +268,11 @@ Reset       Effect
 ``hresetn`` The registers return to their reset values and a pending commit is
             cancelled. The core keeps its set, old or new, unless it sees the
             cancelled request on the edge that loads the new set or on one of
-            the two after it, which leaves the set invalid.
+            the two after it, which leaves the set invalid. The core can
+            still acknowledge a cancelled load for four ``clk`` cycles, so
+            the register file raises no request, and counts no acknowledge,
+            until its synchronizer has read the acknowledge low on four
+            ``hclk`` edges in a row. A COMMIT taken before then is held.
 =========== ==================================================================
 
 ``rst_n`` is asserted asynchronously and released through
@@ -297,10 +309,17 @@ held configuration          hclk to clk    sampled by the load without a synchro
 =========================== ============== ==============================================
 
 The held configuration needs a timing exception: a maximum delay of one
-``clk`` period with clock latency ignored, and no hold check. The values
-cannot change while the request is high, and the load comes at least two
-``clk`` edges after the synchronized request rose, so one period bounds the
-settling time with margin.
+``clk`` period with clock latency ignored, and no hold check. Writes cannot
+change the values while the request is high, and the load comes at least
+two ``clk`` edges after the synchronized request rose, so one period bounds
+the settling time with margin. Only ``hresetn`` can change them under a
+high request, and it clears the request at the same time. The output of the
+core's request synchronizer then falls:
+
+* before the load edge, and nothing is loaded
+* on the load edge or one of the two after it, and the settle step leaves
+  the set invalid
+* later, when the set was loaded before the values changed
 
 Core clock tree targets, at the slow corner:
 
