@@ -10,8 +10,9 @@ release_commit.1.1 := 4a400ed
 release_commit.2.0 := 8b47a0d
 release_commit.2.1 := 6819e22
 release_commit.2.1-90 := afbc471
-release_all        := 1.0 1.1 2.0 2.1 2.1-90
-releases           := 2.0 2.1 2.1-90
+release_commit.2.1-90LP := 66fcfd2
+release_all        := 1.0 1.1 2.0 2.1 2.1-90 2.1-90LP
+releases           := 2.0 2.1 2.1-90 2.1-90LP
 release_build      := $(BUILD)/releases
 release_env         = env -i PATH="$$PATH" HOME="$$HOME" LANG="$${LANG:-C.UTF-8}" TERM="$${TERM:-xterm}" \
 	TMPDIR=/tmp PDK="$${PDK:-sky130A}" PDK_ROOT="$(PDK_ROOT)" FLOW_HOME="$(FLOW_HOME)" \
