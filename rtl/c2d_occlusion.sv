@@ -155,8 +155,9 @@ module c2d_occlusion (
     // A row's table is cleared starting in the cycle its last pixel reaches
     // the read stage, which leaves exactly 640 writes before a row two rows
     // later can read it. A request that comes while the table is still being
-    // cleared joins the clear under way: nothing writes a table while it is
-    // cleared, so the table is clean when that clear ends.
+    // cleared joins the clear under way, since nothing writes a table while
+    // it is cleared. A request on the cycle of the last clear word wins over
+    // the end, so the clear runs 1,024 more cycles.
     assign count_enable = clearing[t] || (clear_start && clear_table == t);
 
     c2d_clock_gate u_count_gate (
