@@ -28,7 +28,15 @@ layouts, not before them, and it stopped at five faults. Rows P1 to P5 come
 from a review of the power recovery plan (2.1-90LP), made from the
 requirements, the specification with its section on power recovery, the
 new RTL, the SRAM clock scripts and 2.1-90's sign-off power data, before
-the first layout. It found no fault of high severity.
+the first layout. It found no fault of high severity. Rows B1 and B2 come
+from a review of the mends of 2.1-90LP-B (the commit handshake after
+``hresetn`` and the occlusion table at a start of frame), made from the
+requirements, the specification, the interface specification and the
+changed RTL, after the first layout and before the release. It found no
+fault in the mends. It worked the handshake through resets of one to four
+edges at every phase, loads in every state of the core, both outcomes of
+each synchronizer and ``clk`` at 75 and 90 MHz, and found the new register
+file equal to the old one cycle for cycle once four quiet edges have passed.
 
 The last column names the testbench run, or the layout run, that covers the
 row. ``doc/spec.rst`` carries every fix.
@@ -555,6 +563,31 @@ row. ``doc/spec.rst`` carries every fix.
      - low
      - The column is headed as the saving.
      - ``doc/spec.rst``
+   * - B1
+     - The interface bounded the wait after a start of frame that cuts a row
+       short by ``640 - n`` cycles. A clear request on the cycle of a
+       table's last clear word wins over the end, so that clear runs 1,024
+       more cycles. A one-pixel frame of depth 0 on table 0, a 100-pixel
+       frame of depth 0 that opened table 1 during its clear, and a start of
+       frame on the clear's 640th cycle made the next frame's first pixel
+       wait 1,019 cycles, against a bound of 635. Only cycles are lost.
+     - medium
+     - The interface and the specification give the longer clear and when
+       it happens. The RTL is left as it is, because the release mends only
+       the two defects that it names. Ignoring a request on the last clear
+       word would remove it, and that change passed a sweep of gaps and cut
+       lengths in simulation.
+     - none, listed as open in the README
+   * - B2
+     - The interface said that only a COMMIT taken before the fifth
+       ``hclk`` edge after ``hresetn`` is held. While the register file
+       still reads the acknowledge of a cancelled load, a COMMIT taken on
+       the fifth to eighth edge is held too, to the eighth edge at 75 MHz.
+     - low
+     - The interface says that every COMMIT taken before the acknowledge has
+       read low on four edges in a row is held, with its request on the
+       ninth edge at the latest.
+     - ``test=fabric_reset``
 
 The review also recomputed figures and found them sound: the ray and
 projection algebra with the focal lengths folded in, the bilinear neighbours

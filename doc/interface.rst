@@ -274,9 +274,20 @@ cleared. The start-of-frame pixel is then held at the issue point for one
 cycle, whether it uses the store or not, while that clear starts. The new
 row uses the other store, whose clear started when the row before the cut
 row ended, and a pixel of the new frame that uses the store waits at the
-issue point until that clear is done. With ``n`` pixels in the cut row, the
-wait from the cycle in which the start-of-frame pixel reaches the issue
-point is at least one cycle and at most ``640 - n`` cycles.
+issue point until that clear is done. With ``n`` pixels in the cut row, a
+start-of-frame pixel that uses the store waits at least one cycle and at
+most ``640 - n`` cycles, exactly ``640 - n`` when the cut row followed the
+row before it without a gap. One that does not use the store waits one
+cycle, and the first pixel that does leaves the issue point at most
+``640 - n`` cycles after the start-of-frame pixel arrived, or two cycles
+after it when ``n`` is 639.
+
+A clear that is asked for again on the cycle in which it writes its last
+word starts over and runs 1,024 more cycles. This happens only when a row
+whose pixels did not use the store started on a store that was still being
+cleared, and that row ends or is cut short on that cycle. A later pixel that
+uses the store then waits for the longer clear. The outputs are not
+affected.
 
 Output fields
 ~~~~~~~~~~~~~
@@ -553,10 +564,12 @@ Event                Effect
                      The first transfer after ``hresetn`` rises is taken normally.
                      A COMMIT whose data phase ends before the fifth ``hclk`` edge
                      after ``hresetn`` rises reads as pending at once, and its request
-                     reaches the core on that fifth edge, or up to four edges later
-                     while the core still acknowledges a load that the reset
-                     cancelled. Such an acknowledge never ends a commit written after
-                     the reset.
+                     rises on that fifth edge. If the register file still reads the
+                     acknowledge of a load that the reset cancelled, every COMMIT
+                     taken before it has read the acknowledge low on four edges in a
+                     row is held the same way, and its request rises on the ninth
+                     edge at the latest. Such an acknowledge never ends a commit
+                     written after the reset.
                      From release 2.1, ``COLOR_LATE`` is kept in the core, and reads
                      show it again from the data phase that starts on the second
                      ``hclk`` edge after ``hresetn`` rises.

@@ -229,6 +229,11 @@ clear has just begun.
   of that row will come. The new row takes the other table. Its clear
   started when the row before the cut row ended, so with ``n`` pixels in the
   cut row a pixel that checks the store waits at most ``640 - n`` cycles.
+* A clear request on the cycle of a table's last clear word wins over the
+  end of that clear, which then runs 1,024 more cycles. Only a row of
+  pixels that do not check the store can end on a table that is still being
+  cleared, so the outputs never depend on it, but a later pixel that checks
+  the store waits the longer clear.
 * After a core reset both tables are cleared over 1,024 cycles before either
   stream's ready rises.
 
