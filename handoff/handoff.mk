@@ -185,18 +185,18 @@ $(handoff_build)/sdc/$(TOP)_%.sdc: constraints/$(TOP)_%.sdc constraints/$(TOP).s
 # Liberty in a fresh timer session, one corner each. It fails on an error,
 # an unconstrained endpoint or a query that matches nothing, and gives the
 # worst slack beside the sign-off figure of this layout (ns, setup then
-# hold, from the first whole sign-off of the grade with power recovery).
+# hold, from the first whole sign-off of 2.1-90LP-B).
 handoff_checks := $(handoff_build)/checks
 handoff_mode    = $(firstword $(subst _, ,$(1)))
 handoff_corner  = $(patsubst $(call handoff_mode,$(1))_%,%,$(1))
 handoff_check_logs := $(foreach mode,$(handoff_modes),$(handoff_corners:%=$(handoff_checks)/$(mode)_%.log))
 
-signoff_slack_func_ss_100C_1v60    := 0.197,0.518
-signoff_slack_func_ff_n40C_1v95    := ,0.134
-signoff_slack_capture_ss_100C_1v60 := 0.197,0.469
-signoff_slack_capture_ff_n40C_1v95 := ,0.134
-signoff_slack_shift_ss_100C_1v60   := 8.588,0.518
-signoff_slack_shift_ff_n40C_1v95   := ,0.134
+signoff_slack_func_ss_100C_1v60    := 0.458,0.460
+signoff_slack_func_ff_n40C_1v95    := ,0.107
+signoff_slack_capture_ss_100C_1v60 := 0.458,0.460
+signoff_slack_capture_ff_n40C_1v95 := ,0.107
+signoff_slack_shift_ss_100C_1v60   := 9.009,0.460
+signoff_slack_shift_ff_n40C_1v95   := ,0.107
 
 # $(call handoff_check,SDC,NETLIST,CORNER,MODE,LOG,EXTRA)
 define handoff_check

@@ -34,19 +34,19 @@ c2d-90,wire_length_um,1.89195e+06
 c2d-90lp,bench_cycles,50948
 c2d-90lp,bench_latency_cycles,28
 c2d-90lp,bench_throughput_permille,999
-c2d-90lp,cell_area_um2,330443
+c2d-90lp,cell_area_um2,331917
 c2d-90lp,core_area_um2,6.49917e+06
 c2d-90lp,die_area_um2,6.55839e+06
 c2d-90lp,excepted_endpoints,3036
 c2d-90lp,exceptions,13
-c2d-90lp,hold_slack_ns,0.134441
+c2d-90lp,hold_slack_ns,0.106904
 c2d-90lp,max_delays_ns,11.111
 c2d-90lp,period_ns,11.111
-c2d-90lp,power_mw,90.2341
-c2d-90lp,setup_slack_ns,0.196964
-c2d-90lp,synth_cells,24189
-c2d-90lp,timed_endpoints,33169
-c2d-90lp,wire_length_um,1.93335e+06
+c2d-90lp,power_mw,90.7007
+c2d-90lp,setup_slack_ns,0.458178
+c2d-90lp,synth_cells,24090
+c2d-90lp,timed_endpoints,33195
+c2d-90lp,wire_length_um,1.92628e+06
 c2d-eco1,bench_cycles,50935
 c2d-eco1,bench_latency_cycles,28
 c2d-eco1,bench_throughput_permille,999
