@@ -8,20 +8,21 @@ output, and is programmed over AHB-Lite. These notes say what the chip must
 provide and what it gets. Ports, registers and behaviour are specified in
 ``doc/interface.rst``, and the design in ``doc/spec.rst``.
 
-These notes cover release 2.1-90LP, the 90 MHz grade of release 2.1 with
-its SRAM port clocks gated. Its function, registers, ports and ``ID``
-(0xC2D00213) are 2.1's, and its outline, die area, pins, macro places,
-power grid and reserved tracks are 2.0's, so it takes the same place in the
-chip. The layout is new, made at 11.111 ns. Measured figures come from the
-first whole sign-off of ``c2d-90lp`` (``runs/signoff-90lp-first.rst``)
-unless a line names another run. Where a figure of 2.1-90 stands beside
-it, it comes from 2.1-90's notes at its release commit (afbc471).
+These notes cover release 2.1-90LP-B, the 90 MHz grade of release 2.1
+with its SRAM port clocks gated and two defects of 2.1-90LP mended. Its
+registers, ports and ``ID`` (0xC2D00213) are 2.1's, and its outline, die
+area, pins, macro places, power grid and reserved tracks are 2.0's, so it
+takes the same place in the chip. The layout is new, made at 11.111 ns.
+Measured figures come from the first whole sign-off of 2.1-90LP-B
+(``runs/signoff-90lp-b-first.rst``) unless a line names another run. Where
+a figure of 2.1-90LP stands beside it, it comes from 2.1-90LP's notes at
+its release commit (66fcfd2).
 
 The 90 MHz grade with power recovery
 ------------------------------------
 
 =============================== ========================== ==========================
-Item                            2.1-90LP                   2.1-90
+Item                            2.1-90LP-B                 2.1-90LP
 =============================== ========================== ==========================
 ``clk`` in func and capture     11.111 ns (90 MHz)         11.111 ns (90 MHz)
 ``hclk``, scan shift            20 ns, 40 ns               20 ns, 40 ns
@@ -29,14 +30,20 @@ Item                            2.1-90LP                   2.1-90
 latency, accept to output       28 cycles, 311 ns          28 cycles, 311 ns
 ``ID``                          0xC2D00213                 0xC2D00213
 outline, die area, pins         2.0's                      2.0's
-scan chains, flops              590 x 6, 591, 522          590 x 6, 591, 522
-power, workload                 90.2 mW, estimate          124.1 mW, estimate
+scan chains, flops              590 x 6, 591, 526          590 x 6, 591, 522
+power, workload                 90.7 mW, estimate          90.2 mW, estimate
 =============================== ========================== ==========================
 
-* Software cannot tell 2.1-90LP from 2.1-90 or 2.1. The chip's part number
-  does.
+* Software cannot tell 2.1-90LP-B from 2.1-90LP, 2.1-90 or 2.1. The chip's
+  part number does.
+* Two defects of 2.1-90LP are mended. A COMMIT or a register write right
+  after a short ``hresetn`` is now taken as the interface specification
+  says, however the reset meets a load's acknowledge. Frames of whole rows
+  follow each other without a lost cycle, whatever their number of rows,
+  where 2.1-90LP lost 640 cycles after a frame of an odd number of rows.
+  Every output and every register is otherwise 2.1-90LP's in every cycle.
 * Each SRAM port's clock runs only in cycles in which the port may be
-  selected. Every output and every register is 2.1-90's in every cycle.
+  selected.
 * The SRAMs give read data after the falling edge of ``clk``, so the paths
   out of them have the low phase. The grade keeps about 1 ns on them at ss,
   and each point by which the high phase exceeds 50% costs 0.111 ns. The
@@ -55,17 +62,17 @@ estimates on the SRAMs' typical view, split by ``checks/power_breakdown.py``
 from each release's sign-off power report:
 
 =============================================== ========== ==========
-Component                                       2.1-90LP   2.1-90
+Component                                       2.1-90LP-B 2.1-90LP
 =============================================== ========== ==========
 SRAM allowance of the limits, added per macro   44.00      44.00
-SRAM macros, mostly their clock pins            13.44      46.81
-clock tree, root to the clock gates             1.39       1.32
-clock tree behind the clock gates               5.79       6.26
-SRAM clock branches                             1.26       1.38
-clock gates, the 20 SRAM port gates included    0.48       0.38
-registers                                       12.49      12.47
-logic                                           11.39      11.46
-total                                           90.23      124.09
+SRAM macros, mostly their clock pins            13.45      13.44
+clock tree, root to the clock gates             1.46       1.39
+clock tree behind the clock gates               6.06       5.79
+SRAM clock branches                             1.26       1.26
+clock gates, the 20 SRAM port gates included    0.46       0.48
+registers                                       12.38      12.49
+logic                                           11.62      11.39
+total                                           90.70      90.23
 =============================================== ========== ==========
 
 The SRAMs' view charges its clock-pin energy at every edge of a port's
@@ -99,21 +106,22 @@ that their flops see the same clock edge as the block's port registers. The
 mean is the arrival at the registers that every port delay counts from.
 
 ======================= ========== ========== ========== ===============
-Insertion from the pin  ss         tt         ff         2.1-90, ss
+Insertion from the pin  ss         tt         ff         2.1-90LP, ss
 ======================= ========== ========== ========== ===============
-``clk``, mean           2.679 ns   1.496 ns   1.007 ns   2.969 ns
-``clk``, earliest       2.335 ns   1.333 ns   0.924 ns   2.490 ns
-``clk``, latest         2.766 ns   1.591 ns   1.094 ns   2.940 ns
-``hclk``, mean          1.755 ns   0.954 ns   0.629 ns   1.561 ns
+``clk``, mean           3.060 ns   1.708 ns   1.143 ns   2.679 ns
+``clk``, earliest       2.599 ns   1.501 ns   1.036 ns   2.335 ns
+``clk``, latest         2.994 ns   1.707 ns   1.185 ns   2.766 ns
+``hclk``, mean          1.578 ns   0.866 ns   0.579 ns   1.755 ns
 ======================= ========== ========== ========== ===============
 
 The mean is sign-off's, with the late derate of 5% in it. The earliest and
 latest arrivals are those of ``make check-clock`` over the registers, the
 spare flops and the 20 SRAM clock pins behind their gates, without
-derates. The earliest is a register of the ray generator's skid stage, the
-latest the ``clk1`` pin of a cache macro. The mean moved 0.29 ns earlier
-than 2.1-90's, so a chip that balanced its neighbours to 2.1-90 must
-balance them again.
+derates, so at tt the latest can lie under the mean. The earliest is a
+spare flop, the latest at ss the ``clk1`` pin of a cache macro and at tt
+and ff a register of the row cache. The mean moved 0.38 ns later than
+2.1-90LP's, so a chip that balanced its neighbours to 2.1-90LP must balance
+them again.
 
 =========== ==================================================================
 Reset       Sequence
@@ -149,24 +157,22 @@ assume each input is driven by a ``sky130_fd_sc_hd__buf_4`` and each output
 loaded with 15 fF.
 
 ============= ===================== ====== ============== =========== =========== ===========
-Interface     Ports                 Clock  External delay Left inside Worst slack 2.1-90
+Interface     Ports                 Clock  External delay Left inside Worst slack 2.1-90LP
 ============= ===================== ====== ============== =========== =========== ===========
-depth in      ``depth_in_*``        clk    5.3 ns         5.4 ns      +0.75 ns    +0.84 ns
-color in      ``color_in_*``        clk    6.7 ns         4.0 ns      +0.20 ns    +0.40 ns
-output        ``out_*``             clk    6.0 ns         4.7 ns      +0.52 ns    +0.85 ns
-AHB-Lite      ``ahb_*``             hclk   10.0 ns        9.4 ns      +1.76 ns    +1.91 ns
+depth in      ``depth_in_*``        clk    5.3 ns         5.4 ns      +0.82 ns    +0.75 ns
+color in      ``color_in_*``        clk    6.7 ns         4.0 ns      +0.47 ns    +0.20 ns
+output        ``out_*``             clk    6.0 ns         4.7 ns      +0.67 ns    +0.52 ns
+AHB-Lite      ``ahb_*``             hclk   10.0 ns        9.4 ns      +1.88 ns    +1.76 ns
 ============= ===================== ====== ============== =========== =========== ===========
 
 The worst slack is that of the interface's paths in either direction at ss,
-on the flow's own extraction of the routed layout (``make classes`` with
-the slow SPEF; the AHB-Lite figure from the same extraction with the func
-constraints, since ``make classes`` lists only classes under 1 ns), within
-a few tens of ps of sign-off's. The color input's worst path runs from
-``color_in_sof`` into the write stage's address register, and it is also
-the block's worst functional path at sign-off (+0.197 ns). The depth
-input's ends on the clock gate of the ray generator's skid stage, and the
-output's is ``out_ready`` into the output queue. Each is tighter than on
-2.1-90's layout, and each meets its budget.
+on the flow's own extraction of the routed layout with the func
+constraints, within a few tens of ps of sign-off's. The color input's worst
+path runs from ``color_in_sof`` into the write stage's address register,
+and it is also the block's worst functional path at sign-off (+0.458 ns).
+The depth input's ends on the clock gate of the ray generator's row stage,
+and the output's is ``out_ready`` into the output queue. Each has more
+slack than on 2.1-90LP's layout.
 
 ``depth_in_ready``, ``color_in_ready``, ``out_valid``, ``out_data`` and
 ``out_sof`` come straight from registers. ``out_ready`` drives the output
@@ -208,17 +214,18 @@ reset every register must be written again.
 
 ID (0x000) tells the releases apart:
 
-======== ============= ==================================================
-Release  ID            Occluded pixel with both color rows resident
-======== ============= ==================================================
-1.0      0xC2D00103    the occluder's filtered color, ``no_color`` clear
-1.1      0xC2D00103    ``no_color`` set, Y, Cb and Cr zero
-2.0      0xC2D00203    as 1.1
-2.1      0xC2D00213    as 1.1
-2.1-90   0xC2D00213    as 1.1, the 90 MHz grade of 2.1
-2.1-90LP 0xC2D00213    as 1.1, 2.1-90 with its SRAM port clocks gated
-2.r      0xC2D002r3    as 1.1, unless the metal change says otherwise
-======== ============= ==================================================
+========== ============= ==================================================
+Release    ID            Occluded pixel with both color rows resident
+========== ============= ==================================================
+1.0        0xC2D00103    the occluder's filtered color, ``no_color`` clear
+1.1        0xC2D00103    ``no_color`` set, Y, Cb and Cr zero
+2.0        0xC2D00203    as 1.1
+2.1        0xC2D00213    as 1.1
+2.1-90     0xC2D00213    as 1.1, the 90 MHz grade of 2.1
+2.1-90LP   0xC2D00213    as 1.1, 2.1-90 with its SRAM port clocks gated
+2.1-90LP-B 0xC2D00213    as 1.1, 2.1-90LP with two defects mended
+2.r        0xC2D002r3    as 1.1, unless the metal change says otherwise
+========== ============= ==================================================
 
 Bits [11:8] give the base release and bits [7:4] the metal revision, which
 a metal-only change raises. Bits [3:0] give ``RADIAL_TERMS`` (3), and the
@@ -254,15 +261,15 @@ Test
 The block has full scan with eight chains: ``scan_in[0]`` to ``scan_in[6]``
 on ``clk`` and ``scan_in[7]`` on ``hclk``, each ending on the ``scan_out``
 bit of the same index. Chains 0 to 5 hold 590 flops, chain 6 591 and
-chain 7 522. ``scan_en`` shifts the chains and
+chain 7 526. ``scan_en`` shifts the chains and
 opens every clock gate. ``test_mode`` gives the tester direct control of the
 core reset through ``rst_n``. During shift and capture, ``test_mode`` and
 ``hresetn`` are held high. ``rst_n`` is held high during shift, and in
 capture it may be asserted and released between capture edges, 5 ns after
 ``clk`` at most, as ``scan_en`` is. ``scan_en`` switches 5 ns after ``clk``
 too, and the next edge may come one capture period later: the block keeps
-+0.77 ns of setup on that switch at ss and +0.36 ns of hold at ff
-(``make check-enable``; 2.1-90 kept +1.29 ns and +0.31 ns). Shift runs at
++0.75 ns of setup on that switch at ss and +0.35 ns of hold at ff
+(``make check-enable``; 2.1-90LP kept +0.77 ns and +0.36 ns). Shift runs at
 25 MHz on both clocks. Capture runs at the functional periods, 11.111 ns
 on ``clk``. The SRAM macros are not scanned.
 
@@ -363,12 +370,11 @@ Physical view
   carries nothing else, so the chip must not route signals there. The chip
   grid must feed every strap, because the block's drop is measured with all
   of them held at the supply.
-* The block's static drop is 0.56 mV (0.031%) per rail, against 2% (36 mV),
-  with the workload's 90.2 mW at 90 MHz and 5 mW per 512x32 macro and
-  2 mW per 1024x8 macro; the worst point lies on a cache macro. 2.1-90
-  gave 0.90 mV at 124.1 mW. Both rest on the SRAMs' typical view and are
-  estimates. The chip's own drop to the straps adds to it and must be
-  budgeted at the chip level.
+* The block's static drop is 0.88 mV (0.049%) per rail, against 2% (36
+  mV), with the workload's 90.7 mW at 90 MHz and 5 mW per 512x32 macro and
+  2 mW per 1024x8 macro. 2.1-90LP gave 0.56 mV at 90.2 mW. Both rest on
+  the SRAMs' typical view and are estimates. The chip's own drop to the
+  straps adds to it and must be budgeted at the chip level.
 
 Using the timing models
 -----------------------
