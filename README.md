@@ -8,13 +8,14 @@ cells and ten SRAM macros, written in SystemVerilog and laid out with
 OpenROAD-flow-scripts and our own floorplan, power grid, clock, spare cell
 and repair scripts.
 
-This is release 2.1-90LP, the 90 MHz grade of release 2.1 with its SRAM
-port clocks gated. Its core clock runs at 11.111 ns, and it has 2.1's
-function, registers and `ID` (0xC2D00213), and the outline, die area and
-every pin of 2.0, so it drops into the same place in the chip and the chip
-tells the releases apart by its part number. The layout is new. Its power
-on the workload is 90.2 mW against 2.1-90's 124.1 mW (estimates). What
-stays open, and what rests on estimates, is listed under Status.
+This is release 2.1-90LP-B, the 90 MHz grade of release 2.1 with its SRAM
+port clocks gated, as 2.1-90LP, and two defects of 2.1-90LP mended. Its
+core clock runs at 11.111 ns. It has 2.1's registers and `ID`
+(0xC2D00213), and the outline, die area and every pin of 2.0, so it drops
+into the same place in the chip, and the chip tells the releases apart by
+its part number. The layout is new. Its power on the workload is 90.7 mW
+(estimate). What stays open, and what rests on estimates, is listed under
+Status.
 
 ![c2d layout](runs/layout.png)
 
@@ -23,95 +24,100 @@ row-cache SRAMs in two rows, the two occlusion SRAMs in the east, the logic
 in the centre band. `runs/spares.png` shows where its 96 spare modules and
 the revision tie cells stand.
 
-## What differs from 2.1-90
+## What differs from 2.1-90LP
 
-- Each of the 20 SRAM ports has its own clock gate, enabled only in the
-  cycles in which the port may be selected (`rtl/c2d_sram_512x32.sv`,
-  `rtl/c2d_sram_1024x8.sv`). The SRAMs' view charges its clock-pin energy
-  at every edge, selected or not, so this saves 33.4 mW of the macros'
-  46.8 mW (`runs/power-analysis.rst`, `runs/power-layout.rst`).
-- Every output and every AHB register is 2.1-90's in every cycle, and the
-  latency stays 28 cycles: `make check-lockstep` runs 2.1-90's RTL beside
-  the new one on every bench run and compares every output port, and `make
-  equivalence-release` proves the two equal with the port gates open.
-- The clock tree places each port gate beside its SRAM pin and balances the
-  SRAM branches through the gates (`flow/clock_tree.tcl`,
-  `flow/clock_macros.tcl`).
-- In shift every SRAM port clock runs. In capture a port's clock runs only
-  where the scanned state enables it (`doc/integration.rst`, Test).
-- The specification's section "Release 2.1-90LP, power recovery" gives the
-  plan, and rows P1 to P5 of `doc/design_review.rst` its review.
+- After a short `hresetn` that met a load's acknowledge, 2.1-90LP could
+  read a commit as done that the core never loaded, or refuse register
+  writes with ERROR. The register file now counts the acknowledge, and
+  raises a request, only once it has read the acknowledge low on four
+  `hclk` edges after the reset, and holds a COMMIT written before then
+  (`rtl/c2d_regs.sv`). This needs `clk` faster than `hclk`, as both
+  grades are.
+- After a frame of an odd number of whole rows, 2.1-90LP lost 640 cycles
+  at the next frame. The occlusion table now alternates at a start of
+  frame as at every row end (`rtl/c2d_raygen.sv`).
+- The bench's `fabric_reset` run sweeps a one-edge `hresetn` across a
+  load, with a COMMIT or the whole set first after it, and its `frames`
+  run sends frames of 1, 2 and 3 whole rows back to back. Both failed on
+  2.1-90LP's RTL (14 of 151 offsets wrong in each sweep, 1,920 edges lost)
+  and pass now.
+- `make check-lockstep` and `make equivalence-release` compare the RTL
+  with 2.1-90's RTL with the two mends applied (`checks/mends.patch`), so
+  the SRAM port gates are still shown to change nothing.
+- The layout was made again from the same scripts. No ECO or metal change
+  was made for the mends, so no ECO script belongs to this release.
+- 2.1-90LP's SRAM port clock gates stay as they were: each of the 20 ports
+  is clocked only in cycles in which it may be selected, which saves about
+  33 mW (`runs/power-analysis.rst`, `runs/power-layout.rst`, and the
+  specification's section "Release 2.1-90LP, power recovery").
 
 ## Targets and results
 
 The figures below come from the release's first whole sign-off,
-`signoff run signoff/c2d-90lp.toml --record` on commit 320177d (whose
-layout inputs are those of 118d0a3), which gave SIGNOFF PASS for
-`c2d-90lp` with 29 checks passed (`runs/signoff-90lp-first.rst`), and from
-`make equivalence-route` on the same build and `make checks` on the same
-layout (`runs/power-layout.rst`, run 4). The figures of 2.1-90 come from
-its own first whole sign-off (`runs/signoff-90-first.rst`, commit
-5f6a1d7). `make signoff` from a clean checkout of the release commit,
-66fcfd2, rebuilt the same layout byte for byte and gave the same figures
-(`runs/make-signoff-90lp.rst`), as did the release run
-(`runs/release-90lp.rst`). Timing through the SRAMs, power and IR drop rest
-on the SRAMs' typical-only view and are estimates.
+`signoff run signoff/c2d-90lp.toml --record` on the layout of
+`runs/layout-90lp-b.rst` (inputs of dfacfbc), which gave SIGNOFF PASS for
+`c2d-90lp` with 29 checks passed (`runs/signoff-90lp-b-first.rst`), and
+from `make equivalence-route` and `make checks` on the same layout
+(`runs/layout-90lp-b.rst`). Commit 9911f0e changed only a comment of the
+RTL and rebuilt the same netlist, DEF and GDS byte for byte. The figures of
+2.1-90LP come from its own first whole sign-off
+(`runs/signoff-90lp-first.rst`, commit 320177d). Timing through the SRAMs,
+power and IR drop rest on the SRAMs' typical-only view and are estimates.
 
-| Target | Limit | 2.1-90LP | 2.1-90 | Run (2.1-90LP) | Commit (2.1-90LP) |
+| Target | Limit | 2.1-90LP-B | 2.1-90LP | Run (2.1-90LP-B) | Commit (2.1-90LP-B) |
 |---|---|---|---|---|---|
-| Power on the workload | at most 100 mW | 90.2 mW, estimate | 124.1 mW, estimate | `signoff-90lp-first` | 320177d |
-| Setup slack, ss 1.60 V 100 C, 5% OCV, func and capture | at least 0 ns | +0.197 ns | +0.399 ns | `signoff-90lp-first` | 320177d |
-| Setup slack, shift | at least 0 ns | +8.588 ns | +8.654 ns | `signoff-90lp-first` | 320177d |
-| Hold slack at ss and ff, every mode | at least 0 ns | +0.469 ns ss, +0.134 ns ff | +0.471 ns ss, +0.111 ns ff | `signoff-90lp-first` | 320177d |
-| Latency from depth accept to output, no stall | at most 28 cycles | 28 (311 ns) | 28 (311 ns) | `signoff-90lp-first`, workload run | 320177d |
-| Throughput over 64 rows of the workload | at least 0.95 pixels per cycle | 0.999 | 0.999 | `signoff-90lp-first`, workload run | 320177d |
-| Core clock insertion delay, ss | at most 3.5 ns | 2.68 ns mean (2.77 ns latest with SRAM pins, own check) | 2.97 ns (2.94 ns) | `signoff-90lp-first`, `make checks` | 320177d, 118d0a3 |
-| Core clock skew, ss | at most 0.6 ns | 0.36 ns (0.43 ns over every sink, own check) | 0.43 ns (0.45 ns) | `signoff-90lp-first`, `make checks` | 320177d, 118d0a3 |
-| Port budgets: depth 5.3 ns, color 6.7 ns, output 6.0 ns, AHB 10 ns | met, port registers near the mean arrival | met, worst +0.20 ns at the color input, port skew 0.24 ns | met, +0.40 ns, 0.31 ns | `signoff-90lp-first` | 320177d |
-| Switch of `scan_en` at 11.111 ns, setup ss and hold ff | at least 0 ns | +0.770 ns and +0.358 ns | +1.292 ns and +0.311 ns | `make checks` (`check-enable`) | 118d0a3 |
-| Rectangle 3 wide by 2 tall at 45% starting utilization | 45%, die 6.558 mm2 | 45.11%, 6.558 mm2 (46.36% final) | 45.10% (46.38%) | `signoff-90lp-first`, `make checks` | 320177d |
-| Die area and every pin as 2.0's | equal | equal, 216 pins | equal | `make checks` (`check-pins`) | 118d0a3 |
-| Static IR drop per rail | at most 36 mV (2%) | 0.56 mV (0.031%), estimate | 0.90 mV, estimate | `signoff-90lp-first` | 320177d |
-| Signals on met1 to met4, met5 for supply only | no other layer | met5 carries no signal | the same | `signoff-90lp-first` (`routing`) | 320177d |
-| Clock trunk on met3 and met4 | no other layer | 320 trunk nets, longest run off them 1.53 um (pin access) | 2.04 um | `make checks` | 118d0a3 |
-| Padding beside cells with six or more pins | one site each side | 2,913 cells, 0 short | 2,917, 0 short | `make checks` | 118d0a3 |
-| Empty met4 tracks over the standard cells | one in four | 0 of 16,219 shapes on them | 0 of 15,311 | `make checks` | 118d0a3 |
-| DRC, LVS, antennas | clean | clean | clean | `signoff-90lp-first` | 320177d |
-| Scan shift through every chain | all chains flush | 8 chains, 0 wrong bits (590 x 6, 591, 522) | the same | `make checks` | 118d0a3 |
-| Coverage, lines and branches | at least 90% | 98.8% and 97.9% | 98.8% and 97.9% | `signoff-90lp-first` | 320177d |
-| Mutants caught, all modules and control | at least 85% and 70% | 90% (27 of 30) and 100% (20 of 20) | the same | `signoff-90lp-first` | 320177d |
-| Routed netlist equal to the RTL, scan held off | proved | proved | proved | `make equivalence-route`, sign-off `equiv` and `rtl` | 320177d |
-| New RTL equal to 2.1-90's in every cycle | proved or compared on every bench run | lockstep 12 of 12 runs, 0 differences; proof EQUIVALENT | not applicable | `make check-lockstep`, `make equivalence-release` | 160564f |
-| Spare modules: reach of every logic cell | at most 200 um placed, reported routed | 147.3 um placed, 389.2 um routed, 96 modules | 148.5 um, 149.0 um, 89 | `make check-floorplan`, `make checks` | 118d0a3 |
-| Hand-off views never optimistic | every arc, every corner, every mode | 803, 802 and 804 arcs, 0 optimistic | the same counts | `make handoff` (`runs/handoff-90lp.rst`) | 320177d |
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 passed | SIGNOFF PASS | `signoff-90lp-first` | 320177d |
-| `make signoff` from a clean checkout, and the release run | SIGNOFF PASS | SIGNOFF PASS, 30 passed, every project check passed; release run SIGNOFF PASS, 30 passed | SIGNOFF PASS, 29 and 30 passed | `make-signoff-90lp`, `release-90lp` | 66fcfd2 |
+| Power on the workload | at most 100 mW | 90.7 mW, estimate | 90.2 mW, estimate | `signoff-90lp-b-first` | dfacfbc |
+| Setup slack, ss 1.60 V 100 C, 5% OCV, func and capture | at least 0 ns | +0.458 ns | +0.197 ns | `signoff-90lp-b-first` | dfacfbc |
+| Setup slack, shift | at least 0 ns | +9.009 ns | +8.588 ns | `signoff-90lp-b-first` | dfacfbc |
+| Hold slack at ss and ff, every mode | at least 0 ns | +0.460 ns ss, +0.107 ns ff | +0.469 ns ss, +0.134 ns ff | `signoff-90lp-b-first` | dfacfbc |
+| Latency from depth accept to output, no stall | at most 28 cycles | 28 (311 ns) | 28 (311 ns) | `signoff-90lp-b-first`, workload run | dfacfbc |
+| Throughput over 64 rows of the workload | at least 0.95 pixels per cycle | 0.999 | 0.999 | `signoff-90lp-b-first`, workload run | dfacfbc |
+| Core clock insertion delay, ss | at most 3.5 ns | 3.06 ns mean (2.99 ns latest, own check without derate) | 2.68 ns (2.77 ns) | `signoff-90lp-b-first`, `make checks` | dfacfbc, bcacc65 |
+| Core clock skew, ss | at most 0.6 ns | 0.44 ns (0.40 ns over every sink, own check) | 0.36 ns (0.43 ns) | `signoff-90lp-b-first`, `make checks` | dfacfbc, bcacc65 |
+| Port budgets: depth 5.3 ns, color 6.7 ns, output 6.0 ns, AHB 10 ns | met, port registers near the mean arrival | met, worst +0.46 ns at the color input, port skew 0.31 ns | met, +0.20 ns, 0.24 ns | `signoff-90lp-b-first` | dfacfbc |
+| Switch of `scan_en` at 11.111 ns, setup ss and hold ff | at least 0 ns | +0.748 ns and +0.346 ns | +0.770 ns and +0.358 ns | `make checks` (`check-enable`) | bcacc65 |
+| Rectangle 3 wide by 2 tall at 45% starting utilization | 45%, die 6.558 mm2 | 45.11%, 6.558 mm2 (46.39% final) | 45.11% (46.36%) | `signoff-90lp-b-first`, `make checks` | dfacfbc |
+| Die area and every pin as 2.0's | equal | equal, 216 pins | equal | `make checks` (`check-pins`) | bcacc65 |
+| Static IR drop per rail | at most 36 mV (2%) | 0.88 mV (0.049%), estimate | 0.56 mV, estimate | `signoff-90lp-b-first` | dfacfbc |
+| Signals on met1 to met4, met5 for supply only | no other layer | met5 carries no signal | the same | `signoff-90lp-b-first` (`routing`) | dfacfbc |
+| Clock trunk on met3 and met4 | no other layer | 233 trunk nets, longest run off them 1.87 um (pin access) | 1.53 um | `make checks` | bcacc65 |
+| Padding beside cells with six or more pins | one site each side | 2,561 cells, 0 short | 2,913, 0 short | `make checks` | bcacc65 |
+| Empty met4 tracks over the standard cells | one in four | 0 of 16,736 shapes on them | 0 of 16,219 | `make checks` | bcacc65 |
+| DRC, LVS, antennas | clean | clean | clean | `signoff-90lp-b-first` | dfacfbc |
+| Scan shift through every chain | all chains flush | 8 chains, 0 wrong bits (590 x 6, 591, 526) | 8 chains (590 x 6, 591, 522) | `make checks` | bcacc65 |
+| Coverage, lines and branches | at least 90% | 98.9% and 98.0% | 98.8% and 97.9% | `signoff-90lp-b-first` | dfacfbc |
+| Mutants caught, all modules and control | at least 85% and 70% | 90% (27 of 30) and 100% (20 of 20) | the same | `signoff-90lp-b-first` | dfacfbc |
+| Routed netlist equal to the RTL, scan held off | proved | proved | proved | `make equivalence-route`, sign-off `equiv` and `rtl` | bcacc65, dfacfbc |
+| RTL equal to 2.1-90's with the two mends | proved or compared on every bench run | lockstep 12 of 12 runs, 0 differences; proof EQUIVALENT | against 2.1-90's RTL alone | `make check-lockstep`, `make equivalence-release` | b42204a |
+| Spare modules: reach of every logic cell | at most 200 um placed, reported routed | 484.7 um routed, 96 modules (placed figure in `doc/integration.rst`) | 147.3 um placed, 389.2 um routed | `make checks` | bcacc65 |
+| Hand-off views never optimistic | every arc, every corner, every mode | 803, 802 and 804 arcs, 0 optimistic; constraint check within 2 ps of sign-off | the same counts | `make handoff` (`runs/handoff-90lp-b.rst`) | c186ec9 |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 29 passed | `signoff-90lp-b-first` | dfacfbc |
+| `make signoff` from a clean checkout, and the release run | SIGNOFF PASS | not yet run | SIGNOFF PASS, 30 passed, both | | c1011db |
 
 Power on the workload by component, in mW, split by
 `checks/power_breakdown.py` from each sign-off's power report (estimates):
 
-| Component | 2.1-90LP | 2.1-90 |
+| Component | 2.1-90LP-B | 2.1-90LP |
 |---|---|---|
 | SRAM allowance of the limits, per macro | 44.00 | 44.00 |
-| SRAM macros, mostly their clock pins | 13.44 | 46.81 |
-| clock tree, root to the clock gates | 1.39 | 1.32 |
-| clock tree behind the clock gates | 5.79 | 6.26 |
-| SRAM clock branches | 1.26 | 1.38 |
-| clock gates, the 20 SRAM port gates included | 0.48 | 0.38 |
-| registers | 12.49 | 12.47 |
-| logic | 11.39 | 11.46 |
-| total | 90.23 | 124.09 |
+| SRAM macros, mostly their clock pins | 13.45 | 13.44 |
+| clock tree, root to the clock gates | 1.46 | 1.39 |
+| clock tree behind the clock gates | 6.06 | 5.79 |
+| SRAM clock branches | 1.26 | 1.26 |
+| clock gates, the 20 SRAM port gates included | 0.46 | 0.48 |
+| registers | 12.38 | 12.49 |
+| logic | 11.62 | 11.39 |
+| total | 90.70 | 90.23 |
 
 The first plan budgeted about 38,000 cells. The first synthesis counted
 21,845 at two radial terms, so the block is built with three, the largest
 value allowed (`runs/synth-first.rst`). The planned size was then
 corrected to about 23,300 cells, and the outline was frozen at
-3,133.9 x 2,092.7 um with the RTL. 2.1-90LP synthesizes to 24,189 standard
-cells at 11.111 ns (sign-off's `synth_cells`; the synthesis log's 24,199
-counts the ten macros too, and sign-off's size check, 24,175, leaves out
-8 buffers and 6 ties), where 2.1-90 gave 24,020 (24,030 with the macros).
-The spares come on top of that after placement. No value of the parameter
-comes near 38,000, and no logic was added to reach a size.
+3,133.9 x 2,092.7 um with the RTL. 2.1-90LP-B synthesizes to 24,090
+standard cells at 11.111 ns (sign-off's `synth_cells`; the synthesis log's
+24,100 counts the ten macros too), where 2.1-90LP gave 24,189. The spares
+come on top of that after placement. No value of the parameter comes near
+38,000, and no logic was added to reach a size.
 
 ## Releases
 
@@ -122,72 +128,74 @@ comes near 38,000, and no logic was added to reach a size.
 | 2.0 | 8b47a0d | a respin of the base layers with spares and a metal revision | `make release-2.0` |
 | 2.1 | 6819e22 | 2.0's layout with STATUS bit 2 and metal revision 1, changed on mcon and met1 to met4 alone | `make release-2.1` |
 | 2.1-90 | afbc471 | 2.1's function on a new layout at 90 MHz, in 2.0's outline and pins | `make release-2.1-90` |
-| 2.1-90LP | 66fcfd2 | 2.1-90 with its SRAM port clocks gated, a new layout in the same outline and pins, 90.2 mW (estimate) | `make signoff` |
+| 2.1-90LP | 66fcfd2 | 2.1-90 with its SRAM port clocks gated, a new layout in the same outline and pins, 90.2 mW (estimate) | `make release-2.1-90LP` |
+| 2.1-90LP-B | c1011db | 2.1-90LP with two defects mended, a new layout in the same outline and pins, 90.7 mW (estimate) | `make signoff` |
 
 `make releases` clones each earlier release commit under `build/releases`,
 runs that commit's own `make signoff` there and compares the routed DEFs
 and netlists with the recorded builds (`release/layouts.sha256`). 2.1's
 commit builds 2.0's layout and its own change on it, and signs off both.
-`runs/releases-rebuilt.rst` records each rebuild: 2.0, 2.1 and 2.1-90 came back byte for byte and signed off once more for 2.1-90LP. 2.1's ECO scripts and
-patches stay at 6819e22, where `make release-2.1` uses them, and
-`doc/spare_modules_2.1.rst` keeps its spare table.
+`runs/releases-rebuilt.rst` records each rebuild: 2.0, 2.1 and 2.1-90 came
+back byte for byte and signed off once more for 2.1-90LP. For 2.1-90LP-B
+the routed DEF and netlist of 2.1-90LP's layout inputs were rebuilt byte
+for byte (`runs/layout-90lp-b.rst`), and its `make release-2.1-90LP` was
+not run. 2.1's ECO scripts and patches stay at 6819e22, where `make
+release-2.1` uses them, and `doc/spare_modules_2.1.rst` keeps its spare
+table.
 
 ## Status
 
 Closed:
 
-- the analysis of 2.1-90's power (`runs/power-analysis.rst`), the plan in
-  the specification ("Release 2.1-90LP, power recovery") and its review
-  before the first layout (rows P1 to P5 of `doc/design_review.rst`)
-- the SRAM port clock gates in the RTL, compared with 2.1-90's RTL in every
-  cycle on every bench run (`make check-lockstep`, seen to fail on a planted
-  fault) and proved equal to it with the gates open (`make
-  equivalence-release`); the locked bench passes all 12 runs at 11.111 ns
-- the layout: four runs from one placement, the last with every project
-  check passing (`runs/power-layout.rst`)
-- the first whole sign-off of `c2d-90lp`, recorded: SIGNOFF PASS, 29
-  passed, 90.23 mW on the workload against the goal of 100 mW
-  (`runs/signoff-90lp-first.rst`)
-- `make handoff` of 2.1-90LP, every view check passed
-  (`runs/handoff-90lp.rst`)
-- `make signoff` from a clean checkout of 66fcfd2: the layout rebuilt byte
-  for byte, SIGNOFF PASS with 30 checks passed and every project check
-  passed (`runs/make-signoff-90lp.rst`); the release run (`--release`):
-  SIGNOFF PASS, 30 passed (`runs/release-90lp.rst`); CI on a clean clone
-  of 66fcfd2: 9 passed
-- `make releases`: 2.0, 2.1 and 2.1-90 rebuilt byte for byte from 8b47a0d,
-  6819e22 and afbc471 and signed off (`runs/releases-rebuilt.rst`)
+- the two mends in the RTL, each with a bench test that failed on
+  2.1-90LP's RTL and passes now; the lockstep run against 2.1-90's RTL
+  with the mends (12 of 12 runs, 0 mismatches) and the release
+  equivalence proof (EQUIVALENT)
+- the review of the mends (rows B1 and B2 of `doc/design_review.rst`): no
+  fault in the mends, two statements of the interface corrected
+- the interface specification's nine points that a reader had to guess,
+  each read in the RTL and seen in a directed simulation
+- the layout, with every project check passing (`runs/layout-90lp-b.rst`)
+- the first whole sign-off of `c2d-90lp` on it, recorded: SIGNOFF PASS, 29
+  passed, 90.70 mW on the workload against the goal of 100 mW
+  (`runs/signoff-90lp-b-first.rst`)
+- `make handoff`, every view check passed (`runs/handoff-90lp-b.rst`)
 
 Open:
 
+- `make signoff` from a clean checkout of c1011db, the release run and CI
+  on that commit are running and not yet recorded.
+- Review row B1: a clear of an occlusion table that is asked for again on
+  its last word runs 1,024 more cycles, so the first pixel after a cut row
+  can wait up to about 1,000 cycles where the bound is 640 - n. Only rows
+  of pixels that do not use the store can reach it, and the outputs are
+  not affected. The interface gives the case, and the RTL is left as it is.
 - The SRAM figures, power and IR drop are estimates on the SRAMs'
   typical-only view, and the power saving rests on that view's charge at
-  every clock edge. The SRAM read paths keep about 1 ns at ss, which the
-  chip's duty cycle of `clk` shares (45% to 55% required).
-- Setup at ss keeps +0.197 ns, at the color input into the write stage's
-  address register, 0.2 ns less than 2.1-90's.
-- The clock skew that our own check measures over every sink is 0.431 ns at
-  ss, inside the 0.6 ns limit but over the plan's aim of 0.4 ns.
-- The clock-pin slew at tt is 141.5 ps against sign-off's 150 ps.
+  every clock edge.
+- The mend of the commit handshake holds only while `clk` runs faster than
+  `hclk` (the integration notes require it).
+- The mean clock insertion moved 0.38 ns later than 2.1-90LP's, so a chip
+  balanced to 2.1-90LP must balance its neighbours again.
 - On the routed layout the spares' reach is reported, not held: three
-  cells moved after placement lie beyond 200 um, the farthest 389.2 um.
-- On the planted fault of its self-test, the proof of `make
-  equivalence-release` ends undecided (exit 2), which the check counts as a
-  failure; the fault is not refuted with a counterexample.
-- A trial ECO on run 3's clock trunk was not kept (`runs/power-layout.rst`).
-- The sign-off's `rtl` check rests 665 of 14,599 compare points, partial
-  sums of the distortion unit, on 64 random runs of 20,000 cycles, as in
-  2.1-90; `make equivalence-route` proves the whole routed netlist equal to
-  the RTL with `scan_en` held at 0.
+  cells moved after placement lie beyond 200 um, the farthest 484.7 um.
+- `make release-2.1-90LP` was not run; its layout was rebuilt byte for byte
+  but not signed off again here.
+- The sign-off's `rtl` check rests 665 of 14,611 compare points, partial
+  sums of the distortion unit, on 64 random runs of 20,000 cycles; `make
+  equivalence-route` proves the whole routed netlist equal to the RTL with
+  `scan_en` held at 0.
 - Three mutants survive every run, each explained in `tb/README.rst`.
 - The timing views are exact only at their seven loads, and `scan_en` and
   `test_mode` have no arc in any view.
-- The testbench is 2.1's and is locked: its weaknesses listed for 2.1
-  stand (`runs/bench-rev1.rst`, `runs/bench-rev1-side.rst`).
+- The equivalence-release self-test's planted fault ends undecided (exit
+  2), which the check counts as a failure; it is not refuted with a
+  counterexample.
 - Test patterns must be generated from this netlist; the project has no
   ATPG step.
-- The limits file of the release is the locked one, unchanged; no limit was
-  found to misstate the requirements.
+- The limits files are the locked ones, unchanged; no limit was found to
+  misstate the requirements. `c2d-tall`'s limits are in `signoff/` for a
+  later derivative, which is not built.
 
 ## Build
 
@@ -198,14 +206,14 @@ Open:
 | `make eco` | runs the flow through the ECO stage after routing, which repairs setup, hold, slew, capacitance and fanout on the block's extracted parasitics at every corner, routes the changes and times each mode before and after (`runs/eco-stage.rst`) |
 | `make classes` | counts the failing and near-failing endpoints by class at the slow corner in func and capture, on the placed database or, with `CLASS_SPEF`, a routed one |
 | `make handoff` | builds the hand-off views into `build/handoff` (GDS, abstract LEF, netlist, SPEF, late and early Liberty views of every mode and corner, one flat SDC per mode that stands alone), checks the abstract's reserved tracks, the netlist's scan chains and spare flops and the committed table of spare modules, times each mode's SDC at every corner against the sign-off slack, and compares every arc of the views with the block's own timing |
-| `make checks` | runs the project's own checks on the layout: scan shift through every chain, the four-state run, the clock tree at three corners, the switch of `scan_en`, trunk layers, padding, reserved tracks, utilization, spares and revision, the pins against 2.0's, the lockstep run beside 2.1-90's RTL, the proof that the RTL with its SRAM port gates open equals 2.1-90's, and the proof of the 20 port enables |
+| `make checks` | runs the project's own checks on the layout: scan shift through every chain, the four-state run, the clock tree at three corners, the switch of `scan_en`, trunk layers, padding, reserved tracks, utilization, spares and revision, the pins against 2.0's, the lockstep run beside 2.1-90's RTL with the two mends, the proof that the RTL with its SRAM port gates open equals that RTL, and the proof of the 20 port enables |
 | `make checks-self-test` | sees each of those checks fail on a spoiled copy |
 | `make check-floorplan`, `make check-floorplan-self-test` | hold the placed design and the flow's settings to the floorplan, scan, spare and revision targets, and see that check fail on three spoiled copies |
 | `make spare-modules`, `make spares-picture` | write the integration notes' table of spare modules and the picture of the spares from the final layout |
 | `make check-masks`, `make check-masks-self-test` | compare the GDS layers of `MASKS_AFTER` with the grade's, for a later metal-only change, and see that comparison fail on spoiled copies |
-| `make ci` | what CI runs (the README's test command, through `.ci/run`): the sign-off command's lock, design, bench, coverage and mutant checks, the lockstep check against 2.1-90's RTL, synthesis, the flow through placement, equivalence of the placed netlist to the RTL, the early sign-off check, the floorplan check and its self-test |
+| `make ci` | what CI runs (the README's test command, through `.ci/run`): the sign-off command's lock, design, bench, coverage and mutant checks, the lockstep check against 2.1-90's RTL with the two mends, synthesis, the flow through placement, equivalence of the placed netlist to the RTL, the early sign-off check, the floorplan check and its self-test |
 | `make signoff` | rebuilds the grade from a clean checkout to GDS, proves the routed netlist equal to the RTL, runs the whole sign-off of `c2d-90lp` and the project's own checks |
-| `make releases` (2.0, 2.1 and 2.1-90), `make release-1.0` to `make release-2.1-90` | rebuild the earlier releases from their release commits and run each commit's `make signoff` (`runs/releases-rebuilt.rst`) |
+| `make releases` (2.0, 2.1, 2.1-90 and 2.1-90LP), `make release-1.0` to `make release-2.1-90LP` | rebuild the earlier releases from their release commits and run each commit's `make signoff` (`runs/releases-rebuilt.rst`) |
 
 Tools needed:
 
