@@ -50,7 +50,7 @@ The first synthesis record also gives the cell and flop count per unit,
 against the budget in ``doc/spec.rst``.
 
 The layout picture that the README shows is ``runs/layout.png``, taken from
-the latest routed layout, release 2.1-90LP's (``make route-picture``).
+the latest routed layout, release 2.1-90LP-B's (``make route-picture``).
 ``runs/spares.png`` shows that layout's spare modules and revision tie
 cells (``make spares-picture``). ``runs/eco1-gate.png`` shows release
 1.1's ECO gate with its wires, and ``runs/rev1-change.png`` the metal that
