@@ -29,15 +29,16 @@ SDC         ``sdc/c2d_func.sdc``, ``sdc/c2d_shift.sdc``,  ``handoff/constraints.
             ``sdc/c2d_capture.sdc``
 =========== ============================================= ==========================
 
-The views of release 2.1-90LP are written from the flow's final layout, in
-``build/flow``. Releases 2.0, 2.1 and 2.1-90 write theirs the same way at
-their own release commits. The layout is read as that final DEF (``HANDOFF_DEF``) with the
-platform's technology and cell LEFs and the run-time SRAM LEF copies. The
-GDS (``HANDOFF_GDS``) is the flow's own, with the SRAMs merged and the pin
-shapes copied to the drawing datatype. The timing model writer gives the
-cell, its pins and their capacitances and the clock insertion arcs, and
-``timing_views.py`` writes every port arc of both views from the block's
-own timing ("Using the timing models" in the integration notes).
+The views of release 2.1-90LP-B are written from the flow's final layout,
+in ``build/flow``. Releases 2.0, 2.1, 2.1-90 and 2.1-90LP write theirs the
+same way at their own release commits. The layout is read as that final
+DEF (``HANDOFF_DEF``) with the platform's technology and cell LEFs and the
+run-time SRAM LEF copies. The GDS (``HANDOFF_GDS``) is the flow's own,
+with the SRAMs merged and the pin shapes copied to the drawing datatype.
+The timing model writer gives the cell, its pins and their capacitances
+and the clock insertion arcs, and ``timing_views.py`` writes every port arc
+of both views from the block's own timing ("Using the timing models" in
+the integration notes).
 
 Abstract
 ^^^^^^^^
@@ -78,13 +79,15 @@ session takes it from the kit's nominal LEF.
 Each Liberty model is written in a session with one corner loaded, its SPEF,
 propagated clocks and one mode's hand-off SDC without
 ``set_driving_cell``, which would add the driver's delay to every arc from
-an input. Every mode gets its own late and early view at each corner. The models leave out the SDC's derates and clock uncertainty:
-their setup and hold arcs equal the block's own figures timed without them.
-They also hold one clock-to-output table per edge, from the late path, so
-an early change at an output (3.2 ns after ``hclk`` at ss on
-``ahb_hrdata[0]``, against 5.9 ns in the model) is not in them. The
-comparison is in ``runs/handoff-views.rst``. The SRAMs have a typical view
-only, so every arc through them is an estimate at the ss and ff corners.
+an input. Every mode gets its own late and early view at each corner. The
+models leave out the SDC's derates and clock uncertainty: their setup and
+hold arcs equal the block's own figures timed without them. Each view holds
+one clock-to-output table per edge, the late view from the latest path and
+the early view from the earliest. On 2.1-90LP-B's views ``ahb_hrdata[0]``
+changes 7.9 ns after ``hclk`` in the late view and 4.4 ns in the early one,
+at ss with 15 fF. The first comparison of the models with the block is in
+``runs/handoff-views.rst``. The SRAMs have a typical view only, so every
+arc through them is an estimate at the ss and ff corners.
 
 Netlist and constraints
 ^^^^^^^^^^^^^^^^^^^^^^^
@@ -106,32 +109,35 @@ on an error, an unconstrained endpoint or a query that matches nothing.
 Manufacturability rules
 -----------------------
 
-The figures below come from the project's checks on 2.1-90LP's routed
-DEF (``make checks`` on the layout of commit 118d0a3), and from the
-abstract check of ``make handoff`` on the same DEF
-(``runs/handoff-90lp.rst``). They must be measured again whenever the
-layout changes. 2.0 measured 246 trunk nets, 3,188 padded cells and 14,900
-met4 shapes, 2.1 the same but 14,921 met4 shapes, and 2.1-90 317 trunk
-nets, 2,917 padded cells and 15,311 met4 shapes, each at its own release
-commit.
+The figures below come from the project's checks on 2.1-90LP-B's routed
+DEF (``make checks`` on the layout of ``runs/layout-90lp-b.rst``, sha256
+``299c8e5ba0b9...``), and from the abstract check of ``make handoff`` on
+the same DEF (``runs/handoff-90lp-b.rst``). The first whole sign-off of
+2.1-90LP-B (``runs/signoff-90lp-b-first.rst``) ran on that DEF too. The
+figures must be measured again whenever the layout changes. 2.0 measured
+246 trunk nets, 3,188 padded cells and 14,900 met4 shapes, 2.1 the same but
+14,921 met4 shapes, 2.1-90 317 trunk nets, 2,917 padded cells and 15,311
+met4 shapes, and 2.1-90LP 320 trunk nets, 2,913 padded cells and 16,219
+met4 shapes, each at its own release commit.
 
 =========================== ================================== ======================== =================================
 Rule                        Limit                              Measured                 Script
 =========================== ================================== ======================== =================================
-clock trunk layers          trunk of ``clk`` on met3 and met4  320 trunk nets, longest  ``checks/trunk_layers.py``
-                            only, jogs up to 2.72 um           run off met3 and met4
-                                                               1.53 um (pin access)
-cell padding                one free site (0.46 um) each side  2,913 cells, 0 sides     ``checks/padding.py``
+clock trunk layers          trunk of ``clk`` on met3 and met4  233 trunk and 492 leaf   ``checks/trunk_layers.py``
+                            only, jogs up to 2.72 um           nets, longest run off
+                                                               met3 and met4 1.87 um
+                                                               (pin access)
+cell padding                one free site (0.46 um) each side  2,561 cells, 0 sides     ``checks/padding.py``
                             of every cell with six or more     closer than one site
                             signal pins
-reserved met4 tracks        no wire, via or pin on every       848 tracks, 0 of 16,219  ``checks/reserved_tracks.py``
+reserved met4 tracks        no wire, via or pin on every       848 tracks, 0 of 16,736  ``checks/reserved_tracks.py``
                             fourth met4 track over the cells   met4 shapes on them
 reserved tracks in the      no obstruction or pin within       848 tracks, 0 faults,    ``handoff/abstract_tracks.py``
 abstract                    0.45 um of a reserved track        74 open edge to edge
 =========================== ================================== ======================== =================================
 
-The trunk of ``clk`` carries 33,711 um of met3 and 32,426 um of met4, and
-82 um of met1 and 283 um of met2 in pin-access jogs. Signals are held to met1
+The trunk of ``clk`` carries 38,906 um of met3 and 37,438 um of met4, and
+16 um of met1 and 220 um of met2 in pin-access jogs. Signals are held to met1
 to met4 by the flow's settings, and the sign-off command's routing check
 judges the top signal and supply layers, so no script of ours measures that
 part of layer use.

@@ -45,9 +45,10 @@ power, workload                 90.7 mW, estimate          90.2 mW, estimate
 * Each SRAM port's clock runs only in cycles in which the port may be
   selected.
 * The SRAMs give read data after the falling edge of ``clk``, so the paths
-  out of them have the low phase. The grade keeps about 1 ns on them at ss,
-  and each point by which the high phase exceeds 50% costs 0.111 ns. The
-  chip must hold ``clk`` within 45% to 55%.
+  out of them have the low phase. On 2.1-90LP-B's layout they keep
+  +0.90 ns at ss on the flow's slow extraction, an estimate on the SRAMs'
+  typical view, and each point by which the high phase exceeds 50% costs
+  0.111 ns. The chip must hold ``clk`` within 45% to 55%.
 * The chains are new, since the layout is. Test patterns must be made from
   this netlist, and no earlier release's apply.
 * Every view in ``build/handoff`` is the grade's own. The abstract, the pins
@@ -148,8 +149,8 @@ Port timing
 Every port is timed against the arrival of its clock at one of the block's
 registers, the one nearest the mean arrival at ss, tt and ff. The hand-off
 constraints name it with ``-reference_pin``
-(``u_project.part_low[0][25]$_DFF_P_/CLK`` for ``clk``,
-``u_regs.g_wide[10].value[27]$_DFF_PN0_/CLK`` for ``hclk``). The external
+(``u_row_cache.l2_disp[3]$_DFF_P_/CLK`` for ``clk``,
+``u_regs.g_wide[1].value[27]$_DFF_PN0_/CLK`` for ``hclk``). The external
 delays below are the specification's, the same in
 both directions, with a minimum of zero for hold. The time left inside is the
 period less the external delay and the setup uncertainty. The constraints
@@ -305,26 +306,32 @@ on mcon and met1 to met4 alone. Each holds ``nand2_2``, ``nor2_2`` and ``inv_2``
 ``dlygate4sd3_1`` and a ``diode_2`` once, and two ``sdfrtp_1`` flops, in
 two stacked rows with two tie cells. Every input is tied low, every output
 and the diode's pin are open, and each cell is placed and fixed. The flops
-run on the clock and reset of the registers around them (148 on ``clk``, 6
+run on the clock and reset of the registers around them (140 on ``clk``, 8
 on ``hclk`` by the register file), and are sinks of the clock tree like
-any register. The 19 modules that stand away from every register have no
+any register. The 22 modules that stand away from every register have no
 flops, since flops there would stretch the clock tree. The SRAM port gates
-count as clock cells, not as logic, for the modules' placement. Every logic cell of
-the placed block lies within 200 um (Manhattan) of a module centre. After
-routing, three cells that moved after placement lie beyond
-that, the farthest (``u_row_cache._0989_``, an ``inv_16``) 389 um away. The
-rule, the mix and the budgets of a change are derived in the
+count as clock cells, not as logic, for the modules' placement. Every logic
+cell of the placed block lies within 200 um (Manhattan) of a module centre.
+After routing, three cells lie beyond that: two ``inv_16`` that repair added
+after placement and the row cache's write clock gate, which moved after
+placement. The farthest (``remap5953``, one of the two inverters) is 485 um
+away. The rule, the mix and the budgets of a change are derived in the
 specification's "Release 2.0" section, and ``runs/spares.png`` shows the
 modules.
+
+The routed figures below come from ``make checks`` and the cell count from
+``make handoff`` on 2.1-90LP-B's layout (``runs/layout-90lp-b.rst`` and
+``runs/handoff-90lp-b.rst``), and the placed ones from the floorplan check
+on the same layout's placed DEF.
 
 ======================== ================================================
 Item                     Value
 ======================== ================================================
-modules                  96, 77 with two flops, 19 without
-cells                    1,690
-reach                    147.3 um placed, 389.2 um routed, limit 200 um
+modules                  96, 74 with two flops, 22 without
+cells                    1,684
+reach                    137.9 um placed, 484.7 um routed, limit 200 um
                          placed
-utilization              45.11% of the netlist at the floorplan, 47.55%
+utilization              45.11% of the netlist at the floorplan, 47.17%
                          placed with the spares
 ======================== ================================================
 
@@ -409,7 +416,7 @@ of the block's:
 
 A timer that takes the early view as its min library reads them the same
 way. With the late view alone, hold at the chip is timed against the latest
-change, which at ``ahb_hresp`` comes 4.2 ns at ss (2.1 ns at tt, 1.3 ns at
+change, which at ``ahb_hresp`` comes 5.5 ns at ss (2.7 ns at tt, 1.6 ns at
 ff) after the earliest.
 
 Points to note:
@@ -422,9 +429,10 @@ Points to note:
   5.248 ns at ``ahb_hrdata[0]``, ss, on 1.1's views).
 * The clock-to-output arcs are tables over the whole capacitance of the
   output net. That includes the pin's own capacitance, which is the block's
-  wire to the port (112.1 fF at ``ahb_hrdata[0]``, ss). OpenSTA adds it to
-  the chip's load. A timer that leaves it out reads the late arc of
-  ``ahb_hrdata[0]`` early, by 0.27 ns at ss on 1.1's views.
+  wire to the port (1.5 fF at ``ahb_hrdata[0]``, ss, on 2.1-90LP-B's
+  views). OpenSTA adds it to the chip's load. A timer that leaves it out
+  reads the late arc of ``ahb_hrdata[0]`` early, by 0.27 ns at ss on 1.1's
+  views.
 * The tables hold the block's own figures at chip loads of 0, 5, 15, 30,
   50, 100 and 150 fF on every output, with the late outputs 10 ps later and
   the early ones 10 ps earlier than the block, because interpolation
@@ -447,10 +455,11 @@ Points to note:
 * ``scan_en`` and ``test_mode`` have no arc in any view, because every mode
   holds them constant. The tester's 5 ns on them is not modelled.
 
-The functional views' clock insertion arcs of ``clk``, from an ideal edge
-at the pin with no driving cell, run from 1.909 to 2.389 ns at ss, 1.071 to
-1.348 ns at tt and 0.720 to 0.898 ns at ff, and those of ``hclk`` from
-1.331 to 1.412, 0.737 to 0.792 and 0.496 to 0.538 ns. Every arc of each mode's two views was
+In 2.1-90LP-B's functional views (``runs/handoff-90lp-b.rst``) the clock
+insertion arcs of ``clk``, from an ideal rising edge at the pin with no
+driving cell, run from 2.357 to 2.798 ns at ss, 1.335 to 1.553 ns at tt and
+0.891 to 1.048 ns at ff, and those of ``hclk`` from 1.205 to 1.365, 0.661 to
+0.743 and 0.434 to 0.498 ns. Every arc of each mode's two views was
 compared with the block's own timing in the same mode, at the constraints'
 15 fF and at the middle of every interval of the tables (run records "Early
 and late timing views" and "Hand-off views of release 2.0").

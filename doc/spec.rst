@@ -1281,17 +1281,22 @@ instead of the SRAM pins.
   the latest register with 0.16 ns a pad, as in 2.1-90, the long pad chains
   at the spine forks came 0.2 ns late after routing, and the skew over
   every sink read 0.633 ns (``runs/power-layout.rst``).
-* On the grade's layout the builder's tree came out at 2.34 ns to 2.63 ns
-  at ss, earlier than the SRAM runs with their gates, so only 16 pads went
-  in and the SRAM pins lie at 2.64 ns to 2.77 ns, up to 0.14 ns after the
-  latest register. Insertion is 2.77 ns and the skew over every sink
-  0.431 ns.
+* On 2.1-90LP-B's layout the builder's tree came out later than the SRAM
+  runs with their gates. The placement's estimates put the registers' mean
+  at 3.26 ns at ss (2.82 ns on 2.1-90LP), so 24 pads went in, against 16
+  on 2.1-90LP (flow log ``4_1_cts.log``). After routing the registers and
+  spare flops lie at 2.60 ns to 2.97 ns at ss and the SRAM pins at 2.69 ns
+  to 2.99 ns, up to 0.02 ns after the latest register. Insertion is 2.99 ns
+  and the skew over every sink 0.395 ns (``make check-clock``,
+  ``runs/layout-90lp-b.rst``).
 * The SRAM reads start at the falling edge at the macro and end at
   registers on the builder's tree, so an SRAM pin later than the registers
-  takes from their margin. On the grade's layout they keep +1.08 ns at ss,
-  the paths into the SRAMs +1.03 ns and hold into them +0.72 ns at ss, all
-  on the typical SRAM view. The duty cycle rule of 2.1-90 stands: the high
-  phase of ``clk`` at most 55%.
+  takes from their margin. On 2.1-90LP-B's layout they keep +0.90 ns at ss
+  (out of the 1024x8 macros into ``u_occlusion.last_written``), the paths
+  into the SRAMs +0.82 ns and hold into them +0.76 ns at ss. These come
+  from the final netlist with the flow's slow extraction and the func
+  constraints, on the typical SRAM view. The duty cycle rule of 2.1-90
+  stands: the high phase of ``clk`` at most 55%.
 * The own clock check covers every sink, SRAM pins behind their gates
   included, against 3.5 ns of insertion and 0.6 ns of skew at ss.
 
@@ -1359,9 +1364,10 @@ Known risks
   clock risk.
 * The SRAM read data arrives after the falling edge and is captured half a
   cycle later. At 75 MHz the plan gave about 5 ns to spare at the slow
-  corner. At 90 MHz the grade keeps about 1 ns, which the clock's duty cycle
-  shares. The kit has a typical Liberty view only, so every SRAM timing
-  figure is an estimate and carries the 10% derate.
+  corner. At 90 MHz the grade keeps about 0.9 ns on 2.1-90LP-B's layout,
+  which the clock's duty cycle shares. The kit has a typical Liberty view
+  only, so every SRAM timing figure is an estimate and carries the 10%
+  derate.
 * About 95 pins on the north edge need roughly 90 um at one pin per two
   met2 tracks, nearly the whole middle channel. Spread any wider, their nets
   share the north edge channel with the write bus.

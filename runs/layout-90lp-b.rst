@@ -78,6 +78,23 @@ aim of 0.4 ns. The worst setup path is the same class as before, from
 0.26 ns more. Hold at ff lost 27 ps and is at +0.107 ns, on the row cache's
 ``color_word`` scan input.
 
+SRAM paths and clock pins
+-------------------------
+
+A short timing session read the final netlist with the flow's slow
+extraction, the ss cells, the SRAMs' typical view and the func
+constraints. The SRAM reads keep +0.90 ns (out of a 1024x8 macro into
+``u_occlusion.last_written``), the paths into the SRAMs +0.82 ns and hold
+into them +0.76 ns at ss, against +1.08, +1.03 and +0.72 ns on 2.1-90LP's
+layout, which the same session gave again on its rebuild. Sign-off's own
+reports carry the same paths at +0.995, +0.889 and +0.818 ns. All rest on
+the typical SRAM view and are estimates.
+
+The placement's estimates put the registers' mean at 3.26 ns at ss, against
+2.82 ns on 2.1-90LP, so the SRAM branches took 24 pads against 16. After
+routing the registers and spare flops lie at 2.60 ns to 2.97 ns and the
+SRAM pins at 2.69 ns to 2.99 ns, up to 0.02 ns after the latest register.
+
 Open
 ----
 
