@@ -89,7 +89,7 @@ power and IR drop rest on the SRAMs' typical-only view and are estimates.
 | Mutants caught, all modules and control | at least 85% and 70% | 90% (27 of 30) and 100% (20 of 20) | the same | `signoff-90lp-b-first` | dfacfbc |
 | Routed netlist equal to the RTL, scan held off | proved | proved | proved | `make equivalence-route`, sign-off `equiv` and `rtl` | bcacc65, dfacfbc |
 | RTL equal to 2.1-90's with the two mends | proved or compared on every bench run | lockstep 12 of 12 runs, 0 differences; proof EQUIVALENT | against 2.1-90's RTL alone | `make check-lockstep`, `make equivalence-release` | b42204a |
-| Spare modules: reach of every logic cell | at most 200 um placed, reported routed | 484.7 um routed, 96 modules (placed figure in `doc/integration.rst`) | 147.3 um placed, 389.2 um routed | `make checks` | bcacc65 |
+| Spare modules: reach of every logic cell | at most 200 um placed, reported routed | 137.9 um placed, 484.7 um routed, 96 modules | 147.3 um placed, 389.2 um routed | `flow/check_floorplan.py`, `make checks` | bcacc65 |
 | Hand-off views never optimistic | every arc, every corner, every mode | 803, 802 and 804 arcs, 0 optimistic; constraint check within 2 ps of sign-off | the same counts | `make handoff` (`runs/handoff-90lp-b.rst`) | c186ec9 |
 | Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 29 passed | `signoff-90lp-b-first` | dfacfbc |
 | `make signoff` from a clean checkout, and the release run | SIGNOFF PASS | not yet run | SIGNOFF PASS, 30 passed, both | | c1011db |
