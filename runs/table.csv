@@ -57,3 +57,4 @@ release-90lp,66fcfd2,3,signoff,0.197,0.0,0.134,,0,330443
 layout-90lp-b,dfacfbc,3,route,0.465,0.0,0.125,1,0,
 signoff-90lp-b-first,dfacfbc,3,signoff,0.458,0.0,0.107,,0,331917
 make-signoff-90lp-b,c1011db,3,signoff,0.458,0.0,0.107,,0,331917
+release-90lp-b,c1011db,3,signoff,0.458,0.0,0.107,,0,331917

@@ -61,7 +61,10 @@ from `make equivalence-route` and `make checks` on the same layout
 (`runs/layout-90lp-b.rst`). Commit 9911f0e changed only a comment of the
 RTL and rebuilt the same netlist, DEF and GDS byte for byte. The figures of
 2.1-90LP come from its own first whole sign-off
-(`runs/signoff-90lp-first.rst`, commit 320177d). Timing through the SRAMs,
+(`runs/signoff-90lp-first.rst`, commit 320177d). `make signoff` from a
+clean checkout of the release commit, c1011db, rebuilt the same layout byte
+for byte and gave the same figures (`runs/make-signoff-90lp-b.rst`), as did
+the release run (`runs/release-90lp-b.rst`). Timing through the SRAMs,
 power and IR drop rest on the SRAMs' typical-only view and are estimates.
 
 | Target | Limit | 2.1-90LP-B | 2.1-90LP | Run (2.1-90LP-B) | Commit (2.1-90LP-B) |
@@ -92,7 +95,7 @@ power and IR drop rest on the SRAMs' typical-only view and are estimates.
 | Spare modules: reach of every logic cell | at most 200 um placed, reported routed | 137.9 um placed, 484.7 um routed, 96 modules | 147.3 um placed, 389.2 um routed | `flow/check_floorplan.py`, `make checks` | bcacc65 |
 | Hand-off views never optimistic | every arc, every corner, every mode | 803, 802 and 804 arcs, 0 optimistic; constraint check within 2 ps of sign-off | the same counts | `make handoff` (`runs/handoff-90lp-b.rst`) | c186ec9 |
 | Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 29 passed | `signoff-90lp-b-first` | dfacfbc |
-| `make signoff` from a clean checkout, and the release run | SIGNOFF PASS | not yet run | SIGNOFF PASS, 30 passed, both | | c1011db |
+| `make signoff` from a clean checkout, and the release run | SIGNOFF PASS | SIGNOFF PASS, 30 passed, every project check passed, layout byte for byte; release run SIGNOFF PASS, 30 passed | SIGNOFF PASS, 30 passed, both | `make-signoff-90lp-b`, `release-90lp-b` | c1011db |
 
 Power on the workload by component, in mW, split by
 `checks/power_breakdown.py` from each sign-off's power report (estimates):
@@ -160,11 +163,16 @@ Closed:
   passed, 90.70 mW on the workload against the goal of 100 mW
   (`runs/signoff-90lp-b-first.rst`)
 - `make handoff`, every view check passed (`runs/handoff-90lp-b.rst`)
+- `make signoff` from a clean checkout of c1011db: the layout rebuilt byte
+  for byte, SIGNOFF PASS with 30 checks passed and every project check
+  passed (`runs/make-signoff-90lp-b.rst`); the release run (`--release`):
+  SIGNOFF PASS, 30 passed (`runs/release-90lp-b.rst`); CI on a clean clone
+  of c1011db: 9 passed, in 35.5 min
 
 Open:
 
-- `make signoff` from a clean checkout of c1011db, the release run and CI
-  on that commit are running and not yet recorded.
+- CI takes 35.5 min, over the aim of 20 min, since the `fabric_reset` run
+  now sweeps 151 one-edge resets.
 - Review row B1: a clear of an occlusion table that is asked for again on
   its last word runs 1,024 more cycles, so the first pixel after a cut row
   can wait up to about 1,000 cycles where the bound is 640 - n. Only rows
