@@ -1331,19 +1331,22 @@ Other savings
 Function check
 ~~~~~~~~~~~~~~
 
-The new RTL must behave as 2.1-90's in every cycle. The equivalence
+The port gates must change nothing that the ports show, so the RTL must
+behave in every cycle as 2.1-90's RTL with the two mends of 2.1-90LP-B
+(``checks/mends.patch``), which change the commit handshake after
+``hresetn`` and the occlusion table at a start of frame. The equivalence
 checker compares the macros at their pins, and their clock pins now
-differ, so it cannot prove the new RTL equal to 2.1-90's as it stands. The
-argument is made in three parts:
+differ, so it cannot prove the two equal as they stand. The argument is
+made in three parts:
 
-* ``make equivalence-release`` proves a copy of the new RTL, with the 20
-  port gates replaced by ``clk``, equal to 2.1-90's RTL, at every output
-  and at every macro pin but the clocks.
+* ``make equivalence-release`` proves a copy of the RTL, with the 20 port
+  gates replaced by ``clk``, equal to 2.1-90's RTL with the mends, at every
+  output and at every macro pin but the clocks.
 * ``make check-port-enables`` proves that every port select implies its
   clock enable, in every state, so a selected port always gets its edge.
-* ``make check-lockstep`` runs 2.1-90's RTL beside the new one on every run
-  of the bench and compares every output port at every edge of ``clk`` and
-  ``hclk``. A checker bound into the wrappers requires an edge on the
+* ``make check-lockstep`` runs 2.1-90's RTL with the mends beside the RTL
+  on every run of the bench and compares every output port at every edge
+  of ``clk`` and ``hclk``. A checker bound into the wrappers requires an edge on the
   macro's own clock pin at every edge at which the port is selected.
 
 Known risks
