@@ -95,6 +95,15 @@ The placement's estimates put the registers' mean at 3.26 ns at ss, against
 routing the registers and spare flops lie at 2.60 ns to 2.97 ns and the
 SRAM pins at 2.69 ns to 2.99 ns, up to 0.02 ns after the latest register.
 
+Self-test of the lockstep
+-------------------------
+
+``make check-lockstep-self-test`` ran on fdc5133, with the reference built
+from afbc471 and the mends. The planted fault (the cache read port clocked
+from the write gate) failed the workload run as on 2.1-90LP, with 119,421
+mismatches in 1,426,194 compares and 151,521 selected read edges without a
+clock. The rest of ``make checks-self-test`` was not run this time.
+
 Open
 ----
 
