@@ -189,6 +189,9 @@ Open:
   cells moved after placement lie beyond 200 um, the farthest 484.7 um.
 - `make release-2.1-90LP` was not run; its layout was rebuilt byte for byte
   but not signed off again here.
+- Of `make checks-self-test`, only the lockstep's self-test was run on the
+  new reference (its planted fault fails, 119,421 mismatches); the other
+  self-tests were last run for 2.1-90LP.
 - The sign-off's `rtl` check rests 665 of 14,611 compare points, partial
   sums of the distortion unit, on 64 random runs of 20,000 cycles; `make
   equivalence-route` proves the whole routed netlist equal to the RTL with
