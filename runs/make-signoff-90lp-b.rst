@@ -56,9 +56,7 @@ The bench, coverage and mutant checks took most of it, because the
 ``fabric_reset`` run now takes about 192,000 cycles in place of 54,000.
 That is over the aim of 20 min and well under the limit of 180.
 
-Not run
--------
+2.1-90LP
+--------
 
-``make release-2.1-90LP``, which runs 66fcfd2's own ``make signoff``, was
-not run. 2.1-90LP's routed DEF and netlist were rebuilt byte for byte from
-the layout inputs of 66fcfd2 on the same machine.
+``make release-2.1-90LP`` ran afterwards (``runs/releases-rebuilt.rst``).

@@ -191,3 +191,23 @@ Notes
 * The GDS files are not compared, because the stream carries the time it
   was written. The DEF and the netlist fix every cell, wire and via.
 * The hand-off views of 1.0 and 1.1 were not rebuilt here.
+
+Release 2.1-90LP, commit 66fcfd2
+--------------------------------
+
+``make release-2.1-90LP`` ran once for 2.1-90LP-B, on commit 355e9ad,
+alone on the machine apart from one lockstep self-test. 66fcfd2's own
+``make signoff`` proved the routed netlist equal to the RTL and gave::
+
+    PASS  mutants      2 of 2 items passed, 3490 s
+    PASS  drc          3 of 3 items passed, 3816 s
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS c2d-90lp: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    2.1-90LP/build/flow/results/sky130hd/c2d/base/6_final.def: OK
+    2.1-90LP/build/flow/results/sky130hd/c2d/base/6_final.v: OK
+
+The layout comparison above was run by hand on the rebuilt files while that
+commit's project checks were still running. Those checks, and so the end of
+the make target, had not finished when this record was written, and are
+not counted here.

@@ -139,10 +139,10 @@ runs that commit's own `make signoff` there and compares the routed DEFs
 and netlists with the recorded builds (`release/layouts.sha256`). 2.1's
 commit builds 2.0's layout and its own change on it, and signs off both.
 `runs/releases-rebuilt.rst` records each rebuild: 2.0, 2.1 and 2.1-90 came
-back byte for byte and signed off once more for 2.1-90LP. For 2.1-90LP-B
-the routed DEF and netlist of 2.1-90LP's layout inputs were rebuilt byte
-for byte (`runs/layout-90lp-b.rst`), and its `make release-2.1-90LP` was
-not run. 2.1's ECO scripts and patches stay at 6819e22, where `make
+back byte for byte and signed off once more for 2.1-90LP. For 2.1-90LP-B,
+`make release-2.1-90LP` rebuilt 2.1-90LP byte for byte and its sign-off
+gave SIGNOFF PASS; that commit's project checks had not finished when the
+record was written. 2.1's ECO scripts and patches stay at 6819e22, where `make
 release-2.1` uses them, and `doc/spare_modules_2.1.rst` keeps its spare
 table.
 
@@ -187,8 +187,9 @@ Open:
   balanced to 2.1-90LP must balance its neighbours again.
 - On the routed layout the spares' reach is reported, not held: three
   cells moved after placement lie beyond 200 um, the farthest 484.7 um.
-- `make release-2.1-90LP` was not run; its layout was rebuilt byte for byte
-  but not signed off again here.
+- `make release-2.1-90LP` rebuilt 2.1-90LP byte for byte and signed it off
+  (SIGNOFF PASS, 29 passed), but its project checks had not finished when
+  this was written (`runs/releases-rebuilt.rst`).
 - Of `make checks-self-test`, only the lockstep's self-test was run on the
   new reference (its planted fault fails, 119,421 mismatches); the other
   self-tests were last run for 2.1-90LP.
