@@ -276,11 +276,11 @@ row uses the other store, whose clear started when the row before the cut
 row ended, and a pixel of the new frame that uses the store waits at the
 issue point until that clear is done. With ``n`` pixels in the cut row, a
 start-of-frame pixel that uses the store waits at least one cycle and at
-most ``640 - n`` cycles, exactly ``640 - n`` when the cut row followed the
-row before it without a gap. One that does not use the store waits one
-cycle, and the first pixel that does leaves the issue point at most
-``640 - n`` cycles after the start-of-frame pixel arrived, or two cycles
-after it when ``n`` is 639.
+most ``640 - n`` cycles, exactly ``640 - n`` when the pixels from the end of
+the row before it to the start of frame came back to back. One that does not
+use the store waits one cycle, and the first pixel that does leaves the issue
+point at most ``640 - n`` cycles after the start-of-frame pixel arrived, or
+two cycles after it when ``n`` is 639.
 
 A clear that is asked for again on the cycle in which it writes its last
 word starts over and runs 1,024 more cycles. This happens only when a row
