@@ -102,6 +102,20 @@ grep -h 'Verdict' $(1)/run.log
 grep -E 'diagnosis: points that differ.*$(2)' $(1)/run.log | sed 's/.*diagnosis: //'
 endef
 
+# A stricter self-test: the checker must have refuted the job with a
+# counterexample (exit 1, a difference of kind "refuted" in report.json), and
+# one of the points it found different must match the pattern, a regular
+# expression on the reference's point name. No answer (exit 2) fails here.
+# $(call equivalence_counterexample,FOLDER,PATTERN)
+define equivalence_counterexample
+test "$$(cat $(1)/status 2>/dev/null)" = 1 || { echo "equivalence: $(1) ended with status $$(cat $(1)/status 2>/dev/null), not refuted"; exit 1; }
+python3 -c 'import json, re, sys; r = json.load(open(sys.argv[1])); c = r["comparison"]; \
+    hits = [d["golden"] for d in c["differences"] if re.search(sys.argv[2], d["golden"])]; \
+    ok = r["verdict"] == "NOT-EQUIVALENT" and r["exit_code"] == 1 and c["difference_kind"] == "refuted" and hits; \
+    print("equivalence: refuted: " + r["why"] if ok else "equivalence: no refuted difference matches " + sys.argv[2]); \
+    sys.exit(0 if ok else 1)' $(1)/report.json '$(2)'
+endef
+
 # $(call equivalence_proved,FOLDER)
 define equivalence_proved
 test "$$(cat $(1)/status 2>/dev/null)" = 0 || { echo "equivalence: $(1) was not proved"; exit 1; }
