@@ -310,13 +310,18 @@ check-lockstep-self-test:
 	grep -qE '^port_clocks: [^ ]+: [0-9]+ selected edges checked \([0-9]+ write, [0-9]+ read\), [1-9][0-9]* missed$$' \
 	    $(faults)/lockstep/run-0.log
 
-# The planted fault drops the last-word term from the read select of every
-# cache bank, so the even banks are read for the last word of a row, which
-# the release never does. Synthesis is still proved equal to the faulty
-# copy. The proof against the release must then fail with the even banks'
-# csb1 among the points that differ. It takes about 8 minutes, because the
-# checker searches for a trace before it gives up.
+# Two planted faults. The first drops the last-word term from the read
+# select of every cache bank, so the even banks are read for the last word
+# of a row, which the release never does. Synthesis is still proved equal to
+# the faulty copy. The proof against the release must then fail with the
+# even banks' csb1 among the points that differ. It takes about 8 minutes,
+# and the checker ends with no answer (exit 2), which the proof counts as a
+# failure: no trace from a state of the reference shows that difference.
+# The second inverts bit 0 of the color word that the cache writes, and the
+# proof must refute it with a counterexample (exit 1) at the write data of a
+# cache macro, which takes under a minute.
 release_fault_rtl = $(faults)/release-rtl
+release_write_fault_rtl = $(faults)/release-write-rtl
 
 equivalence-release-self-test: | $(SRAM_LIBS)
 	mkdir -p $(release_fault_rtl)
@@ -328,6 +333,15 @@ equivalence-release-self-test: | $(SRAM_LIBS)
 	    RELEASE_PROOF_RTL='$(patsubst rtl/c2d_row_cache.sv,$(release_fault_rtl)/c2d_row_cache.sv,$(RTL))',$(faults)/release.log,equivalence-release)
 	$(call equivalence_proved,$(faults)/release/copy)
 	$(call equivalence_refuted,$(faults)/release/against-release,g_bank\[0\]\.g_macro\[0\]\.u_sram\.u_macro\.csb1)
+	mkdir -p $(release_write_fault_rtl)
+	test $$(grep -c '^    write_data     <= color_in_data;' rtl/c2d_row_cache.sv) -eq 1
+	sed 's/^    write_data     <= color_in_data;/    write_data     <= {color_in_data[31:1], !color_in_data[0]};/' \
+	    rtl/c2d_row_cache.sv > $(release_write_fault_rtl)/c2d_row_cache.sv
+	test $$(grep -c '^    write_data     <= {color_in_data\[31:1\], !color_in_data\[0\]};' $(release_write_fault_rtl)/c2d_row_cache.sv) -eq 1
+	$(call expect_failure,$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) checks_build=$(faults)/write equivalence-release \
+	    RELEASE_PROOF_RTL='$(patsubst rtl/c2d_row_cache.sv,$(release_write_fault_rtl)/c2d_row_cache.sv,$(RTL))',$(faults)/release-write.log,equivalence-release)
+	$(call equivalence_proved,$(faults)/write/release/copy)
+	$(call equivalence_counterexample,$(faults)/write/release/against-release,^u_row_cache\.g_bank\[[0-3]\]\.g_macro\[[01]\]\.u_sram\.u_macro\.din0\[0\]$$)
 
 # The planted fault takes the odd banks out of the last-word term of the
 # cache's read clock enable, so an odd bank read for the last word of a row

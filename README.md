@@ -168,6 +168,9 @@ Closed:
   passed (`runs/make-signoff-90lp-b.rst`); the release run (`--release`):
   SIGNOFF PASS, 30 passed (`runs/release-90lp-b.rst`); CI on a clean clone
   of c1011db: 9 passed, in 35.5 min
+- `make checks-self-test`: every check failed on its spoiled copy,
+  including a second fault of the release equivalence that the proof
+  refutes with a counterexample (`runs/checks-self-test-90lp-b.rst`)
 
 Open:
 
@@ -190,9 +193,6 @@ Open:
 - `make release-2.1-90LP` rebuilt 2.1-90LP byte for byte and signed it off
   (SIGNOFF PASS, 29 passed), but its project checks had not finished when
   this was written (`runs/releases-rebuilt.rst`).
-- Of `make checks-self-test`, only the lockstep's self-test was run on the
-  new reference (its planted fault fails, 119,421 mismatches); the other
-  self-tests were last run for 2.1-90LP.
 - The sign-off's `rtl` check rests 665 of 14,611 compare points, partial
   sums of the distortion unit, on 64 random runs of 20,000 cycles; `make
   equivalence-route` proves the whole routed netlist equal to the RTL with
@@ -200,9 +200,10 @@ Open:
 - Three mutants survive every run, each explained in `tb/README.rst`.
 - The timing views are exact only at their seven loads, and `scan_en` and
   `test_mode` have no arc in any view.
-- The equivalence-release self-test's planted fault ends undecided (exit
-  2), which the check counts as a failure; it is not refuted with a
-  counterexample.
+- The equivalence-release self-test's first planted fault, a read of the
+  even banks on a row's last word, ends undecided (exit 2), which the check
+  counts as a failure; only its second fault, an inverted color bit, is
+  refuted with a counterexample.
 - Test patterns must be generated from this netlist; the project has no
   ATPG step.
 - The limits files are the locked ones, unchanged; no limit was found to
