@@ -195,19 +195,30 @@ Notes
 Release 2.1-90LP, commit 66fcfd2
 --------------------------------
 
-``make release-2.1-90LP`` ran once for 2.1-90LP-B, on commit 355e9ad,
-alone on the machine apart from one lockstep self-test. 66fcfd2's own
-``make signoff`` proved the routed netlist equal to the RTL and gave::
+``make release-2.1-90LP`` first ran for 2.1-90LP-B on commit 355e9ad. Its
+sign-off passed and the layout came back byte for byte, but that record
+was written while the project checks were still running, so it counted
+neither them nor the exit status of the target.
 
-    PASS  mutants      2 of 2 items passed, 3490 s
-    PASS  drc          3 of 3 items passed, 3816 s
+It ran again on main at adf16df, from 07:43 to 08:40, with an empty home
+folder and only the tool paths in the environment, beside ``make
+checks-self-test`` for its first 20 min. The target ended with exit status
+0. 66fcfd2's own ``make signoff`` proved the routed netlist equal to the
+RTL (EQUIVALENT, exit 0) and gave::
+
+    PASS  slack        72 of 72 items passed, 2893 s
+    PASS  mutants      2 of 2 items passed, 3010 s
     PASS  goals        4 of 4 items passed, 0 s
     PASS  record       18 of 18 items passed, 0 s
     SIGNOFF PASS c2d-90lp: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
     2.1-90LP/build/flow/results/sky130hd/c2d/base/6_final.def: OK
     2.1-90LP/build/flow/results/sky130hd/c2d/base/6_final.v: OK
 
-The layout comparison above was run by hand on the rebuilt files while that
-commit's project checks were still running. Those checks, and so the end of
-the make target, had not finished when this record was written, and are
-not counted here.
+Every project check of 66fcfd2 passed, with 2.1-90LP's figures: eight
+chains flushed (590 x 6, 591 and 522, 0 wrong bits), the four-state run,
+the clock at three corners (ss 2.335 to 2.766 ns, skew 0.431 ns), the
+switch of ``scan_en`` at ss and ff, trunk layers, padding, reserved tracks,
+starting utilization 45.11%, the spares (farthest logic cell 389.21 um
+from one after routing, reported), the pins against 2.0's, the lockstep
+(12 of 12 runs against afbc471), the release equivalence and the 20 port
+enables.

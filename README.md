@@ -168,6 +168,9 @@ Closed:
   passed (`runs/make-signoff-90lp-b.rst`); the release run (`--release`):
   SIGNOFF PASS, 30 passed (`runs/release-90lp-b.rst`); CI on a clean clone
   of c1011db: 9 passed, in 35.5 min
+- `make release-2.1-90LP`: 2.1-90LP rebuilt byte for byte from 66fcfd2,
+  SIGNOFF PASS with 29 passed and every project check passed, exit status
+  0 (`runs/releases-rebuilt.rst`)
 - `make checks-self-test`: every check failed on its spoiled copy,
   including a second fault of the release equivalence that the proof
   refutes with a counterexample (`runs/checks-self-test-90lp-b.rst`)
@@ -190,9 +193,6 @@ Open:
   balanced to 2.1-90LP must balance its neighbours again.
 - On the routed layout the spares' reach is reported, not held: three
   cells moved after placement lie beyond 200 um, the farthest 484.7 um.
-- `make release-2.1-90LP` rebuilt 2.1-90LP byte for byte and signed it off
-  (SIGNOFF PASS, 29 passed), but its project checks had not finished when
-  this was written (`runs/releases-rebuilt.rst`).
 - The sign-off's `rtl` check rests 665 of 14,611 compare points, partial
   sums of the distortion unit, on 64 random runs of 20,000 cycles; `make
   equivalence-route` proves the whole routed netlist equal to the RTL with
