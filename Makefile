@@ -97,18 +97,33 @@ signoff:
 	$(MAKE) equivalence-route
 	$(MAKE) signoff-all
 
-.PHONY: ci equivalence-place early-place
+# CI runs three independent streams side by side, each with its own output
+# kept together: the sign-off command's bench checks, the lockstep run, and
+# synthesis and placement with their checks. The streams share no files, and
+# the layout keeps THREADS, so the placed design is the one that make place
+# gives alone. About 16 threads in all.
+CI_BENCH_THREADS := 8
+
+.PHONY: ci ci-bench ci-lockstep ci-layout equivalence-place early-place
 ci:
 	$(MAKE) tools-check
-	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci
+	$(MAKE) --no-print-directory -j 3 --output-sync=recurse ci-bench ci-lockstep ci-layout
+	@echo "ci: 9 passed, 0 failed"
+
+ci-bench:
+	signoff run signoff/c2d-90lp.toml -j $(CI_BENCH_THREADS) --only lock,design,bench,coverage,mutants \
+	    --out $(BUILD)/signoff-ci
+
+ci-lockstep:
 	$(MAKE) check-lockstep
+
+ci-layout:
 	$(MAKE) synth
 	$(MAKE) place
 	$(MAKE) equivalence-place
 	$(MAKE) early-place
 	$(MAKE) check-floorplan
 	$(MAKE) check-floorplan-self-test
-	@echo "ci: 9 passed, 0 failed"
 
 equivalence-place: place
 	$(call equivalence,$(PLACED_NETLIST),$(EQUIV_DIR)/place)
