@@ -171,14 +171,14 @@ Closed:
 - `make release-2.1-90LP`: 2.1-90LP rebuilt byte for byte from 66fcfd2,
   SIGNOFF PASS with 29 passed and every project check passed, exit status
   0 (`runs/releases-rebuilt.rst`)
+- CI in 18.5 min on a clean clone, under the aim of 20 min, with its
+  three independent streams side by side (`runs/ci-streams.rst`)
 - `make checks-self-test`: every check failed on its spoiled copy,
   including a second fault of the release equivalence that the proof
   refutes with a counterexample (`runs/checks-self-test-90lp-b.rst`)
 
 Open:
 
-- CI takes 35.5 min, over the aim of 20 min, since the `fabric_reset` run
-  now sweeps 151 one-edge resets.
 - Review row B1: a clear of an occlusion table that is asked for again on
   its last word runs 1,024 more cycles, so the first pixel after a cut row
   can wait up to about 1,000 cycles where the bound is 640 - n. Only rows
@@ -224,7 +224,7 @@ Open:
 | `make check-floorplan`, `make check-floorplan-self-test` | hold the placed design and the flow's settings to the floorplan, scan, spare and revision targets, and see that check fail on three spoiled copies |
 | `make spare-modules`, `make spares-picture` | write the integration notes' table of spare modules and the picture of the spares from the final layout |
 | `make check-masks`, `make check-masks-self-test` | compare the GDS layers of `MASKS_AFTER` with the grade's, for a later metal-only change, and see that comparison fail on spoiled copies |
-| `make ci` | what CI runs (the README's test command, through `.ci/run`): the sign-off command's lock, design, bench, coverage and mutant checks, the lockstep check against 2.1-90's RTL with the two mends, synthesis, the flow through placement, equivalence of the placed netlist to the RTL, the early sign-off check, the floorplan check and its self-test |
+| `make ci` | what CI runs (the README's test command, through `.ci/run`), in three streams side by side: the sign-off command's lock, design, bench, coverage and mutant checks; the lockstep check against 2.1-90's RTL with the two mends; synthesis, the flow through placement, equivalence of the placed netlist to the RTL, the early sign-off check, the floorplan check and its self-test |
 | `make signoff` | rebuilds the grade from a clean checkout to GDS, proves the routed netlist equal to the RTL, runs the whole sign-off of `c2d-90lp` and the project's own checks |
 | `make releases` (2.0, 2.1, 2.1-90 and 2.1-90LP), `make release-1.0` to `make release-2.1-90LP` | rebuild the earlier releases from their release commits and run each commit's `make signoff` (`runs/releases-rebuilt.rst`) |
 
