@@ -60,3 +60,18 @@ That is over the aim of 20 min and well under the limit of 180.
 --------
 
 ``make release-2.1-90LP`` ran afterwards (``runs/releases-rebuilt.rst``).
+
+Main at 5225fbb
+---------------
+
+``make signoff`` ran again on a fresh clone of main at 5225fbb (the
+interface wording of the cut row's wait, the release equivalence's second
+self-test fault and CI in three streams; no RTL, constraint or layout
+change), under ``/work`` with an empty home folder and only the tool
+paths, alone on the machine. It took 67.5 min and ended with exit status
+0. The routed DEF and netlist came back byte for byte (``299c8e5ba0b9...``
+and ``97530f9400f2...``), the routed netlist was proved equal to the RTL,
+the sign-off read the lock and gave ``SIGNOFF PASS c2d-90lp: 30 passed;
+not applicable: frozen, rebuilt, levels, faults``, and every project check
+passed with the figures above (clock at ss 2.599 to 2.994 ns, skew 0.395
+ns; lockstep 12 of 12; release equivalence; 20 port enables).
